@@ -1,0 +1,903 @@
+=================
+Leda-SLC plan
+=================
+
+Leda-SLC is one slice of the SoC's 512 KB shared cache. The cache is made of four slices
+interleaved by address, and it is inclusive of the private caches of the four CPU cores. A slice
+holds 128 KB in 8 ways of 256 sets, with 64-byte lines and 40-bit byte addresses. It serves a
+write-allocate I/O port that is kept coherent with the cores, a CPU port, an invalidation snoop
+channel to the core cluster and a 256-bit memory port. Two 300-bit fabric links between the CPU
+cluster and the DRAM controller cross the slice from north to south.
+
+The slice is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It contains about
+113,000 placed cells and 39 SRAM macros, and it is hardened as two partition types below a top
+level. What you see at the ports is specified in the interface document (Leda-SLC interface), and
+this plan does not repeat it.
+
+Addresses and arrays
+====================
+
+A dword is 4 bytes. A 256-bit beat holds 8 dwords and a line is two beats. Line masks have one bit
+per dword, 16 bits in all, with bits 7 to 0 belonging to beat 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Address bits
+     - Use
+   * - [5:0]
+     - Byte in the line. Bit 5 selects the beat and bits [4:2] the dword lane in it.
+   * - [7:6]
+     - Slice select. The slice keeps these bits in its tag and does not check them, so
+       consecutive lines of one slice are 256 bytes apart.
+   * - [15:8]
+     - Set. Set bits [1:0] (address bits [9:8]) select the bank.
+   * - [39:16]
+     - Tag, 26 bits together with [7:6].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Array
+     - Macros
+     - Word
+   * - Tags, ways 0 to 3 and 4 to 7
+     - 2 x fakeram_256x128 in slc_tag (u_tag_lo, u_tag_hi)
+     - Way w%4 at bits [32*(w%4) +: 32]. Tag in [25:0], valid in [26], core presence in [30:27]
+       (bit 27+c for core c), bit 31 zero.
+   * - Dirty masks
+     - 1 x fakeram_256x128 in slc_tag (u_dirty)
+     - Way w at bits [16w +: 16], one bit per dword.
+   * - Data
+     - 8 x fakeram_256x128 in each slc_bank
+     - One line per row, spread over four macros.
+   * - Write buffer
+     - 4 x fakeregfile_64x64 in the front end
+     - 64 beats of 256 bits, which is 32 slots of two beats. The beat address is {slot, beat}.
+
+The SRAMs are single-ported and have no bit-write mask. A partial update of a word is therefore a
+read, a merge and a write of the whole word. The pseudo-LRU state is a 7-bit tree per set, kept in
+1,792 flops.
+
+Inside a bank, macro (g, k) has group g = way[2] and part k = 0 to 3. It holds dwords 2k and 2k+1 of
+both beats of its lines at row {set[7:2], way[1:0]}, with bits [63:0] for beat 0 and [127:64] for
+beat 1. Each dword lane of the beat bus therefore belongs to one macro pair, (0, k) and (1, k), and
+the bank needs no horizontal data bus. One access reads or writes a whole line from the four macros
+of one group. The fakeram output is undefined after a cycle without a chip enable, and it is
+captured only in the cycle after a read.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Level
+     - Contents
+   * - Front end
+     - slc
+     - Port input registers for I/O and CPU, the round-robin arbiter, the configuration decoder,
+       acks for configuration and reserved ops, the write buffer with its free list of slots, and
+       the two response port output registers with their arbitration.
+   * - Tag and snoop filter
+     - slc_tag (u_tag)
+     - Tag, presence and dirty arrays, pseudo-LRU, the tracker of TRACKER_ENTRIES entries, the
+       lookup pipeline, the init walker and the command output queue.
+   * - Data bank
+     - slc_bank (u_bank0 to u_bank3)
+     - Eight data macros, an in-order command queue, line write collection, the dword merge of a
+       partial write and the return beats.
+   * - Hub
+     - slc
+     - Tag command intake with one in-order queue per bank, the bank command arbiters, bank return
+       routing, the write queue, the memory port, the snoop port and the events back to u_tag.
+   * - Fabric links
+     - slc
+     - Two 300-bit links of two register stages each, without reset or enable.
+
+The front end registers each request beat at the port and arbitrates between the two ports into a
+lookup register. The I/O port and the CPU port take turns when both wait. Write data goes into a
+write-buffer slot, and only the slot number travels with the lookup. Configuration packets and
+reserved ops are answered in the front end and never reach u_tag.
+
+u_tag decides everything about a request in one pass through its pipeline and sends the hub a
+sequence of commands. A request that must wait for a snoop or a fill holds a tracker entry, which
+keeps the set busy until the entry retires. The snoop id is the entry number.
+
+A bank only reads lines and writes them with a dword mask. A write with all 16 strobes set is a
+plain write. Any other write reads the line, merges it by dword and writes it back. Commands take
+effect in the order they arrive.
+
+The hub keeps the commands of one bank in order, memory commands of that bank included, and keeps
+each snoop in order with the commands before it. The write queue holds WQ_LINES lines of 512 bits
+with 64 byte strobes and a line address. A victim read from a bank merges there with the dirty
+dwords of its snoop, and the snoop dwords win. Lines go to memory in the order in which they became
+memory-bound, and a memory read waits while any write of its line is inside the slice. A snoop
+response takes a free line only while at least two are free, so that request-side allocations
+always find one and cannot deadlock behind snoops. An eviction whose strobes are all zero (a clean
+victim that its snoop returned clean) frees its line without a memory write.
+
+Lookup outcomes
+---------------
+
+The table lists the commands that u_tag sends for each outcome of a lookup, in order. An entry is a
+tracker entry. "Snoop" stands for TC_SNOOP followed by a wait for the snoop response event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Lookup and state
+     - Entry
+     - Commands and array update
+   * - CPU read hit, or I/O read hit with no core present
+     - no
+     - TC_READ. A CPU read also sets its presence bit.
+   * - I/O read hit, cores present
+     - yes
+     - Presence cleared, snoop, dirty update with the snoop strobes, TC_SNPWR, TC_READ.
+   * - I/O write hit, no core present
+     - no
+     - TC_WRITE with respond, dirty mask gains the written dwords.
+   * - I/O write hit, cores present
+     - yes
+     - Presence cleared, snoop, dirty update with the snoop strobes and the write mask,
+       TC_SNPWR, TC_WRITE with respond.
+   * - Miss with allocation
+     - yes
+     - New tag written. Victim snooped if core-held and then TC_EVICT with the snoop line, or
+       TC_EVICT alone if the victim is dirty. An I/O write follows with TC_WRITE. Unless the
+       write set all 16 dwords, TC_FILL of the remaining dwords, and the entry waits for the fill
+       event.
+   * - I/O miss without allocation
+     - no
+     - TC_MEMRD for a read, TC_MEMWR with respond for a write.
+   * - Sub-dword write hit
+     - yes
+     - Line invalidated. Snoop and TC_EVICT if core-held, TC_EVICT if dirty, then TC_MEMWR with
+       tc_sub and respond.
+   * - Sub-dword write miss
+     - no
+     - TC_MEMWR with tc_sub and respond.
+   * - CPU write-back, presence bit set
+     - no
+     - TC_WRITE with respond, dirty mask gains the strobed dwords, presence bit cleared unless
+       lk_keep.
+   * - CPU write-back otherwise, clean eviction
+     - no
+     - TC_ACK. A dropped write-back also frees its slot. A clean eviction clears the presence bit
+       if it is set.
+
+The victim of an allocation is the lowest invalid way among the allowed ways, or else the way that
+the pseudo-LRU tree picks among them. The tree is defined in the interface document, section
+Victim choice.
+
+Internal interfaces
+===================
+
+All internal interface signals are driven from registers unless a row says otherwise. Names and
+widths are those of the package (slc_pkg).
+
+Lookup, front end to slc_tag
+----------------------------
+
+A lookup transfers on a rising edge where lk_valid and lk_ready are both high. lk_ready comes from a
+register in slc_tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Signal
+     - Width
+     - Meaning
+   * - lk_valid, lk_ready
+     - 1, 1
+     - Handshake. lk_ready is an output of slc_tag.
+   * - lk_src
+     - 1
+     - 0 for the I/O port, 1 for the CPU port.
+   * - lk_op
+     - 3
+     - LK_READ, LK_WRITE (I/O write of size 2 or 3), LK_SUBDWORD, LK_WRITEBACK or LK_EVICT.
+   * - lk_id
+     - 6
+     - Request id, returned with the response.
+   * - lk_addr
+     - 40
+     - Byte address.
+   * - lk_line
+     - 1
+     - Read of both beats when high, else of beat lk_addr[5]. Always high for a CPU read.
+   * - lk_mask
+     - 16
+     - Dwords written by a write or write-back, or the single dword of a sub-dword write.
+   * - lk_bytes
+     - 4
+     - Byte strobes within that dword for a sub-dword write, 4'hF otherwise.
+   * - lk_slot
+     - 5
+     - Write-buffer slot of the write data.
+   * - lk_core, lk_keep
+     - 2, 1
+     - Requesting core and its keep flag (CPU port).
+   * - lk_way_mask, lk_alloc
+     - 8, 1
+     - Configuration in force for this I/O request. A CPU request carries all ways and 1.
+   * - init_done
+     - 1
+     - Output of slc_tag. High once the init walker has cleared all 256 sets, low in reset.
+
+Commands, slc_tag to hub
+------------------------
+
+A command transfers when tc_valid and tc_ready are both high. tc_ready comes from a register in
+the hub, and u_tag holds its decisions in its own output queue while tc_ready is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Signal
+     - Width
+     - Meaning
+   * - tc_valid, tc_ready
+     - 1, 1
+     - Handshake. tc_ready is an input of slc_tag.
+   * - tc_kind
+     - 4
+     - Command kind, listed below.
+   * - tc_addr
+     - 34
+     - Line address [39:6]. The set is tc_addr[15:8] and the bank tc_addr[9:8].
+   * - tc_way
+     - 3
+     - Way in the set.
+   * - tc_mask, tc_bytes, tc_sub
+     - 16, 4, 1
+     - Dword mask, byte strobes of a sub-dword write, and the sub-dword flag.
+   * - tc_slot
+     - 5
+     - Write-buffer slot.
+   * - tc_line, tc_snooped
+     - 3, 1
+     - Write-queue line, and whether that line already holds the snoop data of an eviction.
+   * - tc_dest, tc_id, tc_core
+     - 1, 6, 2
+     - Response port (DEST_IO or DEST_CPU), request id and core.
+   * - tc_cores
+     - 4
+     - Cores to snoop.
+   * - tc_single, tc_beat
+     - 1, 1
+     - Read only beat tc_beat.
+   * - tc_respond
+     - 1
+     - Send a response when the command completes.
+   * - tc_entry
+     - 5
+     - Tracker entry, also the snoop id.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Kind
+     - Action in the hub
+   * - TC_READ
+     - Read (set, way) in its bank and return two beats, or beat tc_beat, to tc_dest and tc_id.
+   * - TC_WRITE
+     - Write slot tc_slot into (set, way) with dword mask tc_mask and free the slot. With
+       tc_respond, acknowledge once both beats are in the bank command queue.
+   * - TC_EVICT
+     - Read the victim (set, way) into a write-queue line bound for tc_addr, with dword strobes
+       tc_mask ORed with the snoop strobes. With tc_snooped the line is tc_line, otherwise the hub
+       allocates one.
+   * - TC_FILL
+     - Read tc_addr from memory after the same-line check, write the dwords of tc_mask into
+       (set, way), and send the fill event for tc_entry once that write is in the bank queue.
+       With tc_respond, then read the line to tc_dest.
+   * - TC_MEMRD
+     - Read tc_addr from memory after the same-line check and return the data to tc_dest
+       without keeping it.
+   * - TC_MEMWR
+     - Copy slot tc_slot into a write-queue line for tc_addr with mask tc_mask (or byte strobes
+       tc_bytes in the single dword when tc_sub is set) and free the slot. With tc_respond,
+       acknowledge once the line is in the write queue.
+   * - TC_SNPWR
+     - Write the snoop data of write-queue line tc_line into (set, way) with its own strobes and
+       free the line.
+   * - TC_ACK
+     - Acknowledge tc_dest and tc_id if tc_respond is set. With tc_sub set, free slot tc_slot (a
+       dropped write-back).
+   * - TC_SNOOP
+     - Send a snoop of tc_addr to cores tc_cores with id tc_entry.
+
+Events, hub to slc_tag
+----------------------
+
+Each event is a one-cycle pulse from a register in the hub.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Signals
+     - Event
+   * - hs_valid, hs_entry[4:0], hs_line[2:0], hs_strb[15:0]
+     - The snoop response for entry hs_entry has fully landed in write-queue line hs_line, with
+       dirty dword strobes hs_strb.
+   * - hf_valid, hf_entry[4:0]
+     - The fill of entry hf_entry is in the bank command queue.
+   * - hc_cpu_done
+     - One CPU read response has left the slice. u_tag keeps at most CPU_READS commands that
+       produce CPU read data outstanding.
+
+Bank, hub to slc_bank
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Signal
+     - Width
+     - Meaning
+   * - cmd_valid, cmd_ready
+     - 1, 1
+     - Handshake. cmd_ready is a registered output and means the command queue has room.
+   * - cmd_write
+     - 1
+     - 0 for a read, 1 for a write beat.
+   * - cmd_row, cmd_group
+     - 8, 1
+     - Row {set[7:2], way[1:0]} and group way[2].
+   * - cmd_beat, cmd_last
+     - 1, 1
+     - Beat number of a write. cmd_last is set on beat 1.
+   * - cmd_strb
+     - 8
+     - Dword strobes of a write beat. Zero is allowed.
+   * - cmd_data
+     - 256
+     - Write data.
+   * - cmd_single
+     - 1
+     - A read returns only beat cmd_beat.
+   * - cmd_rtag
+     - RTAG_W (12)
+     - Routing tag, returned with each beat.
+   * - rsp_valid, rsp_ready
+     - 1, 1
+     - Return handshake. rsp_ready is an input of slc_bank.
+   * - rsp_data, rsp_beat, rsp_last, rsp_rtag
+     - 256, 1, 1, 12
+     - Return beat.
+
+A read is one transfer and a write is always two, beat 0 and then beat 1. A read accepted at edge n
+by an idle bank presents beat 0 from edge n+2. The bank sustains one command transfer and one
+return beat a cycle.
+
+Pipeline and latency
+====================
+
+Edge n loads the register of cycle n. The request is accepted at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Edge
+     - Register
+     - Unit
+   * - 0
+     - Port input register, request accepted
+     - Front end
+   * - 1
+     - Lookup register with arbitration, configuration and write-buffer slot, drives ``lk_*``
+     - Front end
+   * - 2
+     - Tag input register, drives the tag and dirty SRAM address
+     - slc_tag
+   * - 3
+     - SRAM samples the address. Tracker and set compare in cycle 3.
+     - slc_tag
+   * - 4
+     - Tag words registered. Way compare, hit and victim in cycle 4.
+     - slc_tag
+   * - 5
+     - Decision register, drives ``tc_*`` in cycle 5. An SRAM write is sampled at edge 6.
+     - slc_tag
+   * - 6
+     - Bank input register, through the bank mux of the hub (combinational when idle)
+     - slc_bank
+   * - 7
+     - Data SRAM samples the address
+     - slc_bank
+   * - 8
+     - Bank output register with beat 0
+     - slc_bank
+   * - 9
+     - Port output register with the first beat valid, through the return mux of the hub
+     - Front end
+
+An uncontended read hit therefore presents its first beat 9 edges after acceptance, one edge inside
+the specification's limit of 10. The spare edge is kept for one register station on one leg if the
+flat timing needs it. The two candidates are the command leg from the decision register in u_tag
+through the hub to u_bank0 (about 320 um) and the return leg from u_bank3 through the hub to the
+port output registers in the front end (about 380 um). A write of two beats reaches the lookup
+register one edge later than a read, because the lookup waits for its second beat.
+
+Tag pipeline hazards
+--------------------
+
+The tag and dirty macros take one access a cycle. A lookup reads them at edge 3 and writes them at
+edge 6, from the decision register in cycle 5. Reads and writes of successive updating lookups
+therefore alternate, and an updating lookup can enter every 2 cycles. With the write two edges after
+the read, the write would collide with the next read and the rate would fall to one per 3 cycles.
+
+A lookup waits in the tag input register while its set matches a lookup in stages 3 to 5, a valid
+tracker entry, or an entry that a snoop response retires or updates in that cycle. The whole
+pipeline stalls within one cycle, and no lookup uses a word that an earlier lookup has yet to
+write. Free entries, room in the output queue and CPU read credits are checked before a lookup is
+launched, which lets stages 3 to 5 always advance.
+
+The dirty update of a snoop response on a hit (an I/O read or write of a core-held line) is an
+internal operation of the pipeline with priority over lookups, so a stalled lookup cannot block it.
+The set stays busy until that write is done. A tracker entry lives from the decision until all its
+commands are sent, and for an allocation with a fill until the fill event. After reset the init
+walker clears all 256 rows of the three macros before lk_ready rises.
+
+Throughput
+==========
+
+The specification asks for one 64-byte I/O write every 2 cycles, which is the full rate of the I/O
+request channel. The workload writes full lines to consecutive lines of the slice (256-byte steps).
+Every allocation evicts a line that a core holds and that is dirty in the slice, and every snoop is
+answered 20 cycles after acceptance with two dirty beats. The memory is always ready. Full-line
+writes need no fill, and the memory read channel stays idle.
+
+A tracker entry lives from the decision until its last command leaves. The approximate timeline of
+one write is shown below, in edges after acceptance of its first beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - 6
+     - Decision register. The entry is taken and TC_SNOOP is presented.
+   * - 8
+     - snp_req valid at the port and accepted.
+   * - 28, 29
+     - Snoop response beats accepted.
+   * - 31
+     - Both beats in a write-queue line, hs event to u_tag.
+   * - 32, 33
+     - TC_EVICT and TC_WRITE sent. The entry retires.
+
+An entry is held for about 28 cycles, and one write every 2 cycles needs 14 of them. With
+TRACKER_ENTRIES at 16 the tracker alone would allow one write every 1.75 cycles. With 8 entries the
+rate falls to one write every 3.5 cycles, as the specification states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Resource
+     - Use per write
+     - Load at one write per 2 cycles
+   * - I/O request channel
+     - 2 beats
+     - 100%
+   * - Tag and dirty macros
+     - 1 read and 1 write
+     - 100%
+   * - Tracker
+     - 1 entry for about 28 cycles
+     - 14 of 16 entries
+   * - Write buffer ports
+     - 2 beats written, 2 read
+     - 100% of each port
+   * - Write buffer slots
+     - 1 slot for about 36 cycles
+     - 18 of 32 slots
+   * - Snoop request channel
+     - 1 transfer
+     - 50%
+   * - Snoop response channel
+     - 2 beats
+     - 100%
+   * - Write queue
+     - 1 line for about 12 cycles
+     - 6 of 8 lines, plus the one kept free for requests
+   * - Memory write channel
+     - 2 beats
+     - 100%
+   * - Bank command channel
+     - 3 transfers (victim read, 2 write beats)
+     - 38% of each bank
+   * - Bank SRAM and return beats
+     - 2 accesses, 2 beats
+     - 25% of each bank
+
+The snoop data merges into the victim in the write queue and not in the bank, so a write costs its
+bank one victim read and one full-line write. Consecutive lines of the slice rotate over the four
+banks, and each bank sees one write every 8 cycles. A stream that stays in one bank (1 KB steps) is
+bound by that bank's command channel instead, at 3 transfers and therefore about 3 cycles per
+write. The specification's workload does not ask for that case, and the testbench reports it as a
+figure without a bound. The memory write channel has no slack in the workload, and each cycle in
+which mem_wr_ready is low costs the same time at the I/O port.
+
+Clocks, modes and reset
+=======================
+
+There is one clock, clk, shared with the fabric, and nothing is asynchronous. It runs at 1.0 GHz
+in the functional mode and at 100 MHz in scan shift. The clock uncertainty is 30 ps for setup and
+8 ps for hold. The modes are func (scan_en low) and shift (scan_en high), set by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 20 42
+
+   * - Ports
+     - Edge
+     - Delay outside the slice
+   * - ``io_``
+     - West
+     - 400 ps, input and output
+   * - ``cpu_``, ``snp_``, ``fab_``, rst_n
+     - North (``fab_`` also south)
+     - 500 ps, input and output
+   * - ``mem_``
+     - South
+     - 450 ps, input and output
+   * - ``scan_``
+     - East
+     - 40% of the period
+
+The clock enters at the centre of the north edge and runs down the channel between u_bank1 and
+u_bank2 to a root in the spine. The root feeds the top registers, the write-buffer macros and the
+clock pins of the five partitions. The insertion delay of each partition is taken from its routed
+run, and the top tree reaches that partition's pin earlier by the same amount, so that the
+registers on the two sides of a boundary see the clock within 30 ps. SRAM clock pins hang on the
+register tree.
+
+rst_n is synchronous and active low, and it is held low for at least 8 cycles. Each level
+registers it through RESET_STAGES (2) flops in slc_reset_pipe, and the top passes the raw rst_n
+port to the rst_n pin of each partition. All registers of the slice therefore leave reset on the
+same edge. Only control state is reset. The fabric link stages have no reset.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with SDFH flops in 32 chains of at most about 800 flops each. The chains
+are stitched by placement after the flops are swapped, and the macros are not in chains. In the RTL
+all scan_out bits are tied low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - scan_in and scan_out bits
+     - Chains
+     - Level
+   * - [9:0]
+     - 10
+     - Top
+   * - [10+4b +: 4]
+     - 4 each
+     - u_bank<b>, b = 0 to 3
+   * - [31:26]
+     - 6
+     - u_tag
+
+Clock gates are ICGx1 cells behind the slc_clock_gate wrapper, one per register group with a common
+enable (pseudo-LRU rows, tracker fields, write-queue lines, port data registers and the wide data
+registers of the bank). Their scan enable pin is tied to scan_en.
+
+Floorplan
+=========
+
+The die is about 399 x 285 um (1.40:1). The four banks stand in one row along the north edge, each
+about 94 x 180 um with its pin edge facing south. Below them runs the spine, 105 um tall, whose
+upper 15 um is a bus corridor under the whole bank row. Below the corridor lie, from west to east,
+the front end with the I/O pins, the hub with the memory pins on the south edge below it, the link
+stages, and u_tag (about 95 x 90 um) in the south-east corner. The west edge of u_tag faces the hub,
+so the lookup and command buses are short, and no bus between the front end and the hub crosses
+u_tag.
+
+The outline adds up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - Width of four banks of 94 um, three channels of about 6 um and about 2.5 um at each side
+     - 399 um
+   * - Height of a bank (180 um), the corridor (15 um) and u_tag (90 um)
+     - 285 um
+   * - Aspect ratio
+     - 1.40
+
+The channels between the banks are about 6 um, within the specification's 12 um for plain channels.
+The corridor is not a plain channel. It is the bus route of the bank row and carries repeaters.
+
+Bank
+----
+
+Each bank has two macro rows of four. In each row two facing pairs (MY and R0) each share a logic
+channel of about 13 um, so the bank has two channel columns. The west column holds the pairs of
+parts 0 and 1, one in each row, and the east column those of parts 2 and 3. The pins sit on the
+south edge on M4 and M5, with lanes 0 to 127 below the west column and lanes 128 to 255 below the
+east column. The upper row is reached on M5, which is free over the macros because they block M1 to
+M4 only.
+
+Tag partition
+-------------
+
+The three macros of u_tag stand in a row on its east side, each with its pin edge facing west and
+with an access channel of about 4 um between neighbours. The logic occupies the west part of the
+partition, next to its signal pins, which are all on the west edge facing the hub.
+
+Partition sizes
+---------------
+
+The outlines follow from the macros and from the starting utilization of the specification, 53% in
+the banks and 54% in u_tag, counted over the area that the macros and their halos leave. The plan
+uses a 1 um halo on each macro edge that faces logic. A fakeram_256x128 is 16.72 x 84 um
+(1,404 um²).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - slc_bank
+     - slc_tag
+   * - Width
+     - 2 x (16.72 + 13 + 16.72) = 92.9, so about 94 um
+     - 36 logic + 3 x 16.72 + 2 x 4, so about 95 um
+   * - Height
+     - 2 x 84 + band and margins, about 180 um
+     - 84 + margins, about 90 um
+   * - Outline area
+     - 16,920 um²
+     - 8,550 um²
+   * - Macros
+     - 8, 11,236 um²
+     - 3, 4,213 um²
+   * - Halos
+     - about 800 um²
+     - about 350 um²
+   * - Area left for cells
+     - about 4,880 um²
+     - about 3,990 um²
+   * - Cell area at the starting utilization
+     - 53%, about 2,590 um²
+     - 54%, about 2,150 um²
+   * - Average cell area at the estimate
+     - 20,000 cells, 0.13 um²
+     - 19,000 cells, 0.11 um²
+
+The tag outline is the tighter of the two, and it is the first one to recheck against the
+synthesized area. Both outlines are fixed at RTL freeze from the synthesized areas.
+
+The top holds its own cells and the four write-buffer macros (8.36 x 28 um each) in the area that
+the partitions leave, about 37,500 um² with the corridor and the channels. About 8,200 flops and
+some 9,000 other cells come to about 4,500 um². The spine therefore has room for repeaters, and
+the port registers can sit close to their pins.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - Layers
+   * - West
+     - ``io_``, on the spine
+     - M4 and M6
+   * - North
+     - ``cpu_`` over u_bank0 and u_bank1, clk and rst_n at the centre, fab_s_in and fab_n_out over
+       u_bank2, ``snp_`` over u_bank3
+     - M7
+   * - South
+     - ``mem_`` below the hub, fab_s_out and fab_n_in straight below their north pins
+     - M5 and M7
+   * - East
+     - ``scan_``, on the spine
+     - M4 and M6
+
+Each link keeps its bit order along both edges and runs straight down on M7 over u_bank2. Its two
+register stages sit in the spine under the crossing. The 600 link wires take about 40% of the
+1,470 M7 tracks over u_bank2.
+
+The partitions route on M1 to M5 and the top routes signals up to M7. M8 and M9 carry power. Over
+the banks M6 carries only the via stacks of the grid, and M7 carries the vertical port buses and the
+via stacks. Over u_tag the top may also route signals on M6 between the via stacks.
+
+The corridor holds 312 M4 and 234 M6 tracks, 546 in all. At the west edge of u_tag it would have
+to carry the two buses of u_bank3 (563 wires) and the snoop response (272 wires), about 835 wires
+in all. The snoop response and about 150 wires of the u_bank3 buses are therefore routed on M6 over
+u_tag, which leaves about 410 wires in the corridor at that point.
+
+Bus plan
+========
+
+This is the first cut. The worst flat slack of each bus is added from the first flat timing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 13 27 16 20
+
+   * - Bus
+     - Wires
+     - Route
+     - Layers
+     - Stations and repeaters
+   * - Bank command and write data, per bank
+     - 291
+     - Hub to the south pins of the bank through the corridor
+     - M4 and M6, M5 up to the pins
+     - No station, repeaters in the corridor
+   * - Bank return, per bank
+     - 272
+     - Bank to hub through the corridor
+     - M4 and M6
+     - No station, repeaters in the corridor
+   * - Lookup and events into u_tag
+     - 122
+     - Front end and hub to the west edge of u_tag, in the spine
+     - M4 and M6
+     - No station
+   * - Commands out of u_tag
+     - 95
+     - West edge of u_tag to the hub, in the spine
+     - M4 and M6
+     - No station
+   * - I/O port
+     - 317 in, 266 out
+     - West edge to the front end
+     - M4 and M6
+     - Port registers
+   * - CPU port
+     - 320 in, 266 out
+     - North edge over u_bank0 and u_bank1, down to the front end
+     - M7, then M4 and M6
+     - Port registers
+   * - Snoop port
+     - 51 out, 272 in
+     - North edge over u_bank3, then over u_tag to the hub
+     - M7, then M6
+     - Port registers
+   * - Memory port
+     - 378 out, 266 in
+     - South edge below the hub
+     - M5 and M7
+     - Port registers
+   * - Fabric links
+     - 2 x 300
+     - North edge over u_bank2 to the south edge
+     - M7
+     - The two link stages
+
+Power
+=====
+
+M8 and M9 carry the top grid across the die. Each partition has M1 rails and M4 and M5 straps, and
+its M5 straps are its supply pins. The top reaches them with M6 and M7 via stacks under each M8
+strap. The feed points stand for the bump grid of the SoC. Each rail has one point on its M9
+straps under each 16 um pad on a 50 um pitch, and the VDD and VSS pads are offset by 25 um. This
+gives about 45 feed points on each rail.
+
+The specification allows a static IR drop of 3% per rail (about 19 mV at 0.63 V). Because the drops
+of the two levels add, 2.0% is given to the top, from the feed points to the partition pins and the
+top cells, and 1.0% to each partition, from its pins to its cells and macros. Each fakeram_256x128
+counts as 3 mW and each fakeregfile_64x64 as 1 mW. The macros of one bank draw 24 mW and those of
+the whole slice 109 mW.
+
+Sizing
+======
+
+TRACKER_ENTRIES is the sizing parameter. It is 16, and the specification accepts 8 to 24. It lives
+in the package, because a hardened block is instantiated without parameter overrides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Constant
+     - Value
+     - Sets
+   * - TRACKER_ENTRIES
+     - 16
+     - Tracker entries and snoop ids
+   * - WB_SLOTS
+     - 32
+     - Write-buffer slots of two beats
+   * - WQ_LINES
+     - 8
+     - Write-queue lines
+   * - CPU_READS
+     - 8
+     - CPU read commands with data outstanding
+   * - RTAG_W
+     - 12
+     - Width of the bank routing tag
+   * - RESET_STAGES
+     - 2
+     - Reset flops at each level
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Level
+     - Cells each
+     - Note
+   * - slc_bank, four copies
+     - 20,000
+     - 80,000 in all
+   * - slc_tag
+     - 19,000
+     -
+   * - slc, own cells
+     - 14,000
+     - The plan expects about 17,000
+   * - Slice
+     - 113,000
+     - About 116,000 with the plan's top
+
+The specification estimates the top at 14,000 cells. Its port registers (about 2,100 flops), link
+stages (1,200 flops) and write queue (about 4,900 flops) come to about 8,200 flops before hold
+buffers and muxes, so the plan expects nearer 17,000. The first synthesis settles it.
+
+Partition port budgets
+======================
+
+The budgets of the partition ports are derived from the top paths that cross each boundary. They
+are filled in from the first placement of the top with the partition abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Ports
+     - Partition share
+     - Top share
+   * - u_tag decision register through the hub bank mux to the u_bank input register
+     - ``tc_*`` out, ``cmd_*`` in
+     - to be filled from the first placement
+     - to be filled from the first placement
+   * - u_bank output register through the hub return mux to the port output register
+     - ``rsp_*`` out
+     - to be filled from the first placement
+     - to be filled from the first placement
+   * - Front end and hub registers to the u_tag input register
+     - ``lk_*``, ``hs_*``, ``hf_*``, hc_cpu_done, tc_ready in
+     - to be filled from the first placement
+     - to be filled from the first placement
+   * - u_tag registers to the front end and hub registers
+     - lk_ready, init_done, ``tc_*`` out
+     - to be filled from the first placement
+     - to be filled from the first placement
+   * - u_bank queue state to the hub arbiter, hub to the u_bank return stage
+     - cmd_ready out, rsp_ready in
+     - to be filled from the first placement
+     - to be filled from the first placement
+   * - rst_n port to the first reset flop of each partition
+     - rst_n in
+     - to be filled from the first placement
+     - to be filled from the first placement
