@@ -37,16 +37,16 @@ finish_steps() {
 # Lock, design, bench and mutants at the top; the partitions are tested where they stand
 start_step lock signoff lock
 start_step bench_slc signoff run signoff/slc.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_slc
-start_step flow_bank make ci-flow
+start_step flow_bank make ci-flow flow-synth-slc_tag flow-synth-slc
 finish_steps lock bench_slc flow_bank
 
 start_step bench_slc_tag signoff run signoff/slc_tag.toml --only lock,design,bench -j 2 --out build/ci/signoff_slc_tag
 start_step bench_slc_bank signoff run signoff/slc_bank.toml --only lock,design,bench -j 2 --out build/ci/signoff_slc_bank
-start_step early_slc_bank signoff run signoff/slc_bank.toml --early build/slc_bank/3_place.odb -j 2 --out build/ci/early_slc_bank
+start_step early_slc_bank signoff run signoff/slc_bank.toml --early build/slc_bank/4_3_chains.odb -j 2 --out build/ci/early_slc_bank
 start_step early_slc_tag signoff run signoff/slc_tag.toml --early build/slc_tag/1_synth.v -j 2 --out build/ci/early_slc_tag
 start_step early_slc signoff run signoff/slc.toml --early build/slc/1_synth.v -j 2 --out build/ci/early_slc
-start_step floorplan_slc_bank openroad -python -exit scripts/check_floorplan.py slc_bank build/slc_bank/3_place.odb
-finish_steps bench_slc_tag bench_slc_bank early_slc_bank early_slc_tag early_slc floorplan_slc_bank
+start_step floorplan_bad make flow-check-bad
+finish_steps bench_slc_tag bench_slc_bank early_slc_bank early_slc_tag early_slc floorplan_bad
 
 if [ -n "$failures" ]; then
   echo "CI: failed:$failures"

@@ -1,0 +1,997 @@
+// Hub
+
+module slc_hub import slc_pkg::*; (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          init_done,
+
+  input  logic                          tc_valid,
+  output logic                          tc_ready,
+  input  logic [3:0]                    tc_kind,
+  input  logic [ADDR_W-1:6]             tc_addr,
+  input  logic [2:0]                    tc_way,
+  input  logic [LINE_DWORDS-1:0]        tc_mask,
+  input  logic [3:0]                    tc_bytes,
+  input  logic                          tc_sub,
+  input  logic [SLOT_W-1:0]             tc_slot,
+  input  logic [WQ_W-1:0]               tc_line,
+  input  logic                          tc_snooped,
+  input  logic                          tc_dest,
+  input  logic [ID_W-1:0]               tc_id,
+  input  logic [1:0]                    tc_core,
+  input  logic [CORES-1:0]              tc_cores,
+  input  logic                          tc_single,
+  input  logic                          tc_beat,
+  input  logic                          tc_respond,
+  input  logic [ENTRY_W-1:0]            tc_entry,
+
+  output logic                          hs_valid,
+  output logic [ENTRY_W-1:0]            hs_entry,
+  output logic [WQ_W-1:0]               hs_line,
+  output logic [LINE_DWORDS-1:0]        hs_strb,
+  output logic                          hf_valid,
+  output logic [ENTRY_W-1:0]            hf_entry,
+  output logic                          hc_cpu_done,
+
+  output logic [3:0]                    cmd_valid,
+  input  logic [3:0]                    cmd_ready,
+  output logic [3:0]                    cmd_write,
+  output logic [3:0][7:0]               cmd_row,
+  output logic [3:0]                    cmd_group,
+  output logic [3:0]                    cmd_beat,
+  output logic [3:0]                    cmd_last,
+  output logic [3:0][BEAT_DWORDS-1:0]   cmd_strb,
+  output logic [3:0][BEAT_W-1:0]        cmd_data,
+  output logic [3:0]                    cmd_single,
+  output logic [3:0][RTAG_W-1:0]        cmd_rtag,
+
+  input  logic [3:0]                    rsp_valid,
+  output logic [3:0]                    rsp_ready,
+  input  logic [3:0][BEAT_W-1:0]        rsp_data,
+  input  logic [3:0]                    rsp_beat,
+  input  logic [3:0]                    rsp_last,
+  input  logic [3:0][RTAG_W-1:0]        rsp_rtag,
+
+  output logic                          wb_read_valid,
+  output logic [5:0]                    wb_read_addr,
+  input  logic [BEAT_W-1:0]             wb_read_data,
+  output logic [WB_SLOTS-1:0]           slot_release,
+
+  output logic [3:0]                    bank_io_valid,
+  output logic [3:0]                    bank_cpu_valid,
+  output logic [3:0]                    bank_last,
+  output logic [3:0][ID_W-1:0]          bank_id,
+  output logic [3:0][2:0]               bank_index,
+  input  logic [3:0]                    bank_io_grant,
+  input  logic [3:0]                    bank_cpu_grant,
+
+  output logic                          mem_io_valid,
+  output logic                          mem_cpu_valid,
+  output logic                          mem_last,
+  output logic [ID_W-1:0]               mem_id,
+  output logic [BEAT_W-1:0]             mem_data,
+  input  logic                          mem_io_grant,
+  input  logic                          mem_cpu_grant,
+
+  output logic                          ack_io_valid,
+  output logic [ID_W-1:0]               ack_io_id,
+  input  logic                          ack_io_grant,
+  output logic                          ack_cpu_valid,
+  output logic [ID_W-1:0]               ack_cpu_id,
+  input  logic                          ack_cpu_grant,
+
+  input  logic                          cpu_done,
+  input  logic [2:0]                    cpu_done_index,
+
+  output logic                          snp_req_valid,
+  input  logic                          snp_req_ready,
+  output logic [ADDR_W-1:0]             snp_req_addr,
+  output logic [CORES-1:0]              snp_req_cores,
+  output logic [SNOOP_ID_W-1:0]         snp_req_id,
+
+  input  logic                          snp_rsp_valid,
+  output logic                          snp_rsp_ready,
+  input  logic [SNOOP_ID_W-1:0]         snp_rsp_id,
+  input  logic                          snp_rsp_last,
+  input  logic [BEAT_W-1:0]             snp_rsp_data,
+  input  logic [BEAT_DWORDS-1:0]        snp_rsp_strb,
+
+  output logic                          mem_rd_valid,
+  input  logic                          mem_rd_ready,
+  output logic [ADDR_W-1:0]             mem_rd_addr,
+  output logic [ID_W-1:0]               mem_rd_id,
+
+  output logic                          mem_wr_valid,
+  input  logic                          mem_wr_ready,
+  output logic [ADDR_W-1:0]             mem_wr_addr,
+  output logic                          mem_wr_last,
+  output logic [BEAT_W-1:0]             mem_wr_data,
+  output logic [4*BEAT_DWORDS-1:0]      mem_wr_strb,
+
+  input  logic                          mem_rsp_valid,
+  output logic                          mem_rsp_ready,
+  input  logic [ID_W-1:0]               mem_rsp_id,
+  input  logic                          mem_rsp_last,
+  input  logic [BEAT_W-1:0]             mem_rsp_data
+);
+
+  // Memory reads in flight, one id each
+  localparam int READS = 16;
+  localparam int READ_W = 4;
+
+  // Bank return routing tag: route, spare bit, CPU read entry, response id
+  localparam logic [1:0] ROUTE_IO = 2'd0;
+  localparam logic [1:0] ROUTE_CPU = 2'd1;
+  localparam logic [1:0] ROUTE_WQ = 2'd2;
+
+  typedef struct packed {
+    logic [3:0]             kind;
+    logic [LINE_ADDR_W-1:0] addr;
+    logic [2:0]             way;
+    logic [LINE_DWORDS-1:0] mask;
+    logic [3:0]             bytes;
+    logic                   sub;
+    logic [SLOT_W-1:0]      slot;
+    logic [WQ_W-1:0]        line;
+    logic                   snooped;
+    logic                   dest;
+    logic [ID_W-1:0]        id;
+    logic [CORES-1:0]       cores;
+    logic                   single;
+    logic                   beat;
+    logic                   respond;
+    logic [ENTRY_W-1:0]     entry;
+    logic [2:0]             index;
+  } command_t;
+
+  typedef struct packed {
+    logic                   fill;
+    logic [1:0]             bank;
+    logic [7:0]             row;
+    logic                   group;
+    logic [LINE_DWORDS-1:0] mask;
+    logic [ENTRY_W-1:0]     entry;
+    logic                   respond;
+    logic                   dest;
+    logic [ID_W-1:0]        id;
+    logic [2:0]             index;
+    logic                   single;
+    logic                   beat;
+  } read_t;
+
+  localparam int COMMAND_W = $bits(command_t);
+  localparam int MRSP_W = ID_W + 1 + BEAT_W;
+
+  // Pick the first requester at or after the pointer, returning found and index
+  function automatic logic [3:0] round_robin(input logic [7:0] requests, input logic [2:0] pointer);
+    logic [3:0] result;
+    logic [2:0] candidate;
+    result = '0;
+    for (int i = 7; i >= 0; i--) begin
+      candidate = pointer + 3'(i);
+      if (requests[candidate]) begin
+        result = {1'b1, candidate};
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [RTAG_W-1:0] port_rtag(input logic dest, input logic [2:0] index, input logic [ID_W-1:0] id);
+    return {dest ? ROUTE_CPU : ROUTE_IO, 1'b0, index, id};
+  endfunction
+
+  // Command intake
+  logic                   tc_ready_q;
+  logic                   tc_take;
+  logic [1:0]             tc_bank;
+  logic                   tc_tracked;
+  command_t               incoming;
+  logic [3:0]             bypass;
+  logic [3:0]             push;
+  logic [3:0]             pop;
+  logic [3:0]             room_next;
+  logic [3:0]             head_valid;
+  logic [COMMAND_W-1:0]   head_bits [4];
+  command_t               head [4];
+  logic [3:0]             started_q;
+
+  // CPU read responses inside the slice
+  logic [CPU_READS-1:0]                  cpu_valid_q;
+  logic [CPU_READS-1:0][LINE_ADDR_W-1:0] cpu_addr_q;
+  logic [CPU_READS-1:0][1:0]             cpu_core_q;
+  logic [2:0]                            cpu_free;
+  logic                                  hc_cpu_done_q;
+
+  // Bank port ownership
+  logic [3:0]             fill_want;
+  logic [3:0]             fill_lock;
+  logic [3:0]             fill_own;
+  logic [3:0]             head_lock;
+  logic [3:0]             head_may;
+  logic [3:0]             fill_busy_q;
+  logic [3:0]             fread_valid_q;
+  logic [3:0][7:0]        fread_row_q;
+  logic [3:0]             fread_group_q;
+  logic [3:0]             fread_single_q;
+  logic [3:0]             fread_beat_q;
+  logic [3:0][RTAG_W-1:0] fread_rtag_q;
+  logic [3:0]             fill_fire;
+  logic [3:0]             fill_write_fire;
+
+  // Head decode
+  logic [3:0]             kind_read;
+  logic [3:0]             kind_evict;
+  logic [3:0]             kind_write;
+  logic [3:0]             kind_memwr;
+  logic [3:0]             kind_snpwr;
+  logic [3:0]             kind_memrd;
+  logic [3:0]             kind_ack;
+  logic [3:0]             kind_snoop;
+  logic [3:0][7:0]        head_row;
+  logic [3:0]             head_group;
+  logic [3:0]             read_fire;
+  logic [3:0]             evict_empty;
+  logic [3:0]             evict_drop;
+  logic [3:0]             ack_fire;
+
+  // Start arbiter for buffer reads and write-queue lines
+  logic [3:0]             start_request;
+  logic [3:0]             start_grant;
+  logic                   start_found;
+  logic [1:0]             start_bank;
+  logic [2:0]             start_pointer_q;
+  logic                   engine_free;
+
+  // Write-buffer read engine
+  logic                   eng_valid_q;
+  logic [1:0]             eng_bank_q;
+  logic                   eng_beat_q;
+  logic                   eng_wq_q;
+  logic [WQ_W-1:0]        eng_line_q;
+  command_t               eng_head;
+  logic                   eng_start;
+  logic                   eng_deliver;
+  logic                   eng_done;
+  logic                   eng_wq_grant;
+
+  // Snoop data to banks
+  logic                   snw_active_q;
+  logic [1:0]             snw_bank_q;
+  logic [2:0]             snw_pointer_q;
+  logic [3:0]             snw_empty;
+  logic [3:0]             snw_drop;
+  logic [3:0]             snw_request;
+  logic                   snw_found;
+  logic [1:0]             snw_bank;
+  logic                   snw_read_valid;
+  logic                   snw_read_grant;
+  logic [BEAT_W-1:0]      wq_read_data;
+  logic                   snw_fire;
+  logic                   snw_beat;
+
+  // Memory reads
+  logic [3:0]             mrd_request;
+  logic                   mrd_found;
+  logic [1:0]             mrd_bank;
+  logic [2:0]             mrd_pointer_q;
+  logic                   mrd_check_hit;
+  logic                   mrd_fire;
+  logic                   mrd_valid_q;
+  logic [ADDR_W-1:0]      mrd_addr_q;
+  logic [READ_W-1:0]      mrd_id_q;
+  logic [READS-1:0]       read_valid_q;
+  read_t                  read_table_q [READS];
+  logic                   read_free_found;
+  logic [READ_W-1:0]      read_free;
+  read_t                  read_new;
+
+  // Memory responses
+  logic                   mrsp_valid;
+  logic                   mrsp_pop;
+  logic [MRSP_W-1:0]      mrsp_head;
+  logic [ID_W-1:0]        mrsp_id;
+  logic                   mrsp_last;
+  logic [BEAT_W-1:0]      mrsp_data;
+  logic                   mrsp_beat_q;
+  read_t                  mrsp_read;
+  logic                   mrsp_fill;
+  logic                   mrsp_drop;
+  logic                   mrsp_port_pop;
+  logic                   hf_valid_q;
+  logic [ENTRY_W-1:0]     hf_entry_q;
+
+  // Snoop requests
+  logic [3:0]             snp_request;
+  logic                   snp_found;
+  logic [1:0]             snp_bank;
+  logic [2:0]             snp_pointer_q;
+  logic                   snp_conflict;
+  logic                   snp_fire;
+  logic                   snp_valid_q;
+  logic [ADDR_W-1:0]      snp_addr_q;
+  logic [CORES-1:0]       snp_cores_q;
+  logic [SNOOP_ID_W-1:0]  snp_id_q;
+
+  // Acknowledgements
+  logic [3:0]             ack_pend_q;
+  logic [3:0]             ack_dest_q;
+  logic [3:0][ID_W-1:0]   ack_id_q;
+  logic [3:0]             ack_set;
+  logic [3:0]             ack_clear;
+  logic [2:0]             ack_io_pointer_q;
+  logic [2:0]             ack_cpu_pointer_q;
+  logic [3:0]             ack_io_pick;
+  logic [3:0]             ack_cpu_pick;
+
+  // Write queue ports
+  logic                   alloc_ok;
+  logic [WQ_W-1:0]        alloc_line;
+  logic                   alloc_take;
+  logic                   mark_valid;
+  logic [WQ_W-1:0]        mark_line;
+  logic [LINE_ADDR_W-1:0] mark_addr;
+  logic [LINE_DWORDS-1:0] mark_mask;
+  logic                   mark_sub;
+  logic [3:0]             mark_bytes;
+  logic [WQ_LINES-1:0]    release_lines;
+  logic [WQ_LINES-1:0][LINE_DWORDS-1:0] snoop_masks;
+  logic [3:0]             victim;
+  logic [4:0]             wq_request;
+  logic [3:0]             wq_pick;
+  logic [4:0]             wq_grant;
+  logic [2:0]             wq_pointer_q;
+  logic                   wq_write_valid;
+  logic [WQ_W-1:0]        wq_write_line;
+  logic                   wq_write_beat;
+  logic [BEAT_W-1:0]      wq_write_data;
+
+  // Take a command when every bank queue has room
+  assign tc_take = tc_valid && tc_ready_q;
+  assign tc_bank = tc_addr[9:8];
+  assign tc_tracked = tc_dest == DEST_CPU && (tc_kind == TC_READ || (tc_kind == TC_FILL && tc_respond));
+
+  always_comb begin
+    incoming.kind = tc_kind;
+    incoming.addr = tc_addr;
+    incoming.way = tc_way;
+    incoming.mask = tc_mask;
+    incoming.bytes = tc_bytes;
+    incoming.sub = tc_sub;
+    incoming.slot = tc_slot;
+    incoming.line = tc_line;
+    incoming.snooped = tc_snooped;
+    incoming.dest = tc_dest;
+    incoming.id = tc_id;
+    incoming.cores = tc_cores;
+    incoming.single = tc_single;
+    incoming.beat = tc_beat;
+    incoming.respond = tc_respond;
+    incoming.entry = tc_entry;
+    incoming.index = cpu_free;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tc_ready_q <= 1'b0;
+    end else begin
+      tc_ready_q <= init_done && (room_next == 4'hF);
+    end
+  end
+
+  assign tc_ready = tc_ready_q;
+
+  // Send an uncontended read straight to an idle bank
+  for (genvar b = 0; b < 4; b++) begin : g_queue
+    assign bypass[b] = tc_take && tc_kind == TC_READ && tc_bank == 2'(b) && !head_valid[b] && head_may[b] && cmd_ready[b];
+    assign push[b] = tc_take && tc_bank == 2'(b) && !bypass[b];
+
+    slc_hub_queue #(
+      .WIDTH (COMMAND_W)
+    ) u_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (push[b]),
+      .push_data  (incoming),
+      .pop        (pop[b]),
+      .head_valid (head_valid[b]),
+      .head_data  (head_bits[b]),
+      .room_next  (room_next[b])
+    );
+
+    assign head[b] = command_t'(head_bits[b]);
+  end
+
+  // Track CPU read responses until their last beat leaves
+  always_comb begin
+    cpu_free = '0;
+    for (int i = CPU_READS - 1; i >= 0; i--) begin
+      if (!cpu_valid_q[i]) begin
+        cpu_free = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpu_valid_q <= '0;
+      hc_cpu_done_q <= 1'b0;
+    end else begin
+      if (cpu_done) begin
+        cpu_valid_q[cpu_done_index] <= 1'b0;
+      end
+      if (tc_take && tc_tracked) begin
+        cpu_valid_q[cpu_free] <= 1'b1;
+      end
+      hc_cpu_done_q <= cpu_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tc_take && tc_tracked) begin
+      cpu_addr_q[cpu_free] <= tc_addr;
+      cpu_core_q[cpu_free] <= tc_core;
+    end
+  end
+
+  assign hc_cpu_done = hc_cpu_done_q;
+
+  // Decode the queue heads
+  for (genvar b = 0; b < 4; b++) begin : g_head
+    assign kind_read[b] = head_valid[b] && head[b].kind == TC_READ;
+    assign kind_evict[b] = head_valid[b] && head[b].kind == TC_EVICT;
+    assign kind_write[b] = head_valid[b] && head[b].kind == TC_WRITE;
+    assign kind_memwr[b] = head_valid[b] && head[b].kind == TC_MEMWR;
+    assign kind_snpwr[b] = head_valid[b] && head[b].kind == TC_SNPWR;
+    assign kind_memrd[b] = head_valid[b] && (head[b].kind == TC_FILL || head[b].kind == TC_MEMRD);
+    assign kind_ack[b] = head_valid[b] && head[b].kind == TC_ACK;
+    assign kind_snoop[b] = head_valid[b] && head[b].kind == TC_SNOOP;
+    assign head_row[b] = {head[b].addr[9:4], head[b].way[1:0]};
+    assign head_group[b] = head[b].way[2];
+
+    // Share the bank port between fills and the queue head
+    assign fill_want[b] = fread_valid_q[b] || (mrsp_valid && mrsp_fill && mrsp_read.bank == 2'(b));
+    assign fill_lock[b] = fill_busy_q[b] || fread_valid_q[b];
+    assign head_lock[b] = (eng_valid_q && !eng_wq_q && eng_bank_q == 2'(b) && eng_beat_q) || (snw_active_q && snw_bank_q == 2'(b));
+    assign fill_own[b] = fill_want[b] && !head_lock[b];
+    assign head_may[b] = !fill_lock[b] && !fill_own[b];
+    assign fill_fire[b] = fill_own[b] && cmd_ready[b];
+    assign fill_write_fire[b] = fill_fire[b] && !fread_valid_q[b];
+
+    assign read_fire[b] = kind_read[b] && head_may[b] && cmd_ready[b];
+
+    // Drop evictions and snoop writes that carry no dirty dword
+    assign evict_empty[b] = (head[b].mask | (head[b].snooped ? snoop_masks[head[b].line] : '0)) == '0;
+    assign evict_drop[b] = kind_evict[b] && evict_empty[b];
+    assign snw_empty[b] = snoop_masks[head[b].line] == '0;
+    assign snw_drop[b] = kind_snpwr[b] && snw_empty[b];
+
+    assign ack_fire[b] = kind_ack[b] && (!head[b].respond || !ack_pend_q[b]);
+
+    assign start_request[b] = !started_q[b] && (
+        (kind_write[b] && engine_free && (!head[b].respond || !ack_pend_q[b]))
+     || (kind_memwr[b] && engine_free && alloc_ok && (!head[b].respond || !ack_pend_q[b]))
+     || (kind_evict[b] && !evict_empty[b] && head_may[b] && cmd_ready[b] && (head[b].snooped || alloc_ok)));
+
+    assign snw_request[b] = kind_snpwr[b] && !snw_empty[b] && head_may[b] && cmd_ready[b];
+    assign mrd_request[b] = kind_memrd[b];
+    assign snp_request[b] = kind_snoop[b];
+  end
+
+  // Pick one start a cycle
+  always_comb begin
+    logic [3:0] pick;
+    pick = round_robin({4'd0, start_request}, start_pointer_q);
+    start_found = pick[3];
+    start_bank = pick[1:0];
+    start_grant = start_found ? (4'b0001 << start_bank) : 4'b0000;
+  end
+
+  assign eng_start = start_found && (head[start_bank].kind == TC_WRITE || head[start_bank].kind == TC_MEMWR);
+
+  // Claim a write-queue line and make it memory-bound
+  assign alloc_take = start_found && (head[start_bank].kind == TC_MEMWR || (head[start_bank].kind == TC_EVICT && !head[start_bank].snooped));
+  assign mark_valid = start_found && (head[start_bank].kind == TC_MEMWR || head[start_bank].kind == TC_EVICT);
+  assign mark_line = (head[start_bank].kind == TC_EVICT && head[start_bank].snooped) ? head[start_bank].line : alloc_line;
+  assign mark_addr = head[start_bank].addr;
+  assign mark_mask = head[start_bank].mask;
+  assign mark_sub = head[start_bank].kind == TC_MEMWR && head[start_bank].sub;
+  assign mark_bytes = head[start_bank].bytes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pointer_q <= '0;
+      started_q <= '0;
+    end else begin
+      if (start_found) begin
+        start_pointer_q <= {1'b0, start_bank} + 3'd1;
+      end
+      started_q <= (started_q | (eng_start ? start_grant : 4'b0000)) & ~pop;
+    end
+  end
+
+  // Read write-buffer beats for bank writes and memory writes
+  // The register file output holds its word until the next read, so a beat that its consumer refuses waits there.
+  assign eng_head = head[eng_bank_q];
+  assign eng_deliver = eng_valid_q && (eng_wq_q ? eng_wq_grant : (head_may[eng_bank_q] && cmd_ready[eng_bank_q]));
+  assign eng_done = eng_deliver && eng_beat_q;
+  assign engine_free = !eng_valid_q || eng_done;
+
+  assign wb_read_valid = eng_start || (eng_deliver && !eng_beat_q);
+  assign wb_read_addr = eng_start ? {head[start_bank].slot, 1'b0} : {eng_head.slot, 1'b1};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_valid_q <= 1'b0;
+      eng_beat_q <= 1'b0;
+    end else if (eng_start) begin
+      eng_valid_q <= 1'b1;
+      eng_beat_q <= 1'b0;
+    end else if (eng_deliver) begin
+      eng_valid_q <= !eng_beat_q;
+      eng_beat_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eng_start) begin
+      eng_bank_q <= start_bank;
+      eng_wq_q <= head[start_bank].kind == TC_MEMWR;
+      eng_line_q <= alloc_line;
+    end
+  end
+
+  // Pick a bank for snoop data, finishing the second beat first
+  always_comb begin
+    logic [3:0] pick;
+    pick = round_robin({4'd0, snw_request}, snw_pointer_q);
+    if (snw_active_q) begin
+      snw_found = snw_request[snw_bank_q];
+      snw_bank = snw_bank_q;
+    end else begin
+      snw_found = pick[3];
+      snw_bank = pick[1:0];
+    end
+  end
+
+  assign snw_read_valid = snw_found;
+  assign snw_beat = snw_active_q;
+  assign snw_fire = snw_read_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snw_active_q <= 1'b0;
+      snw_bank_q <= '0;
+      snw_pointer_q <= '0;
+    end else if (snw_fire) begin
+      snw_active_q <= !snw_beat;
+      snw_bank_q <= snw_bank;
+      snw_pointer_q <= {1'b0, snw_bank} + 3'd1;
+    end
+  end
+
+  // Issue memory reads after the same-line check
+  always_comb begin
+    logic [3:0] pick;
+    pick = round_robin({4'd0, mrd_request}, mrd_pointer_q);
+    mrd_found = pick[3];
+    mrd_bank = pick[1:0];
+  end
+
+  always_comb begin
+    read_free_found = 1'b0;
+    read_free = '0;
+    for (int i = READS - 1; i >= 0; i--) begin
+      if (!read_valid_q[i]) begin
+        read_free_found = 1'b1;
+        read_free = READ_W'(i);
+      end
+    end
+  end
+
+  assign mrd_fire = mrd_found && !mrd_check_hit && read_free_found && (!mrd_valid_q || mem_rd_ready);
+
+  always_comb begin
+    read_new.fill = head[mrd_bank].kind == TC_FILL;
+    read_new.bank = mrd_bank;
+    read_new.row = head_row[mrd_bank];
+    read_new.group = head_group[mrd_bank];
+    read_new.mask = head[mrd_bank].mask;
+    read_new.entry = head[mrd_bank].entry;
+    read_new.respond = head[mrd_bank].respond;
+    read_new.dest = head[mrd_bank].dest;
+    read_new.id = head[mrd_bank].id;
+    read_new.index = head[mrd_bank].index;
+    read_new.single = head[mrd_bank].single;
+    read_new.beat = head[mrd_bank].beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mrd_valid_q <= 1'b0;
+      mrd_pointer_q <= '0;
+      read_valid_q <= '0;
+    end else begin
+      if (mrd_fire) begin
+        mrd_valid_q <= 1'b1;
+      end else if (mem_rd_ready) begin
+        mrd_valid_q <= 1'b0;
+      end
+      if (mrd_found) begin
+        mrd_pointer_q <= {1'b0, mrd_bank} + 3'd1;
+      end
+      if (mrsp_pop && mrsp_beat_q) begin
+        read_valid_q[mrsp_id[READ_W-1:0]] <= 1'b0;
+      end
+      if (mrd_fire) begin
+        read_valid_q[read_free] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mrd_fire) begin
+      mrd_addr_q <= {head[mrd_bank].addr, 6'd0};
+      mrd_id_q <= read_free;
+      read_table_q[read_free] <= read_new;
+    end
+  end
+
+  assign mem_rd_valid = mrd_valid_q;
+  assign mem_rd_addr = mrd_addr_q;
+  assign mem_rd_id = ID_W'(mrd_id_q);
+
+  // Memory response input
+  slc_front_skid #(
+    .WIDTH (MRSP_W)
+  ) u_mrsp_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (init_done),
+    .in_valid  (mem_rsp_valid),
+    .in_ready  (mem_rsp_ready),
+    .in_data   ({mem_rsp_id, mem_rsp_last, mem_rsp_data}),
+    .out_valid (mrsp_valid),
+    .out_ready (mrsp_pop),
+    .out_data  (mrsp_head)
+  );
+
+  assign {mrsp_id, mrsp_last, mrsp_data} = mrsp_head;
+  assign mrsp_read = read_table_q[mrsp_id[READ_W-1:0]];
+  assign mrsp_fill = mrsp_read.fill;
+
+  // Route uncached data to its port, dropping the beat a single-beat read does not want
+  assign mrsp_drop = mrsp_read.single && (mrsp_beat_q != mrsp_read.beat);
+  assign mem_io_valid = mrsp_valid && !mrsp_fill && !mrsp_drop && mrsp_read.dest == DEST_IO;
+  assign mem_cpu_valid = mrsp_valid && !mrsp_fill && !mrsp_drop && mrsp_read.dest == DEST_CPU;
+  assign mem_last = mrsp_read.single || mrsp_beat_q;
+  assign mem_id = mrsp_read.id;
+  assign mem_data = mrsp_data;
+  assign mrsp_port_pop = mrsp_valid && !mrsp_fill && (mrsp_drop || mem_io_grant || mem_cpu_grant);
+  assign mrsp_pop = mrsp_port_pop || (fill_write_fire != 4'b0000);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mrsp_beat_q <= 1'b0;
+      fill_busy_q <= '0;
+      fread_valid_q <= '0;
+      hf_valid_q <= 1'b0;
+    end else begin
+      if (mrsp_pop) begin
+        mrsp_beat_q <= !mrsp_last;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (fill_write_fire[b]) begin
+          fill_busy_q[b] <= !mrsp_beat_q;
+        end
+        if (fill_write_fire[b] && mrsp_beat_q) begin
+          fread_valid_q[b] <= mrsp_read.respond;
+        end else if (fill_fire[b]) begin
+          fread_valid_q[b] <= 1'b0;
+        end
+      end
+      hf_valid_q <= (fill_write_fire != 4'b0000) && mrsp_beat_q;
+    end
+  end
+
+  // Hold the read that follows a fill
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (fill_write_fire[b] && mrsp_beat_q) begin
+        fread_row_q[b] <= mrsp_read.row;
+        fread_group_q[b] <= mrsp_read.group;
+        fread_single_q[b] <= mrsp_read.single;
+        fread_beat_q[b] <= mrsp_read.beat;
+        fread_rtag_q[b] <= port_rtag(mrsp_read.dest, mrsp_read.index, mrsp_read.id);
+      end
+    end
+    if ((fill_write_fire != 4'b0000) && mrsp_beat_q) begin
+      hf_entry_q <= mrsp_read.entry;
+    end
+  end
+
+  assign hf_valid = hf_valid_q;
+  assign hf_entry = hf_entry_q;
+
+  // Drive each bank command port
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      cmd_valid[b] = 1'b0;
+      cmd_write[b] = 1'b0;
+      cmd_row[b] = head_row[b];
+      cmd_group[b] = head_group[b];
+      cmd_beat[b] = 1'b0;
+      cmd_last[b] = 1'b0;
+      cmd_strb[b] = '0;
+      cmd_data[b] = wb_read_data;
+      cmd_single[b] = 1'b0;
+      cmd_rtag[b] = port_rtag(head[b].dest, head[b].index, head[b].id);
+      if (fill_own[b]) begin
+        cmd_valid[b] = 1'b1;
+        if (fread_valid_q[b]) begin
+          cmd_row[b] = fread_row_q[b];
+          cmd_group[b] = fread_group_q[b];
+          cmd_single[b] = fread_single_q[b];
+          cmd_beat[b] = fread_beat_q[b];
+          cmd_rtag[b] = fread_rtag_q[b];
+        end else begin
+          cmd_write[b] = 1'b1;
+          cmd_row[b] = mrsp_read.row;
+          cmd_group[b] = mrsp_read.group;
+          cmd_beat[b] = mrsp_beat_q;
+          cmd_last[b] = mrsp_beat_q;
+          cmd_strb[b] = mrsp_read.mask[8*mrsp_beat_q +: 8];
+          cmd_data[b] = mrsp_data;
+        end
+      end else if (head_may[b] && !head_valid[b]) begin
+        cmd_valid[b] = bypass[b];
+        cmd_row[b] = {tc_addr[15:10], tc_way[1:0]};
+        cmd_group[b] = tc_way[2];
+        cmd_single[b] = tc_single;
+        cmd_beat[b] = tc_beat;
+        cmd_rtag[b] = port_rtag(tc_dest, cpu_free, tc_id);
+      end else if (head_may[b]) begin
+        case (head[b].kind)
+          TC_READ: begin
+            cmd_valid[b] = 1'b1;
+            cmd_single[b] = head[b].single;
+            cmd_beat[b] = head[b].beat;
+          end
+          TC_EVICT: begin
+            cmd_valid[b] = start_grant[b];
+            cmd_rtag[b] = {ROUTE_WQ, {(RTAG_W - 2 - WQ_W){1'b0}}, mark_line};
+          end
+          TC_WRITE: begin
+            cmd_valid[b] = eng_valid_q && !eng_wq_q && eng_bank_q == 2'(b);
+            cmd_write[b] = 1'b1;
+            cmd_beat[b] = eng_beat_q;
+            cmd_last[b] = eng_beat_q;
+            cmd_strb[b] = head[b].mask[8*eng_beat_q +: 8];
+          end
+          TC_SNPWR: begin
+            cmd_valid[b] = snw_fire && snw_bank == 2'(b);
+            cmd_write[b] = 1'b1;
+            cmd_beat[b] = snw_beat;
+            cmd_last[b] = snw_beat;
+            cmd_strb[b] = snoop_masks[head[b].line][8*snw_beat +: 8];
+            cmd_data[b] = wq_read_data;
+          end
+          default: begin
+            cmd_valid[b] = 1'b0;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Snoop requests wait while a CPU read response of the line to one of the cores is inside
+  always_comb begin
+    logic [3:0] pick;
+    pick = round_robin({4'd0, snp_request}, snp_pointer_q);
+    snp_found = pick[3];
+    snp_bank = pick[1:0];
+  end
+
+  always_comb begin
+    snp_conflict = 1'b0;
+    for (int i = 0; i < CPU_READS; i++) begin
+      if (cpu_valid_q[i] && cpu_addr_q[i] == head[snp_bank].addr && head[snp_bank].cores[cpu_core_q[i]]) begin
+        snp_conflict = 1'b1;
+      end
+    end
+  end
+
+  assign snp_fire = snp_found && !snp_conflict && (!snp_valid_q || snp_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snp_valid_q <= 1'b0;
+      snp_pointer_q <= '0;
+    end else begin
+      if (snp_fire) begin
+        snp_valid_q <= 1'b1;
+      end else if (snp_req_ready) begin
+        snp_valid_q <= 1'b0;
+      end
+      if (snp_found) begin
+        snp_pointer_q <= {1'b0, snp_bank} + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snp_fire) begin
+      snp_addr_q <= {head[snp_bank].addr, 6'd0};
+      snp_cores_q <= head[snp_bank].cores;
+      snp_id_q <= head[snp_bank].entry;
+    end
+  end
+
+  assign snp_req_valid = snp_valid_q;
+  assign snp_req_addr = snp_addr_q;
+  assign snp_req_cores = snp_cores_q;
+  assign snp_req_id = snp_id_q;
+
+  // Retire queue heads
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      pop[b] = read_fire[b]
+            || evict_drop[b]
+            || (start_grant[b] && head[b].kind == TC_EVICT)
+            || (eng_done && eng_bank_q == 2'(b))
+            || snw_drop[b]
+            || (snw_fire && snw_beat && snw_bank == 2'(b))
+            || (mrd_fire && mrd_bank == 2'(b))
+            || ack_fire[b]
+            || (snp_fire && snp_bank == 2'(b));
+    end
+  end
+
+  // Free buffer slots and write-queue lines
+  always_comb begin
+    slot_release = '0;
+    release_lines = '0;
+    if (eng_done) begin
+      slot_release[eng_head.slot] = 1'b1;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (ack_fire[b] && head[b].sub) begin
+        slot_release[head[b].slot] = 1'b1;
+      end
+      if ((evict_drop[b] && head[b].snooped) || snw_drop[b] || (snw_fire && snw_beat && snw_bank == 2'(b))) begin
+        release_lines[head[b].line] = 1'b1;
+      end
+    end
+  end
+
+  // Hold one acknowledgement per bank
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      ack_set[b] = (ack_fire[b] && head[b].respond) || (eng_done && eng_bank_q == 2'(b) && eng_head.respond);
+    end
+    ack_io_pick = round_robin({4'd0, ack_pend_q & ~ack_dest_q}, ack_io_pointer_q);
+    ack_cpu_pick = round_robin({4'd0, ack_pend_q & ack_dest_q}, ack_cpu_pointer_q);
+    ack_clear = '0;
+    if (ack_io_grant) begin
+      ack_clear[ack_io_pick[1:0]] = 1'b1;
+    end
+    if (ack_cpu_grant) begin
+      ack_clear[ack_cpu_pick[1:0]] = 1'b1;
+    end
+  end
+
+  assign ack_io_valid = ack_io_pick[3];
+  assign ack_io_id = ack_id_q[ack_io_pick[1:0]];
+  assign ack_cpu_valid = ack_cpu_pick[3];
+  assign ack_cpu_id = ack_id_q[ack_cpu_pick[1:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_pend_q <= '0;
+      ack_io_pointer_q <= '0;
+      ack_cpu_pointer_q <= '0;
+    end else begin
+      ack_pend_q <= (ack_pend_q & ~ack_clear) | ack_set;
+      if (ack_io_grant) begin
+        ack_io_pointer_q <= {1'b0, ack_io_pick[1:0]} + 3'd1;
+      end
+      if (ack_cpu_grant) begin
+        ack_cpu_pointer_q <= {1'b0, ack_cpu_pick[1:0]} + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (ack_set[b]) begin
+        ack_dest_q[b] <= head[b].dest;
+        ack_id_q[b] <= head[b].id;
+      end
+    end
+  end
+
+  // Route bank returns to a port or to a write-queue line
+  for (genvar b = 0; b < 4; b++) begin : g_return
+    assign bank_io_valid[b] = rsp_valid[b] && rsp_rtag[b][RTAG_W-1 -: 2] == ROUTE_IO;
+    assign bank_cpu_valid[b] = rsp_valid[b] && rsp_rtag[b][RTAG_W-1 -: 2] == ROUTE_CPU;
+    assign victim[b] = rsp_valid[b] && rsp_rtag[b][RTAG_W-1 -: 2] == ROUTE_WQ;
+    assign bank_last[b] = rsp_last[b];
+    assign bank_id[b] = rsp_rtag[b][ID_W-1:0];
+    assign bank_index[b] = rsp_rtag[b][ID_W +: 3];
+    assign rsp_ready[b] = bank_io_grant[b] || bank_cpu_grant[b] || wq_grant[b];
+  end
+
+  // Share the write-queue write port between victims and the buffer engine
+  assign wq_request = {eng_valid_q && eng_wq_q, victim};
+  assign wq_pick = round_robin({3'd0, wq_request}, wq_pointer_q);
+  assign wq_grant = wq_pick[3] ? (5'b00001 << wq_pick[2:0]) : 5'b00000;
+  assign eng_wq_grant = wq_grant[4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wq_pointer_q <= '0;
+    end else if (wq_pick[3]) begin
+      wq_pointer_q <= (wq_pick[2:0] == 3'd4) ? 3'd0 : wq_pick[2:0] + 3'd1;
+    end
+  end
+
+  always_comb begin
+    wq_write_valid = wq_pick[3];
+    wq_write_line = eng_line_q;
+    wq_write_beat = eng_beat_q;
+    wq_write_data = wb_read_data;
+    if (!wq_grant[4]) begin
+      wq_write_line = rsp_rtag[wq_pick[1:0]][WQ_W-1:0];
+      wq_write_beat = rsp_beat[wq_pick[1:0]];
+      wq_write_data = rsp_data[wq_pick[1:0]];
+    end
+  end
+
+  slc_hub_wq u_wq (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .init_done     (init_done),
+    .snp_rsp_valid (snp_rsp_valid),
+    .snp_rsp_ready (snp_rsp_ready),
+    .snp_rsp_id    (snp_rsp_id),
+    .snp_rsp_last  (snp_rsp_last),
+    .snp_rsp_data  (snp_rsp_data),
+    .snp_rsp_strb  (snp_rsp_strb),
+    .hs_valid      (hs_valid),
+    .hs_entry      (hs_entry),
+    .hs_line       (hs_line),
+    .hs_strb       (hs_strb),
+    .alloc_ok      (alloc_ok),
+    .alloc_line    (alloc_line),
+    .alloc_take    (alloc_take),
+    .mark_valid    (mark_valid),
+    .mark_line     (mark_line),
+    .mark_addr     (mark_addr),
+    .mark_mask     (mark_mask),
+    .mark_sub      (mark_sub),
+    .mark_bytes    (mark_bytes),
+    .release_lines (release_lines),
+    .snoop_masks   (snoop_masks),
+    .write_valid   (wq_write_valid),
+    .write_line    (wq_write_line),
+    .write_beat    (wq_write_beat),
+    .write_data    (wq_write_data),
+    .read_valid    (snw_read_valid),
+    .read_line     (head[snw_bank].line),
+    .read_beat     (snw_beat),
+    .read_grant    (snw_read_grant),
+    .read_data     (wq_read_data),
+    .check_addr    (head[mrd_bank].addr),
+    .check_hit     (mrd_check_hit),
+    .mem_wr_valid  (mem_wr_valid),
+    .mem_wr_ready  (mem_wr_ready),
+    .mem_wr_addr   (mem_wr_addr),
+    .mem_wr_last   (mem_wr_last),
+    .mem_wr_data   (mem_wr_data),
+    .mem_wr_strb   (mem_wr_strb)
+  );
+
+endmodule

@@ -1,0 +1,64 @@
+include = "signoff/slc_tag.limits.toml"
+patience = 2
+design = "designs/slc_tag.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_tag_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_tag_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[files]
+synth = "build/slc_tag/1_synth.v"
+odb = "build/slc_tag/6_final.odb"
+gds = "build/slc_tag/6_final.gds"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["lk_*", "tc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.77]
+
+[[timing.port]]
+name = ["hs_*", "hf_*", "hc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["init_done"]
+modes = ["func"]
+output_ns = [0.0, 0.77]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
