@@ -54,9 +54,10 @@
       "+test=latency",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=reset",
-      "+test=cases",
-      "+test=stride"
+      "+test=stride",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",
