@@ -41,6 +41,7 @@
       "rtl/slc_tag_lookup.sv",
       "rtl/slc_tag_match.sv",
       "rtl/slc_tag_plru.sv",
+      "rtl/slc_tag_snoop.sv",
       "rtl/slc_tag_queue.sv",
       "rtl/slc_tag_tracker.sv",
       "tb/slc_tb.sv"

@@ -8,6 +8,7 @@
     "rtl/slc_tag_lookup.sv",
     "rtl/slc_tag_match.sv",
     "rtl/slc_tag_plru.sv",
+    "rtl/slc_tag_snoop.sv",
     "rtl/slc_tag_queue.sv",
     "rtl/slc_tag_tracker.sv",
     "rtl/slc_sram_256x128.sv",

@@ -1,0 +1,71 @@
+=================
+Leda-SLC runs
+=================
+
+Each row is one run of the flow or the bench that decided something. Slack is in ps at the SS
+corner with the func constraints, 5% OCV and 30 ps setup uncertainty. Area is the standard-cell
+area after the stage. A dash marks a figure that the stage does not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synth-1
+     - b8b65cb
+     - all
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 12,506 / 22,421 / 62,687
+     - 1,839 / 3,208 / 8,211
+     - first_synthesis.rst
+   * - place-1
+     - b8b65cb
+     - slc_bank
+     - placement
+     - -0.9
+     - -0.9
+     - ``-``
+     - ``-``
+     - ``-``
+     - 12,506
+     - 2,467
+     - first_placement.rst
+   * - place-1
+     - b8b65cb
+     - slc_tag
+     - placement
+     - +20.3
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 22,421
+     - 3,699
+     - first_placement.rst
+   * - bench-1
+     - b8b65cb
+     - slc
+     - RTL bench
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - write_interval.rst
