@@ -5,6 +5,9 @@ SHELL := /bin/bash
 THREADS ?= 8
 
 -include mk/flow.mk
+-include mk/backend.mk
+-include mk/top.mk
+-include mk/checks.mk
 -include mk/model.mk
 
 .PHONY: help test bench signoff-function

@@ -507,7 +507,10 @@ Read after write to memory
    The slice presents a memory read of a line only after each memory write of that line that it
    made earlier has transferred its last beat. Memory writes of one line leave in the order the
    slice made them. An eviction followed by a sub-dword write of the same line therefore reaches
-   memory in that order, and an uncached read after either returns the written data.
+   memory in that order, and an uncached read after either returns the written data. An uncached
+   read has no tracker entry, so its line can be allocated, changed by a core, evicted and written
+   back while the read is still outstanding. Memory rule 3 below keeps the later write out of the
+   read's data.
 
 Two reads of a missing line
    When the line is allocated, the second read waits until the fill of the first is in the line,
@@ -541,8 +544,10 @@ The memory must keep these rules.
 1. Answer each read with two contiguous beats, beat 0 first and last on beat 1, with the read's
    id. Reads may complete in any order.
 2. Once you have accepted the last beat of a write, order all later reads of that line after it.
-3. Write only the bytes whose strobes are set. A beat without strobes writes nothing.
-4. Do not make mem_wr_ready or mem_rsp_ready depend on mem_rd.
+3. Answer a read with the line as you held it when you accepted the read. A write of that line
+   that you accept later must not show in the answer.
+4. Write only the bytes whose strobes are set. A beat without strobes writes nothing.
+5. Do not make mem_wr_ready or mem_rsp_ready depend on mem_rd.
 
 The I/O device must raise io_rsp_ready eventually, whatever the slice does on its other channels.
 Both requesters must keep the beat counts listed under Requests and must not reuse an id before its

@@ -119,6 +119,13 @@ module slc import slc_pkg::*; (
   logic                          tc_beat;
   logic                          tc_respond;
   logic [ENTRY_W-1:0]            tc_entry;
+  logic                          tc_write;
+  logic [LINE_DWORDS-1:0]        tc_write_mask;
+  logic                          ts_valid;
+  logic                          ts_ready;
+  logic [ADDR_W-1:6]             ts_addr;
+  logic [CORES-1:0]              ts_cores;
+  logic [ENTRY_W-1:0]            ts_entry;
   logic                          hs_valid;
   logic [ENTRY_W-1:0]            hs_entry;
   logic [WQ_W-1:0]               hs_line;
@@ -300,6 +307,13 @@ module slc import slc_pkg::*; (
     .tc_beat     (tc_beat),
     .tc_respond  (tc_respond),
     .tc_entry    (tc_entry),
+    .tc_write    (tc_write),
+    .tc_write_mask (tc_write_mask),
+    .ts_valid    (ts_valid),
+    .ts_ready    (ts_ready),
+    .ts_addr     (ts_addr),
+    .ts_cores    (ts_cores),
+    .ts_entry    (ts_entry),
     .hs_valid    (hs_valid),
     .hs_entry    (hs_entry),
     .hs_line     (hs_line),
@@ -328,11 +342,17 @@ module slc import slc_pkg::*; (
     .tc_dest        (tc_dest),
     .tc_id          (tc_id),
     .tc_core        (tc_core),
-    .tc_cores       (tc_cores),
     .tc_single      (tc_single),
     .tc_beat        (tc_beat),
     .tc_respond     (tc_respond),
     .tc_entry       (tc_entry),
+    .tc_write       (tc_write),
+    .tc_write_mask  (tc_write_mask),
+    .ts_valid       (ts_valid),
+    .ts_ready       (ts_ready),
+    .ts_addr        (ts_addr),
+    .ts_cores       (ts_cores),
+    .ts_entry       (ts_entry),
     .hs_valid       (hs_valid),
     .hs_entry       (hs_entry),
     .hs_line        (hs_line),
@@ -391,7 +411,6 @@ module slc import slc_pkg::*; (
     .snp_rsp_valid  (snp_rsp_valid),
     .snp_rsp_ready  (snp_rsp_ready),
     .snp_rsp_id     (snp_rsp_id),
-    .snp_rsp_last   (snp_rsp_last),
     .snp_rsp_data   (snp_rsp_data),
     .snp_rsp_strb   (snp_rsp_strb),
     .mem_rd_valid   (mem_rd_valid),

@@ -314,7 +314,7 @@ module slc_front import slc_pkg::*; (
   assign slot_take = (io_go && io_needs_slot) || (cpu_go && cpu_needs_slot);
   assign buffer_write = (io_go && io_write) || (cpu_go && cpu_write);
   assign buffer_addr = (cpu_go && cpu_write) ? {cpu_slot, cpu_second_q} : {io_slot, io_beat};
-  assign buffer_data = (cpu_go && cpu_write) ? cpu_data : io_data;
+  assign buffer_data = ({BEAT_W{cpu_go && cpu_write}} & cpu_data) | ({BEAT_W{io_go && io_write}} & io_data);
 
   slc_front_wbuf u_wbuf (
     .clk          (clk),

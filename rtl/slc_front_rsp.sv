@@ -28,26 +28,28 @@ module slc_front_rsp import slc_pkg::*; #(
 );
 
   localparam int SEL_W = $clog2(SOURCES);
+  localparam int INFO_W = 1 + 1 + 1 + ID_W + 3;
 
-  logic              valid_q;
-  logic              last_q;
-  logic              op_q;
-  logic              track_q;
-  logic [ID_W-1:0]   id_q;
-  logic [2:0]        index_q;
-  logic [BEAT_W-1:0] data_q;
-  logic              lock_q;
-  logic [SEL_W-1:0]  lock_source_q;
-  logic [SEL_W-1:0]  pointer_q;
+  logic                   occupied;
+  logic [1:0]             count_q;
+  logic                   write_q;
+  logic [1:0]             read_q;
+  logic [1:0][INFO_W-1:0] info;
+  logic [1:0][BEAT_W-1:0] data;
+  logic                   lock_q;
+  logic [SEL_W-1:0]       lock_source_q;
+  logic [SEL_W-1:0]       pointer_q;
 
-  logic              load_ok;
-  logic              found;
-  logic [SEL_W-1:0]  select;
-  logic              load;
-  logic [BEAT_W-1:0] data_mux;
-  logic              data_clk;
-
-  assign load_ok = !valid_q || rsp_ready;
+  logic                   found;
+  logic [SEL_W-1:0]       select;
+  logic                   load;
+  logic                   pop;
+  logic [INFO_W-1:0]      info_mux;
+  logic [BEAT_W-1:0]      data_mux;
+  logic                   track;
+  logic                   head_last;
+  logic                   head_op;
+  logic [2:0]             index;
 
   // Pick a source, round robin, holding the port for the rest of a response
   always_comb begin
@@ -72,7 +74,8 @@ module slc_front_rsp import slc_pkg::*; #(
     end
   end
 
-  assign load = found && load_ok;
+  // Take a beat only while a place is sure to be free, so the port ready reaches no source
+  assign load = found && count_q != 2'd2;
 
   always_comb begin
     src_grant = '0;
@@ -89,20 +92,28 @@ module slc_front_rsp import slc_pkg::*; #(
     end
   end
 
-  // Control and port fields
+  assign info_mux = {src_last[select], (int'(select) >= DATA_SOURCES) ? RSP_ACK : RSP_DATA, src_track[select], src_id[select], src_index[select]};
+
+  // Two places, written alternately and read with a one-hot pointer
+  assign pop = occupied && rsp_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
+      count_q <= '0;
+      write_q <= 1'b0;
+      read_q <= 2'b01;
       lock_q <= 1'b0;
       lock_source_q <= '0;
       pointer_q <= '0;
     end else begin
+      count_q <= count_q + 2'(load) - 2'(pop);
       if (load) begin
-        valid_q <= 1'b1;
+        write_q <= !write_q;
         lock_q <= !src_last[select];
         lock_source_q <= select;
-      end else if (rsp_ready) begin
-        valid_q <= 1'b0;
+      end
+      if (pop) begin
+        read_q <= {read_q[0], read_q[1]};
       end
       if (load && src_last[select]) begin
         pointer_q <= (select == SEL_W'(SOURCES - 1)) ? '0 : select + 1'b1;
@@ -110,35 +121,38 @@ module slc_front_rsp import slc_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      last_q <= src_last[select];
-      op_q <= (int'(select) >= DATA_SOURCES) ? RSP_ACK : RSP_DATA;
-      track_q <= src_track[select];
-      id_q <= src_id[select];
-      index_q <= src_index[select];
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic              entry_clk;
+    logic [INFO_W-1:0] info_q;
+    logic [BEAT_W-1:0] data_q;
+
+    slc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load && write_q == 1'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      info_q <= info_mux;
+      data_q <= data_mux;
     end
+
+    assign info[e] = info_q;
+    assign data[e] = data_q;
   end
 
-  slc_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (load),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
+  assign occupied = count_q != '0;
+  assign rsp_valid = occupied;
+  assign {head_last, head_op, track, rsp_id, index} = ({INFO_W{read_q[0]}} & info[0]) | ({INFO_W{read_q[1]}} & info[1]);
 
-  always_ff @(posedge data_clk) begin
-    data_q <= data_mux;
-  end
-
-  assign rsp_valid = valid_q;
-  assign rsp_id = id_q;
-  assign rsp_op = op_q;
-  assign rsp_last = last_q;
-  assign rsp_data = data_q;
+  // Hold op and last low while no beat is offered, since the entries have no reset
+  assign rsp_last = occupied && head_last;
+  assign rsp_op = occupied && head_op;
+  assign rsp_data = ({BEAT_W{read_q[0]}} & data[0]) | ({BEAT_W{read_q[1]}} & data[1]);
 
   // Report a tracked read response that has left
-  assign done_valid = valid_q && rsp_ready && last_q && track_q;
-  assign done_index = index_q;
+  assign done_valid = pop && head_last && track;
+  assign done_index = index;
 
 endmodule

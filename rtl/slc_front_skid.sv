@@ -22,12 +22,9 @@ module slc_front_skid #(
   logic             ready_q;
   logic             push;
   logic             pop;
-  logic             head_load;
-  logic             tail_load;
-  logic             head_clk;
-  logic             tail_clk;
-  logic [WIDTH-1:0] head_q;
-  logic [WIDTH-1:0] tail_q;
+  logic             write_q;
+  logic [1:0]       read_q;
+  logic [1:0][WIDTH-1:0] entry;
 
   assign push = in_valid && ready_q;
   assign pop = out_valid && out_ready;
@@ -35,43 +32,46 @@ module slc_front_skid #(
 
   assign in_ready = ready_q;
   assign out_valid = count_q != 2'd0;
-  assign out_data = head_q;
 
   // Count entries and keep ready high only while a second beat fits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= 2'd0;
       ready_q <= 1'b0;
+      write_q <= 1'b0;
+      read_q <= 2'b01;
     end else begin
       count_q <= count_d;
       ready_q <= enable && (count_d != 2'd2);
+      if (push) begin
+        write_q <= !write_q;
+      end
+      if (pop) begin
+        read_q <= {read_q[0], read_q[1]};
+      end
     end
   end
 
-  // Load the head from the input or from the tail
-  assign head_load = (push && (count_q == 2'd0 || pop)) || (pop && count_q == 2'd2);
-  assign tail_load = push && count_q == 2'd1 && !pop;
+  // Load the entries alternately, each behind its own clock gate
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_q;
 
-  slc_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+    slc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && write_q == 1'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
 
-  slc_clock_gate u_tail_gate (
-    .clk       (clk),
-    .enable    (tail_load),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
+    always_ff @(posedge entry_clk) begin
+      entry_q <= in_data;
+    end
 
-  always_ff @(posedge head_clk) begin
-    head_q <= (count_q == 2'd2) ? tail_q : in_data;
+    assign entry[e] = entry_q;
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_q <= in_data;
-  end
+  // Read the oldest entry with the one-hot pointer
+  assign out_data = ({WIDTH{read_q[0]}} & entry[0]) | ({WIDTH{read_q[1]}} & entry[1]);
 
 endmodule

@@ -20,11 +20,18 @@ module slc_hub import slc_pkg::*; (
   input  logic                          tc_dest,
   input  logic [ID_W-1:0]               tc_id,
   input  logic [1:0]                    tc_core,
-  input  logic [CORES-1:0]              tc_cores,
   input  logic                          tc_single,
   input  logic                          tc_beat,
   input  logic                          tc_respond,
   input  logic [ENTRY_W-1:0]            tc_entry,
+  input  logic                          tc_write,
+  input  logic [LINE_DWORDS-1:0]        tc_write_mask,
+
+  input  logic                          ts_valid,
+  output logic                          ts_ready,
+  input  logic [ADDR_W-1:6]             ts_addr,
+  input  logic [CORES-1:0]              ts_cores,
+  input  logic [ENTRY_W-1:0]            ts_entry,
 
   output logic                          hs_valid,
   output logic [ENTRY_W-1:0]            hs_entry,
@@ -93,7 +100,6 @@ module slc_hub import slc_pkg::*; (
   input  logic                          snp_rsp_valid,
   output logic                          snp_rsp_ready,
   input  logic [SNOOP_ID_W-1:0]         snp_rsp_id,
-  input  logic                          snp_rsp_last,
   input  logic [BEAT_W-1:0]             snp_rsp_data,
   input  logic [BEAT_DWORDS-1:0]        snp_rsp_strb,
 
@@ -117,8 +123,11 @@ module slc_hub import slc_pkg::*; (
 );
 
   // Memory reads in flight, one id each
-  localparam int READS = 16;
-  localparam int READ_W = 4;
+  localparam int READS = 8;
+  localparam int READ_W = 3;
+
+  // Tag commands waiting per bank
+  localparam int QUEUE_DEPTH = 3;
 
   // Bank return routing tag: route, spare bit, CPU read entry, response id
   localparam logic [1:0] ROUTE_IO = 2'd0;
@@ -137,12 +146,13 @@ module slc_hub import slc_pkg::*; (
     logic                   snooped;
     logic                   dest;
     logic [ID_W-1:0]        id;
-    logic [CORES-1:0]       cores;
     logic                   single;
     logic                   beat;
     logic                   respond;
     logic [ENTRY_W-1:0]     entry;
     logic [2:0]             index;
+    logic                   write;
+    logic [LINE_DWORDS-1:0] write_mask;
   } command_t;
 
   typedef struct packed {
@@ -160,8 +170,15 @@ module slc_hub import slc_pkg::*; (
     logic                   beat;
   } read_t;
 
+  typedef struct packed {
+    logic [LINE_ADDR_W-1:0] addr;
+    logic [CORES-1:0]       cores;
+    logic [ENTRY_W-1:0]     entry;
+  } snoop_t;
+
   localparam int COMMAND_W = $bits(command_t);
-  localparam int MRSP_W = ID_W + 1 + BEAT_W;
+  localparam int SNOOP_W = $bits(snoop_t);
+  localparam int MRSP_W = 1 + 2 + ID_W + 1 + BEAT_W;
 
   // Pick the first requester at or after the pointer, returning found and index
   function automatic logic [3:0] round_robin(input logic [7:0] requests, input logic [2:0] pointer);
@@ -194,7 +211,6 @@ module slc_hub import slc_pkg::*; (
   logic [3:0]             head_valid;
   logic [COMMAND_W-1:0]   head_bits [4];
   command_t               head [4];
-  logic [3:0]             started_q;
 
   // CPU read responses inside the slice
   logic [CPU_READS-1:0]                  cpu_valid_q;
@@ -220,6 +236,8 @@ module slc_hub import slc_pkg::*; (
   logic [3:0]             fill_write_fire;
 
   // Head decode
+  logic [3:0]             phase_q;
+  logic [3:0]             started_q;
   logic [3:0]             kind_read;
   logic [3:0]             kind_evict;
   logic [3:0]             kind_write;
@@ -227,48 +245,60 @@ module slc_hub import slc_pkg::*; (
   logic [3:0]             kind_snpwr;
   logic [3:0]             kind_memrd;
   logic [3:0]             kind_ack;
-  logic [3:0]             kind_snoop;
+  logic [3:0]             ack_ok;
   logic [3:0][7:0]        head_row;
   logic [3:0]             head_group;
+  logic [3:0][LINE_DWORDS-1:0] head_write_mask;
   logic [3:0]             read_fire;
   logic [3:0]             evict_empty;
-  logic [3:0]             evict_drop;
+  logic [3:0]             evict_skip;
+  logic [3:0]             evict_fire;
+  logic [3:0]             evict_done;
   logic [3:0]             ack_fire;
 
-  // Start arbiter for buffer reads and write-queue lines
-  logic [3:0]             start_request;
-  logic [3:0]             start_grant;
-  logic                   start_found;
-  logic [1:0]             start_bank;
-  logic [2:0]             start_pointer_q;
-  logic                   engine_free;
+  // Mark arbiter: victim reads and memory writes, one write-queue line a cycle
+  logic [3:0]             mark_request;
+  logic                   mark_found;
+  logic [1:0]             mark_bank;
+  logic [2:0]             mark_pointer_q;
+  logic                   mark_memwr;
+  logic [1:0]             mark_source;
 
   // Write-buffer read engine
+  logic [3:0]             write_request;
+  logic                   write_found;
+  logic [1:0]             write_bank;
+  logic [2:0]             write_pointer_q;
+  logic                   engine_free;
+  logic                   eng_start;
+  logic [1:0]             eng_start_bank;
   logic                   eng_valid_q;
   logic [1:0]             eng_bank_q;
   logic                   eng_beat_q;
   logic                   eng_wq_q;
   logic [WQ_W-1:0]        eng_line_q;
   command_t               eng_head;
-  logic                   eng_start;
   logic                   eng_deliver;
   logic                   eng_done;
   logic                   eng_wq_grant;
+  logic [BEAT_W-1:0]      write_bus;
 
   // Snoop data to banks
-  logic                   snw_active_q;
+  logic                   snw_busy_q;
   logic [1:0]             snw_bank_q;
+  logic                   snw_beat_q;
   logic [2:0]             snw_pointer_q;
   logic [3:0]             snw_empty;
   logic [3:0]             snw_drop;
   logic [3:0]             snw_request;
-  logic                   snw_found;
-  logic [1:0]             snw_bank;
-  logic                   snw_read_valid;
-  logic                   snw_read_grant;
+  logic [3:0]             snw_pick;
+  logic                   snw_send;
+  logic                   snw_done;
+  logic                   wq_read_request;
+  logic [WQ_W-1:0]        wq_read_line;
+  logic                   wq_read_grant;
+  logic                   wq_read_valid;
   logic [BEAT_W-1:0]      wq_read_data;
-  logic                   snw_fire;
-  logic                   snw_beat;
 
   // Memory reads
   logic [3:0]             mrd_request;
@@ -281,7 +311,7 @@ module slc_hub import slc_pkg::*; (
   logic [ADDR_W-1:0]      mrd_addr_q;
   logic [READ_W-1:0]      mrd_id_q;
   logic [READS-1:0]       read_valid_q;
-  read_t                  read_table_q [READS];
+  read_t                  read_table [READS];
   logic                   read_free_found;
   logic [READ_W-1:0]      read_free;
   read_t                  read_new;
@@ -296,16 +326,20 @@ module slc_hub import slc_pkg::*; (
   logic                   mrsp_beat_q;
   read_t                  mrsp_read;
   logic                   mrsp_fill;
+  logic [1:0]             mrsp_bank;
+  read_t                  arriving;
   logic                   mrsp_drop;
   logic                   mrsp_port_pop;
   logic                   hf_valid_q;
   logic [ENTRY_W-1:0]     hf_entry_q;
 
   // Snoop requests
-  logic [3:0]             snp_request;
-  logic                   snp_found;
-  logic [1:0]             snp_bank;
-  logic [2:0]             snp_pointer_q;
+  logic                   snq_valid;
+  logic                   snq_pop;
+  logic                   snq_room;
+  logic [SNOOP_W-1:0]     snq_bits;
+  snoop_t                 snq_head;
+  logic                   ts_ready_q;
   logic                   snp_conflict;
   logic                   snp_fire;
   logic                   snp_valid_q;
@@ -330,12 +364,10 @@ module slc_hub import slc_pkg::*; (
   logic                   alloc_take;
   logic                   mark_valid;
   logic [WQ_W-1:0]        mark_line;
-  logic [LINE_ADDR_W-1:0] mark_addr;
-  logic [LINE_DWORDS-1:0] mark_mask;
-  logic                   mark_sub;
-  logic [3:0]             mark_bytes;
   logic [WQ_LINES-1:0]    release_lines;
   logic [WQ_LINES-1:0][LINE_DWORDS-1:0] snoop_masks;
+  logic [WQ_LINES-1:0]    snoop_any;
+  logic [LINE_DWORDS-1:0] snw_strb;
   logic [3:0]             victim;
   logic [4:0]             wq_request;
   logic [3:0]             wq_pick;
@@ -363,12 +395,13 @@ module slc_hub import slc_pkg::*; (
     incoming.snooped = tc_snooped;
     incoming.dest = tc_dest;
     incoming.id = tc_id;
-    incoming.cores = tc_cores;
     incoming.single = tc_single;
     incoming.beat = tc_beat;
     incoming.respond = tc_respond;
     incoming.entry = tc_entry;
     incoming.index = cpu_free;
+    incoming.write = tc_kind == TC_EVICT && tc_write;
+    incoming.write_mask = tc_write_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -387,7 +420,8 @@ module slc_hub import slc_pkg::*; (
     assign push[b] = tc_take && tc_bank == 2'(b) && !bypass[b];
 
     slc_hub_queue #(
-      .WIDTH (COMMAND_W)
+      .WIDTH (COMMAND_W),
+      .DEPTH (QUEUE_DEPTH)
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -428,11 +462,25 @@ module slc_hub import slc_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tc_take && tc_tracked) begin
-      cpu_addr_q[cpu_free] <= tc_addr;
-      cpu_core_q[cpu_free] <= tc_core;
+  for (genvar i = 0; i < CPU_READS; i++) begin : g_cpu_read
+    logic                   entry_clk;
+    logic [LINE_ADDR_W-1:0] addr_q;
+    logic [1:0]             core_q;
+
+    slc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (tc_take && tc_tracked && cpu_free == 3'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      addr_q <= tc_addr;
+      core_q <= tc_core;
     end
+
+    assign cpu_addr_q[i] = addr_q;
+    assign cpu_core_q[i] = core_q;
   end
 
   assign hc_cpu_done = hc_cpu_done_q;
@@ -440,20 +488,21 @@ module slc_hub import slc_pkg::*; (
   // Decode the queue heads
   for (genvar b = 0; b < 4; b++) begin : g_head
     assign kind_read[b] = head_valid[b] && head[b].kind == TC_READ;
-    assign kind_evict[b] = head_valid[b] && head[b].kind == TC_EVICT;
-    assign kind_write[b] = head_valid[b] && head[b].kind == TC_WRITE;
+    assign kind_evict[b] = head_valid[b] && head[b].kind == TC_EVICT && !phase_q[b];
+    assign kind_write[b] = head_valid[b] && (head[b].kind == TC_WRITE || (head[b].kind == TC_EVICT && phase_q[b]));
     assign kind_memwr[b] = head_valid[b] && head[b].kind == TC_MEMWR;
     assign kind_snpwr[b] = head_valid[b] && head[b].kind == TC_SNPWR;
     assign kind_memrd[b] = head_valid[b] && (head[b].kind == TC_FILL || head[b].kind == TC_MEMRD);
     assign kind_ack[b] = head_valid[b] && head[b].kind == TC_ACK;
-    assign kind_snoop[b] = head_valid[b] && head[b].kind == TC_SNOOP;
+    assign ack_ok[b] = !head[b].respond || !ack_pend_q[b];
     assign head_row[b] = {head[b].addr[9:4], head[b].way[1:0]};
     assign head_group[b] = head[b].way[2];
+    assign head_write_mask[b] = (head[b].kind == TC_EVICT) ? head[b].write_mask : head[b].mask;
 
     // Share the bank port between fills and the queue head
-    assign fill_want[b] = fread_valid_q[b] || (mrsp_valid && mrsp_fill && mrsp_read.bank == 2'(b));
+    assign fill_want[b] = fread_valid_q[b] || (mrsp_valid && mrsp_fill && mrsp_bank == 2'(b));
     assign fill_lock[b] = fill_busy_q[b] || fread_valid_q[b];
-    assign head_lock[b] = (eng_valid_q && !eng_wq_q && eng_bank_q == 2'(b) && eng_beat_q) || (snw_active_q && snw_bank_q == 2'(b));
+    assign head_lock[b] = (eng_valid_q && !eng_wq_q && eng_bank_q == 2'(b) && eng_beat_q) || (snw_busy_q && snw_bank_q == 2'(b));
     assign fill_own[b] = fill_want[b] && !head_lock[b];
     assign head_may[b] = !fill_lock[b] && !fill_own[b];
     assign fill_fire[b] = fill_own[b] && cmd_ready[b];
@@ -461,65 +510,87 @@ module slc_hub import slc_pkg::*; (
 
     assign read_fire[b] = kind_read[b] && head_may[b] && cmd_ready[b];
 
-    // Drop evictions and snoop writes that carry no dirty dword
-    assign evict_empty[b] = (head[b].mask | (head[b].snooped ? snoop_masks[head[b].line] : '0)) == '0;
-    assign evict_drop[b] = kind_evict[b] && evict_empty[b];
-    assign snw_empty[b] = snoop_masks[head[b].line] == '0;
+    // A victim with no dirty dword and no snooped dword is not written back
+    assign evict_empty[b] = head[b].mask == '0 && !(head[b].snooped && snoop_any[head[b].line]);
+    assign evict_skip[b] = kind_evict[b] && evict_empty[b];
+    assign evict_fire[b] = mark_found && mark_bank == 2'(b);
+    assign evict_done[b] = evict_skip[b] || evict_fire[b];
+
+    assign snw_empty[b] = !snoop_any[head[b].line];
     assign snw_drop[b] = kind_snpwr[b] && snw_empty[b];
 
-    assign ack_fire[b] = kind_ack[b] && (!head[b].respond || !ack_pend_q[b]);
+    assign ack_fire[b] = kind_ack[b] && ack_ok[b];
 
-    assign start_request[b] = !started_q[b] && (
-        (kind_write[b] && engine_free && (!head[b].respond || !ack_pend_q[b]))
-     || (kind_memwr[b] && engine_free && alloc_ok && (!head[b].respond || !ack_pend_q[b]))
-     || (kind_evict[b] && !evict_empty[b] && head_may[b] && cmd_ready[b] && (head[b].snooped || alloc_ok)));
-
-    assign snw_request[b] = kind_snpwr[b] && !snw_empty[b] && head_may[b] && cmd_ready[b];
+    assign mark_request[b] = kind_evict[b] && !evict_empty[b] && head_may[b] && cmd_ready[b] && (head[b].snooped || alloc_ok);
+    assign write_request[b] = (kind_write[b] || (kind_memwr[b] && alloc_ok)) && !started_q[b] && ack_ok[b];
+    assign snw_request[b] = kind_snpwr[b] && !snw_empty[b] && head_may[b];
     assign mrd_request[b] = kind_memrd[b];
-    assign snp_request[b] = kind_snoop[b];
   end
 
-  // Pick one start a cycle
+  // Pick the next engine job without looking at the engine, so the buffer read address comes from registers
   always_comb begin
     logic [3:0] pick;
-    pick = round_robin({4'd0, start_request}, start_pointer_q);
-    start_found = pick[3];
-    start_bank = pick[1:0];
-    start_grant = start_found ? (4'b0001 << start_bank) : 4'b0000;
+    pick = round_robin({4'd0, write_request}, write_pointer_q);
+    write_found = pick[3];
+    write_bank = pick[1:0];
   end
 
-  assign eng_start = start_found && (head[start_bank].kind == TC_WRITE || head[start_bank].kind == TC_MEMWR);
+  assign eng_start = write_found && engine_free;
+  assign eng_start_bank = write_bank;
+  assign mark_memwr = eng_start && head[write_bank].kind == TC_MEMWR;
+
+  // Pick one victim read a cycle, unless a memory write claims the write-queue line
+  always_comb begin
+    logic [3:0] pick;
+    pick = round_robin({4'd0, mark_request}, mark_pointer_q);
+    mark_found = pick[3] && !mark_memwr;
+    mark_bank = pick[1:0];
+  end
 
   // Claim a write-queue line and make it memory-bound
-  assign alloc_take = start_found && (head[start_bank].kind == TC_MEMWR || (head[start_bank].kind == TC_EVICT && !head[start_bank].snooped));
-  assign mark_valid = start_found && (head[start_bank].kind == TC_MEMWR || head[start_bank].kind == TC_EVICT);
-  assign mark_line = (head[start_bank].kind == TC_EVICT && head[start_bank].snooped) ? head[start_bank].line : alloc_line;
-  assign mark_addr = head[start_bank].addr;
-  assign mark_mask = head[start_bank].mask;
-  assign mark_sub = head[start_bank].kind == TC_MEMWR && head[start_bank].sub;
-  assign mark_bytes = head[start_bank].bytes;
+  assign alloc_take = mark_memwr || (mark_found && !head[mark_bank].snooped);
+  assign mark_valid = mark_found || mark_memwr;
+  assign mark_line = (mark_found && head[mark_bank].snooped) ? head[mark_bank].line : alloc_line;
+  assign mark_source = mark_memwr ? write_bank : mark_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_pointer_q <= '0;
+      mark_pointer_q <= '0;
+      write_pointer_q <= '0;
       started_q <= '0;
+      phase_q <= '0;
     end else begin
-      if (start_found) begin
-        start_pointer_q <= {1'b0, start_bank} + 3'd1;
+      if (mark_found) begin
+        mark_pointer_q <= {1'b0, mark_bank} + 3'd1;
       end
-      started_q <= (started_q | (eng_start ? start_grant : 4'b0000)) & ~pop;
+      if (eng_start) begin
+        write_pointer_q <= {1'b0, write_bank} + 3'd1;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (pop[b]) begin
+          started_q[b] <= 1'b0;
+          phase_q[b] <= 1'b0;
+        end else begin
+          if (eng_start && eng_start_bank == 2'(b)) begin
+            started_q[b] <= 1'b1;
+          end
+          if (evict_done[b]) begin
+            phase_q[b] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
   // Read write-buffer beats for bank writes and memory writes
   // The register file output holds its word until the next read, so a beat that its consumer refuses waits there.
   assign eng_head = head[eng_bank_q];
-  assign eng_deliver = eng_valid_q && (eng_wq_q ? eng_wq_grant : (head_may[eng_bank_q] && cmd_ready[eng_bank_q]));
+  assign eng_deliver = eng_valid_q && (eng_wq_q ? eng_wq_grant : (head_may[eng_bank_q] && cmd_ready[eng_bank_q] && !wq_read_valid));
   assign eng_done = eng_deliver && eng_beat_q;
   assign engine_free = !eng_valid_q || eng_done;
 
   assign wb_read_valid = eng_start || (eng_deliver && !eng_beat_q);
-  assign wb_read_addr = eng_start ? {head[start_bank].slot, 1'b0} : {eng_head.slot, 1'b1};
+  assign wb_read_addr = (eng_valid_q && !eng_beat_q) ? {eng_head.slot, 1'b1} : {head[write_bank].slot, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -536,38 +607,51 @@ module slc_hub import slc_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (eng_start) begin
-      eng_bank_q <= start_bank;
-      eng_wq_q <= head[start_bank].kind == TC_MEMWR;
+      eng_bank_q <= eng_start_bank;
+      eng_wq_q <= mark_memwr;
       eng_line_q <= alloc_line;
     end
   end
 
-  // Pick a bank for snoop data, finishing the second beat first
+  // Carry snoop data or write-buffer data to the banks; an engine beat waits while snoop data is out
+  assign write_bus = ({BEAT_W{wq_read_valid}} & wq_read_data) | ({BEAT_W{eng_valid_q && !wq_read_valid}} & wb_read_data);
+
   always_comb begin
-    logic [3:0] pick;
-    pick = round_robin({4'd0, snw_request}, snw_pointer_q);
-    if (snw_active_q) begin
-      snw_found = snw_request[snw_bank_q];
-      snw_bank = snw_bank_q;
-    end else begin
-      snw_found = pick[3];
-      snw_bank = pick[1:0];
+    for (int l = 0; l < WQ_LINES; l++) begin
+      snoop_any[l] = snoop_masks[l] != '0;
     end
   end
 
-  assign snw_read_valid = snw_found;
-  assign snw_beat = snw_active_q;
-  assign snw_fire = snw_read_grant;
+  assign snw_strb = snoop_masks[head[snw_bank_q].line];
+
+  // Move snoop data from a write-queue line into its bank, one beat at a time
+  always_comb begin
+    logic [3:0] pick;
+    pick = round_robin({4'd0, snw_request}, snw_pointer_q);
+    snw_pick = pick;
+  end
+
+  assign snw_send = snw_busy_q && wq_read_valid && cmd_ready[snw_bank_q];
+  assign snw_done = snw_send && snw_beat_q;
+  assign wq_read_request = snw_busy_q ? (snw_send && !snw_beat_q) : snw_pick[3];
+  assign wq_read_line = snw_busy_q ? head[snw_bank_q].line : head[snw_pick[1:0]].line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snw_active_q <= 1'b0;
+      snw_busy_q <= 1'b0;
       snw_bank_q <= '0;
+      snw_beat_q <= 1'b0;
       snw_pointer_q <= '0;
-    end else if (snw_fire) begin
-      snw_active_q <= !snw_beat;
-      snw_bank_q <= snw_bank;
-      snw_pointer_q <= {1'b0, snw_bank} + 3'd1;
+    end else if (!snw_busy_q) begin
+      if (wq_read_grant) begin
+        snw_busy_q <= 1'b1;
+        snw_bank_q <= snw_pick[1:0];
+        snw_beat_q <= 1'b0;
+        snw_pointer_q <= {1'b0, snw_pick[1:0]} + 3'd1;
+      end
+    end else if (snw_send) begin
+      snw_busy_q <= !snw_beat_q;
+      snw_beat_q <= 1'b1;
     end
   end
 
@@ -634,8 +718,25 @@ module slc_hub import slc_pkg::*; (
     if (mrd_fire) begin
       mrd_addr_q <= {head[mrd_bank].addr, 6'd0};
       mrd_id_q <= read_free;
-      read_table_q[read_free] <= read_new;
     end
+  end
+
+  for (genvar i = 0; i < READS; i++) begin : g_read
+    logic  entry_clk;
+    read_t entry_q;
+
+    slc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (mrd_fire && read_free == READ_W'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= read_new;
+    end
+
+    assign read_table[i] = entry_q;
   end
 
   assign mem_rd_valid = mrd_valid_q;
@@ -652,15 +753,16 @@ module slc_hub import slc_pkg::*; (
     .enable    (init_done),
     .in_valid  (mem_rsp_valid),
     .in_ready  (mem_rsp_ready),
-    .in_data   ({mem_rsp_id, mem_rsp_last, mem_rsp_data}),
+    .in_data   ({arriving.fill, arriving.bank, mem_rsp_id, mem_rsp_last, mem_rsp_data}),
     .out_valid (mrsp_valid),
     .out_ready (mrsp_pop),
     .out_data  (mrsp_head)
   );
 
-  assign {mrsp_id, mrsp_last, mrsp_data} = mrsp_head;
-  assign mrsp_read = read_table_q[mrsp_id[READ_W-1:0]];
-  assign mrsp_fill = mrsp_read.fill;
+  // Look up the fill flag and bank on arrival, so that the bank port owners do not wait for the table
+  assign arriving = read_table[mem_rsp_id[READ_W-1:0]];
+  assign {mrsp_fill, mrsp_bank, mrsp_id, mrsp_last, mrsp_data} = mrsp_head;
+  assign mrsp_read = read_table[mrsp_id[READ_W-1:0]];
 
   // Route uncached data to its port, dropping the beat a single-beat read does not want
   assign mrsp_drop = mrsp_read.single && (mrsp_beat_q != mrsp_read.beat);
@@ -725,7 +827,7 @@ module slc_hub import slc_pkg::*; (
       cmd_beat[b] = 1'b0;
       cmd_last[b] = 1'b0;
       cmd_strb[b] = '0;
-      cmd_data[b] = wb_read_data;
+      cmd_data[b] = ({BEAT_W{fill_own[b]}} & mrsp_data) | ({BEAT_W{head_may[b]}} & write_bus);
       cmd_single[b] = 1'b0;
       cmd_rtag[b] = port_rtag(head[b].dest, head[b].index, head[b].id);
       if (fill_own[b]) begin
@@ -742,8 +844,7 @@ module slc_hub import slc_pkg::*; (
           cmd_group[b] = mrsp_read.group;
           cmd_beat[b] = mrsp_beat_q;
           cmd_last[b] = mrsp_beat_q;
-          cmd_strb[b] = mrsp_read.mask[8*mrsp_beat_q +: 8];
-          cmd_data[b] = mrsp_data;
+          cmd_strb[b] = mrsp_read.mask[BEAT_DWORDS*mrsp_beat_q +: BEAT_DWORDS];
         end
       end else if (head_may[b] && !head_valid[b]) begin
         cmd_valid[b] = bypass[b];
@@ -753,79 +854,94 @@ module slc_hub import slc_pkg::*; (
         cmd_beat[b] = tc_beat;
         cmd_rtag[b] = port_rtag(tc_dest, cpu_free, tc_id);
       end else if (head_may[b]) begin
-        case (head[b].kind)
-          TC_READ: begin
-            cmd_valid[b] = 1'b1;
-            cmd_single[b] = head[b].single;
-            cmd_beat[b] = head[b].beat;
-          end
-          TC_EVICT: begin
-            cmd_valid[b] = start_grant[b];
-            cmd_rtag[b] = {ROUTE_WQ, {(RTAG_W - 2 - WQ_W){1'b0}}, mark_line};
-          end
-          TC_WRITE: begin
-            cmd_valid[b] = eng_valid_q && !eng_wq_q && eng_bank_q == 2'(b);
-            cmd_write[b] = 1'b1;
-            cmd_beat[b] = eng_beat_q;
-            cmd_last[b] = eng_beat_q;
-            cmd_strb[b] = head[b].mask[8*eng_beat_q +: 8];
-          end
-          TC_SNPWR: begin
-            cmd_valid[b] = snw_fire && snw_bank == 2'(b);
-            cmd_write[b] = 1'b1;
-            cmd_beat[b] = snw_beat;
-            cmd_last[b] = snw_beat;
-            cmd_strb[b] = snoop_masks[head[b].line][8*snw_beat +: 8];
-            cmd_data[b] = wq_read_data;
-          end
-          default: begin
-            cmd_valid[b] = 1'b0;
-          end
-        endcase
+        if (kind_read[b]) begin
+          cmd_valid[b] = 1'b1;
+          cmd_single[b] = head[b].single;
+          cmd_beat[b] = head[b].beat;
+        end else if (kind_evict[b]) begin
+          cmd_valid[b] = evict_fire[b];
+          cmd_rtag[b] = {ROUTE_WQ, {(RTAG_W - 2 - WQ_W){1'b0}}, mark_line};
+        end else if (kind_snpwr[b]) begin
+          cmd_valid[b] = snw_send && snw_bank_q == 2'(b);
+          cmd_write[b] = 1'b1;
+          cmd_beat[b] = snw_beat_q;
+          cmd_last[b] = snw_beat_q;
+          cmd_strb[b] = snw_strb[BEAT_DWORDS*snw_beat_q +: BEAT_DWORDS];
+        end else begin
+          cmd_valid[b] = eng_valid_q && !eng_wq_q && eng_bank_q == 2'(b) && !wq_read_valid;
+          cmd_write[b] = 1'b1;
+          cmd_beat[b] = eng_beat_q;
+          cmd_last[b] = eng_beat_q;
+          cmd_strb[b] = head_write_mask[b][BEAT_DWORDS*eng_beat_q +: BEAT_DWORDS];
+        end
       end
     end
   end
 
-  // Snoop requests wait while a CPU read response of the line to one of the cores is inside
-  always_comb begin
-    logic [3:0] pick;
-    pick = round_robin({4'd0, snp_request}, snp_pointer_q);
-    snp_found = pick[3];
-    snp_bank = pick[1:0];
+  // Queue snoops from the tag
+  slc_hub_queue #(
+    .WIDTH (SNOOP_W),
+    .DEPTH (2)
+  ) u_snoop_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (ts_valid && ts_ready_q),
+    .push_data  ({ts_addr, ts_cores, ts_entry}),
+    .pop        (snq_pop),
+    .head_valid (snq_valid),
+    .head_data  (snq_bits),
+    .room_next  (snq_room)
+  );
+
+  assign snq_head = snoop_t'(snq_bits);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ts_ready_q <= 1'b0;
+    end else begin
+      ts_ready_q <= init_done && snq_room;
+    end
   end
 
+  assign ts_ready = ts_ready_q;
+
+  // A snoop waits while a CPU read response of its line to one of its cores is inside
   always_comb begin
     snp_conflict = 1'b0;
     for (int i = 0; i < CPU_READS; i++) begin
-      if (cpu_valid_q[i] && cpu_addr_q[i] == head[snp_bank].addr && head[snp_bank].cores[cpu_core_q[i]]) begin
+      if (cpu_valid_q[i] && cpu_addr_q[i] == snq_head.addr && snq_head.cores[cpu_core_q[i]]) begin
         snp_conflict = 1'b1;
       end
     end
   end
 
-  assign snp_fire = snp_found && !snp_conflict && (!snp_valid_q || snp_req_ready);
+  assign snp_fire = snq_valid && !snp_conflict && (!snp_valid_q || snp_req_ready);
+  assign snq_pop = snp_fire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_valid_q <= 1'b0;
-      snp_pointer_q <= '0;
-    end else begin
-      if (snp_fire) begin
-        snp_valid_q <= 1'b1;
-      end else if (snp_req_ready) begin
-        snp_valid_q <= 1'b0;
-      end
-      if (snp_found) begin
-        snp_pointer_q <= {1'b0, snp_bank} + 3'd1;
-      end
+    end else if (snp_fire) begin
+      snp_valid_q <= 1'b1;
+    end else if (snp_req_ready) begin
+      snp_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (snp_fire) begin
-      snp_addr_q <= {head[snp_bank].addr, 6'd0};
-      snp_cores_q <= head[snp_bank].cores;
-      snp_id_q <= head[snp_bank].entry;
+      snp_addr_q <= {snq_head.addr, 6'd0};
+      snp_id_q <= SNOOP_ID_W'(snq_head.entry);
+    end
+  end
+
+  // Reset the snooped cores, a control output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snp_cores_q <= '0;
+    end else if (snp_fire) begin
+      snp_cores_q <= snq_head.cores;
     end
   end
 
@@ -838,14 +954,12 @@ module slc_hub import slc_pkg::*; (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       pop[b] = read_fire[b]
-            || evict_drop[b]
-            || (start_grant[b] && head[b].kind == TC_EVICT)
+            || (evict_done[b] && !head[b].write)
             || (eng_done && eng_bank_q == 2'(b))
             || snw_drop[b]
-            || (snw_fire && snw_beat && snw_bank == 2'(b))
+            || (snw_done && snw_bank_q == 2'(b))
             || (mrd_fire && mrd_bank == 2'(b))
-            || ack_fire[b]
-            || (snp_fire && snp_bank == 2'(b));
+            || ack_fire[b];
     end
   end
 
@@ -860,19 +974,20 @@ module slc_hub import slc_pkg::*; (
       if (ack_fire[b] && head[b].sub) begin
         slot_release[head[b].slot] = 1'b1;
       end
-      if ((evict_drop[b] && head[b].snooped) || snw_drop[b] || (snw_fire && snw_beat && snw_bank == 2'(b))) begin
+      if ((evict_skip[b] && head[b].snooped) || snw_drop[b] || (snw_done && snw_bank_q == 2'(b))) begin
         release_lines[head[b].line] = 1'b1;
       end
     end
   end
 
   // Hold one acknowledgement per bank
+  assign ack_io_pick = round_robin({4'd0, ack_pend_q & ~ack_dest_q}, ack_io_pointer_q);
+  assign ack_cpu_pick = round_robin({4'd0, ack_pend_q & ack_dest_q}, ack_cpu_pointer_q);
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       ack_set[b] = (ack_fire[b] && head[b].respond) || (eng_done && eng_bank_q == 2'(b) && eng_head.respond);
     end
-    ack_io_pick = round_robin({4'd0, ack_pend_q & ~ack_dest_q}, ack_io_pointer_q);
-    ack_cpu_pick = round_robin({4'd0, ack_pend_q & ack_dest_q}, ack_cpu_pointer_q);
     ack_clear = '0;
     if (ack_io_grant) begin
       ack_clear[ack_io_pick[1:0]] = 1'b1;
@@ -941,11 +1056,13 @@ module slc_hub import slc_pkg::*; (
     wq_write_valid = wq_pick[3];
     wq_write_line = eng_line_q;
     wq_write_beat = eng_beat_q;
-    wq_write_data = wb_read_data;
     if (!wq_grant[4]) begin
       wq_write_line = rsp_rtag[wq_pick[1:0]][WQ_W-1:0];
       wq_write_beat = rsp_beat[wq_pick[1:0]];
-      wq_write_data = rsp_data[wq_pick[1:0]];
+    end
+    wq_write_data = {BEAT_W{wq_grant[4]}} & wb_read_data;
+    for (int b = 0; b < 4; b++) begin
+      wq_write_data = wq_write_data | ({BEAT_W{wq_grant[b]}} & rsp_data[b]);
     end
   end
 
@@ -957,7 +1074,6 @@ module slc_hub import slc_pkg::*; (
     .snp_rsp_valid (snp_rsp_valid),
     .snp_rsp_ready (snp_rsp_ready),
     .snp_rsp_id    (snp_rsp_id),
-    .snp_rsp_last  (snp_rsp_last),
     .snp_rsp_data  (snp_rsp_data),
     .snp_rsp_strb  (snp_rsp_strb),
     .hs_valid      (hs_valid),
@@ -969,20 +1085,22 @@ module slc_hub import slc_pkg::*; (
     .alloc_take    (alloc_take),
     .mark_valid    (mark_valid),
     .mark_line     (mark_line),
-    .mark_addr     (mark_addr),
-    .mark_mask     (mark_mask),
-    .mark_sub      (mark_sub),
-    .mark_bytes    (mark_bytes),
+    .mark_addr     (head[mark_source].addr),
+    .mark_mask     (head[mark_source].mask),
+    .mark_sub      (mark_memwr && head[mark_source].sub),
+    .mark_bytes    (head[mark_source].bytes),
     .release_lines (release_lines),
     .snoop_masks   (snoop_masks),
     .write_valid   (wq_write_valid),
     .write_line    (wq_write_line),
     .write_beat    (wq_write_beat),
     .write_data    (wq_write_data),
-    .read_valid    (snw_read_valid),
-    .read_line     (head[snw_bank].line),
-    .read_beat     (snw_beat),
-    .read_grant    (snw_read_grant),
+    .read_request  (wq_read_request),
+    .read_line     (wq_read_line),
+    .read_beat     (snw_busy_q),
+    .read_grant    (wq_read_grant),
+    .read_valid    (wq_read_valid),
+    .read_take     (snw_send),
     .read_data     (wq_read_data),
     .check_addr    (head[mrd_bank].addr),
     .check_hit     (mrd_check_hit),

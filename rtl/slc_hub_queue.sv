@@ -17,35 +17,42 @@ module slc_hub_queue #(
   output logic             room_next
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  logic [PTR_W:0]   count_q;
-  logic [PTR_W:0]   count_d;
-  logic [PTR_W-1:0] read_q;
-  logic [PTR_W-1:0] write_q;
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [COUNT_W-1:0] count_q;
+  logic [COUNT_W-1:0] count_d;
+  logic [DEPTH-1:0]   read_q;
+  logic [DEPTH-1:0]   write_q;
+  logic [WIDTH-1:0]   entries [DEPTH];
 
-  assign count_d = count_q + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+  assign count_d = count_q + COUNT_W'(push) - COUNT_W'(pop);
 
+  // Rotate one-hot pointers so that the head needs only an AND-OR
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
-      read_q <= '0;
-      write_q <= '0;
+      read_q <= DEPTH'(1);
+      write_q <= DEPTH'(1);
     end else begin
       count_q <= count_d;
       if (push) begin
-        write_q <= (write_q == PTR_W'(DEPTH - 1)) ? '0 : write_q + 1'b1;
+        write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
       end
       if (pop) begin
-        read_q <= (read_q == PTR_W'(DEPTH - 1)) ? '0 : read_q + 1'b1;
+        read_q <= {read_q[DEPTH-2:0], read_q[DEPTH-1]};
       end
     end
   end
 
   assign head_valid = count_q != '0;
-  assign head_data = entries[read_q];
-  assign room_next = count_d != (PTR_W + 1)'(DEPTH);
+  assign room_next = count_d != COUNT_W'(DEPTH);
+
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_data = head_data | ({WIDTH{read_q[e]}} & entries[e]);
+    end
+  end
 
   // Store each entry behind its own clock gate
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -54,7 +61,7 @@ module slc_hub_queue #(
 
     slc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_q == PTR_W'(e)),
+      .enable    (push && write_q[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -1,77 +1,72 @@
 // Write queue, snoop data landing and memory write port
 
 module slc_hub_wq import slc_pkg::*; (
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic                                scan_en,
-  input  logic                                init_done,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+  input  logic                                 init_done,
 
-  input  logic                                snp_rsp_valid,
-  output logic                                snp_rsp_ready,
-  input  logic [SNOOP_ID_W-1:0]               snp_rsp_id,
-  input  logic                                snp_rsp_last,
-  input  logic [BEAT_W-1:0]                   snp_rsp_data,
-  input  logic [BEAT_DWORDS-1:0]              snp_rsp_strb,
+  input  logic                                 snp_rsp_valid,
+  output logic                                 snp_rsp_ready,
+  input  logic [SNOOP_ID_W-1:0]                snp_rsp_id,
+  input  logic [BEAT_W-1:0]                    snp_rsp_data,
+  input  logic [BEAT_DWORDS-1:0]               snp_rsp_strb,
 
-  output logic                                hs_valid,
-  output logic [ENTRY_W-1:0]                  hs_entry,
-  output logic [WQ_W-1:0]                     hs_line,
-  output logic [LINE_DWORDS-1:0]              hs_strb,
+  output logic                                 hs_valid,
+  output logic [ENTRY_W-1:0]                   hs_entry,
+  output logic [WQ_W-1:0]                      hs_line,
+  output logic [LINE_DWORDS-1:0]               hs_strb,
 
-  output logic                                alloc_ok,
-  output logic [WQ_W-1:0]                     alloc_line,
-  input  logic                                alloc_take,
+  output logic                                 alloc_ok,
+  output logic [WQ_W-1:0]                      alloc_line,
+  input  logic                                 alloc_take,
 
-  input  logic                                mark_valid,
-  input  logic [WQ_W-1:0]                     mark_line,
-  input  logic [LINE_ADDR_W-1:0]              mark_addr,
-  input  logic [LINE_DWORDS-1:0]              mark_mask,
-  input  logic                                mark_sub,
-  input  logic [3:0]                          mark_bytes,
+  input  logic                                 mark_valid,
+  input  logic [WQ_W-1:0]                      mark_line,
+  input  logic [LINE_ADDR_W-1:0]               mark_addr,
+  input  logic [LINE_DWORDS-1:0]               mark_mask,
+  input  logic                                 mark_sub,
+  input  logic [3:0]                           mark_bytes,
 
-  input  logic [WQ_LINES-1:0]                 release_lines,
+  input  logic [WQ_LINES-1:0]                  release_lines,
   output logic [WQ_LINES-1:0][LINE_DWORDS-1:0] snoop_masks,
 
-  input  logic                                write_valid,
-  input  logic [WQ_W-1:0]                     write_line,
-  input  logic                                write_beat,
-  input  logic [BEAT_W-1:0]                   write_data,
+  input  logic                                 write_valid,
+  input  logic [WQ_W-1:0]                      write_line,
+  input  logic                                 write_beat,
+  input  logic [BEAT_W-1:0]                    write_data,
 
-  input  logic                                read_valid,
-  input  logic [WQ_W-1:0]                     read_line,
-  input  logic                                read_beat,
-  output logic                                read_grant,
-  output logic [BEAT_W-1:0]                   read_data,
+  input  logic                                 read_request,
+  input  logic [WQ_W-1:0]                      read_line,
+  input  logic                                 read_beat,
+  output logic                                 read_grant,
+  output logic                                 read_valid,
+  input  logic                                 read_take,
+  output logic [BEAT_W-1:0]                    read_data,
 
-  input  logic [LINE_ADDR_W-1:0]              check_addr,
-  output logic                                check_hit,
+  input  logic [LINE_ADDR_W-1:0]               check_addr,
+  output logic                                 check_hit,
 
-  output logic                                mem_wr_valid,
-  input  logic                                mem_wr_ready,
-  output logic [ADDR_W-1:0]                   mem_wr_addr,
-  output logic                                mem_wr_last,
-  output logic [BEAT_W-1:0]                   mem_wr_data,
-  output logic [4*BEAT_DWORDS-1:0]            mem_wr_strb
+  output logic                                 mem_wr_valid,
+  input  logic                                 mem_wr_ready,
+  output logic [ADDR_W-1:0]                    mem_wr_addr,
+  output logic                                 mem_wr_last,
+  output logic [BEAT_W-1:0]                    mem_wr_data,
+  output logic [4*BEAT_DWORDS-1:0]             mem_wr_strb
 );
 
-  localparam int SNP_W = SNOOP_ID_W + 1 + BEAT_DWORDS + BEAT_W;
+  localparam int BEATS = 2 * WQ_LINES;
 
-  // Snoop response input
-  logic                   snp_valid;
-  logic                   snp_pop;
-  logic [SNP_W-1:0]       snp_head;
-  logic [SNOOP_ID_W-1:0]  snp_id;
-  logic                   snp_last;
-  logic [BEAT_DWORDS-1:0] snp_strb;
-  logic [BEAT_W-1:0]      snp_data;
+  // Snoop landing
+  logic                   snp_ready_q;
+  logic                   snp_take;
   logic                   snp_beat_q;
   logic [WQ_W-1:0]        snp_line_q;
-  logic [BEAT_DWORDS-1:0] snp_mask_low_q;
-  logic                   snp_take;
   logic [WQ_W-1:0]        snp_line;
 
   // Line state
   logic [WQ_LINES-1:0]                  free_q;
+  logic [WQ_LINES-1:0]                  free_d;
   logic [WQ_LINES-1:0]                  mem_q;
   logic [WQ_LINES-1:0][1:0]             wrote_q;
   logic [WQ_LINES-1:0][LINE_ADDR_W-1:0] addr_q;
@@ -79,58 +74,49 @@ module slc_hub_wq import slc_pkg::*; (
   logic [WQ_LINES-1:0]                  sub_q;
   logic [WQ_LINES-1:0][3:0]             bytes_q;
   logic [WQ_LINES-1:0][LINE_DWORDS-1:0] snoop_mask_q;
-  logic [31:0]                          words [WQ_LINES][LINE_DWORDS];
+  logic [WQ_LINES-1:0]                  snoop_taken;
+  logic [WQ_LINES-1:0]                  alloc_taken;
+  logic [WQ_LINES-1:0]                  freed;
   logic [WQ_W-1:0]                      lowest;
   logic [WQ_W-1:0]                      highest;
-  logic                                 two_free;
-  logic [WQ_LINES-1:0]                  freed;
+  logic                                 two_free_d;
+  logic [BEATS-1:0][BEAT_W-1:0]         beats;
 
-  // Memory order and write port
-  logic [WQ_W-1:0]   order_q [WQ_LINES];
-  logic [WQ_W-1:0]   order_read_q;
-  logic [WQ_W-1:0]   order_write_q;
-  logic [WQ_W:0]     order_count_q;
-  logic [WQ_W-1:0]   order_head;
-  logic              head_ready;
-  logic              mw_valid_q;
-  logic              mw_pending_q;
-  logic [WQ_W-1:0]   mw_line_q;
-  logic              mw_last_q;
-  logic [ADDR_W-1:0] mw_addr_q;
-  logic [31:0]       mw_strb_q;
-  logic [BEAT_W-1:0] mw_data_q;
-  logic              mw_load_ok;
-  logic              load_first;
-  logic              load_second;
-  logic              mw_done;
-  logic              mw_data_clk;
-  logic [WQ_W-1:0]   port_line;
-  logic              port_beat;
-  logic [BEAT_W-1:0] port_data;
-  logic [31:0]       port_strb;
+  // Memory order
+  logic [WQ_LINES-1:0]    order_q [WQ_LINES];
+  logic [WQ_W-1:0]        order_read_q;
+  logic [WQ_W-1:0]        order_write_q;
+  logic [WQ_W:0]          order_count_q;
+  logic [WQ_LINES-1:0]    order_head;
+  logic [WQ_LINES-1:0]    complete;
+  logic                   head_ready;
+
+  // Read port, shared by the memory write port and snoop writes to the banks
+  logic [BEATS-1:0]       select_q;
+  logic                   mem_own_q;
+  logic                   snoop_own_q;
+  logic                   mw_last_q;
+  logic [WQ_LINES-1:0]    mw_line_q;
+  logic [ADDR_W-1:0]      mw_addr_q;
+  logic [31:0]            mw_strb_q;
+  logic                   port_free;
+  logic                   load_second;
+  logic                   load_read;
+  logic                   load_first;
+  logic                   mw_done;
+  logic [WQ_LINES-1:0]    port_line;
+  logic                   port_beat;
+  logic [LINE_DWORDS-1:0] port_mask;
+  logic                   port_sub;
+  logic [3:0]             port_bytes;
+  logic [LINE_ADDR_W-1:0] head_addr;
+  logic [31:0]            port_strb;
 
   // Snoop event register
   logic                   hs_valid_q;
   logic [ENTRY_W-1:0]     hs_entry_q;
   logic [WQ_W-1:0]        hs_line_q;
   logic [LINE_DWORDS-1:0] hs_strb_q;
-
-  slc_front_skid #(
-    .WIDTH (SNP_W)
-  ) u_snp_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .enable    (init_done),
-    .in_valid  (snp_rsp_valid),
-    .in_ready  (snp_rsp_ready),
-    .in_data   ({snp_rsp_id, snp_rsp_last, snp_rsp_strb, snp_rsp_data}),
-    .out_valid (snp_valid),
-    .out_ready (snp_pop),
-    .out_data  (snp_head)
-  );
-
-  assign {snp_id, snp_last, snp_strb, snp_data} = snp_head;
 
   // Find the lowest and highest free lines
   always_comb begin
@@ -148,36 +134,45 @@ module slc_hub_wq import slc_pkg::*; (
     end
   end
 
-  assign two_free = (free_q != '0) && (lowest != highest);
   assign alloc_ok = free_q != '0;
   assign alloc_line = lowest;
 
-  // Land snoop data, keeping one line for requests
-  assign snp_take = snp_valid && !snp_beat_q && two_free;
-  assign snp_pop = snp_valid && (snp_beat_q || two_free);
+  // Land snoop beats straight from the port, keeping one line for requests
+  assign snp_rsp_ready = snp_ready_q;
+  assign snp_take = snp_rsp_valid && snp_ready_q;
   assign snp_line = snp_beat_q ? snp_line_q : highest;
+
+  always_comb begin
+    int count;
+    count = 0;
+    for (int l = 0; l < WQ_LINES; l++) begin
+      count = count + int'(free_d[l]);
+    end
+    two_free_d = count >= 2;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      snp_ready_q <= 1'b0;
       snp_beat_q <= 1'b0;
       hs_valid_q <= 1'b0;
     end else begin
-      if (snp_pop) begin
-        snp_beat_q <= !snp_last;
+      if (snp_take) begin
+        snp_beat_q <= !snp_beat_q;
       end
-      hs_valid_q <= snp_pop && snp_beat_q;
+      snp_ready_q <= init_done && ((snp_beat_q != snp_take) || two_free_d);
+      hs_valid_q <= snp_take && snp_beat_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snp_take) begin
+    if (snp_take && !snp_beat_q) begin
       snp_line_q <= highest;
-      snp_mask_low_q <= snp_strb;
     end
-    if (snp_pop && snp_beat_q) begin
-      hs_entry_q <= snp_id;
+    if (snp_take && snp_beat_q) begin
+      hs_entry_q <= ENTRY_W'(snp_rsp_id);
       hs_line_q <= snp_line_q;
-      hs_strb_q <= {snp_strb, snp_mask_low_q};
+      hs_strb_q <= {snp_rsp_strb, snoop_mask_q[snp_line_q][BEAT_DWORDS-1:0]};
     end
   end
 
@@ -187,7 +182,16 @@ module slc_hub_wq import slc_pkg::*; (
   assign hs_strb = hs_strb_q;
 
   // Update line state
-  assign freed = release_lines | (mw_done ? (WQ_LINES'(1) << mw_line_q) : '0);
+  assign freed = release_lines | (mw_done ? mw_line_q : '0);
+
+  always_comb begin
+    for (int l = 0; l < WQ_LINES; l++) begin
+      snoop_taken[l] = snp_take && !snp_beat_q && highest == WQ_W'(l);
+      alloc_taken[l] = alloc_take && lowest == WQ_W'(l);
+    end
+  end
+
+  assign free_d = (free_q & ~snoop_taken & ~alloc_taken) | freed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,21 +200,15 @@ module slc_hub_wq import slc_pkg::*; (
       wrote_q <= '0;
       snoop_mask_q <= '0;
     end else begin
+      free_q <= free_d;
       for (int l = 0; l < WQ_LINES; l++) begin
         if (freed[l]) begin
-          free_q[l] <= 1'b1;
           mem_q[l] <= 1'b0;
           wrote_q[l] <= 2'b00;
           snoop_mask_q[l] <= '0;
         end else begin
-          if (alloc_take && lowest == WQ_W'(l)) begin
-            free_q[l] <= 1'b0;
-          end
-          if (snp_take && highest == WQ_W'(l)) begin
-            free_q[l] <= 1'b0;
-          end
-          if (snp_pop && snp_line == WQ_W'(l)) begin
-            snoop_mask_q[l][8*snp_beat_q +: 8] <= snp_strb;
+          if (snp_take && snp_line == WQ_W'(l)) begin
+            snoop_mask_q[l][BEAT_DWORDS*snp_beat_q +: BEAT_DWORDS] <= snp_rsp_strb;
           end
           if (mark_valid && mark_line == WQ_W'(l)) begin
             mem_q[l] <= 1'b1;
@@ -223,42 +221,63 @@ module slc_hub_wq import slc_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < WQ_LINES; l++) begin
-      if (mark_valid && mark_line == WQ_W'(l)) begin
-        addr_q[l] <= mark_addr;
-        mask_q[l] <= mark_mask | snoop_mask_q[l];
-        sub_q[l] <= mark_sub;
-        bytes_q[l] <= mark_bytes;
-      end
-    end
-  end
-
   assign snoop_masks = snoop_mask_q;
 
-  // Store line data by dword so that the victim never overwrites snoop dwords
+  // Line fields, written when the line becomes memory-bound
+  for (genvar l = 0; l < WQ_LINES; l++) begin : g_fields
+    logic                   field_clk;
+    logic [LINE_ADDR_W-1:0] line_addr_q;
+    logic [LINE_DWORDS-1:0] line_mask_q;
+    logic                   line_sub_q;
+    logic [3:0]             line_bytes_q;
+
+    slc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (mark_valid && mark_line == WQ_W'(l)),
+      .scan_en   (scan_en),
+      .gated_clk (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      line_addr_q <= mark_addr;
+      line_mask_q <= mark_mask | snoop_mask_q[l];
+      line_sub_q <= mark_sub;
+      line_bytes_q <= mark_bytes;
+    end
+
+    assign addr_q[l] = line_addr_q;
+    assign mask_q[l] = line_mask_q;
+    assign sub_q[l] = line_sub_q;
+    assign bytes_q[l] = line_bytes_q;
+  end
+
+  // Store line data by dword so that a victim never overwrites snoop dwords
   for (genvar l = 0; l < WQ_LINES; l++) begin : g_line
-    for (genvar d = 0; d < LINE_DWORDS; d++) begin : g_dword
-      logic        snoop_hit;
-      logic        write_hit;
-      logic        word_clk;
-      logic [31:0] word_q;
+    for (genvar b = 0; b < 2; b++) begin : g_beat
+      logic snoop_hit;
+      logic write_hit;
 
-      assign snoop_hit = snp_pop && snp_line == WQ_W'(l) && snp_beat_q == 1'(d / BEAT_DWORDS);
-      assign write_hit = write_valid && write_line == WQ_W'(l) && write_beat == 1'(d / BEAT_DWORDS) && !snoop_mask_q[l][d];
+      assign snoop_hit = snp_take && snp_line == WQ_W'(l) && snp_beat_q == 1'(b);
+      assign write_hit = write_valid && write_line == WQ_W'(l) && write_beat == 1'(b);
 
-      slc_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (snoop_hit || write_hit),
-        .scan_en   (scan_en),
-        .gated_clk (word_clk)
-      );
+      for (genvar d = 0; d < BEAT_DWORDS; d++) begin : g_dword
+        logic        word_clk;
+        logic [31:0] word_q;
 
-      always_ff @(posedge word_clk) begin
-        word_q <= snoop_hit ? snp_data[32*(d % BEAT_DWORDS) +: 32] : write_data[32*(d % BEAT_DWORDS) +: 32];
+        slc_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (snoop_hit || (write_hit && !snoop_mask_q[l][BEAT_DWORDS*b + d])),
+          .scan_en   (scan_en),
+          .gated_clk (word_clk)
+        );
+
+        // The two hits never meet on one line, so an AND-OR takes the place of a mux
+        always_ff @(posedge word_clk) begin
+          word_q <= ({32{snoop_hit}} & snp_rsp_data[32*d +: 32]) | ({32{write_hit}} & write_data[32*d +: 32]);
+        end
+
+        assign beats[2*l + b][32*d +: 32] = word_q;
       end
-
-      assign words[l][d] = word_q;
     end
   end
 
@@ -280,102 +299,121 @@ module slc_hub_wq import slc_pkg::*; (
       order_count_q <= '0;
     end else begin
       if (mark_valid) begin
-        order_write_q <= order_write_q + 1'b1;
+        order_write_q <= (order_write_q == WQ_W'(WQ_LINES - 1)) ? '0 : order_write_q + 1'b1;
       end
       if (load_first) begin
-        order_read_q <= order_read_q + 1'b1;
+        order_read_q <= (order_read_q == WQ_W'(WQ_LINES - 1)) ? '0 : order_read_q + 1'b1;
       end
-      order_count_q <= order_count_q + {{WQ_W{1'b0}}, mark_valid} - {{WQ_W{1'b0}}, load_first};
+      order_count_q <= order_count_q + (WQ_W + 1)'(mark_valid) - (WQ_W + 1)'(load_first);
     end
   end
 
   always_ff @(posedge clk) begin
     if (mark_valid) begin
-      order_q[order_write_q] <= mark_line;
+      order_q[order_write_q] <= WQ_LINES'(1) << mark_line;
     end
   end
 
   assign order_head = order_q[order_read_q];
-  assign head_ready = order_count_q != '0 && wrote_q[order_head] == 2'b11;
 
-  // Share the read port, giving a second memory beat priority over snoop data and snoop data over a new line
-  assign mw_load_ok = !mw_valid_q || mem_wr_ready;
-  assign load_second = mw_pending_q && mw_load_ok;
-  assign read_grant = read_valid && !load_second;
-  assign load_first = !mw_pending_q && head_ready && mw_load_ok && !read_valid;
-  assign mw_done = mw_valid_q && mem_wr_ready && mw_last_q;
+  always_comb begin
+    for (int l = 0; l < WQ_LINES; l++) begin
+      complete[l] = wrote_q[l] == 2'b11;
+    end
+  end
+
+  assign head_ready = order_count_q != '0 && (order_head & complete) != '0;
+
+  // Load the read select: a second memory beat first, then snoop data, then a new memory line
+  assign port_free = !(mem_own_q || snoop_own_q) || (mem_own_q && mem_wr_ready) || (snoop_own_q && read_take);
+  assign load_second = mem_own_q && !mw_last_q && mem_wr_ready;
+  assign load_read = !load_second && port_free && read_request;
+  assign load_first = !load_second && port_free && !read_request && head_ready;
+  assign read_grant = load_read;
+  assign mw_done = mem_own_q && mem_wr_ready && mw_last_q;
 
   always_comb begin
     if (load_second) begin
       port_line = mw_line_q;
       port_beat = 1'b1;
-    end else if (load_first) begin
+    end else if (load_read) begin
+      port_line = WQ_LINES'(1) << read_line;
+      port_beat = read_beat;
+    end else begin
       port_line = order_head;
       port_beat = 1'b0;
-    end else begin
-      port_line = read_line;
-      port_beat = read_beat;
     end
   end
 
+  // Select line fields with the one-hot line
   always_comb begin
+    port_mask = '0;
+    port_sub = 1'b0;
+    port_bytes = '0;
+    head_addr = '0;
+    for (int l = 0; l < WQ_LINES; l++) begin
+      port_mask = port_mask | ({LINE_DWORDS{port_line[l]}} & mask_q[l]);
+      port_sub = port_sub | (port_line[l] & sub_q[l]);
+      port_bytes = port_bytes | ({4{port_line[l]}} & bytes_q[l]);
+      head_addr = head_addr | ({LINE_ADDR_W{order_head[l]}} & addr_q[l]);
+    end
     for (int j = 0; j < BEAT_DWORDS; j++) begin
-      port_data[32*j +: 32] = words[port_line][BEAT_DWORDS*port_beat + j];
-      if (mask_q[port_line][BEAT_DWORDS*port_beat + j]) begin
-        port_strb[4*j +: 4] = sub_q[port_line] ? bytes_q[port_line] : 4'hF;
+      if (port_mask[BEAT_DWORDS*port_beat + j]) begin
+        port_strb[4*j +: 4] = port_sub ? port_bytes : 4'hF;
       end else begin
         port_strb[4*j +: 4] = 4'h0;
       end
     end
   end
 
-  assign read_data = port_data;
-
-  // Memory write port register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mw_valid_q <= 1'b0;
-      mw_pending_q <= 1'b0;
-    end else begin
-      if (load_first || load_second) begin
-        mw_valid_q <= 1'b1;
-      end else if (mem_wr_ready) begin
-        mw_valid_q <= 1'b0;
+      select_q <= '0;
+      mem_own_q <= 1'b0;
+      snoop_own_q <= 1'b0;
+    end else if (port_free) begin
+      for (int l = 0; l < WQ_LINES; l++) begin
+        select_q[2*l] <= (load_second || load_read || load_first) && port_line[l] && !port_beat;
+        select_q[2*l + 1] <= (load_second || load_read || load_first) && port_line[l] && port_beat;
       end
-      if (load_first) begin
-        mw_pending_q <= 1'b1;
-      end else if (load_second) begin
-        mw_pending_q <= 1'b0;
-      end
+      mem_own_q <= load_second || load_first;
+      snoop_own_q <= load_read;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_first) begin
       mw_line_q <= order_head;
-      mw_addr_q <= {addr_q[order_head], 6'd0};
+      mw_addr_q <= {head_addr, 6'd0};
     end
-    if (load_first || load_second) begin
+  end
+
+  // Reset the strobes and last flag, which are control outputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mw_last_q <= 1'b0;
+      mw_strb_q <= '0;
+    end else if (load_first || load_second) begin
       mw_last_q <= load_second;
       mw_strb_q <= port_strb;
     end
   end
 
-  slc_clock_gate u_mw_gate (
-    .clk       (clk),
-    .enable    (load_first || load_second),
-    .scan_en   (scan_en),
-    .gated_clk (mw_data_clk)
-  );
-
-  always_ff @(posedge mw_data_clk) begin
-    mw_data_q <= port_data;
+  // Select one beat from the line registers
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < BEATS; i++) begin
+      read_data = read_data | ({BEAT_W{select_q[i]}} & beats[i]);
+    end
   end
 
-  assign mem_wr_valid = mw_valid_q;
+  assign read_valid = snoop_own_q;
+
+  // The memory write data comes from the line registers through the select, so it needs no port copy
+  assign mem_wr_valid = mem_own_q;
   assign mem_wr_addr = mw_addr_q;
   assign mem_wr_last = mw_last_q;
-  assign mem_wr_data = mw_data_q;
+  assign mem_wr_data = read_data;
   assign mem_wr_strb = mw_strb_q;
 
 endmodule

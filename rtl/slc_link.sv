@@ -7,11 +7,15 @@ module slc_link (
 );
 
   logic [299:0] stage;
+  logic [299:0] stage_inverted;
 
   // Shift every cycle, through reset as well
+  // Keep the second stage inverted: the library flops have only an inverted output, so no inverter is left on the path.
   always_ff @(posedge clk) begin
     stage <= link_in;
-    link_out <= stage;
+    stage_inverted <= ~stage;
   end
+
+  assign link_out = ~stage_inverted;
 
 endmodule
