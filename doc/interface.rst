@@ -12,7 +12,7 @@ Ports
 =====
 
 Directions are seen from the slice. The valid and ready outputs of the slice are driven from
-registers.
+registers, and io_rsp_ready and cpu_rsp_ready reach only registers inside the slice.
 
 .. list-table:: Clock, reset and scan
    :header-rows: 1
@@ -600,18 +600,23 @@ Scan
 ====
 
 Scan shift runs at 100 MHz with scan_en high. scan_en must be low in operation. The 32 chains are
-stitched after placement, and in the RTL all scan_out bits are tied low. Chain lengths come from the
-stitched netlist and are at most about 800 flops.
+stitched after placement, and in the RTL all scan_out bits are tied low. The partition lengths come
+from their placement. The top-level length is its flop count shared over ten chains, and the
+stitched netlist settles it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 40 30
 
    * - Bits
      - Chains
+     - Flops per chain
    * - [9:0]
      - Top level
+     - about 1,149
    * - [10+4b +: 4]
      - Bank b, for b = 0 to 3
+     - 836
    * - [31:26]
      - Tag partition
+     - 940 or 941

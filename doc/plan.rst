@@ -10,7 +10,7 @@ channel to the core cluster and a 256-bit memory port. Two 300-bit fabric links 
 cluster and the DRAM controller cross the slice from north to south.
 
 The slice is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It contains about
-113,000 placed cells and 39 SRAM macros, and it is hardened as two partition types below a top
+112,000 synthesized cells and 39 SRAM macros, and it is hardened as two partition types below a top
 level. What you see at the ports is specified in the interface document (Leda-SLC interface), and
 this plan does not repeat it.
 
@@ -82,11 +82,11 @@ Units
      - slc
      - Port input registers for I/O and CPU, the round-robin arbiter, the configuration decoder,
        acks for configuration and reserved ops, the write buffer with its free list of slots, and
-       the two response port output registers with their arbitration.
+       the two response ports, each with its arbitration and a two-entry output stage.
    * - Tag and snoop filter
      - slc_tag (u_tag)
      - Tag, presence and dirty arrays, pseudo-LRU, the tracker of TRACKER_ENTRIES entries, the
-       lookup pipeline, the init walker and the command output queue.
+       lookup pipeline, the init walker, the command output queue and the snoop request register.
    * - Data bank
      - slc_bank (u_bank0 to u_bank3)
      - Eight data macros, an in-order command queue, line write collection, the dword merge of a
@@ -94,7 +94,8 @@ Units
    * - Hub
      - slc
      - Tag command intake with one in-order queue per bank, the bank command arbiters, bank return
-       routing, the write queue, the memory port, the snoop port and the events back to u_tag.
+       routing, the CPU read table, the write queue, the memory port, the snoop queue and port, and
+       the events back to u_tag.
    * - Fabric links
      - slc
      - Two 300-bit links of two register stages each, without reset or enable.
@@ -112,20 +113,22 @@ A bank only reads lines and writes them with a dword mask. A write with all 16 s
 plain write. Any other write reads the line, merges it by dword and writes it back. Commands take
 effect in the order they arrive.
 
-The hub keeps the commands of one bank in order, memory commands of that bank included, and keeps
-each snoop in order with the commands before it. The write queue holds WQ_LINES lines of 512 bits
-with 64 byte strobes and a line address. A victim read from a bank merges there with the dirty
-dwords of its snoop, and the snoop dwords win. Lines go to memory in the order in which they became
-memory-bound, and a memory read waits while any write of its line is inside the slice. A snoop
-response takes a free line only while at least two are free, so that request-side allocations
-always find one and cannot deadlock behind snoops. An eviction whose strobes are all zero (a clean
-victim that its snoop returned clean) frees its line without a memory write.
+The hub keeps the commands of one bank in order, memory commands of that bank included. Snoops come
+on a channel of their own and are ordered as described under Snoops, slc_tag to hub. The write queue
+holds WQ_LINES lines of 512 bits with 64 byte strobes and a line address. A victim read from a bank
+merges there with the dirty dwords of its snoop, and the snoop dwords win. Lines go to memory in the
+order in which they became memory-bound, and a memory read waits while any write of its line is
+inside the slice. A snoop response takes a free line only while at least two are free, so that
+request-side allocations always find one and cannot deadlock behind snoops. An eviction whose
+strobes are all zero (a clean victim that its snoop returned clean) frees its line without a memory
+write.
 
 Lookup outcomes
 ---------------
 
 The table lists the commands that u_tag sends for each outcome of a lookup, in order. An entry is a
-tracker entry. "Snoop" stands for TC_SNOOP followed by a wait for the snoop response event.
+tracker entry. "Snoop" stands for a snoop request on the ts channel followed by a wait for the
+snoop response event.
 
 .. list-table::
    :header-rows: 1
@@ -150,9 +153,9 @@ tracker entry. "Snoop" stands for TC_SNOOP followed by a wait for the snoop resp
    * - Miss with allocation
      - yes
      - New tag written. Victim snooped if core-held and then TC_EVICT with the snoop line, or
-       TC_EVICT alone if the victim is dirty. An I/O write follows with TC_WRITE. Unless the
-       write set all 16 dwords, TC_FILL of the remaining dwords, and the entry waits for the fill
-       event.
+       TC_EVICT alone if the victim is dirty. An I/O write rides on that TC_EVICT (tc_write), or
+       follows as TC_WRITE when the victim needs no eviction. Unless the write set all 16 dwords,
+       TC_FILL of the remaining dwords, and the entry waits for the fill event.
    * - I/O miss without allocation
      - no
      - TC_MEMRD for a read, TC_MEMWR with respond for a write.
@@ -271,7 +274,7 @@ the hub, and u_tag holds its decisions in its own output queue while tc_ready is
      - Response port (DEST_IO or DEST_CPU), request id and core.
    * - tc_cores
      - 4
-     - Cores to snoop.
+     - Tied to zero. The port is kept, but the hub does not use it.
    * - tc_single, tc_beat
      - 1, 1
      - Read only beat tc_beat.
@@ -281,6 +284,9 @@ the hub, and u_tag holds its decisions in its own output queue while tc_ready is
    * - tc_entry
      - 5
      - Tracker entry, also the snoop id.
+   * - tc_write, tc_write_mask
+     - 1, 16
+     - TC_EVICT also writes the new line, with this dword mask.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +302,10 @@ the hub, and u_tag holds its decisions in its own output queue while tc_ready is
    * - TC_EVICT
      - Read the victim (set, way) into a write-queue line bound for tc_addr, with dword strobes
        tc_mask ORed with the snoop strobes. With tc_snooped the line is tc_line, otherwise the hub
-       allocates one.
+       allocates one. If both strobe sets are zero, the line is freed without a memory write. With
+       tc_write, once the victim read is in the bank command queue, write slot tc_slot into
+       (set, way) with mask tc_write_mask, free the slot and, with tc_respond, acknowledge once
+       both beats are in the bank command queue.
    * - TC_FILL
      - Read tc_addr from memory after the same-line check, write the dwords of tc_mask into
        (set, way), and send the fill event for tc_entry once that write is in the bank queue.
@@ -314,8 +323,42 @@ the hub, and u_tag holds its decisions in its own output queue while tc_ready is
    * - TC_ACK
      - Acknowledge tc_dest and tc_id if tc_respond is set. With tc_sub set, free slot tc_slot (a
        dropped write-back).
-   * - TC_SNOOP
-     - Send a snoop of tc_addr to cores tc_cores with id tc_entry.
+
+The package still defines TC_SNOOP, but u_tag never sends it.
+
+Snoops, slc_tag to hub
+----------------------
+
+A snoop request transfers when ts_valid and ts_ready are both high. ts_ready comes from a register
+in the hub, which queues two snoops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ts_valid, ts_ready
+     - 1, 1
+     - Handshake. ts_ready is an input of slc_tag.
+   * - ts_addr
+     - 34
+     - Line address [39:6].
+   * - ts_cores
+     - 4
+     - Cores to snoop.
+   * - ts_entry
+     - 5
+     - Tracker entry, used as the snoop id.
+
+A snoop leaves u_tag only when no command of its set that was decided earlier still waits in the
+command output queue. The hub has therefore taken any earlier TC_READ or TC_FILL of the line before
+it sees the snoop. The hub enters a CPU read in its CPU read table when it takes a TC_READ to the
+CPU or a TC_FILL that responds to the CPU, and a snoop taken in the same cycle already sees that
+entry. A snoop goes out on snp_req only when no CPU read response of its line to one of its cores
+is inside the slice. The cluster's rule 2 relies on that order (Leda-SLC interface, section Rules
+for the neighbours).
 
 Events, hub to slc_tag
 ----------------------
@@ -373,7 +416,8 @@ Bank, hub to slc_bank
      - Routing tag, returned with each beat.
    * - rsp_valid, rsp_ready
      - 1, 1
-     - Return handshake. rsp_ready is an input of slc_bank.
+     - Return handshake. rsp_ready is an input of slc_bank. The response ports accept from
+       registers, so io_rsp_ready and cpu_rsp_ready do not reach it.
    * - rsp_data, rsp_beat, rsp_last, rsp_rtag
      - 256, 1, 1, 12
      - Return beat.
@@ -461,29 +505,12 @@ Every allocation evicts a line that a core holds and that is dirty in the slice,
 answered 20 cycles after acceptance with two dirty beats. The memory is always ready. Full-line
 writes need no fill, and the memory read channel stays idle.
 
-A tracker entry lives from the decision until its last command leaves. The approximate timeline of
-one write is shown below, in edges after acceptance of its first beat.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - Edge
-     - Event
-   * - 6
-     - Decision register. The entry is taken and TC_SNOOP is presented.
-   * - 8
-     - snp_req valid at the port and accepted.
-   * - 28, 29
-     - Snoop response beats accepted.
-   * - 31
-     - Both beats in a write-queue line, hs event to u_tag.
-   * - 32, 33
-     - TC_EVICT and TC_WRITE sent. The entry retires.
-
-An entry is held for about 28 cycles, and one write every 2 cycles needs 14 of them. With
-TRACKER_ENTRIES at 16 the tracker alone would allow one write every 1.75 cycles. With 8 entries the
-rate falls to one write every 3.5 cycles, as the specification states.
+Each write of the workload costs u_tag one command, a TC_EVICT that carries the new line's write,
+and one snoop on its own channel. When the snoop, the eviction and the write all went over the
+command channel, which carries one command a cycle, the interval was 3.0 cycles. It is now 2.00
+cycles. A tracker entry lives from the decision until the TC_EVICT has left, which is the snoop's 20
+cycles plus about 10 cycles of the tag and hub pipelines. One write every 2 cycles therefore needs
+15 to 16 entries, and the measured rates for smaller trackers are given under Sizing.
 
 .. list-table::
    :header-rows: 1
@@ -498,16 +525,19 @@ rate falls to one write every 3.5 cycles, as the specification states.
    * - Tag and dirty macros
      - 1 read and 1 write
      - 100%
+   * - Tag command channel
+     - 1 command
+     - 50%
    * - Tracker
-     - 1 entry for about 28 cycles
-     - 14 of 16 entries
+     - 1 entry for about 30 cycles
+     - 15 to 16 of 16 entries
    * - Write buffer ports
      - 2 beats written, 2 read
      - 100% of each port
    * - Write buffer slots
      - 1 slot for about 36 cycles
      - 18 of 32 slots
-   * - Snoop request channel
+   * - Tag snoop channel and snoop request port
      - 1 transfer
      - 50%
    * - Snoop response channel
@@ -529,10 +559,10 @@ rate falls to one write every 3.5 cycles, as the specification states.
 The snoop data merges into the victim in the write queue and not in the bank, so a write costs its
 bank one victim read and one full-line write. Consecutive lines of the slice rotate over the four
 banks, and each bank sees one write every 8 cycles. A stream that stays in one bank (1 KB steps) is
-bound by that bank's command channel instead, at 3 transfers and therefore about 3 cycles per
-write. The specification's workload does not ask for that case, and the testbench reports it as a
-figure without a bound. The memory write channel has no slack in the workload, and each cycle in
-which mem_wr_ready is low costs the same time at the I/O port.
+bound by that bank instead, and the testbench measures 4.1 cycles a write. The specification's
+workload does not ask for that case, and the testbench reports it as a figure without a bound. The
+memory write channel has no slack in the workload, and each cycle in which mem_wr_ready is low
+costs the same time at the I/O port.
 
 Clocks, modes and reset
 =======================
@@ -576,9 +606,8 @@ same edge. Only control state is reset. The fabric link stages have no reset.
 Scan and clock gating
 ---------------------
 
-The design has full scan with SDFH flops in 32 chains of at most about 800 flops each. The chains
-are stitched by placement after the flops are swapped, and the macros are not in chains. In the RTL
-all scan_out bits are tied low.
+The design has full scan with SDFH flops in 32 chains. The chains are stitched by placement after
+the flops are swapped, and the macros are not in chains. In the RTL all scan_out bits are tied low.
 
 .. list-table::
    :header-rows: 1
@@ -597,6 +626,11 @@ all scan_out bits are tied low.
      - 6
      - u_tag
 
+Each level balances its own chains, and the lengths are listed in the interface document (Leda-SLC
+interface, section Scan). The earlier target of about 800 flops a chain cannot hold. The slice has
+about 30,500 scan flops (13,376 in the banks, 5,645 in u_tag and about 11,490 at the top), which is
+about 950 a chain on average, and the top's chains are the longest at about 1,149.
+
 Clock gates are ICGx1 cells behind the slc_clock_gate wrapper, one per register group with a common
 enable (pseudo-LRU rows, tracker fields, write-queue lines, port data registers and the wide data
 registers of the bank). Their scan enable pin is tied to scan_en.
@@ -604,37 +638,40 @@ registers of the bank). Their scan enable pin is tied to scan_en.
 Floorplan
 =========
 
-The die is about 399 x 285 um (1.40:1). The four banks stand in one row along the north edge, each
-about 94 x 180 um with its pin edge facing south. Below them runs the spine, 105 um tall, whose
+The die is about 405 x 289 um (1.40:1). The four banks stand in one row along the north edge, each
+91.64 x 179.82 um with its pin edge facing south. Below them runs the spine, 105.3 um tall, whose
 upper 15 um is a bus corridor under the whole bank row. Below the corridor lie, from west to east,
 the front end with the I/O pins, the hub with the memory pins on the south edge below it, the link
-stages, and u_tag (about 95 x 90 um) in the south-east corner. The west edge of u_tag faces the hub,
-so the lookup and command buses are short, and no bus between the front end and the hub crosses
+stages, and u_tag (127.98 x 90.18 um) in the south-east corner. The west edge of u_tag faces the
+hub, so the lookup and command buses are short, and no bus between the front end and the hub crosses
 u_tag.
 
-The outline adds up as follows.
+The height is set by the partitions and the width by the aspect ratio, and the three channels
+between the banks take the width that is left.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - Item
      - Size
-   * - Width of four banks of 94 um, three channels of about 6 um and about 2.5 um at each side
-     - 399 um
-   * - Height of a bank (180 um), the corridor (15 um) and u_tag (90 um)
-     - 285 um
-   * - Aspect ratio
-     - 1.40
+   * - Height of a bank (179.82 um), the corridor (15 um) and u_tag (90.18 um), rounded up to
+       whole rows, and a 2.16 um margin on each side
+     - 289.44 um
+   * - Width at 1.40:1
+     - 405.16 um
+   * - Channel between banks, (405.16 - 2 x 2.16 - 4 x 91.64) / 3
+     - 11.43 um
 
-The channels between the banks are about 6 um, within the specification's 12 um for plain channels.
-The corridor is not a plain channel. It is the bus route of the bank row and carries repeaters.
+The channels are within the specification's 12 um for plain channels. Because the width follows
+the height, about 1.2 um more partition height would take them over that limit. The corridor is not
+a plain channel. It is the bus route of the bank row and carries repeaters.
 
 Bank
 ----
 
 Each bank has two macro rows of four. In each row two facing pairs (MY and R0) each share a logic
-channel of about 13 um, so the bank has two channel columns. The west column holds the pairs of
+channel of 11.83 um, so the bank has two channel columns. The west column holds the pairs of
 parts 0 and 1, one in each row, and the east column those of parts 2 and 3. The pins sit on the
 south edge on M4 and M5, with lanes 0 to 127 below the west column and lanes 128 to 255 below the
 east column. The upper row is reached on M5, which is free over the macros because they block M1 to
@@ -643,57 +680,55 @@ M4 only.
 Tag partition
 -------------
 
-The three macros of u_tag stand in a row on its east side, each with its pin edge facing west and
-with an access channel of about 4 um between neighbours. The logic occupies the west part of the
-partition, next to its signal pins, which are all on the west edge facing the hub.
+The height of u_tag is fixed at 90 um, which sets the height of the spine and so of the die, and the
+logic column is as wide as the utilization needs. From west to east the partition holds the logic
+column, u_dirty (R0) with its pins facing the logic, and u_tag_lo (MY) and u_tag_hi (R0) with their
+pins facing each other across a 10 um channel. The signal pins are on the west edge facing the hub,
+except the ``hs_*`` events, which enter on the north edge above the logic column.
 
 Partition sizes
 ---------------
 
 The outlines follow from the macros and from the starting utilization of the specification, 53% in
-the banks and 54% in u_tag, counted over the area that the macros and their halos leave. The plan
-uses a 1 um halo on each macro edge that faces logic. A fakeram_256x128 is 16.72 x 84 um
-(1,404 um²).
+the banks and 54% in u_tag, counted over the area that the macros and their halos leave. The halo is
+1.0 um on the pin edge of a macro and 1.2 um above and below it. A fakeram_256x128 is 16.72 x 84 um
+(1,404 um²). The floorplan measures the synthesized cells with every flop at its scan size and
+solves one dimension of the partition for the target utilization.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 35 35
 
    * - Item
      - slc_bank
      - slc_tag
+   * - Solved dimension
+     - Two logic channels of 11.83 um
+     - Logic column of 66.69 um
    * - Width
-     - 2 x (16.72 + 13 + 16.72) = 92.9, so about 94 um
-     - 36 logic + 3 x 16.72 + 2 x 4, so about 95 um
+     - 4 x 16.72 + 2 x 11.83 and margins, 91.64 um
+     - 66.69 + 3 x 16.72 + 10 and margins, 127.98 um
    * - Height
-     - 2 x 84 + band and margins, about 180 um
-     - 84 + margins, about 90 um
-   * - Outline area
-     - 16,920 um²
-     - 8,550 um²
+     - 8.1 (south strip) + 2 x 84 + 2.4 (band) and margins, rounded to rows, 179.82 um
+     - Fixed, 90.18 um after rounding to rows
    * - Macros
      - 8, 11,236 um²
      - 3, 4,213 um²
-   * - Halos
-     - about 800 um²
-     - about 350 um²
    * - Area left for cells
-     - about 4,880 um²
-     - about 3,990 um²
-   * - Cell area at the starting utilization
-     - 53%, about 2,590 um²
-     - 54%, about 2,150 um²
-   * - Average cell area at the estimate
-     - 20,000 cells, 0.13 um²
-     - 19,000 cells, 0.11 um²
+     - 3,938 um²
+     - 6,714 um²
+   * - Cell area at scan size
+     - 2,082 um², 3,344 flops
+     - 3,620 um², 5,645 flops
+   * - Utilization at floorplan and after placement
+     - 52.9% and 54.4%
+     - 53.9% and 54.0%
 
-The tag outline is the tighter of the two, and it is the first one to recheck against the
-synthesized area. Both outlines are fixed at RTL freeze from the synthesized areas.
+The bank is narrower and u_tag wider than first planned (about 94 and 95 um), because the bank's
+logic came out 40% under its estimate and the tag's 18% over.
 
 The top holds its own cells and the four write-buffer macros (8.36 x 28 um each) in the area that
-the partitions leave, about 37,500 um² with the corridor and the channels. About 8,200 flops and
-some 9,000 other cells come to about 4,500 um². The spine therefore has room for repeaters, and
-the port registers can sit close to their pins.
+the partitions leave, about 39,800 um² with the corridor, the channels and the margins.
 
 Pins and layers
 ---------------
@@ -757,12 +792,12 @@ This is the first cut. The worst flat slack of each bus is added from the first 
      - M4 and M6
      - No station, repeaters in the corridor
    * - Lookup and events into u_tag
-     - 122
+     - 123
      - Front end and hub to the west edge of u_tag, in the spine
      - M4 and M6
      - No station
-   * - Commands out of u_tag
-     - 95
+   * - Commands and snoops out of u_tag
+     - 152
      - West edge of u_tag to the hub, in the spine
      - M4 and M6
      - No station
@@ -795,9 +830,12 @@ This is the first cut. The worst flat slack of each bus is added from the first 
 Power
 =====
 
-M8 and M9 carry the top grid across the die. Each partition has M1 rails and M4 and M5 straps, and
-its M5 straps are its supply pins. The top reaches them with M6 and M7 via stacks under each M8
-strap. The feed points stand for the bump grid of the SoC. Each rail has one point on its M9
+M8 and M9 carry the top grid across the die. Each partition has M1 and M2 rails and M5 straps, and
+its M5 straps are its supply pins. The partitions have no M4 straps. M4 runs parallel to the rails,
+so pdngen would need M4 over every rail, and M4 in the channels would block the macro pins. The
+rails therefore connect straight to the M5 straps, and each macro is joined from its M4 rails to the
+M5 straps that cross it by vias. The top reaches the partition pins with M6 and M7 via stacks under
+each M8 strap. The feed points stand for the bump grid of the SoC. Each rail has one point on its M9
 straps under each 16 um pad on a 50 um pitch, and the VDD and VSS pads are offset by 25 um. This
 gives about 45 feed points on each rail.
 
@@ -841,63 +879,104 @@ in the package, because a hardened block is instantiated without parameter overr
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 30 15 55
+
+   * - Constant in slc_hub
+     - Value
+     - Sets
+   * - QUEUE_DEPTH
+     - 3
+     - Tag commands waiting for each bank
+   * - READS
+     - 8
+     - Memory read table entries and read ids in flight
+
+Most cells of u_tag scale with the tracker. Synthesis of the partition alone gave 16,549 mapped
+cells at 8 entries, 20,134 at 16 and 23,919 at 24. A smaller tracker would come nearer the estimate
+of 19,000, but it lowers the write rate of the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - TRACKER_ENTRIES
+     - Write interval (cycles)
+   * - 12
+     - 2.42
+   * - 14
+     - 2.19
+   * - 16
+     - 2.00
+
+TRACKER_ENTRIES therefore stays at 16, the smallest count that meets the interval. It meets it with
+no margin, and a cluster that answers snoops later than 20 cycles lowers the rate. WQ_LINES stays at
+8 for the same reason, because 6 lines gave 2.40 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
    * - Level
-     - Cells each
-     - Note
-   * - slc_bank, four copies
+     - Estimate
+     - After synthesis
+   * - slc_bank, each of four
      - 20,000
-     - 80,000 in all
+     - 12,506
    * - slc_tag
      - 19,000
-     -
-   * - slc, own cells
-     - 14,000
-     - The plan expects about 17,000
+     - 22,421
+   * - slc, own logic
+     - 14,000 (the plan expected about 17,000)
+     - 39,156 without buffers
    * - Slice
      - 113,000
-     - About 116,000 with the plan's top
+     - about 111,600
 
-The specification estimates the top at 14,000 cells. Its port registers (about 2,100 flops), link
-stages (1,200 flops) and write queue (about 4,900 flops) come to about 8,200 flops before hold
-buffers and muxes, so the plan expects nearer 17,000. The first synthesis settles it.
+The top is far above both estimates. Its first synthesis gave 56,928 cells of logic, over the
+sign-off size bound of 42,000, most of them in the write queue, the per-bank command queues of the
+hub and the hold multiplexers of registers with an enable. The write-queue lines now share one write
+bus per source and more register groups sit behind clock gates, which brought the top under the
+bound.
 
 Partition port budgets
 ======================
 
-The budgets of the partition ports are derived from the top paths that cross each boundary. They
-are filled in from the first placement of the top with the partition abstracts.
+The budgets of the partition ports are derived from the top paths that cross each boundary. They are
+in ps from the mean clock arrival, and with the 30 ps setup uncertainty the shares of one path add
+up to 970 ps. A port budget is the delay outside the partition, given as its input or output delay.
+Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 38 24 38
 
    * - Path
-     - Ports
-     - Partition share
-     - Top share
+     - Shares
+     - Port budgets
    * - u_tag decision register through the hub bank mux to the u_bank input register
-     - ``tc_*`` out, ``cmd_*`` in
-     - to be filled from the first placement
-     - to be filled from the first placement
-   * - u_bank output register through the hub return mux to the port output register
-     - ``rsp_*`` out
-     - to be filled from the first placement
-     - to be filled from the first placement
-   * - Front end and hub registers to the u_tag input register
-     - ``lk_*``, ``hs_*``, ``hf_*``, hc_cpu_done, tc_ready in
-     - to be filled from the first placement
-     - to be filled from the first placement
-   * - u_tag registers to the front end and hub registers
-     - lk_ready, init_done, ``tc_*`` out
-     - to be filled from the first placement
-     - to be filled from the first placement
-   * - u_bank queue state to the hub arbiter, hub to the u_bank return stage
-     - cmd_ready out, rsp_ready in
-     - to be filled from the first placement
-     - to be filled from the first placement
+     - u_tag 200, top 400, u_bank 370
+     - u_tag ``tc_*`` out 770, u_bank ``cmd_*`` in 600
+   * - u_bank output register through the hub to the port output register
+     - u_bank 270, top 700
+     - u_bank ``rsp_*`` and cmd_ready out 700
+   * - Front-end lookup register or hub register to the u_tag input register
+     - top 450, u_tag 520
+     - u_tag ``lk_*``, ``hs_*``, ``hf_*``, hc_cpu_done, tc_ready and ts_ready in 450
+   * - u_tag register to a hub or front-end register
+     - u_tag 200, top 770
+     - u_tag lk_ready, init_done and ``ts_*`` out 770
+   * - Hub to the u_bank return stage
+     - top 650, u_bank 320
+     - u_bank rsp_ready in 650
    * - rst_n port to the first reset flop of each partition
-     - rst_n in
-     - to be filled from the first placement
-     - to be filled from the first placement
+     - outside 500, top 200, partition 270
+     - rst_n in 700
+   * - Scan ports in func mode
+     -
+     - scan_in and scan_en in, scan_out out 600
+   * - Every port in shift mode
+     -
+     - 4,500
+
+The response ports accept from registers, so io_rsp_ready and cpu_rsp_ready no longer reach
+rsp_ready, and its budget of 650 ps is loose.

@@ -69,3 +69,15 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - write_interval.rst
+   * - bench-2
+     - 85c03ff
+     - slc
+     - RTL bench
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - tracker_entries.rst

@@ -18,3 +18,24 @@ one or two cycles between the two beats of each write, which the front end must 
 Fix. Snoop requests leave the tag partition on a channel of their own, and the eviction command
 carries the new line's write, so that a write needs one command and one snoop. The front end keeps
 io_req_ready high between beats. The next bench run records the result.
+
+After the change (run bench-2, commit 85c03ff) the same runs gave::
+
+    figures: bench_write_interval_cycles=2 bench_read_hit_cycles=9 bench_passthrough_cycles=2
+             bench_one_bank_interval_cycles=4.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bench-1
+     - bench-2
+   * - write_interval_cycles
+     - 3.00
+     - 2.00
+   * - read_hit_cycles
+     - 9
+     - 9
+   * - one_bank_interval_cycles
+     - 5.90
+     - 4.10
