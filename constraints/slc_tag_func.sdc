@@ -32,11 +32,11 @@ set_input_delay {*}$outside -min 0 [get_ports {lk_valid lk_src lk_op* lk_id* lk_
 set_output_delay {*}$outside -max 770 [get_ports {lk_ready init_done}]
 set_output_delay {*}$outside -min 0 [get_ports {lk_ready init_done}]
 
-# Command port, through the hub's bank mux to a bank input register
-set_output_delay {*}$outside -max 770 [get_ports -filter "direction == output" {tc_*}]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {tc_*}]
-set_input_delay {*}$outside -max 450 [get_ports tc_ready]
-set_input_delay {*}$outside -min 0 [get_ports tc_ready]
+# Command and snoop ports, through the hub's bank mux to a bank input register
+set_output_delay {*}$outside -max 770 [get_ports -filter "direction == output" {tc_* ts_*}]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {tc_* ts_*}]
+set_input_delay {*}$outside -max 450 [get_ports {tc_ready ts_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {tc_ready ts_ready}]
 
 # Events from the hub's registers
 set_input_delay {*}$outside -max 450 [get_ports {hs_* hf_* hc_cpu_done}]

@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port, with the top's wiring added to its 40% share
-set_input_delay {*}$outside -max 4500 [get_ports -filter "direction == input" {rst_n scan_en scan_in* lk_* tc_ready hs_* hf_* hc_cpu_done}]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {rst_n scan_en scan_in* lk_* tc_ready hs_* hf_* hc_cpu_done}]
+set_input_delay {*}$outside -max 4500 [get_ports -filter "direction == input" {rst_n scan_en scan_in* lk_* tc_ready ts_ready hs_* hf_* hc_cpu_done}]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {rst_n scan_en scan_in* lk_* tc_ready ts_ready hs_* hf_* hc_cpu_done}]
 set_output_delay {*}$outside -max 4500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -31,7 +31,7 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = ["lk_*", "tc_*"]
+name = ["lk_*", "tc_*", "ts_*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.77]
@@ -62,3 +62,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# The top's register files, needed by the top-level bench that tests this block where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
