@@ -7,8 +7,10 @@ without any runs. Each finding was worked through the plan as a concrete case, i
 recomputed from the plan and the macro views, and only faults that could be shown with a failing
 case were kept. The first review covered ordinary operation, then limits, errors and mode changes,
 and then the budgets, and gave R1 to R12. The plan was fixed, and a second review of the fixed plan,
-made the same way, gave R13 to R16. A finding is closed when the test or run in its last column
-passes.
+made the same way, gave R13 to R16. After the snoop requests moved to a channel of their own and the
+eviction began to carry the new line's write, the changed plan was reviewed again in the same way,
+with concrete cases on the two channels, the write queue and the budgets, and gave R17 to R22. A
+finding is closed when the test or run in its last column passes.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +97,9 @@ passes.
      - serious
      - The snoop dwords merge in the write queue as the victim arrives, so the bank only reads the
        victim and writes the new line. The workload is stated as consecutive lines of the slice,
-       which rotate over the banks. A one-bank stream stays bound by the bank command channel at
-       about one write per 3 cycles, which the specification does not ask for.
+       which rotate over the banks. A one-bank stream stays bound by its bank's command channel
+       and queue (4.1 cycles a write in the stride run), which the specification does not ask
+       for.
      - Workload run (at most 2.0 cycles). One-bank stride run, which prints its own interval.
    * - R10
      - After a short reset the top leaves reset one edge before the output registers of the
@@ -154,3 +157,49 @@ passes.
      - Top-level signals may use M6 over u_tag between the supply via stacks. The snoop data and
        part of the u_bank3 buses are assigned there.
      - Global route of the top with the partition abstracts (not yet run).
+   * - R17
+     - If a line became memory-bound when the hub takes its TC_EVICT, a sub-dword write waiting at
+       a bank queue head for a free line, behind a snooped eviction that already holds its place in
+       the memory order, could wait for ever while seven other evictions fill the queue behind it.
+     - serious
+     - A line becomes memory-bound only when its command leaves its bank queue head, and snoop
+       responses leave one line free, so a head that needs a line waits only for memory-bound
+       lines, which drain. The hub was built this way; the plan now says so.
+     - Random runs with back-pressure on every channel. No directed case of this exact sequence
+       yet (listed as open).
+   * - R18
+     - The plan did not say when a clean eviction frees its line. Freed when the hub takes it, the
+       line could be taken by a later memory write before the victim read lands in it.
+     - serious
+     - An eviction with no dirty and no snooped dword sends no victim read. It frees its line at
+       its queue head and goes on with the write it carries. The hub was built this way; the plan
+       now says so.
+     - Workload and random runs (clean snoops of clean victims occur in the random runs).
+   * - R19
+     - The partition port budgets add up to 970 ps of the 1,000 ps period, so a 30 ps clock skew
+       between the two sides of a boundary leaves a path that meets every level's budget short
+       by up to 30 ps flat.
+     - minor
+     - None in the budgets yet. Flat timing with extracted parasitics measures the boundary paths
+       and the skew; the top's shares are cut where it shows a shortfall.
+     - Flat timing across both levels (not yet run).
+   * - R20
+     - With u_tag 128 um wide, part of u_bank2's east lane pins, the hub events to u_tag's north
+       edge and the east scan pins also use the corridor above u_tag, about 670 wires for 546
+       tracks, and the link stages cannot all sit under the crossing.
+     - minor
+     - Route these groups on M6 over u_tag (as R16 allows) and keep the link pins west of u_tag.
+     - Global route of the top (not yet run).
+   * - R21
+     - The plan put the bank's pins on M4 and M5, but M4 is horizontal and cannot leave a south
+       edge, and 246 M5 tracks under one channel column cannot take 260 pins.
+     - minor
+     - The pins are on M5 only, spread below each half of the bank. The flow placed them so; the
+       plan now says so.
+     - Floorplan check (pin layers and spans) in CI.
+   * - R22
+     - The tracker sizing figures in the plan predate the snoop channel change.
+     - minor
+     - The plan marks them as older figures; the entry count rests on the workload runs at 12, 14
+       and 16 entries, which were made after the change.
+     - Tracker-entry runs in the run records.

@@ -116,12 +116,16 @@ effect in the order they arrive.
 The hub keeps the commands of one bank in order, memory commands of that bank included. Snoops come
 on a channel of their own and are ordered as described under Snoops, slc_tag to hub. The write queue
 holds WQ_LINES lines of 512 bits with 64 byte strobes and a line address. A victim read from a bank
-merges there with the dirty dwords of its snoop, and the snoop dwords win. Lines go to memory in the
-order in which they became memory-bound, and a memory read waits while any write of its line is
-inside the slice. A snoop response takes a free line only while at least two are free, so that
-request-side allocations always find one and cannot deadlock behind snoops. An eviction whose
-strobes are all zero (a clean victim that its snoop returned clean) frees its line without a memory
-write.
+merges there with the dirty dwords of its snoop, and the snoop dwords win. A line becomes
+memory-bound when its TC_EVICT or TC_MEMWR leaves the head of its bank queue (the victim read or
+the write-buffer read is then issued), so two writes of one line, which share a bank queue, keep
+their order. Lines go to memory in the order in which they became memory-bound, and a memory read
+waits while any write of its line is inside the slice. A snoop response takes a free line only while
+at least two are free, so at most WQ_LINES - 1 lines wait for their eviction, and a request-side
+allocation at a queue head waits only for memory-bound lines, whose data is already on its way and
+which drain to memory. An eviction whose strobes are all zero (a clean victim that its snoop returned
+clean) sends no victim read; at its queue head it frees its line without a memory write and goes on
+at once with the write it carries.
 
 Lookup outcomes
 ---------------
@@ -302,8 +306,9 @@ the hub, and u_tag holds its decisions in its own output queue while tc_ready is
    * - TC_EVICT
      - Read the victim (set, way) into a write-queue line bound for tc_addr, with dword strobes
        tc_mask ORed with the snoop strobes. With tc_snooped the line is tc_line, otherwise the hub
-       allocates one. If both strobe sets are zero, the line is freed without a memory write. With
-       tc_write, once the victim read is in the bank command queue, write slot tc_slot into
+       allocates one at the queue head. If both strobe sets are zero, no victim read is sent and
+       the line is freed at the queue head without a memory write. With tc_write, once the victim
+       read is in the bank command queue (or was skipped), write slot tc_slot into
        (set, way) with mask tc_write_mask, free the slot and, with tc_respond, acknowledge once
        both beats are in the bank command queue.
    * - TC_FILL
@@ -673,8 +678,9 @@ Bank
 Each bank has two macro rows of four. In each row two facing pairs (MY and R0) each share a logic
 channel of 11.83 um, so the bank has two channel columns. The west column holds the pairs of
 parts 0 and 1, one in each row, and the east column those of parts 2 and 3. The pins sit on the
-south edge on M4 and M5, with lanes 0 to 127 below the west column and lanes 128 to 255 below the
-east column. The upper row is reached on M5, which is free over the macros because they block M1 to
+south edge on M5, which is vertical (M4 is horizontal and cannot leave a south edge), with lanes 0
+to 127 spread below the west half of the bank and lanes 128 to 255 below the east half, wider than
+the channel columns above them. The upper row is reached on M5, which is free over the macros because they block M1 to
 M4 only.
 
 Tag partition
@@ -891,8 +897,10 @@ in the package, because a hardened block is instantiated without parameter overr
      - 8
      - Memory read table entries and read ids in flight
 
-Most cells of u_tag scale with the tracker. Synthesis of the partition alone gave 16,549 mapped
-cells at 8 entries, 20,134 at 16 and 23,919 at 24. A smaller tracker would come nearer the estimate
+Most cells of u_tag scale with the tracker. Before the snoop channel was split off, synthesis of the
+partition alone gave 16,549 mapped cells at 8 entries, 20,134 at 16 and 23,919 at 24 (generic
+mapping), and the project's synthesis gave 22,421 at 16. These points predate the change and are
+kept only as a slope of about 450 cells an entry. A smaller tracker would come nearer the estimate
 of 19,000, but it lowers the write rate of the workload.
 
 .. list-table::
