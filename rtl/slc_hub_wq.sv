@@ -207,8 +207,14 @@ module slc_hub_wq import slc_pkg::*; (
           wrote_q[l] <= 2'b00;
           snoop_mask_q[l] <= '0;
         end else begin
+          // Use fixed ranges for the two beats. Yosys turns a variable part-select here into a
+          // select with a negative base, and Verilator leaves that select unshifted and drops beat 1.
           if (snp_take && snp_line == WQ_W'(l)) begin
-            snoop_mask_q[l][BEAT_DWORDS*snp_beat_q +: BEAT_DWORDS] <= snp_rsp_strb;
+            if (snp_beat_q) begin
+              snoop_mask_q[l][LINE_DWORDS-1:BEAT_DWORDS] <= snp_rsp_strb;
+            end else begin
+              snoop_mask_q[l][BEAT_DWORDS-1:0] <= snp_rsp_strb;
+            end
           end
           if (mark_valid && mark_line == WQ_W'(l)) begin
             mem_q[l] <= 1'b1;
