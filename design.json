@@ -58,14 +58,17 @@
       "+test=random +seed=3",
       "+test=reset",
       "+test=stride",
-      "+test=cases"
+      "+test=cases",
+      "+test=cases +list=tests/cases/murphi.lst"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/slc_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "slc_bank",
+    "slc_tag"
   ],
   "platform": "asap7",
   "flow": {

@@ -59,7 +59,8 @@
       "+test=random +seed=3",
       "+test=reset",
       "+test=stride",
-      "+test=cases"
+      "+test=cases",
+      "+test=cases +list=tests/cases/murphi.lst"
     ]
   },
   "spec": "doc/interface.rst",

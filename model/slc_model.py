@@ -371,7 +371,7 @@ def apply(model, fields):
         model.core_modify(int(fields[1]), int(fields[3], 16), int(fields[4], 16), int(fields[5], 16))
     elif kind == "reset":
         model.reset()
-    elif kind in ("ready", "drain"):
+    elif kind in ("ready", "drain", "latency"):
         pass
     else:
         raise CaseError(f"unknown command {kind}")
@@ -404,6 +404,9 @@ def check(model, fields):
             return f"{what} id {ident} returns no dword {dword}"
         if data[dword] != value:
             return f"{what} id {ident} dword {dword} is {data[dword]:08x}, expected {value:08x}"
+    elif what == "overtaken_reads":
+        # Timing of memory answers is the bench's, the model has none
+        pass
     elif what in ("snoops", "memory_reads", "memory_writes"):
         count = {"snoops": model.snoops, "memory_reads": model.memory_reads,
                  "memory_writes": model.memory_writes}[what]

@@ -161,6 +161,7 @@ module slc_tb;
   typedef struct packed {
     logic [5:0] id;
     logic [63:0] due;
+    logic [33:0] line;
     logic [511:0] data;
   } mem_read_t;
 
@@ -256,6 +257,7 @@ module slc_tb;
   logic [31:0] mem_wr_first_strb;
   int mem_writes_seen = 0;
   int mem_reads_seen = 0;
+  int overtaken_reads = 0;
 
   // Response channel tracking
   bit io_rsp_open = 1'b0;
@@ -999,6 +1001,7 @@ module slc_tb;
         mem_reads.delete(pick);
         mem_sending = 1'b1;
         mem_send_beat = 0;
+        if (mem_current.data != real_memory_line(mem_current.line)) overtaken_reads++;
       end
     end
     mem_rsp_valid = mem_sending;
@@ -1187,17 +1190,22 @@ module slc_tb;
     mem_read_t read;
     if (!mem_rd_valid) return;
     if (mem_rd_addr[5:0] != 0) bench_fail($sformatf("memory read address %h is not line aligned", mem_rd_addr));
-    if (!mem_rd_ready) return;
-    if (mem_rd_id_busy[mem_rd_id]) bench_fail($sformatf("memory read id %0d reused while outstanding", mem_rd_id));
+
+    // A read may only be presented once every earlier write of its line has left
     for (int i = 0; i < mem_expected.size(); i++) begin
       if (match < 0 && mem_expected[i].line == line) match = i;
     end
     if (match < 0) bench_fail($sformatf("unexpected memory read of line %h", line));
     if (mem_expected[match].wr) bench_fail($sformatf("memory read of line %h overtakes a write of that line", line));
+    if (!mem_rd_ready) return;
+    if (mem_rd_id_busy[mem_rd_id]) bench_fail($sformatf("memory read id %0d reused while outstanding", mem_rd_id));
     mem_expected.delete(match);
     mem_rd_id_busy[mem_rd_id] = 1'b1;
+
+    // Take the data now, so a write accepted later stays out of the answer
     read.id = mem_rd_id;
     read.due = 64'(edge_no + mem_latency_min + rnd_below(mem_latency_max - mem_latency_min + 1));
+    read.line = line;
     read.data = real_memory_line(line);
     mem_reads.push_back(read);
     mem_reads_seen++;
@@ -1780,6 +1788,7 @@ module slc_tb;
   int case_snoops_start = 0;
   int case_reads_start = 0;
   int case_writes_start = 0;
+  int case_overtaken_start = 0;
 
   function automatic logic [511:0] counting_line(logic [31:0] value);
     logic [511:0] line;
@@ -1864,6 +1873,20 @@ module slc_tb;
         void'($sscanf(text, "%d %s %d", cycle, kind, length));
         apply_reset(length);
       end
+      "latency": begin
+        void'($sscanf(text, "%d %s %s %d", cycle, kind, action, length));
+        case (action)
+          "snoop": begin
+            snoop_latency_min = length;
+            snoop_latency_max = length;
+          end
+          "memory": begin
+            mem_latency_min = length;
+            mem_latency_max = length;
+          end
+          default: bench_fail($sformatf("%s: unknown latency in '%s'", path, text));
+        endcase
+      end
       "drain": drain(path);
       default: bench_fail($sformatf("%s: unknown command '%s'", path, text));
     endcase
@@ -1901,11 +1924,12 @@ module slc_tb;
         seen = (what == "io_rsp") ? io_last_data[id][32*dword +: 32] : cpu_last_data[id][32*dword +: 32];
         if (seen != value) bench_fail($sformatf("%s: %s id %0d dword %0d is %h, expected %h", path, what, id, dword, seen, value));
       end
-      "snoops", "memory_reads", "memory_writes": begin
+      "snoops", "memory_reads", "memory_writes", "overtaken_reads": begin
         void'($sscanf(text, "%s %s %d", word, what, count));
         if (what == "snoops") id = snoops_seen - case_snoops_start;
         else if (what == "memory_reads") id = mem_reads_seen - case_reads_start;
-        else id = mem_writes_seen - case_writes_start;
+        else if (what == "memory_writes") id = mem_writes_seen - case_writes_start;
+        else id = overtaken_reads - case_overtaken_start;
         if (id != count) bench_fail($sformatf("%s: %0d %s, expected %0d", path, id, what, count));
       end
       default: bench_fail($sformatf("%s: unknown expectation '%s'", path, text));
@@ -1965,6 +1989,7 @@ module slc_tb;
     case_snoops_start = snoops_seen;
     case_reads_start = mem_reads_seen;
     case_writes_start = mem_writes_seen;
+    case_overtaken_start = overtaken_reads;
     while (index < commands.size()) begin
       while (index < commands.size() && command_cycle[index] <= clock) begin
         case_command(commands[index], path);
