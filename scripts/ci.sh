@@ -36,7 +36,7 @@ finish_steps() {
 
 # Lock, design, bench and mutants at the top; the partitions are tested where they stand
 start_step lock signoff lock
-start_step bench_slc signoff run signoff/slc.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_slc
+start_step bench_slc signoff run signoff/slc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/signoff_slc
 start_step flow_bank make ci-flow flow-synth-slc_tag flow-synth-slc
 finish_steps lock bench_slc flow_bank
 
