@@ -8,6 +8,7 @@ THREADS ?= 8
 -include mk/backend.mk
 -include mk/top.mk
 -include mk/checks.mk
+-include mk/flat.mk
 -include mk/model.mk
 
 .PHONY: help test bench signoff-function

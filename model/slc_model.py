@@ -373,6 +373,9 @@ def apply(model, fields):
         model.reset()
     elif kind in ("ready", "drain", "latency"):
         pass
+    elif kind == "check":
+        # Writes in flight depend on timing, which the model does not keep
+        pass
     else:
         raise CaseError(f"unknown command {kind}")
 

@@ -177,6 +177,7 @@ module slc_tb;
   longint reset_release_edge = 0;
   int responses_seen = 0;
   int requests_accepted = 0;
+  int writes_open = 0;
 
   // Channel behaviour
   int ready_io_rsp = 100;
@@ -292,6 +293,8 @@ module slc_tb;
   // Workload figures
   longint write_accept_edge [$];
   bit record_writes = 1'b0;
+  longint read_accept_edge [$];
+  bit record_reads = 1'b0;
   int stream_wait_ready = 0;
   int stream_no_request = 0;
 
@@ -689,6 +692,7 @@ module slc_tb;
     end
     for (int i = 0; i < 32; i++) snoop_id_busy[i] = 1'b0;
     io_outstanding = 0;
+    writes_open = 0;
     cpu_outstanding = 0;
     cfg_way_mask = 8'hFF;
     cfg_alloc = 1'b1;
@@ -1105,6 +1109,7 @@ module slc_tb;
     end
     if (!last) return;
     responses_seen++;
+    if (cpu ? e.req_op == CPU_WRITEBACK : e.req_op == IO_WRITE) writes_open--;
     last_progress_edge = edge_no;
     if (cpu) begin
       logic [35:0] key = {e.core, e.line};
@@ -1267,6 +1272,7 @@ module slc_tb;
     expect_t e;
     int beat = cpu ? cpu_beat : io_beat;
     last_progress_edge = edge_no;
+    if (beat == 0 && (r.cpu ? r.op == CPU_WRITEBACK : r.op == IO_WRITE)) writes_open++;
     if (beat < int'(r.beats) - 1) begin
       if (cpu) begin
         cpu_beat++;
@@ -1284,6 +1290,7 @@ module slc_tb;
     if (cpu) cpu_expect[r.id] = e;
     else io_expect[r.id] = e;
     if (record_writes && !cpu && r.op == IO_WRITE && r.size == SIZE_LINE) write_accept_edge.push_back(edge_no);
+    if (record_reads && !cpu && r.op == IO_READ) read_accept_edge.push_back(edge_no);
   endfunction
 
   function automatic void stability_checks();
@@ -1692,6 +1699,7 @@ module slc_tb;
   // Uncontended read hits on every bank from both ports
   task automatic run_latency();
     logic [33:0] lines [$];
+    longint burst_cycles;
     apply_reset(10);
     wait_ready();
     for (int bank = 0; bank < 4; bank++) begin
@@ -1715,6 +1723,19 @@ module slc_tb;
       drain("latency read");
     end
     progress("I/O read hits done");
+
+    // Take one-beat read hits to different sets back to back, one a cycle
+    measure_latency = 1'b0;
+    record_reads = 1'b1;
+    read_accept_edge.delete();
+    for (int i = 0; i < 32; i++) queue_request(io_read(free_id(1'b0), {lines[i], 6'(rnd())}, SIZE_BEAT));
+    drain("read hit burst");
+    record_reads = 1'b0;
+    if (read_accept_edge.size() != 32) bench_fail($sformatf("burst recorded %0d reads", read_accept_edge.size()));
+    burst_cycles = read_accept_edge[31] - read_accept_edge[0];
+    progress($sformatf("read hit burst taken in %0d cycles", burst_cycles));
+    if (burst_cycles > 31) bench_fail($sformatf("32 read hits to different sets take %0d cycles, not one a cycle", burst_cycles + 1));
+    measure_latency = 1'b1;
     foreach (lines[i]) begin
       repeat (3) step();
       queue_request(cpu_request(free_id(1'b1), CPU_READ, i % 4, {lines[i], 6'(rnd())}));
@@ -1803,6 +1824,7 @@ module slc_tb;
     int size;
     int length;
     int flag;
+    int count;
     logic [39:0] addr;
     logic [31:0] value;
     logic [15:0] mask;
@@ -1888,6 +1910,12 @@ module slc_tb;
         endcase
       end
       "drain": drain(path);
+      "check": begin
+        void'($sscanf(text, "%d %s %s %d", cycle, kind, action, count));
+        if (action != "writes") bench_fail($sformatf("%s: unknown check in '%s'", path, text));
+        if (writes_open != count) bench_fail($sformatf("%s: %0d writes taken and not answered, expected %0d", path, writes_open, count));
+        $display("[tb] edge %0d: %0d writes taken and not answered", edge_no, writes_open);
+      end
       default: bench_fail($sformatf("%s: unknown command '%s'", path, text));
     endcase
   endtask
