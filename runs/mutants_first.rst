@@ -21,3 +21,22 @@ function, the latency and the write interval are unchanged.
 After the fix, ``signoff run signoff/slc.toml --only bench,mutants`` passed both bars, with 9
 survivors of the drawn mutants and 19 set aside by the runner's own rules. All 18 unmutated runs
 printed BENCH PASS.
+
+Better tests for the survivors (commit b78c863) then caught seven of the nine: a write-back dropped
+after an overlapping I/O write, fills in the last four tracker entries, a snoop held behind a queued
+CPU read, the write buffer filled to its 32 slots, the CPU read limit, and 32 read hits taken one a
+cycle. ``--only bench,mutants,coverage`` then gave 30 of 30 overall and 18 of 20 in control logic,
+100% of lines and 99.8% of branches.
+
+Two survivors remain, and neither can change a port in any cycle, by this reasoning (their proofs
+did not finish within the runner's minute):
+
+* slc_bank.sv line 137, land_group of bank 3: the register feeds only the line read in the cycle
+  after an access, and on the edge that closes such a cycle it loads the head's group whether or
+  not the mutant is on.
+* slc_tag_tracker.sv line 451, the TC_SNPWR match: it clears the snoop-write step only when an
+  entry is picked for another step, and the fixed step order picks the snoop write first whenever
+  it is pending.
+
+The one branch not reached is the else of ``snw_send`` in slc_hub.sv (snoop data waiting because a
+bank queue filled between grant and send). It is thought reachable and is not excluded.
