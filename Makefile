@@ -26,3 +26,19 @@ test:
 # Run the testbench on the RTL
 bench:
 	signoff run signoff/slc.toml --only design,bench -j $(THREADS) --out build/signoff_bench/slc
+
+# Rebuild every level to GDS, then run the sign-off command and the project's own checks.
+# It runs for hours, outside CI; each failure is the next piece of work.
+.PHONY: signoff
+signoff:
+	$(MAKE) flow-final-slc_bank flow-abstract-slc_bank flow-final-slc_tag flow-abstract-slc_tag
+	$(MAKE) flow-final-slc
+	status=0; \
+	for level in slc_bank slc_tag slc; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff_full/$$level || status=1; \
+	done; \
+	for check in check-scan-slc_bank check-scan-slc_tag check-scan-slc check-reset check-slvt \
+	  flat-timing boundary-skew bus-plan; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status

@@ -10,21 +10,36 @@ set dbu [$block getDbUnitsPerMicron]
 set plan [dict get $settings floorplan]
 set margin [dict get $plan margin_um]
 
+# Find the instances of a master, in name order
+proc instances_of {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
 # Size of an instance's master, in microns
 proc instance_size {name} {
   set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "floorplan: no instance $name"
-  }
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# Find the partitions by their masters
+set banks [instances_of [dict get $plan bank_master]]
+set tag [instances_of [dict get $plan tag_master]]
+if {[llength $banks] != 4 || [llength $tag] != 1} {
+  error "floorplan: expected four banks and one tag, found [llength $banks] and [llength $tag]"
+}
+puts "floorplan: banks $banks, tag $tag"
+
 # Derive the outline: the bank row on top, the corridor, then the spine as tall as the tag
-set banks [dict get $plan banks]
 lassign [instance_size [lindex $banks 0]] bank_x bank_y
-lassign [instance_size [dict get $plan tag]] tag_x tag_y
+lassign [instance_size $tag] tag_x tag_y
 set core_y [expr {$bank_y + [dict get $plan corridor_um] + $tag_y}]
 set core_y [expr {ceil($core_y / 0.27) * 0.27}]
 set die_y [expr {$core_y + 2 * $margin}]
@@ -35,8 +50,8 @@ set channel [expr {($core_x - [llength $banks] * $bank_x) / ([llength $banks] - 
 if {$channel > [dict get $plan max_channel_um]} {
   error [format "floorplan: bank channels of %.2f um exceed the limit" $channel]
 }
-puts [format "floorplan: die %.2f x %.2f um, bank channels %.2f um, spine %.2f um" \
-  $die_x $die_y $channel [expr {$core_y - $bank_y}]]
+puts [format "floorplan: die %.2f x %.2f um (%.3f:1), bank channels %.2f um, spine %.2f um" \
+  $die_x $die_y [expr {$die_x / $die_y}] $channel [expr {$core_y - $bank_y}]]
 
 initialize_floorplan -die_area [list 0 0 $die_x $die_y] \
   -core_area [list $margin $margin [expr {$margin + $core_x}] [expr {$margin + $core_y}]] -site asap7sc7p5t
@@ -48,27 +63,34 @@ set bank_bottom [expr {$margin + $core_y - $bank_y}]
 foreach bank $banks {
   place_macro -macro_name $bank -location [list $x $bank_bottom] -orientation R0
   dict set spans $bank [list $x [expr {$x + $bank_x}]]
-  puts "floorplan: $bank at $x $bank_bottom"
+  puts [format "floorplan: %s at %.3f %.3f" $bank $x $bank_bottom]
   set x [expr {$x + $bank_x + $channel}]
 }
 
 # Place the tag in the south-east corner, its west edge facing the hub
 set tag_left [expr {$margin + $core_x - $tag_x}]
-place_macro -macro_name [dict get $plan tag] -location [list $tag_left $margin] -orientation R0
-puts "floorplan: [dict get $plan tag] at $tag_left $margin"
+set tag_top [expr {$margin + $tag_y}]
+place_macro -macro_name $tag -location [list $tag_left $margin] -orientation R0
+puts [format "floorplan: %s at %.3f %.3f, corridor %.2f to %.2f um" $tag $tag_left $margin $tag_top $bank_bottom]
+
+# Name the spans that pin groups refer to
+set centre [expr {$die_x / 2}]
+lassign [dict get $settings pins hub_span] hub_from hub_to
+dict set spans spine [list $margin $bank_bottom]
+dict set spans corridor [list $tag_top $bank_bottom]
+dict set spans centre [list [expr {$centre - $channel / 2}] [expr {$centre + $channel / 2}]]
+dict set spans hub [list [expr {$hub_from * $die_x}] [expr {$hub_to * $die_x}]]
 
 # Set the write buffer macros in a row along the south edge of the front end, as facing pairs
 set buffer [dict get $plan write_buffer]
 set x [expr {$margin + [dict get $buffer x_um]}]
 set y [expr {$margin + 2.16}]
 set index 0
-foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? [$inst getName] : [continue]}
-  }]] {
+foreach inst [instances_of [dict get $buffer master]] {
   lassign [instance_size $inst] width height
   set orient [expr {$index % 2 ? "R0" : "MY"}]
   place_macro -macro_name $inst -location [list $x $y] -orientation $orient
-  puts "floorplan: $inst at $x $y $orient"
+  puts [format "floorplan: %s at %.2f %.2f %s" $inst $x $y $orient]
   set x [expr {$x + $width + ($index % 2 ? [dict get $buffer gap_um] : [dict get $buffer channel_um])}]
   incr index
 }
@@ -78,62 +100,109 @@ lassign [dict get $plan halo_um] halo_x halo_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Place the pins by interface along their edges
-set pin_plan [dict get $settings pins]
-set spine_top [expr {$bank_bottom - [dict get $plan corridor_um]}]
-lassign [dict get $pin_plan hub_span] hub_from hub_to
-set centre [expr {$die_x / 2}]
-foreach group [dict get $pin_plan groups] {
+# Fence the link stages in the spine under their crossing, west of the tag
+source flow/links_top.tcl
+set link_plan [dict get $settings pins links]
+lassign [dict get $spans [dict get $link_plan over]] link_from link_to
+set link_right [expr {min($link_to, $tag_left - $halo_x)}]
+set region [odb::dbRegion_create $block link_stages]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($link_from * $dbu)}] [expr {round($margin * $dbu)}] \
+  [expr {round($link_right * $dbu)}] [expr {round($tag_top * $dbu)}]
+odb::dbGroup_create $region link_stages
+fence_links $block [dict get $link_plan pairs]
+puts [format "floorplan: link stages fenced in %.2f-%.2f x %.2f-%.2f um" $link_from $link_right $margin $tag_top]
+
+# Names of the ports that match a list of patterns, in bit order
+proc port_names {patterns} {
   set names {}
-  foreach pattern [dict get $group ports] {
-    foreach port [get_ports $pattern] {
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
       lappend names [get_full_name $port]
     }
   }
-  set over [dict get $group over]
-  switch -- $over {
-    spine {
-      set span [list $margin $spine_top]
-    }
-    centre {
-      set span [list [expr {$centre - $channel / 2}] [expr {$centre + $channel / 2}]]
-    }
-    hub {
-      set span [list [expr {$hub_from * $die_x}] [expr {$hub_to * $die_x}]]
-    }
-    default {
-      set span [list [lindex [dict get $spans [lindex $over 0]] 0] [lindex [dict get $spans [lindex $over end]] 1]]
-    }
+  return [lsort -dictionary -unique $names]
+}
+
+# Place pins evenly on a layer's tracks along the north or south edge, centred in a span
+proc place_row {names edge from to layer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [$grid getGridX]
+  set origin [expr {double([lindex $tracks 0]) / $dbu}]
+  set track [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
+  set steps [expr {max(2, int(floor(($to - $from) / [llength $names] / $track)))}]
+  set pitch [expr {$steps * $track}]
+  set start [expr {($from + $to - $pitch * ([llength $names] - 1)) / 2}]
+  set start [expr {$origin + $track * round(($start - $origin) / $track)}]
+  set y [expr {$edge eq "top" ? double([[$block getDieArea] yMax]) / $dbu : 0}]
+  set x $start
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer_name -location [list $x $y] -force_to_die_boundary
+    set x [expr {$x + $pitch}]
   }
-  set region [format "%s:%.2f-%.2f" [dict get $group edge] {*}$span]
-  set_io_pin_constraint -pin_names [lsort -dictionary $names] -region $region
-  puts "floorplan: [llength $names] pins on $region"
+  return [list $start [expr {$x - $pitch}] $pitch]
+}
+
+# Span of a pin group along its edge: a named span, or from the first bank listed to the last
+proc group_span {spans over} {
+  if {[llength $over] == 1} {
+    return [dict get $spans $over]
+  }
+  return [list [lindex [dict get $spans [lindex $over 0]] 0] [lindex [dict get $spans [lindex $over end]] 1]]
 }
 
 # Place the links over their bank in bit order, each outgoing bit straight below its incoming bit
-set links [dict get $pin_plan links]
-lassign [dict get $spans [dict get $links over]] link_from link_to
-set pitch [dict get $links pitch_um]
 set names {}
-foreach {north south} [dict get $links pairs] {
-  foreach port [get_ports $north*] {
-    lappend names [get_full_name $port]
-  }
+foreach {north south} [dict get $link_plan pairs] {
+  lappend names {*}[port_names [list $north*]]
 }
 set names [lsort -dictionary $names]
-set track [expr {ceil(($link_from + ($link_to - $link_from - $pitch * [llength $names]) / 2 - 0.016) / 0.064)}]
-set x [expr {0.016 + 0.064 * $track}]
-foreach name $names {
-  place_pin -pin_name $name -layer M7 -location [list $x $die_y] -force_to_die_boundary
-  foreach {north south} [dict get $links pairs] {
-    if {[string match $north\[* $name]} {
-      place_pin -pin_name [string map [list $north $south] $name] -layer M7 -location [list $x 0] \
-        -force_to_die_boundary
-    }
+lassign [place_row $names top {*}[dict get $spans [dict get $link_plan over]] M7] first last pitch
+foreach {north south} [dict get $link_plan pairs] {
+  foreach name [port_names [list $north*]] {
+    set partner [string map [list $north $south] $name]
+    set pin [[$block findBTerm $name] getBPins]
+    set x [expr {double([[$pin getBBox] xCenter]) / $dbu}]
+    place_pin -pin_name $partner -layer M7 -location [list $x 0] -force_to_die_boundary
   }
-  set x [expr {$x + $pitch}]
 }
-puts "floorplan: [llength $names] link pins over [dict get $links over], each with its partner below"
+puts [format "floorplan: %d link pins at %.3f um pitch from %.2f to %.2f um, each with its partner below" \
+  [llength $names] $pitch $first $last]
+
+# Place the north groups on M7 over their banks, the others by the pin placer on their edge
+set pin_plan [dict get $settings pins]
+foreach group [dict get $pin_plan groups] {
+  set names [port_names [dict get $group ports]]
+  set span [group_span $spans [dict get $group over]]
+  set edge [dict get $group edge]
+  if {$edge eq "top"} {
+    lassign [place_row $names top {*}$span [lindex [dict get $group layers] 0]] first last pitch
+    puts [format "floorplan: %d pins on top %.2f-%.2f at %.3f um pitch" [llength $names] $first $last $pitch]
+  } else {
+    set region [format "%s:%.2f-%.2f" $edge {*}$span]
+    set_io_pin_constraint -pin_names $names -region $region
+    puts "floorplan: [llength $names] pins on $region"
+  }
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# Report the top's own area
+set core_area [expr {$core_x * $core_y}]
+set partition_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock] && [dict exists [dict get $settings partitions] [$master getName]]} {
+    set partition_area [expr {$partition_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set own_area [expr {$core_area - $partition_area}]
+puts [format "floorplan: core %.0f um2, partitions %.0f um2, own area %.0f um2, cells and buffers %.0f um2, utilization %.1f%%" \
+  $core_area $partition_area $own_area $cell_area [expr {100 * $cell_area / $own_area}]]
 
 write_db $out_dir/2_floorplan.odb

@@ -81,3 +81,15 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - tracker_entries.rst
+   * - place-top-1
+     - 6c26b40
+     - slc
+     - placement
+     - -631.8
+     - -2,172,600
+     - ``-``
+     - not reached
+     - ``-``
+     - 46,949
+     - 10,270
+     - top_placement.rst

@@ -1,0 +1,22 @@
+# Global placement of the top
+
+source flow/load.tcl
+source flow/links_top.tcl
+read_db $out_dir/4_1_scan.odb
+read_sdc constraints/${level}_func.sdc
+source flow/rc.tcl
+global_connect
+
+# Bar the platform's dont-use cells and DFFHQx4
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Fence the swapped link flops again
+fence_links [ord::get_db_block] [dict get $settings pins links pairs]
+
+# Place driven by timing; the chains are stitched afterwards along this placement
+global_placement -timing_driven -density [dict get $settings place density]
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+write_db $out_dir/4_2_global.odb

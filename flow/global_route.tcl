@@ -1,0 +1,48 @@
+# Global routing and repair on its parasitics
+
+source flow/load_corners.tcl
+source flow/clock_report.tcl
+read_db $out_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+source flow/rc.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Route signals from M2 up to the partition's top layer, and the clock on the upper two
+# M1 carries the rails and the cells' pins only.
+set top_layer [lindex [dict get $settings route layers] 1]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Route
+proc route_changes {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $::out_dir/grt_congestion_repair.rpt
+}
+pin_access
+global_route -congestion_report_file $out_dir/grt_congestion.rpt -congestion_iterations 5 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_corners "grt: routed"
+
+# Repair slew, capacitance and fanout on the routed wires
+repair_design
+route_changes
+
+# Repair setup and hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 5 -skip_pin_swap -max_buffer_percent 40 -verbose
+route_changes
+
+# Report
+estimate_parasitics -global_routing
+report_corners "grt: repaired"
+report_clock_tree "grt: repaired"
+set report $out_dir/grt_timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 20 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
+
+write_db $out_dir/5_1_grt.odb

@@ -1,0 +1,72 @@
+# Placement and timing of the top at the slow corner
+
+source flow/load.tcl
+source flow/links_top.tcl
+read_db $out_dir/4_3_chains.odb
+read_sdc constraints/${level}_func.sdc
+source flow/rc.tcl
+global_connect
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set block [ord::get_db_block]
+
+# Repair ties, ports and electrical limits
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# Repair setup on the placed netlist
+repair_timing -setup -skip_pin_swap
+
+# Legalize, with the new link buffers in their fence
+# Port buffers of the north pins start over the banks, so they may move up to the corridor.
+fence_links $block [dict get $settings pins links pairs]
+global_connect
+detailed_placement -max_displacement {60 200}
+optimize_mirroring
+check_placement -verbose
+
+# Report timing with the scan flops, clock gates and derates in
+estimate_parasitics -placement
+set report $out_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_design_area
+
+# Report the utilization of the top's own area, outside the partitions
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set own_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[dict exists [dict get $settings partitions] [$master getName]]} {
+    set own_area [expr {$own_area - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "place: own area %.0f um2, cells, taps and macros %.0f um2, utilization %.1f%%" \
+  $own_area $cell_area [expr {100 * $cell_area / $own_area}]]
+
+# Count cells by threshold
+set counts [dict create L 0 R 0 SL 0]
+set total 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt] && ![string match TAPCELL* $name]} {
+    dict incr counts $vt
+    incr total
+  }
+}
+dict for {vt count} $counts {
+  puts [format "place: %s cells %d (%.1f%%)" $vt $count [expr {100.0 * $count / $total}]]
+}
+
+write_db $out_dir/4_5_place.odb

@@ -1,0 +1,26 @@
+# Detailed routing, antenna check and filler cells
+
+source flow/load_corners.tcl
+read_db $out_dir/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+source flow/rc.tcl
+if {![grt::have_routes]} {
+  error "route: the database holds no global routes"
+}
+
+# Route along the global guides
+set top_layer [lindex [dict get $settings route layers] 1]
+detailed_route -output_drc $out_dir/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -drc_report_iter_step 10 -verbose 1
+
+# Check antennas by the technology's rules
+check_antennas -report_file $out_dir/5_route_antenna.rpt
+
+# Fill every gap in the rows; the filler cells carry only the rails, so the routing stays clean
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+report_design_area
+
+write_db $out_dir/5_2_route.odb
