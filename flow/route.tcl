@@ -9,10 +9,10 @@ if {![grt::have_routes]} {
   error "route: the database holds no global routes"
 }
 
-# Route along the global guides
+# Route along the global guides, on the layers of the global route
 set top_layer [lindex [dict get $settings route layers] 1]
-detailed_route -output_drc $out_dir/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -drc_report_iter_step 10 -verbose 1
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Check antennas by the technology's rules
 check_antennas -report_file $out_dir/5_route_antenna.rpt

@@ -32,8 +32,12 @@ foreach vt $vts {
   lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
 }
 set flop_lib [lindex [glob $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib] 0]
+# Take the kit's macros from the platform; the partitions stay black boxes
 set macro_libs {}
 foreach macro $macros {
+  if {$macro in [split [string trim [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : ""}]]]} {
+    continue
+  }
   lappend macro_libs $lib_dir/$macro.lib
 }
 

@@ -80,6 +80,7 @@ module slc import slc_pkg::*; (
   output logic [299:0]              fab_n_out
 );
 
+  logic                          rst_n_q;
   logic                          rst_n_sync;
   logic                          init_done;
 
@@ -184,9 +185,18 @@ module slc import slc_pkg::*; (
   // Top scan chains are stitched after placement
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
-  slc_reset_pipe u_reset_pipe (
+  // Register the reset port once for the top and the partitions
+  // The partitions take this copy instead of the port, so their pipelines are one stage shorter and every
+  // register still leaves reset on the same edge.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  slc_reset_pipe #(
+    .STAGES (RESET_STAGES - 1)
+  ) u_reset_pipe (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .rst_n_sync (rst_n_sync)
   );
 
@@ -269,7 +279,7 @@ module slc import slc_pkg::*; (
 
   slc_tag u_tag (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_q),
     .scan_en     (scan_en),
     .scan_in     (scan_in[26 +: TAG_CHAINS]),
     .scan_out    (scan_out[26 +: TAG_CHAINS]),
@@ -433,7 +443,7 @@ module slc import slc_pkg::*; (
   // Data banks, one per set[1:0]
   slc_bank u_bank0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .scan_en    (scan_en),
     .scan_in    (scan_in[10 +: BANK_CHAINS]),
     .scan_out   (scan_out[10 +: BANK_CHAINS]),
@@ -458,7 +468,7 @@ module slc import slc_pkg::*; (
 
   slc_bank u_bank1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .scan_en    (scan_en),
     .scan_in    (scan_in[14 +: BANK_CHAINS]),
     .scan_out   (scan_out[14 +: BANK_CHAINS]),
@@ -483,7 +493,7 @@ module slc import slc_pkg::*; (
 
   slc_bank u_bank2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .scan_en    (scan_en),
     .scan_in    (scan_in[18 +: BANK_CHAINS]),
     .scan_out   (scan_out[18 +: BANK_CHAINS]),
@@ -508,7 +518,7 @@ module slc import slc_pkg::*; (
 
   slc_bank u_bank3 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_q),
     .scan_en    (scan_en),
     .scan_in    (scan_in[22 +: BANK_CHAINS]),
     .scan_out   (scan_out[22 +: BANK_CHAINS]),

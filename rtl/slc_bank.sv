@@ -69,7 +69,7 @@ module slc_bank import slc_pkg::*; (
 
   assign scan_out = '0;
 
-  slc_reset_pipe u_reset_pipe (
+  slc_reset_pipe #(.STAGES(RESET_STAGES - 1)) u_reset_pipe (
     .clk        (clk),
     .rst_n      (rst_n),
     .rst_n_sync (rst_n_sync)

@@ -176,8 +176,19 @@ module slc_hub import slc_pkg::*; (
     logic [ENTRY_W-1:0]     entry;
   } snoop_t;
 
+  // Bank command fields held in a station
+  typedef struct packed {
+    logic                   write;
+    logic [7:0]             row;
+    logic                   group;
+    logic                   beat;
+    logic                   last;
+    logic [BEAT_DWORDS-1:0] strb;
+    logic                   single;
+    logic [RTAG_W-1:0]      rtag;
+  } station_t;
+
   localparam int COMMAND_W = $bits(command_t);
-  localparam int SNOOP_W = $bits(snoop_t);
   localparam int MRSP_W = 1 + 2 + ID_W + 1 + BEAT_W;
 
   // Pick the first requester at or after the pointer, returning found and index
@@ -336,9 +347,16 @@ module slc_hub import slc_pkg::*; (
   // Snoop requests
   logic                   snq_valid;
   logic                   snq_pop;
-  logic                   snq_room;
-  logic [SNOOP_W-1:0]     snq_bits;
+  logic                   snq_push;
+  snoop_t                 snq_in;
+  logic [1:0]             snq_valid_q;
+  logic [1:0]             snq_left;
+  logic [1:0]             snq_valid_d;
+  snoop_t                 snq_q [2];
+  snoop_t                 snq_next;
+  snoop_t                 snq_stay;
   snoop_t                 snq_head;
+  logic                   snp_conflict_d;
   logic                   ts_ready_q;
   logic                   snp_conflict;
   logic                   snp_fire;
@@ -357,6 +375,31 @@ module slc_hub import slc_pkg::*; (
   logic [2:0]             ack_cpu_pointer_q;
   logic [3:0]             ack_io_pick;
   logic [3:0]             ack_cpu_pick;
+
+  // Bank command stations
+  logic [3:0]             load;
+  station_t               load_fields [4];
+  logic [BEAT_W-1:0]      load_data;
+  logic                   load_fill;
+  logic                   bus_send;
+  logic [3:0]             accept;
+  logic [3:0]             out_valid_q;
+  station_t               out_q [4];
+  logic [3:0]             spare_valid_q;
+  station_t               spare_q [4];
+  logic [3:0]             room_q;
+  logic [1:0]             data_count_q;
+  logic [1:0]             data_owner_q;
+  logic [1:0]             data_spare_owner_q;
+  logic [BEAT_W-1:0]      data_q;
+  logic [BEAT_W-1:0]      data_spare_q;
+  logic                   data_clk;
+  logic                   data_spare_clk;
+  logic                   data_load;
+  logic                   data_accept;
+  logic [1:0]             data_load_bank;
+  logic                   data_head_sure;
+  logic [3:0]             data_ok;
 
   // Write queue ports
   logic                   alloc_ok;
@@ -416,7 +459,7 @@ module slc_hub import slc_pkg::*; (
 
   // Send an uncontended read straight to an idle bank
   for (genvar b = 0; b < 4; b++) begin : g_queue
-    assign bypass[b] = tc_take && tc_kind == TC_READ && tc_bank == 2'(b) && !head_valid[b] && head_may[b] && cmd_ready[b];
+    assign bypass[b] = tc_take && tc_kind == TC_READ && tc_bank == 2'(b) && !head_valid[b] && head_may[b] && room_q[b];
     assign push[b] = tc_take && tc_bank == 2'(b) && !bypass[b];
 
     slc_hub_queue #(
@@ -505,10 +548,10 @@ module slc_hub import slc_pkg::*; (
     assign head_lock[b] = (eng_valid_q && !eng_wq_q && eng_bank_q == 2'(b) && eng_beat_q) || (snw_busy_q && snw_bank_q == 2'(b));
     assign fill_own[b] = fill_want[b] && !head_lock[b];
     assign head_may[b] = !fill_lock[b] && !fill_own[b];
-    assign fill_fire[b] = fill_own[b] && cmd_ready[b];
+    assign fill_fire[b] = fill_own[b] && room_q[b] && (fread_valid_q[b] || (data_ok[b] && !bus_send));
     assign fill_write_fire[b] = fill_fire[b] && !fread_valid_q[b];
 
-    assign read_fire[b] = kind_read[b] && head_may[b] && cmd_ready[b];
+    assign read_fire[b] = kind_read[b] && head_may[b] && room_q[b];
 
     // A victim with no dirty dword and no snooped dword is not written back
     assign evict_empty[b] = head[b].mask == '0 && !(head[b].snooped && snoop_any[head[b].line]);
@@ -521,7 +564,7 @@ module slc_hub import slc_pkg::*; (
 
     assign ack_fire[b] = kind_ack[b] && ack_ok[b];
 
-    assign mark_request[b] = kind_evict[b] && !evict_empty[b] && head_may[b] && cmd_ready[b] && (head[b].snooped || alloc_ok);
+    assign mark_request[b] = kind_evict[b] && !evict_empty[b] && head_may[b] && room_q[b] && (head[b].snooped || alloc_ok);
     assign write_request[b] = (kind_write[b] || (kind_memwr[b] && alloc_ok)) && !started_q[b] && ack_ok[b];
     assign snw_request[b] = kind_snpwr[b] && !snw_empty[b] && head_may[b];
     assign mrd_request[b] = kind_memrd[b];
@@ -585,7 +628,7 @@ module slc_hub import slc_pkg::*; (
   // Read write-buffer beats for bank writes and memory writes
   // The register file output holds its word until the next read, so a beat that its consumer refuses waits there.
   assign eng_head = head[eng_bank_q];
-  assign eng_deliver = eng_valid_q && (eng_wq_q ? eng_wq_grant : (head_may[eng_bank_q] && cmd_ready[eng_bank_q] && !wq_read_valid));
+  assign eng_deliver = eng_valid_q && (eng_wq_q ? eng_wq_grant : (head_may[eng_bank_q] && room_q[eng_bank_q] && data_ok[eng_bank_q] && !wq_read_valid));
   assign eng_done = eng_deliver && eng_beat_q;
   assign engine_free = !eng_valid_q || eng_done;
 
@@ -631,7 +674,7 @@ module slc_hub import slc_pkg::*; (
     snw_pick = pick;
   end
 
-  assign snw_send = snw_busy_q && wq_read_valid && cmd_ready[snw_bank_q];
+  assign snw_send = snw_busy_q && wq_read_valid && room_q[snw_bank_q] && data_ok[snw_bank_q];
   assign snw_done = snw_send && snw_beat_q;
   assign wq_read_request = snw_busy_q ? (snw_send && !snw_beat_q) : snw_pick[3];
   assign wq_read_line = snw_busy_q ? head[snw_bank_q].line : head[snw_pick[1:0]].line;
@@ -817,103 +860,248 @@ module slc_hub import slc_pkg::*; (
   assign hf_valid = hf_valid_q;
   assign hf_entry = hf_entry_q;
 
-  // Drive each bank command port
+  // Build the command that each bank station loads this cycle
+  // Every condition here comes from hub registers, so that cmd_ready only enables the stations.
+  assign bus_send = snw_send || (eng_deliver && !eng_wq_q);
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      cmd_valid[b] = 1'b0;
-      cmd_write[b] = 1'b0;
-      cmd_row[b] = head_row[b];
-      cmd_group[b] = head_group[b];
-      cmd_beat[b] = 1'b0;
-      cmd_last[b] = 1'b0;
-      cmd_strb[b] = '0;
-      cmd_data[b] = ({BEAT_W{fill_own[b]}} & mrsp_data) | ({BEAT_W{head_may[b]}} & write_bus);
-      cmd_single[b] = 1'b0;
-      cmd_rtag[b] = port_rtag(head[b].dest, head[b].index, head[b].id);
+      load[b] = 1'b0;
+      load_fields[b].write = 1'b0;
+      load_fields[b].row = head_row[b];
+      load_fields[b].group = head_group[b];
+      load_fields[b].beat = 1'b0;
+      load_fields[b].last = 1'b0;
+      load_fields[b].strb = '0;
+      load_fields[b].single = 1'b0;
+      load_fields[b].rtag = port_rtag(head[b].dest, head[b].index, head[b].id);
       if (fill_own[b]) begin
-        cmd_valid[b] = 1'b1;
+        load[b] = fill_fire[b];
         if (fread_valid_q[b]) begin
-          cmd_row[b] = fread_row_q[b];
-          cmd_group[b] = fread_group_q[b];
-          cmd_single[b] = fread_single_q[b];
-          cmd_beat[b] = fread_beat_q[b];
-          cmd_rtag[b] = fread_rtag_q[b];
+          load_fields[b].row = fread_row_q[b];
+          load_fields[b].group = fread_group_q[b];
+          load_fields[b].single = fread_single_q[b];
+          load_fields[b].beat = fread_beat_q[b];
+          load_fields[b].rtag = fread_rtag_q[b];
         end else begin
-          cmd_write[b] = 1'b1;
-          cmd_row[b] = mrsp_read.row;
-          cmd_group[b] = mrsp_read.group;
-          cmd_beat[b] = mrsp_beat_q;
-          cmd_last[b] = mrsp_beat_q;
-          cmd_strb[b] = mrsp_read.mask[BEAT_DWORDS*mrsp_beat_q +: BEAT_DWORDS];
+          load_fields[b].write = 1'b1;
+          load_fields[b].row = mrsp_read.row;
+          load_fields[b].group = mrsp_read.group;
+          load_fields[b].beat = mrsp_beat_q;
+          load_fields[b].last = mrsp_beat_q;
+          load_fields[b].strb = mrsp_read.mask[BEAT_DWORDS*mrsp_beat_q +: BEAT_DWORDS];
         end
       end else if (head_may[b] && !head_valid[b]) begin
-        cmd_valid[b] = bypass[b];
-        cmd_row[b] = {tc_addr[15:10], tc_way[1:0]};
-        cmd_group[b] = tc_way[2];
-        cmd_single[b] = tc_single;
-        cmd_beat[b] = tc_beat;
-        cmd_rtag[b] = port_rtag(tc_dest, cpu_free, tc_id);
+        load[b] = bypass[b];
+        load_fields[b].row = {tc_addr[15:10], tc_way[1:0]};
+        load_fields[b].group = tc_way[2];
+        load_fields[b].single = tc_single;
+        load_fields[b].beat = tc_beat;
+        load_fields[b].rtag = port_rtag(tc_dest, cpu_free, tc_id);
       end else if (head_may[b]) begin
         if (kind_read[b]) begin
-          cmd_valid[b] = 1'b1;
-          cmd_single[b] = head[b].single;
-          cmd_beat[b] = head[b].beat;
+          load[b] = read_fire[b];
+          load_fields[b].single = head[b].single;
+          load_fields[b].beat = head[b].beat;
         end else if (kind_evict[b]) begin
-          cmd_valid[b] = evict_fire[b];
-          cmd_rtag[b] = {ROUTE_WQ, {(RTAG_W - 2 - WQ_W){1'b0}}, mark_line};
+          load[b] = evict_fire[b];
+          load_fields[b].rtag = {ROUTE_WQ, {(RTAG_W - 2 - WQ_W){1'b0}}, mark_line};
         end else if (kind_snpwr[b]) begin
-          cmd_valid[b] = snw_send && snw_bank_q == 2'(b);
-          cmd_write[b] = 1'b1;
-          cmd_beat[b] = snw_beat_q;
-          cmd_last[b] = snw_beat_q;
-          cmd_strb[b] = snw_strb[BEAT_DWORDS*snw_beat_q +: BEAT_DWORDS];
+          load[b] = snw_send && snw_bank_q == 2'(b);
+          load_fields[b].write = 1'b1;
+          load_fields[b].beat = snw_beat_q;
+          load_fields[b].last = snw_beat_q;
+          load_fields[b].strb = snw_strb[BEAT_DWORDS*snw_beat_q +: BEAT_DWORDS];
         end else begin
-          cmd_valid[b] = eng_valid_q && !eng_wq_q && eng_bank_q == 2'(b) && !wq_read_valid;
-          cmd_write[b] = 1'b1;
-          cmd_beat[b] = eng_beat_q;
-          cmd_last[b] = eng_beat_q;
-          cmd_strb[b] = head_write_mask[b][BEAT_DWORDS*eng_beat_q +: BEAT_DWORDS];
+          load[b] = eng_deliver && !eng_wq_q && eng_bank_q == 2'(b);
+          load_fields[b].write = 1'b1;
+          load_fields[b].beat = eng_beat_q;
+          load_fields[b].last = eng_beat_q;
+          load_fields[b].strb = head_write_mask[b][BEAT_DWORDS*eng_beat_q +: BEAT_DWORDS];
         end
       end
     end
   end
 
-  // Queue snoops from the tag
-  slc_hub_queue #(
-    .WIDTH (SNOOP_W),
-    .DEPTH (2)
-  ) u_snoop_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (ts_valid && ts_ready_q),
-    .push_data  ({ts_addr, ts_cores, ts_entry}),
-    .pop        (snq_pop),
-    .head_valid (snq_valid),
-    .head_data  (snq_bits),
-    .room_next  (snq_room)
-  );
+  // Carry one write beat a cycle, from memory or from the write bus
+  assign load_fill = fill_write_fire != 4'b0000;
+  assign load_data = load_fill ? mrsp_data : write_bus;
+  assign data_load = load_fill || bus_send;
 
-  assign snq_head = snoop_t'(snq_bits);
+  // Hold each bank command in a two-place station whose first place drives the bank pins
+  for (genvar b = 0; b < 4; b++) begin : g_station
+    logic [1:0] count;
+    logic [1:0] count_next;
+    logic       out_clk;
+    logic       spare_clk;
+
+    assign accept[b] = out_valid_q[b] && cmd_ready[b];
+    assign count = 2'(out_valid_q[b]) + 2'(spare_valid_q[b]);
+    assign count_next = count + 2'(load[b]) - 2'(accept[b]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid_q[b] <= 1'b0;
+        spare_valid_q[b] <= 1'b0;
+        room_q[b] <= 1'b0;
+      end else begin
+        out_valid_q[b] <= count_next != 2'd0;
+        spare_valid_q[b] <= count_next == 2'd2;
+        room_q[b] <= count_next != 2'd2;
+      end
+    end
+
+    // Load both places behind clock gates
+    slc_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    ((!out_valid_q[b] || accept[b]) && (spare_valid_q[b] || load[b])),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    slc_clock_gate u_spare_gate (
+      .clk       (clk),
+      .enable    (load[b] && (spare_valid_q[b] || (out_valid_q[b] && !accept[b]))),
+      .scan_en   (scan_en),
+      .gated_clk (spare_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_q[b] <= spare_valid_q[b] ? spare_q[b] : load_fields[b];
+    end
+
+    always_ff @(posedge spare_clk) begin
+      spare_q[b] <= load_fields[b];
+    end
+
+    assign cmd_valid[b] = out_valid_q[b];
+    assign cmd_write[b] = out_q[b].write;
+    assign cmd_row[b] = out_q[b].row;
+    assign cmd_group[b] = out_q[b].group;
+    assign cmd_beat[b] = out_q[b].beat;
+    assign cmd_last[b] = out_q[b].last;
+    assign cmd_strb[b] = out_q[b].strb;
+    assign cmd_data[b] = data_q;
+    assign cmd_single[b] = out_q[b].single;
+    assign cmd_rtag[b] = out_q[b].rtag;
+  end
+
+  // Share one write-data register among the banks, with a second place behind it
+  // A write beat of another bank may follow only when the head beat is the last beat of a write at its
+  // bank pins, because the bank takes a write's second beat in any case.
+  assign data_accept = accept[data_owner_q] && out_q[data_owner_q].write;
+  assign data_head_sure = out_valid_q[data_owner_q] && out_q[data_owner_q].write && out_q[data_owner_q].last;
+
+  for (genvar b = 0; b < 4; b++) begin : g_data_ok
+    assign data_ok[b] = data_count_q == 2'd0
+                     || (data_count_q == 2'd1 && (data_owner_q == 2'(b) || data_head_sure));
+  end
+
+  always_comb begin
+    data_load_bank = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (load[b] && load_fields[b].write) begin
+        data_load_bank = 2'(b);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      data_count_q <= '0;
+      data_owner_q <= '0;
+      data_spare_owner_q <= '0;
+    end else begin
+      data_count_q <= data_count_q + 2'(data_load) - 2'(data_accept);
+      if (data_count_q == 2'd2 && data_accept) begin
+        data_owner_q <= data_spare_owner_q;
+      end else if (data_load && (data_count_q == 2'd0 || data_accept)) begin
+        data_owner_q <= data_load_bank;
+      end
+      if (data_load && data_count_q != 2'd0 && !data_accept) begin
+        data_spare_owner_q <= data_load_bank;
+      end
+    end
+  end
+
+  slc_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    ((data_count_q == 2'd2 && data_accept) || (data_load && (data_count_q == 2'd0 || data_accept))),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  slc_clock_gate u_data_spare_gate (
+    .clk       (clk),
+    .enable    (data_load && data_count_q != 2'd0 && !data_accept),
+    .scan_en   (scan_en),
+    .gated_clk (data_spare_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= (data_count_q == 2'd2) ? data_spare_q : load_data;
+  end
+
+  always_ff @(posedge data_spare_clk) begin
+    data_spare_q <= load_data;
+  end
+
+  // Queue snoops from the tag in two places, the head first
+  assign snq_push = ts_valid && ts_ready_q;
+  assign snq_in = {ts_addr, ts_cores, ts_entry};
+  assign snq_valid = snq_valid_q[0];
+  assign snq_head = snq_q[0];
+
+  always_comb begin
+    snq_left = snq_pop ? {1'b0, snq_valid_q[1]} : snq_valid_q;
+    snq_next = snq_pop ? snq_q[1] : snq_q[0];
+    snq_valid_d = snq_left;
+    if (snq_push) begin
+      snq_valid_d = {snq_left[0], 1'b1};
+    end
+    if (!snq_left[0]) begin
+      snq_next = snq_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snq_valid_q <= '0;
       ts_ready_q <= 1'b0;
     end else begin
-      ts_ready_q <= init_done && snq_room;
+      snq_valid_q <= snq_valid_d;
+      ts_ready_q <= init_done && !snq_valid_d[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snq_pop || !snq_valid_q[0]) begin
+      snq_q[0] <= snq_next;
+    end
+    if (snq_push && snq_left[0]) begin
+      snq_q[1] <= snq_in;
     end
   end
 
   assign ts_ready = ts_ready_q;
 
   // A snoop waits while a CPU read response of its line to one of its cores is inside
+  // Check the head that stays against the next table a cycle ahead, so that the snoop port registers load
+  // from a short path. A head that moves up after a pop is checked in its first cycle and waits for it.
+  assign snq_stay = snq_valid_q[0] ? snq_q[0] : snq_in;
+
   always_comb begin
-    snp_conflict = 1'b0;
+    snp_conflict_d = tc_take && tc_tracked && tc_addr == snq_stay.addr && snq_stay.cores[tc_core];
     for (int i = 0; i < CPU_READS; i++) begin
-      if (cpu_valid_q[i] && cpu_addr_q[i] == snq_head.addr && snq_head.cores[cpu_core_q[i]]) begin
-        snp_conflict = 1'b1;
+      if (cpu_valid_q[i] && !(cpu_done && cpu_done_index == 3'(i))
+          && cpu_addr_q[i] == snq_stay.addr && snq_stay.cores[cpu_core_q[i]]) begin
+        snp_conflict_d = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    snp_conflict <= snp_conflict_d || snq_pop;
   end
 
   assign snp_fire = snq_valid && !snp_conflict && (!snp_valid_q || snp_req_ready);

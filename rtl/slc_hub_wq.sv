@@ -67,6 +67,7 @@ module slc_hub_wq import slc_pkg::*; (
   // Line state
   logic [WQ_LINES-1:0]                  free_q;
   logic [WQ_LINES-1:0]                  free_d;
+  logic [WQ_LINES-1:0]                  free_kept;
   logic [WQ_LINES-1:0]                  mem_q;
   logic [WQ_LINES-1:0][1:0]             wrote_q;
   logic [WQ_LINES-1:0][LINE_ADDR_W-1:0] addr_q;
@@ -138,6 +139,8 @@ module slc_hub_wq import slc_pkg::*; (
   assign alloc_line = lowest;
 
   // Land snoop beats straight from the port, keeping one line for requests
+  // While ready is high the target line is free or already claimed by this response, so its words load on
+  // ready alone and the port valid reaches only the line state.
   assign snp_rsp_ready = snp_ready_q;
   assign snp_take = snp_rsp_valid && snp_ready_q;
   assign snp_line = snp_beat_q ? snp_line_q : highest;
@@ -146,7 +149,7 @@ module slc_hub_wq import slc_pkg::*; (
     int count;
     count = 0;
     for (int l = 0; l < WQ_LINES; l++) begin
-      count = count + int'(free_d[l]);
+      count = count + int'(free_kept[l]);
     end
     two_free_d = count >= 2;
   end
@@ -191,7 +194,9 @@ module slc_hub_wq import slc_pkg::*; (
     end
   end
 
-  assign free_d = (free_q & ~snoop_taken & ~alloc_taken) | freed;
+  // Count free lines without the snoop claim, which the ready register never needs
+  assign free_kept = (free_q & ~alloc_taken) | freed;
+  assign free_d = free_kept & ~snoop_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,7 +268,7 @@ module slc_hub_wq import slc_pkg::*; (
       logic snoop_hit;
       logic write_hit;
 
-      assign snoop_hit = snp_take && snp_line == WQ_W'(l) && snp_beat_q == 1'(b);
+      assign snoop_hit = snp_ready_q && snp_line == WQ_W'(l) && snp_beat_q == 1'(b);
       assign write_hit = write_valid && write_line == WQ_W'(l) && write_beat == 1'(b);
 
       for (genvar d = 0; d < BEAT_DWORDS; d++) begin : g_dword

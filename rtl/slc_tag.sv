@@ -173,7 +173,7 @@ module slc_tag
   // Snoops leave on their own channel
   assign tc_cores = '0;
 
-  slc_reset_pipe u_reset (
+  slc_reset_pipe #(.STAGES(RESET_STAGES - 1)) u_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .rst_n_sync (rst_n_sync)

@@ -715,6 +715,8 @@ module slc_tb;
     mem_wr_half = 1'b0;
     io_rsp_open = 1'b0;
     cpu_rsp_open = 1'b0;
+    io_rsp_beat = 0;
+    cpu_rsp_beat = 0;
     prev_io_rsp_hold = 1'b0;
     prev_cpu_rsp_hold = 1'b0;
     prev_snp_req_hold = 1'b0;
