@@ -462,23 +462,29 @@ Edge n loads the register of cycle n. The request is accepted at edge 0.
      - Decision register, drives ``tc_*`` in cycle 5. An SRAM write is sampled at edge 6.
      - slc_tag
    * - 6
-     - Bank input register, through the bank mux of the hub (combinational when idle)
-     - slc_bank
+     - Command station of the bank in the hub, loaded through the bank mux of the hub
+     - Top (hub)
    * - 7
-     - Data SRAM samples the address
+     - Bank input register, loaded straight from the station
      - slc_bank
    * - 8
-     - Bank output register with beat 0
+     - Data SRAM samples the address
      - slc_bank
    * - 9
+     - Bank output register with beat 0
+     - slc_bank
+   * - 10
      - Port output register with the first beat valid, through the return mux of the hub
      - Front end
 
-An uncontended read hit therefore presents its first beat 9 edges after acceptance, one edge inside
-the specification's limit of 10. The spare edge is kept for one register station on one leg if the
-flat timing needs it. The two candidates are the command leg from the decision register in u_tag
-through the hub to u_bank0 (about 320 um) and the return leg from u_bank3 through the hub to the
-port output registers in the front end (about 380 um). A write of two beats reaches the lookup
+An uncontended read hit therefore presents its first beat 10 edges after acceptance, the
+specification's limit. The plan first had the bank input register at edge 6, loaded through the
+hub's mux from the decision register in u_tag, and kept the tenth edge in reserve for one station.
+The first placement of the top spent about 830 ps of hub logic before the banks' command pins and
+missed the period by 632 ps (runs, First placement of the top), so the reserve now holds a command
+station for each bank on the command leg. No other edge can be added to the read-hit path: the return
+leg from u_bank3 through the hub to the port output registers (about 380 um) must stay one cycle.
+A write of two beats reaches the lookup
 register one edge later than a read, because the lookup waits for its second beat.
 
 Tag pipeline hazards
@@ -603,10 +609,12 @@ run, and the top tree reaches that partition's pin earlier by the same amount, s
 registers on the two sides of a boundary see the clock within 30 ps. SRAM clock pins hang on the
 register tree.
 
-rst_n is synchronous and active low, and it is held low for at least 8 cycles. Each level
-registers it through RESET_STAGES (2) flops in slc_reset_pipe, and the top passes the raw rst_n
-port to the rst_n pin of each partition. All registers of the slice therefore leave reset on the
-same edge. Only control state is reset. The fabric link stages have no reset.
+rst_n is synchronous and active low, and it is held low for at least 8 cycles. The top registers
+it once and feeds that copy to its own reset pipeline and to the rst_n pin of each partition. Every
+level then registers it through RESET_STAGES - 1 (1) further flops in slc_reset_pipe, so all
+registers of the slice leave reset on the same edge, RESET_STAGES (2) edges after the port. The raw
+port went to the partitions at first, and crossing the die took 715 to 808 ps against a budget of
+700. Only control state is reset. The fabric link stages have no reset.
 
 Scan and clock gating
 ---------------------
@@ -961,9 +969,12 @@ Every minimum delay is 0.
    * - Path
      - Shares
      - Port budgets
-   * - u_tag decision register through the hub bank mux to the u_bank input register
-     - u_tag 200, top 400, u_bank 370
-     - u_tag ``tc_*`` out 770, u_bank ``cmd_*`` in 600
+   * - u_tag decision register through the hub bank mux to the hub's command station
+     - u_tag 200, top 800
+     - u_tag ``tc_*`` out 770
+   * - Hub command station to the u_bank input register
+     - top 400, u_bank 600
+     - u_bank ``cmd_*`` in 600 (left as it was, now loose)
    * - u_bank output register through the hub to the port output register
      - u_bank 270, top 700
      - u_bank ``rsp_*`` and cmd_ready out 700

@@ -93,3 +93,27 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - 46,949
      - 10,270
      - top_placement.rst
+   * - backend-1
+     - bb077d7
+     - slc_bank
+     - detailed route, first pass (stopped)
+     - -165.5
+     - -38,388
+     - -34.5 (FF)
+     - 6,359
+     - 29,792
+     - 13,040
+     - 14,051 with macros
+     - partition_backend.rst
+   * - backend-1
+     - bb077d7
+     - slc_tag
+     - clock tree
+     - -162.5
+     - -14,602
+     - +6.3 (FF)
+     - 6,992 (global route, unrepaired)
+     - ``-``
+     - 23,427
+     - 8,553 with macros
+     - partition_backend.rst
