@@ -8,50 +8,71 @@ the slow corner (SS, 0.63 V, 100 C) as a top level, slc, with two partition type
 (tags, snoop filter and victim tracker, once) and slc_bank (data, four times). It holds 39 SRAM
 macros.
 
-![slc_bank placed](runs/slc_bank_place.png)
+![slc placed](runs/slc_place.png)
 
-The picture is slc_bank after placement (run place-1): its eight data macros in two rows of facing
-pairs, with the logic in the two channel columns and the pins along the south edge.
+The picture is the whole slice after the top's first placement (run place-top-1): the four banks
+along the north edge, u_tag in the south-east corner, the write-buffer register files in the
+south-west, and the top's logic in the spine between them.
 
 ## Targets
 
-Figures come from the runs named in the last column; runs/runs.rst lists them with their commits.
-The design is **not signed off**: no level has had a whole sign-off run with SIGNOFF PASS.
+The design is **not signed off**. No level has had a whole sign-off run, and no level is routed
+yet. Figures come from the runs named in the last column; runs/runs.rst gives each run's commit,
+and the figures of the bench and the own checks are those of commit b1ee6a4.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
-| Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench-2 |
-| Read-hit latency, farthest bank | at most 10 cycles | 9 | met | bench-2 |
-| Fabric link pass-through | exactly 2 cycles | 2 (both links, bit order kept) | met | bench-2 |
-| Setup at SS, 1.0 GHz | slack at least 0 | placement only: slc_bank -0.9 ps, slc_tag +20.3 ps, ideal clocks | open | place-1 |
-| Hold at SS and FF | slack at least 0 | not run yet | open | |
-| SLVT share | at most 35% of cells | 10.9% (placed and clock-tree databases) | met so far | check-slvt |
-| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | not run yet | open | |
-| Partition budgets in context, flat timing | slack at least 0 flat | not run yet | open | |
-| Bus plan | each bus with its worst flat slack | not written yet | open | |
-| Placed cells | about 113,000 (estimate) | about 112,000 synthesized: 4 x 12,506 + 22,421 + 45,048 | near | synth-1, later synthesis of the top |
-| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000 locked) | 39,156 without buffers | met | runs/first_synthesis.rst |
+| Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at b1ee6a4 |
+| Read-hit latency, farthest bank | at most 10 cycles | 10 | met | bench at b1ee6a4 |
+| Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | bench at b1ee6a4 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank -165.5 ps (global route), slc_tag -162.5 ps (clock tree), top -631.8 ps (placement, before the hub's command stations) | open | backend-1, place-top-1 |
+| Hold at SS and FF | slack at least 0 | slc_bank -34.5 ps at FF (global route), slc_tag +6.3 ps (clock tree); top not run | open | backend-1 |
+| SLVT share | at most 35% of cells | 10.9% | met so far | check-slvt on the placed databases |
+| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | not run | open | |
+| Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready) | open | |
+| Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
+| Placed cells | about 113,000 (estimate) | about 122,000 synthesized: 4 x 12,506 + 23,505 + 48,266, of which 8,987 are the top's buffers and ties | 8% over | synthesis at b1ee6a4 |
+| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 39,279 without buffers | met | top synthesis at b1ee6a4 |
 | Utilization, partitions | 53% banks, 54% slc_tag | 54.4% and 54.0% after placement | met | place-1 |
+| Channels between partitions | at most 12 um | 11.43 um | met | place-top-1 |
+
+The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
+synthesizes to 39,279 cells (48,266 with buffers), because the write queue, the port stages, the
+hub's queues and the link stages hold 11,500 flip-flops.
 
 ## What is closed and what is open
 
-Closed: the full-size RTL of every unit, the testbench with nine runs (workload, latency, three
-random seeds, reset, one-bank stride, review cases, protocol-model cases), the reference model, the
-two protocol models (`make model`), the write interval, latency and pass-through targets, the mutant
-check (26 of 30 and 15 of 20 in control logic), coverage (100% of lines, 99.8% of branches), the
-four-state reset check, scan shift through every chain of the placed partitions, the SLVT share, and
-placement of slc_bank and slc_tag.
+Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
+random seeds, reset, one-bank stride, 18 review and stress cases, 9 protocol-model cases) and the
+reference model; the two Murphi models (`make model`, 5.5 million and 1.2 million states, under two
+minutes); the write-interval, latency and pass-through targets; the mutant check (30 of 30 overall
+and 18 of 20 in control logic at b78c863, and passing its bars at b1ee6a4); coverage (100% of lines, 99.8% of branches); the
+four-state reset check; scan shift through every chain of the placed partitions and the placed top
+(32 chains); the SLVT share; the top's size; placement of every level; the bump feed points of the
+top grid.
 
-Open, each listed in signoff/pending with its figure where sign-off measures it: clock trees,
-routing, GDS and abstracts of every level; the top's placement and global route; whole sign-off runs
-at every level; flat timing, boundary skew and the bus plan; static IR drop; scan chains longer than
-the plan's "about 800" flops (slc_tag 941, top about 1,149, because 30,500 scan flops share 32
-chains); nine surviving mutants.
+Open, each listed in signoff/pending with its figure or reason:
+
+- Routing of every level. The partitions' global routes overflow in their logic channels and
+  slc_bank's clock-gate enables miss setup by about 100 ps once the tree exists
+  (runs/partition_backend.rst). So there is no GDS, no abstract, no whole sign-off run and no
+  runs/signoff.csv yet.
+- Setup timing at every level, the top's above all (runs/top_placement.rst). The hub's command ports
+  are now registered, which the next placement measures; rsp_ready into the banks still comes from
+  hub logic.
+- Flat timing, boundary skew, the bus plan and static IR drop, which need routed levels.
+- Scan chains of 941 flops in slc_tag and about 1,149 at the top, against the plan's "about 800":
+  30,500 scan flops cannot share 32 chains that way.
+- The RTL is not frozen: the timing work above still calls for RTL changes.
+- Six mutants survive the draw at b1ee6a4 (the bars still pass): two that the mutant record shows
+  cannot reach a port, two in the hub's new snoop-conflict check, one in the front end's slot
+  check that the write-buffer case caught before the hub change, and a clock gate's scan pin.
+  Each needs a better test.
 
 ## Tools
 
-The project needs these tools on the machine: `signoff` (the sign-off command; its verdict is the
-only sign-off), OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog and KLayout,
+The project needs these tools on the machine: `signoff` (the sign-off command; only its SIGNOFF PASS
+is sign-off), OpenROAD with OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog and KLayout,
 and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, read where it lies.
 `make model` installs Debian's rumur when it is missing.
 
@@ -62,8 +83,10 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`,
 | `make test` | The checks of every landing (the CI test command): lock, design, bench, mutants and coverage at the top; the partitions' benches where they stand; slc_bank through global placement with its constraint, macro and supply checks; early sign-off runs of every level; the floorplan check on bad inputs |
 | `make bench` | The top-level testbench on the RTL, through `signoff` |
 | `make model` | The two Murphi models (outside CI) |
-| `make flow-place-slc_bank` | slc_bank from RTL to placement; likewise `slc_tag` |
-| `make check-scan-slc_bank`, `check-reset`, `check-slvt` | The project's own checks |
+| `make flow-place-slc_bank` | slc_bank from RTL to placement; likewise `slc_tag`, and `slc` for the top |
+| `make flow-grt-slc_bank` | The partition's clock tree and global route; `flow-route-`, `flow-final-` and `flow-abstract-` follow |
+| `make check-scan-slc_bank`, `check-reset`, `check-slvt` | The project's own checks; `flat-timing`, `boundary-skew` and `bus-plan` wait for routed levels |
+| `make signoff` | Every level from RTL to GDS, then the sign-off command and the own checks (hours, outside CI) |
 
 Every stage keeps its database in build/ and reruns when the content of its inputs changes.
 
@@ -73,5 +96,3 @@ doc/plan.rst is the specification with its floorplan, clocking, budgets and sizi
 doc/interface.rst specifies what is seen at the ports. doc/design_review.rst keeps the review table.
 doc/models.rst describes the protocol models. runs/ holds the run table and the records of runs
 that decided something.
-
-The figures above come from commit 6c26b40 and the runs that its records name.
