@@ -164,8 +164,9 @@ module slc import slc_pkg::*; (
   logic [3:0]                    bank_last;
   logic [3:0][ID_W-1:0]          bank_id;
   logic [3:0][2:0]               bank_index;
-  logic [3:0]                    bank_io_grant;
-  logic [3:0]                    bank_cpu_grant;
+  logic [BEAT_W-1:0]             return_data;
+  logic                          io_room;
+  logic                          cpu_room;
   logic                          mem_io_valid;
   logic                          mem_cpu_valid;
   logic                          mem_last;
@@ -252,14 +253,14 @@ module slc import slc_pkg::*; (
     .wb_read_addr   (wb_read_addr),
     .wb_read_data   (wb_read_data),
     .slot_release   (slot_release),
-    .bank_data      (rsp_data),
+    .bank_data      (return_data),
     .bank_io_valid  (bank_io_valid),
     .bank_cpu_valid (bank_cpu_valid),
     .bank_last      (bank_last),
     .bank_id        (bank_id),
     .bank_index     (bank_index),
-    .bank_io_grant  (bank_io_grant),
-    .bank_cpu_grant (bank_cpu_grant),
+    .io_room        (io_room),
+    .cpu_room       (cpu_room),
     .mem_io_valid   (mem_io_valid),
     .mem_cpu_valid  (mem_cpu_valid),
     .mem_last       (mem_last),
@@ -387,6 +388,7 @@ module slc import slc_pkg::*; (
     .rsp_beat       (rsp_beat),
     .rsp_last       (rsp_last),
     .rsp_rtag       (rsp_rtag),
+    .return_data    (return_data),
     .wb_read_valid  (wb_read_valid),
     .wb_read_addr   (wb_read_addr),
     .wb_read_data   (wb_read_data),
@@ -396,8 +398,8 @@ module slc import slc_pkg::*; (
     .bank_last      (bank_last),
     .bank_id        (bank_id),
     .bank_index     (bank_index),
-    .bank_io_grant  (bank_io_grant),
-    .bank_cpu_grant (bank_cpu_grant),
+    .io_room        (io_room),
+    .cpu_room       (cpu_room),
     .mem_io_valid   (mem_io_valid),
     .mem_cpu_valid  (mem_cpu_valid),
     .mem_last       (mem_last),

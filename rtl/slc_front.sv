@@ -59,14 +59,14 @@ module slc_front import slc_pkg::*; (
   output logic [BEAT_W-1:0]          wb_read_data,
   input  logic [WB_SLOTS-1:0]        slot_release,
 
-  input  logic [3:0][BEAT_W-1:0]     bank_data,
+  input  logic [BEAT_W-1:0]          bank_data,
   input  logic [3:0]                 bank_io_valid,
   input  logic [3:0]                 bank_cpu_valid,
   input  logic [3:0]                 bank_last,
   input  logic [3:0][ID_W-1:0]       bank_id,
   input  logic [3:0][2:0]            bank_index,
-  output logic [3:0]                 bank_io_grant,
-  output logic [3:0]                 bank_cpu_grant,
+  output logic                       io_room,
+  output logic                       cpu_room,
 
   input  logic                       mem_io_valid,
   input  logic                       mem_cpu_valid,
@@ -193,7 +193,7 @@ module slc_front import slc_pkg::*; (
   logic [6:0][ID_W-1:0]   cpu_src_id;
   logic [6:0][2:0]        cpu_src_index;
   logic [6:0]             cpu_src_grant;
-  logic [4:0][BEAT_W-1:0] src_data;
+  logic [1:0][BEAT_W-1:0] src_data;
 
   // Buffer both request ports
   slc_front_skid #(
@@ -484,6 +484,7 @@ module slc_front import slc_pkg::*; (
     .src_index  ('0),
     .src_data   (src_data),
     .src_grant  (io_src_grant),
+    .room       (io_room),
     .rsp_valid  (io_rsp_valid),
     .rsp_ready  (io_rsp_ready),
     .rsp_id     (io_rsp_id),
@@ -505,6 +506,7 @@ module slc_front import slc_pkg::*; (
     .src_index  (cpu_src_index),
     .src_data   (src_data),
     .src_grant  (cpu_src_grant),
+    .room       (cpu_room),
     .rsp_valid  (cpu_rsp_valid),
     .rsp_ready  (cpu_rsp_ready),
     .rsp_id     (cpu_rsp_id),
@@ -515,10 +517,8 @@ module slc_front import slc_pkg::*; (
     .done_index (cpu_done_index)
   );
 
-  assign bank_io_grant = io_src_grant[3:0];
   assign mem_io_grant = io_src_grant[4];
   assign ack_io_grant = io_src_grant[5];
-  assign bank_cpu_grant = cpu_src_grant[3:0];
   assign mem_cpu_grant = cpu_src_grant[4];
   assign ack_cpu_grant = cpu_src_grant[5];
 

@@ -2,7 +2,8 @@
 
 module slc_front_rsp import slc_pkg::*; #(
   parameter int SOURCES = 7,
-  parameter int DATA_SOURCES = 5
+  parameter int DATA_SOURCES = 5,
+  parameter int GRANTED = 4
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -13,8 +14,9 @@ module slc_front_rsp import slc_pkg::*; #(
   input  logic [SOURCES-1:0]                  src_track,
   input  logic [SOURCES-1:0][ID_W-1:0]        src_id,
   input  logic [SOURCES-1:0][2:0]             src_index,
-  input  logic [DATA_SOURCES-1:0][BEAT_W-1:0] src_data,
+  input  logic [DATA_SOURCES-GRANTED:0][BEAT_W-1:0] src_data,
   output logic [SOURCES-1:0]                  src_grant,
+  output logic                                room,
 
   output logic                                rsp_valid,
   input  logic                                rsp_ready,
@@ -50,14 +52,26 @@ module slc_front_rsp import slc_pkg::*; #(
   logic                   head_last;
   logic                   head_op;
   logic [2:0]             index;
+  logic [1:0]             count_next;
+  logic                   lock_next;
+  logic [SEL_W-1:0]       lock_source_next;
+  logic                   yield_q;
 
   // Pick a source, round robin, holding the port for the rest of a response
+  // The first GRANTED sources offer a beat only under a grant that reserved a place, so they go first.
   always_comb begin
     int candidate;
     found = 1'b0;
     select = '0;
     candidate = 0;
-    if (lock_q) begin
+    if (src_valid[GRANTED-1:0] != '0) begin
+      found = 1'b1;
+      for (int i = GRANTED - 1; i >= 0; i--) begin
+        if (src_valid[i]) begin
+          select = SEL_W'(i);
+        end
+      end
+    end else if (lock_q) begin
       found = src_valid[lock_source_q];
       select = lock_source_q;
     end else begin
@@ -82,12 +96,15 @@ module slc_front_rsp import slc_pkg::*; #(
     src_grant[select] = load;
   end
 
-  // Merge the data sources (acknowledgements carry zero data)
+  // Merge the data sources (the granted sources share the first, acknowledgements carry zero data)
   always_comb begin
     data_mux = '0;
-    for (int i = 0; i < DATA_SOURCES; i++) begin
-      if (select == SEL_W'(i)) begin
-        data_mux = data_mux | src_data[i];
+    if (int'(select) < GRANTED) begin
+      data_mux = src_data[0];
+    end
+    for (int i = 1; i <= DATA_SOURCES - GRANTED; i++) begin
+      if (int'(select) == GRANTED + i - 1) begin
+        data_mux = src_data[i];
       end
     end
   end
@@ -97,6 +114,16 @@ module slc_front_rsp import slc_pkg::*; #(
   // Two places, written alternately and read with a one-hot pointer
   assign pop = occupied && rsp_ready;
 
+  assign count_next = count_q + 2'(load) - 2'(pop);
+  assign lock_next = load ? !src_last[select] : lock_q;
+  assign lock_source_next = load ? select : lock_source_q;
+
+  // Promise a place for the next cycle unless another source holds the port mid-response
+  // The port ready is applied last because it arrives late. After a granted response ends while another
+  // source waits, no place is promised for one cycle, so that source cannot be starved.
+  assign room = (count_q + 2'(load) != 2'd2 || rsp_ready) && !yield_q
+             && !(lock_next && int'(lock_source_next) >= GRANTED);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
@@ -105,8 +132,10 @@ module slc_front_rsp import slc_pkg::*; #(
       lock_q <= 1'b0;
       lock_source_q <= '0;
       pointer_q <= '0;
+      yield_q <= 1'b0;
     end else begin
-      count_q <= count_q + 2'(load) - 2'(pop);
+      yield_q <= load && int'(select) < GRANTED && src_last[select] && src_valid[SOURCES-1:GRANTED] != '0;
+      count_q <= count_next;
       if (load) begin
         write_q <= !write_q;
         lock_q <= !src_last[select];

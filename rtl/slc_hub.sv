@@ -59,6 +59,7 @@ module slc_hub import slc_pkg::*; (
   input  logic [3:0]                    rsp_beat,
   input  logic [3:0]                    rsp_last,
   input  logic [3:0][RTAG_W-1:0]        rsp_rtag,
+  output logic [BEAT_W-1:0]             return_data,
 
   output logic                          wb_read_valid,
   output logic [5:0]                    wb_read_addr,
@@ -70,8 +71,8 @@ module slc_hub import slc_pkg::*; (
   output logic [3:0]                    bank_last,
   output logic [3:0][ID_W-1:0]          bank_id,
   output logic [3:0][2:0]               bank_index,
-  input  logic [3:0]                    bank_io_grant,
-  input  logic [3:0]                    bank_cpu_grant,
+  input  logic                          io_room,
+  input  logic                          cpu_room,
 
   output logic                          mem_io_valid,
   output logic                          mem_cpu_valid,
@@ -412,10 +413,23 @@ module slc_hub import slc_pkg::*; (
   logic [WQ_LINES-1:0]    snoop_any;
   logic [LINE_DWORDS-1:0] snw_strb;
   logic [3:0]             victim;
-  logic [4:0]             wq_request;
-  logic [3:0]             wq_pick;
-  logic [4:0]             wq_grant;
-  logic [2:0]             wq_pointer_q;
+  logic [3:0]             grant_q;
+  logic                   busy_q;
+  logic [1:0]             busy_bank_q;
+  logic [1:0]             busy_route_q;
+  logic [2:0]             grant_pointer_q;
+  logic [3:0][3:0]        pending_q;
+  logic [3:0][3:0]        pending_next;
+  logic [3:0]             take;
+  logic [3:0]             done;
+  logic [3:0]             waiting;
+  logic [3:0][1:0]        route;
+  logic                   busy_next;
+  logic [3:0]             grant_next;
+  logic [3:0]             owing;
+  logic                   wq_room_q;
+  logic [3:0]             return_select_q;
+  logic [3:0][3:0]        grant_option;
   logic                   wq_write_valid;
   logic [WQ_W-1:0]        wq_write_line;
   logic                   wq_write_beat;
@@ -1216,42 +1230,116 @@ module slc_hub import slc_pkg::*; (
   end
 
   // Route bank returns to a port or to a write-queue line
+  // A bank sends only under its registered grant, and a grant is given only while every place its
+  // beat can go is sure to be free in the next cycle, so no bank output reaches a bank input.
   for (genvar b = 0; b < 4; b++) begin : g_return
-    assign bank_io_valid[b] = rsp_valid[b] && rsp_rtag[b][RTAG_W-1 -: 2] == ROUTE_IO;
-    assign bank_cpu_valid[b] = rsp_valid[b] && rsp_rtag[b][RTAG_W-1 -: 2] == ROUTE_CPU;
-    assign victim[b] = rsp_valid[b] && rsp_rtag[b][RTAG_W-1 -: 2] == ROUTE_WQ;
+    assign route[b] = rsp_rtag[b][RTAG_W-1 -: 2];
+    assign take[b] = rsp_valid[b] && grant_q[b];
+    assign done[b] = take[b] && rsp_last[b];
+    assign waiting[b] = rsp_valid[b] && !grant_q[b];
+    assign bank_io_valid[b] = take[b] && route[b] == ROUTE_IO;
+    assign bank_cpu_valid[b] = take[b] && route[b] == ROUTE_CPU;
+    assign victim[b] = take[b] && route[b] == ROUTE_WQ;
     assign bank_last[b] = rsp_last[b];
     assign bank_id[b] = rsp_rtag[b][ID_W-1:0];
     assign bank_index[b] = rsp_rtag[b][ID_W +: 3];
-    assign rsp_ready[b] = bank_io_grant[b] || bank_cpu_grant[b] || wq_grant[b];
+    assign rsp_ready[b] = grant_q[b];
+
+    // Count responses owed by the bank
+    assign pending_next[b] = pending_q[b] + 4'(accept[b] && !out_q[b].write) - 4'(done[b]);
   end
 
-  // Share the write-queue write port between victims and the buffer engine
-  assign wq_request = {eng_valid_q && eng_wq_q, victim};
-  assign wq_pick = round_robin({3'd0, wq_request}, wq_pointer_q);
-  assign wq_grant = wq_pick[3] ? (5'b00001 << wq_pick[2:0]) : 5'b00000;
-  assign eng_wq_grant = wq_grant[4];
+  // Grant one bank a cycle: finish a response, else a waiting beat, else park on a bank owing one
+  // The grant is worked out for each pair of port room values and chosen by them at the end,
+  // because the port ready inputs arrive late.
+  assign busy_next = busy_q ? !done[busy_bank_q] : (take & ~rsp_last) != 4'b0000;
+  assign owing = {pending_next[3] != 0, pending_next[2] != 0, pending_next[1] != 0, pending_next[0] != 0};
 
+  always_comb begin
+    logic [3:0] route_room;
+    logic [3:0] grant_pick;
+    logic [3:0] park_pick;
+    for (int option = 0; option < 4; option++) begin
+      for (int b = 0; b < 4; b++) begin
+        route_room[b] = route[b] == ROUTE_IO ? option[0] : (route[b] == ROUTE_CPU ? option[1] : wq_room_q);
+      end
+      grant_pick = round_robin({4'd0, waiting & route_room}, grant_pointer_q);
+      park_pick = round_robin({4'd0, ~waiting & owing}, grant_pointer_q);
+      grant_option[option] = '0;
+      if (busy_q && busy_next) begin
+        grant_option[option][busy_bank_q] = busy_route_q == ROUTE_IO ? option[0]
+                                            : (busy_route_q == ROUTE_CPU ? option[1] : wq_room_q);
+      end else if (busy_next) begin
+        grant_option[option] = take & route_room;
+      end else if (grant_pick[3]) begin
+        grant_option[option][grant_pick[1:0]] = 1'b1;
+      end else if (park_pick[3] && option == 3 && wq_room_q) begin
+        grant_option[option][park_pick[1:0]] = 1'b1;
+      end
+    end
+  end
+
+  assign grant_next = grant_option[{cpu_room, io_room}];
+
+  // Select the granted bank's data once for every destination
+  // A separate copy of the grant, held while no bank is granted, steers the data, so the rsp_ready
+  // registers drive little more than their pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wq_pointer_q <= '0;
-    end else if (wq_pick[3]) begin
-      wq_pointer_q <= (wq_pick[2:0] == 3'd4) ? 3'd0 : wq_pick[2:0] + 3'd1;
+      return_select_q <= '0;
+    end else if (grant_next != 4'b0000) begin
+      return_select_q <= grant_next;
     end
   end
 
   always_comb begin
-    wq_write_valid = wq_pick[3];
+    return_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      return_data = return_data | ({BEAT_W{return_select_q[b]}} & rsp_data[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+      busy_q <= 1'b0;
+      busy_bank_q <= '0;
+      busy_route_q <= '0;
+      grant_pointer_q <= '0;
+      pending_q <= '0;
+      wq_room_q <= 1'b0;
+    end else begin
+      grant_q <= grant_next;
+      wq_room_q <= !(eng_valid_q && eng_wq_q && (victim & rsp_last) != 4'b0000);
+      busy_q <= busy_next;
+      pending_q <= pending_next;
+      for (int b = 0; b < 4; b++) begin
+        if (take[b] && !busy_q) begin
+          busy_bank_q <= 2'(b);
+          busy_route_q <= route[b];
+        end
+        if (done[b]) begin
+          grant_pointer_q <= (b == 3) ? 3'd0 : 3'(b + 1);
+        end
+      end
+    end
+  end
+
+  // Give victims the write-queue write port ahead of the buffer engine
+  // The engine gets the port back through wq_room_q, which withholds write-queue grants for a cycle.
+  assign eng_wq_grant = eng_valid_q && eng_wq_q && victim == 4'b0000;
+
+  always_comb begin
+    wq_write_valid = eng_wq_grant || victim != 4'b0000;
     wq_write_line = eng_line_q;
     wq_write_beat = eng_beat_q;
-    if (!wq_grant[4]) begin
-      wq_write_line = rsp_rtag[wq_pick[1:0]][WQ_W-1:0];
-      wq_write_beat = rsp_beat[wq_pick[1:0]];
-    end
-    wq_write_data = {BEAT_W{wq_grant[4]}} & wb_read_data;
     for (int b = 0; b < 4; b++) begin
-      wq_write_data = wq_write_data | ({BEAT_W{wq_grant[b]}} & rsp_data[b]);
+      if (victim[b]) begin
+        wq_write_line = rsp_rtag[b][WQ_W-1:0];
+        wq_write_beat = rsp_beat[b];
+      end
     end
+    wq_write_data = eng_wq_grant ? wb_read_data : return_data;
   end
 
   slc_hub_wq u_wq (
