@@ -421,8 +421,10 @@ Bank, hub to slc_bank
      - Routing tag, returned with each beat.
    * - rsp_valid, rsp_ready
      - 1, 1
-     - Return handshake. rsp_ready is an input of slc_bank. The response ports accept from
-       registers, so io_rsp_ready and cpu_rsp_ready do not reach it.
+     - Return handshake. rsp_ready is an input of slc_bank, driven from a grant register in the
+       hub. The hub grants one bank at a time a cycle ahead: a started two-beat response first,
+       then a bank whose beat has room at its destination, else a bank that still owes responses,
+       so an uncontended hit loses no cycle. Return bandwidth is one beat a cycle over all banks.
    * - rsp_data, rsp_beat, rsp_last, rsp_rtag
      - 256, 1, 1, 12
      - Return beat.
@@ -997,5 +999,4 @@ Every minimum delay is 0.
      -
      - 4,500
 
-The response ports accept from registers, so io_rsp_ready and cpu_rsp_ready no longer reach
-rsp_ready, and its budget of 650 ps is loose.
+rsp_ready comes from a grant register in the hub, so its budget of 650 ps is loose.

@@ -117,3 +117,15 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - 23,427
      - 8,553 with macros
      - partition_backend.rst
+   * - place-top-2
+     - b1ee6a4
+     - slc
+     - placement
+     - -321.2
+     - -602,682
+     - ``-``
+     - not run
+     - ``-``
+     - 48,266
+     - ``-``
+     - top_placement.rst

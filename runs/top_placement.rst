@@ -44,3 +44,37 @@ Fix. A command register for each bank in the hub, using the cycle that the plan 
 a station (the read hit goes from 9 to 10 edges, the specification's bound), rsp_ready from
 registers, every wide input registered at the port, and one shared reset stage at the top feeding
 the partitions. The next placement records the result.
+
+Second placement (run place-top-2, commit b1ee6a4), with the hub's command stations, the registered
+snoop-response landing and the shared reset stage, on the same views::
+
+    worst slack max -321.2
+    tns max -602681.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-top-1
+     - place-top-2
+   * - WNS after global placement (ps)
+     - -387.3
+     - -384.3
+   * - WNS after placement (ps)
+     - -631.8
+     - -321.2
+   * - Partition port groups over budget
+     - 28 of 41
+     - 14 of 41
+   * - u_bank cmd_* in, worst (ps used of 600)
+     - 1,054.0
+     - 495.2
+   * - rst_n into the partitions, worst (ps used of 700)
+     - 808.5
+     - 329.2
+
+What is left: the banks' return beats reach the write-queue words through the hub's landing logic
+(rsp_valid to u_hub.u_wq word registers, 1,083 to 1,271 ps against 700), rsp_ready still came from
+hub logic (820 to 867 ps against 650), the snoop-response strobes go from the port straight to the
+snoop masks (the worst path, -321.2 ps), and lk_ready steers the write buffer's write data (841
+against 770). The next change drives rsp_ready from a grant register.
