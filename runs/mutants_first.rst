@@ -40,3 +40,12 @@ did not finish within the runner's minute):
 
 The one branch not reached is the else of ``snw_send`` in slc_hub.sv (snoop data waiting because a
 bank queue filled between grant and send). It is thought reachable and is not excluded.
+
+At commit 6cd0840, after the hub's timing changes and two more cases (every entry of the CPU read
+table held before a snoop of its line; the last write-buffer slot taken from the CPU port),
+``--only lock,design,bench,mutants,coverage`` gave 28 of 30 overall (93.3%) and 18 of 20 in control
+logic (90%), 100% of lines and 99.8% of branches (the else at slc_hub.sv line 915 is not reached).
+The survivors are the two above, the hub's snoop-conflict term for one table entry (it delays a
+snoop by one edge after the blocking response leaves, which no rule of the specification bounds),
+the write queue's two-free-lines flag, and a clock gate's scan pin stuck at 0, which shows only in
+shift mode; the runner could not set it aside because its prover cannot model the design.
