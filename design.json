@@ -80,6 +80,8 @@
   "goal": null,
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Horiba, Asai, Eto, Tsumura and Matsuo, Speeding up transactional memory by finer-grained conflict detection, IPSJ ARC-201, 2012"
+    ]
   }
 }

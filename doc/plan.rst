@@ -61,6 +61,11 @@ The SRAMs are single-ported and have no bit-write mask. A partial update of a wo
 read, a merge and a write of the whole word. The pseudo-LRU state is a 7-bit tree per set, kept in
 1,792 flops.
 
+The dirty mask keeps one bit per dword of a line, and a fill or a write-back merges by that mask.
+This follows the sub-line access tracking of Horiba, Asai, Eto, Tsumura and Matsuo, "Speeding up
+transactional memory by finer-grained conflict detection" (IPSJ, ARC-201, 2012), which records
+accesses per part of a cache line instead of per line.
+
 Inside a bank, macro (g, k) has group g = way[2] and part k = 0 to 3. It holds dwords 2k and 2k+1 of
 both beats of its lines at row {set[7:2], way[1:0]}, with bits [63:0] for beat 0 and [127:64] for
 beat 1. Each dword lane of the beat bus therefore belongs to one macro pair, (0, k) and (1, k), and

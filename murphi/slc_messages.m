@@ -192,7 +192,7 @@ var
   latest: array [Line] of Data;
   draining: boolean;
 
--- helpers on masks and data
+-- functions on masks and data
 
 function DecodeMask(code: MaskCode): Mask;
 var m: Mask;

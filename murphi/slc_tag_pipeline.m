@@ -75,7 +75,7 @@ var
   draining: boolean;
   drain_cycles: 0..DRAIN_LIMIT;
 
--- helpers
+-- functions
 
 function DecodeMask(code: MaskCode): Mask;
 var m: Mask;

@@ -342,7 +342,7 @@ module slc_tb;
     return value[299:0];
   endfunction
 
-  // Address helpers
+  // Address functions
   function automatic int set_of(logic [33:0] line);
     return int'(line[9:2]);
   endfunction
