@@ -26,8 +26,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Command port, from the tag decision register through the hub's bank mux
-set_input_delay {*}$outside -max 600 [get_ports -filter "direction == input" {cmd_*}]
+# Command port, from the command station register in the hub
+set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" {cmd_*}]
 set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {cmd_*}]
 set_output_delay {*}$outside -max 700 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]

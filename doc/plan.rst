@@ -980,8 +980,8 @@ Every minimum delay is 0.
      - u_tag 200, top 800
      - u_tag ``tc_*`` out 770
    * - Hub command station to the u_bank input register
-     - top 400, u_bank 600
-     - u_bank ``cmd_*`` in 600 (left as it was, now loose)
+     - top 500, u_bank 500
+     - u_bank ``cmd_*`` in 500 (the second placement of the top used at most 495)
    * - u_bank output register through the hub to the port output register
      - u_bank 270, top 700
      - u_bank ``rsp_*`` and cmd_ready out 700

@@ -53,3 +53,35 @@ Diagnosis.
   the gates. Letting the tree balance through them made it worse (188 ps of skew).
 
 Nothing here met the 30 ps boundary skew of the plan.
+
+Second clock tree of slc_bank (run backend-2, commit after 54adb1a). Once the hub drove the banks'
+command pins from its command stations, the top's second placement used at most 495 ps of the
+cycle up to a bank's cmd_* pins, so the bank's cmd_* input budget was cut from 600 to 500 ps, which
+the top now meets. That gives the clock-gate enables of the command queue the 100 ps they lacked::
+
+    cts: repaired: ss setup worst slack -2.1 ps, total negative slack -2.6 ps
+    cts: repaired: ss hold worst slack 10.8 ps, total negative slack 0.0 ps
+    cts: repaired: ff setup worst slack 123.6 ps, total negative slack 0.0 ps
+    cts: repaired: ff hold worst slack 6.2 ps, total negative slack 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slc_bank after the clock tree
+     - backend-1
+     - backend-2
+   * - Setup WNS at SS (ps)
+     - -118.9
+     - -2.1
+   * - Setup TNS at SS (ps)
+     - -17,021
+     - -2.6
+   * - Hold WNS at SS / FF (ps)
+     - +11.1 / -0.3
+     - +10.8 / +6.2
+   * - Clock insertion at SS (ps)
+     - 205 to 353
+     - 203 to 370
+
+Placement itself met setup with +17.5 ps. The skew of 167 ps and the congestion of the logic channels
+are unchanged, so global route was not run again.

@@ -129,3 +129,15 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - 48,266
      - ``-``
      - top_placement.rst
+   * - backend-2
+     - 54adb1a + budget
+     - slc_bank
+     - clock tree
+     - -2.1
+     - -2.6
+     - +6.2 (FF)
+     - not run
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_backend.rst

@@ -33,7 +33,7 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["cmd_*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
