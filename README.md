@@ -18,26 +18,26 @@ south-west, and the top's logic in the spine between them.
 
 The design is **not signed off**. No level has had a whole sign-off run, and no level is routed
 yet. Figures come from the runs named in the last column; runs/runs.rst gives each run's commit,
-and the figures of the bench and the own checks are those of commit b1ee6a4.
+and the figures of the bench and the own checks are those of commit 6cd0840 (RTL unchanged since).
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
-| Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at b1ee6a4 |
-| Read-hit latency, farthest bank | at most 10 cycles | 10 | met | bench at b1ee6a4 |
-| Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | bench at b1ee6a4 |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank -165.5 ps (global route), slc_tag -162.5 ps (clock tree), top -631.8 ps (placement, before the hub's command stations) | open | backend-1, place-top-1 |
-| Hold at SS and FF | slack at least 0 | slc_bank -34.5 ps at FF (global route), slc_tag +6.3 ps (clock tree); top not run | open | backend-1 |
+| Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 6cd0840 |
+| Read-hit latency, farthest bank | at most 10 cycles | 10 | met | bench at 6cd0840 |
+| Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | bench at 6cd0840 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank -2.1 ps after the clock tree, slc_tag -162.5 ps after the clock tree, top -321.2 ps after placement | open | backend-2, backend-1, place-top-2 |
+| Hold at SS and FF | slack at least 0 | after the clock tree: slc_bank +10.8 / +6.2 ps, slc_tag +21.4 / +6.3 ps; top not run | open until routed | backend-2, backend-1 |
 | SLVT share | at most 35% of cells | 10.9% | met so far | check-slvt on the placed databases |
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | not run | open | |
 | Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready) | open | |
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
-| Placed cells | about 113,000 (estimate) | about 122,000 synthesized: 4 x 12,506 + 23,505 + 48,266, of which 8,987 are the top's buffers and ties | 8% over | synthesis at b1ee6a4 |
-| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 39,279 without buffers | met | top synthesis at b1ee6a4 |
+| Placed cells | about 113,000 (estimate) | about 122,000 synthesized: 4 x 12,521 + 23,505 + 48,478, of which 9,434 are the top's buffers and ties | 8% over | synthesis at 6cd0840 |
+| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 39,044 without buffers | met | top synthesis at 6cd0840 |
 | Utilization, partitions | 53% banks, 54% slc_tag | 54.4% and 54.0% after placement | met | place-1 |
 | Channels between partitions | at most 12 um | 11.43 um | met | place-top-1 |
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
-synthesizes to 39,279 cells (48,266 with buffers), because the write queue, the port stages, the
+synthesizes to 39,044 cells (48,478 with buffers), because the write queue, the port stages, the
 hub's queues and the link stages hold 11,500 flip-flops.
 
 ## What is closed and what is open
@@ -45,29 +45,31 @@ hub's queues and the link stages hold 11,500 flip-flops.
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
 random seeds, reset, one-bank stride, 18 review and stress cases, 9 protocol-model cases) and the
 reference model; the two Murphi models (`make model`, 5.5 million and 1.2 million states, under two
-minutes); the write-interval, latency and pass-through targets; the mutant check (30 of 30 overall
-and 18 of 20 in control logic at b78c863, and passing its bars at b1ee6a4); coverage (100% of lines, 99.8% of branches); the
+minutes); the write-interval, latency and pass-through targets; the mutant check (28 of 30 overall
+and 18 of 20 in control logic at 6cd0840); coverage (100% of lines, 99.8% of branches at 6cd0840); the
 four-state reset check; scan shift through every chain of the placed partitions and the placed top
 (32 chains); the SLVT share; the top's size; placement of every level; the bump feed points of the
 top grid.
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- Routing of every level. The partitions' global routes overflow in their logic channels and
-  slc_bank's clock-gate enables miss setup by about 100 ps once the tree exists
-  (runs/partition_backend.rst). So there is no GDS, no abstract, no whole sign-off run and no
-  runs/signoff.csv yet.
-- Setup timing at every level, the top's above all (runs/top_placement.rst). The hub's command ports
-  are now registered, which the next placement measures; rsp_ready into the banks still comes from
-  hub logic.
+- Routing of every level. The partitions' global routes overflow in their logic channels
+  (runs/partition_backend.rst), so the floorplans need wider channels. There is no GDS, no
+  abstract, no whole sign-off run and no runs/signoff.csv yet, and the 30 ps boundary skew is not
+  met inside either partition (167 ps and 86 ps after their clock trees).
+- Setup timing at slc_tag and at the top (runs/top_placement.rst). The top went from -631.8 to
+  -321.2 ps once the hub's command ports were registered; its worst paths are now the snoop-response
+  strobes straight into the snoop masks and the bank return beats into the write-queue words.
+  rsp_ready into the banks now comes from a grant register.
 - Flat timing, boundary skew, the bus plan and static IR drop, which need routed levels.
 - Scan chains of 941 flops in slc_tag and about 1,149 at the top, against the plan's "about 800":
   30,500 scan flops cannot share 32 chains that way.
 - The RTL is not frozen: the timing work above still calls for RTL changes.
-- Six mutants survive the draw at b1ee6a4 (the bars still pass): two that the mutant record shows
-  cannot reach a port, two in the hub's new snoop-conflict check, one in the front end's slot
-  check that the write-buffer case caught before the hub change, and a clock gate's scan pin.
-  Each needs a better test.
+- Six mutants survive the draw at 6cd0840, which passes its bars at 28 of 30 and 18 of 20: two
+  that the mutant record shows cannot reach a port, one in the hub's snoop-conflict check that
+  only delays a snoop by one edge, the write queue's two-free-lines flag, a clock gate's scan pin
+  that shows only in shift mode, and one more in the hub's snoop-conflict check. Each still needs
+  a better test.
 
 ## Tools
 
