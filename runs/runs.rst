@@ -141,3 +141,15 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - partition_backend.rst
+   * - place-top-3
+     - 6cd0840
+     - slc
+     - placement
+     - -350.3
+     - -205,941
+     - ``-``
+     - not run
+     - ``-``
+     - 48,478
+     - ``-``
+     - top_placement.rst

@@ -78,3 +78,38 @@ What is left: the banks' return beats reach the write-queue words through the hu
 hub logic (820 to 867 ps against 650), the snoop-response strobes go from the port straight to the
 snoop masks (the worst path, -321.2 ps), and lk_ready steers the write buffer's write data (841
 against 770). The next change drives rsp_ready from a grant register.
+
+Third placement (run place-top-3, commit 6cd0840), with rsp_ready from the hub's grant register::
+
+    worst slack max -350.3
+    tns max -205940.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-top-2
+     - place-top-3
+   * - WNS after placement (ps)
+     - -321.2
+     - -350.3
+   * - TNS after placement (ns)
+     - -602.7
+     - -205.9
+   * - Partition port groups over budget
+     - 14 of 41
+     - 16 of 41
+   * - u_bank rsp_ready in, worst (ps used of 650)
+     - 866.6
+     - met (from a register)
+   * - u_bank rsp_* out, worst (ps used of 700)
+     - 1,270.7
+     - 1,078.2
+
+The total negative slack fell to a third, and no path ends at rsp_ready. The worst path is still the
+snoop-response input, which reaches the snoop masks and the hs event registers without a port
+register (the strobes and valid arrive 500 ps into the cycle at the north edge over u_bank3 and must
+cross to the hub). Next in line are the return beats from the banks into the I/O response stage and
+the write-queue words through the shared return mux (876 to 1,078 ps against 700), cmd_ready into the
+hub's return select, and lk_ready into the write buffer's write data. The snoop-response port needs
+its own register stage near the pins, and the return mux a station or a shorter select.

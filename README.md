@@ -10,7 +10,7 @@ macros.
 
 ![slc placed](runs/slc_place.png)
 
-The picture is the whole slice after the top's first placement (run place-top-1): the four banks
+The picture is the whole slice after the top's third placement (run place-top-3): the four banks
 along the north edge, u_tag in the south-east corner, the write-buffer register files in the
 south-west, and the top's logic in the spine between them.
 
@@ -25,7 +25,7 @@ and the figures of the bench and the own checks are those of commit 6cd0840 (RTL
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 6cd0840 |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | bench at 6cd0840 |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | bench at 6cd0840 |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank -2.1 ps after the clock tree, slc_tag -162.5 ps after the clock tree, top -321.2 ps after placement | open | backend-2, backend-1, place-top-2 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank -2.1 ps after the clock tree, slc_tag -162.5 ps after the clock tree, top -350.3 ps after placement (TNS -206 ns) | open | backend-2, backend-1, place-top-3 |
 | Hold at SS and FF | slack at least 0 | after the clock tree: slc_bank +10.8 / +6.2 ps, slc_tag +21.4 / +6.3 ps; top not run | open until routed | backend-2, backend-1 |
 | SLVT share | at most 35% of cells | 10.9% | met so far | check-slvt on the placed databases |
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | not run | open | |
@@ -57,10 +57,10 @@ Open, each listed in signoff/pending with its figure or reason:
   (runs/partition_backend.rst), so the floorplans need wider channels. There is no GDS, no
   abstract, no whole sign-off run and no runs/signoff.csv yet, and the 30 ps boundary skew is not
   met inside either partition (167 ps and 86 ps after their clock trees).
-- Setup timing at slc_tag and at the top (runs/top_placement.rst). The top went from -631.8 to
-  -321.2 ps once the hub's command ports were registered; its worst paths are now the snoop-response
-  strobes straight into the snoop masks and the bank return beats into the write-queue words.
-  rsp_ready into the banks now comes from a grant register.
+- Setup timing at slc_tag and at the top (runs/top_placement.rst). The top went from -631.8 ps
+  (TNS -2,173 ns) to -350.3 ps (TNS -206 ns) once the hub's command ports and rsp_ready were
+  registered; its worst paths are now the snoop-response inputs, which need a port register near
+  the pins, and the bank return beats through the shared return mux.
 - Flat timing, boundary skew, the bus plan and static IR drop, which need routed levels.
 - Scan chains of 941 flops in slc_tag and about 1,149 at the top, against the plan's "about 800":
   30,500 scan flops cannot share 32 chains that way.
