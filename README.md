@@ -43,7 +43,7 @@ hub's queues and the link stages hold 11,500 flip-flops.
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
-random seeds, reset, one-bank stride, 18 review and stress cases, 9 protocol-model cases) and the
+random seeds, reset, one-bank stride, 19 review and stress cases, 9 protocol-model cases, about 11 s in all) and the
 reference model; the two Murphi models (`make model`, 5.5 million and 1.2 million states, under two
 minutes); the write-interval, latency and pass-through targets; the mutant check (28 of 30 overall
 and 18 of 20 in control logic at 6cd0840); coverage (100% of lines, 99.8% of branches at 6cd0840); the
