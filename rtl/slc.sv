@@ -159,12 +159,14 @@ module slc import slc_pkg::*; (
   logic [5:0]                    wb_read_addr;
   logic [BEAT_W-1:0]             wb_read_data;
   logic [WB_SLOTS-1:0]           slot_release;
-  logic [3:0]                    bank_io_valid;
-  logic [3:0]                    bank_cpu_valid;
-  logic [3:0]                    bank_last;
-  logic [3:0][ID_W-1:0]          bank_id;
-  logic [3:0][2:0]               bank_index;
+  logic                          bank_io_slot;
+  logic                          bank_io_valid;
+  logic                          bank_cpu_slot;
+  logic                          bank_cpu_valid;
   logic [BEAT_W-1:0]             return_data;
+  logic                          return_last;
+  logic [ID_W-1:0]               return_id;
+  logic [2:0]                    return_index;
   logic                          io_room;
   logic                          cpu_room;
   logic                          mem_io_valid;
@@ -254,11 +256,13 @@ module slc import slc_pkg::*; (
     .wb_read_data   (wb_read_data),
     .slot_release   (slot_release),
     .bank_data      (return_data),
+    .bank_last      (return_last),
+    .bank_id        (return_id),
+    .bank_index     (return_index),
+    .bank_io_slot   (bank_io_slot),
     .bank_io_valid  (bank_io_valid),
+    .bank_cpu_slot  (bank_cpu_slot),
     .bank_cpu_valid (bank_cpu_valid),
-    .bank_last      (bank_last),
-    .bank_id        (bank_id),
-    .bank_index     (bank_index),
     .io_room        (io_room),
     .cpu_room       (cpu_room),
     .mem_io_valid   (mem_io_valid),
@@ -389,15 +393,17 @@ module slc import slc_pkg::*; (
     .rsp_last       (rsp_last),
     .rsp_rtag       (rsp_rtag),
     .return_data    (return_data),
+    .return_last    (return_last),
+    .return_id      (return_id),
+    .return_index   (return_index),
     .wb_read_valid  (wb_read_valid),
     .wb_read_addr   (wb_read_addr),
     .wb_read_data   (wb_read_data),
     .slot_release   (slot_release),
+    .bank_io_slot   (bank_io_slot),
     .bank_io_valid  (bank_io_valid),
+    .bank_cpu_slot  (bank_cpu_slot),
     .bank_cpu_valid (bank_cpu_valid),
-    .bank_last      (bank_last),
-    .bank_id        (bank_id),
-    .bank_index     (bank_index),
     .io_room        (io_room),
     .cpu_room       (cpu_room),
     .mem_io_valid   (mem_io_valid),

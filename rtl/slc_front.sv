@@ -60,11 +60,13 @@ module slc_front import slc_pkg::*; (
   input  logic [WB_SLOTS-1:0]        slot_release,
 
   input  logic [BEAT_W-1:0]          bank_data,
-  input  logic [3:0]                 bank_io_valid,
-  input  logic [3:0]                 bank_cpu_valid,
-  input  logic [3:0]                 bank_last,
-  input  logic [3:0][ID_W-1:0]       bank_id,
-  input  logic [3:0][2:0]            bank_index,
+  input  logic                       bank_last,
+  input  logic [ID_W-1:0]            bank_id,
+  input  logic [2:0]                 bank_index,
+  input  logic                       bank_io_slot,
+  input  logic                       bank_io_valid,
+  input  logic                       bank_cpu_slot,
+  input  logic                       bank_cpu_valid,
   output logic                       io_room,
   output logic                       cpu_room,
 
@@ -140,6 +142,10 @@ module slc_front import slc_pkg::*; (
   logic                   cpu_needs_slot;
   logic                   cpu_can;
   logic                   cpu_go;
+  logic                   io_write_ok;
+  logic                   cpu_write_ok;
+  logic                   write_conflict;
+  logic                   write_cpu;
   logic                   conflict;
   logic                   lookup_free;
   logic                   lookup_load;
@@ -150,6 +156,7 @@ module slc_front import slc_pkg::*; (
   logic [SLOT_W-1:0]      slot_candidate;
   logic                   slot_take;
   logic                   buffer_write;
+  logic                   buffer_write_go;
   logic [5:0]             buffer_addr;
   logic [BEAT_W-1:0]      buffer_data;
   logic [SLOT_W-1:0]      io_slot;
@@ -182,17 +189,17 @@ module slc_front import slc_pkg::*; (
   logic                   cpu_ack_valid_q;
   logic [ID_W-1:0]        cpu_ack_id_q;
 
-  // Response sources: banks 0 to 3, memory, hub acknowledgement, local acknowledgement
-  logic [6:0]             io_src_valid;
-  logic [6:0]             io_src_last;
-  logic [6:0][ID_W-1:0]   io_src_id;
-  logic [6:0]             io_src_grant;
-  logic [6:0]             cpu_src_valid;
-  logic [6:0]             cpu_src_last;
-  logic [6:0]             cpu_src_track;
-  logic [6:0][ID_W-1:0]   cpu_src_id;
-  logic [6:0][2:0]        cpu_src_index;
-  logic [6:0]             cpu_src_grant;
+  // Response sources: bank return, memory, hub acknowledgement, local acknowledgement
+  logic [3:0]             io_src_valid;
+  logic [3:0]             io_src_last;
+  logic [3:0][ID_W-1:0]   io_src_id;
+  logic [3:0]             io_src_grant;
+  logic [3:0]             cpu_src_valid;
+  logic [3:0]             cpu_src_last;
+  logic [3:0]             cpu_src_track;
+  logic [3:0][ID_W-1:0]   cpu_src_id;
+  logic [3:0][2:0]        cpu_src_index;
+  logic [3:0]             cpu_src_grant;
   logic [1:0][BEAT_W-1:0] src_data;
 
   // Buffer both request ports
@@ -244,19 +251,29 @@ module slc_front import slc_pkg::*; (
   assign cpu_wants_lookup = !cpu_ack_op && cpu_final;
   assign cpu_needs_slot = cpu_write && !cpu_second_q;
 
+  // Give the buffer write port to one head before the lookup register is known
+  // The port's address and data then come from registers alone, and a head that does not go this cycle
+  // rewrites the same beat next time.
+  assign io_write_ok = io_head_valid && io_write && (!io_needs_slot || slot_valid);
+  assign cpu_write_ok = cpu_head_valid && cpu_write && (!cpu_needs_slot || slot_valid);
+  assign write_conflict = io_write_ok && cpu_write_ok;
+  assign write_cpu = cpu_write_ok && (!io_write_ok || priority_q);
+
   // Check what each head needs
   assign lookup_free = !lk_valid_q || lk_ready;
   assign io_can = io_head_valid
                && (!io_ack_op || !io_ack_valid_q)
                && (!io_wants_lookup || lookup_free)
-               && (!io_needs_slot || slot_valid);
+               && (!io_needs_slot || slot_valid)
+               && (!io_write || !write_cpu);
   assign cpu_can = cpu_head_valid
                 && (!cpu_ack_op || !cpu_ack_valid_q)
                 && (!cpu_wants_lookup || lookup_free)
-                && (!cpu_needs_slot || slot_valid);
+                && (!cpu_needs_slot || slot_valid)
+                && (!cpu_write || write_cpu);
 
   // Alternate between the ports when both need the buffer or the lookup register
-  assign conflict = io_can && cpu_can && ((io_write && cpu_write) || (io_wants_lookup && cpu_wants_lookup));
+  assign conflict = io_can && cpu_can && io_wants_lookup && cpu_wants_lookup;
   assign io_go = io_can && (!conflict || !priority_q);
   assign cpu_go = cpu_can && (!conflict || priority_q);
   assign io_head_ready = io_go;
@@ -265,7 +282,7 @@ module slc_front import slc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_q <= 1'b0;
-    end else if (conflict) begin
+    end else if (conflict || (write_conflict && buffer_write_go)) begin
       priority_q <= io_go;
     end
   end
@@ -312,9 +329,10 @@ module slc_front import slc_pkg::*; (
   assign cpu_slot = cpu_needs_slot ? slot_candidate : cpu_slot_q;
   assign io_beat = io_two ? io_second_q : io_addr[5];
   assign slot_take = (io_go && io_needs_slot) || (cpu_go && cpu_needs_slot);
-  assign buffer_write = (io_go && io_write) || (cpu_go && cpu_write);
-  assign buffer_addr = (cpu_go && cpu_write) ? {cpu_slot, cpu_second_q} : {io_slot, io_beat};
-  assign buffer_data = ({BEAT_W{cpu_go && cpu_write}} & cpu_data) | ({BEAT_W{io_go && io_write}} & io_data);
+  assign buffer_write_go = (io_go && io_write) || (cpu_go && cpu_write);
+  assign buffer_write = io_write_ok || cpu_write_ok;
+  assign buffer_addr = write_cpu ? {cpu_slot, cpu_second_q} : {io_slot, io_beat};
+  assign buffer_data = write_cpu ? cpu_data : io_data;
 
   slc_front_wbuf u_wbuf (
     .clk          (clk),
@@ -440,12 +458,12 @@ module slc_front import slc_pkg::*; (
     end else begin
       if (io_go && io_ack_op) begin
         io_ack_valid_q <= 1'b1;
-      end else if (io_src_grant[6]) begin
+      end else if (io_src_grant[3]) begin
         io_ack_valid_q <= 1'b0;
       end
       if (cpu_go && cpu_ack_op) begin
         cpu_ack_valid_q <= 1'b1;
-      end else if (cpu_src_grant[6]) begin
+      end else if (cpu_src_grant[3]) begin
         cpu_ack_valid_q <= 1'b0;
       end
     end
@@ -469,7 +487,7 @@ module slc_front import slc_pkg::*; (
 
   assign cpu_src_valid = {cpu_ack_valid_q, ack_cpu_valid, mem_cpu_valid, bank_cpu_valid};
   assign cpu_src_last = {2'b11, mem_last, bank_last};
-  assign cpu_src_track = {3'b000, 4'b1111};
+  assign cpu_src_track = 4'b0001;
   assign cpu_src_id = {cpu_ack_id_q, ack_cpu_id, mem_id, bank_id};
   assign cpu_src_index = {9'd0, bank_index};
 
@@ -477,9 +495,10 @@ module slc_front import slc_pkg::*; (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .bank_slot  (bank_io_slot),
     .src_valid  (io_src_valid),
     .src_last   (io_src_last),
-    .src_track  (7'd0),
+    .src_track  (4'd0),
     .src_id     (io_src_id),
     .src_index  ('0),
     .src_data   (src_data),
@@ -499,6 +518,7 @@ module slc_front import slc_pkg::*; (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .bank_slot  (bank_cpu_slot),
     .src_valid  (cpu_src_valid),
     .src_last   (cpu_src_last),
     .src_track  (cpu_src_track),
@@ -517,9 +537,9 @@ module slc_front import slc_pkg::*; (
     .done_index (cpu_done_index)
   );
 
-  assign mem_io_grant = io_src_grant[4];
-  assign ack_io_grant = io_src_grant[5];
-  assign mem_cpu_grant = cpu_src_grant[4];
-  assign ack_cpu_grant = cpu_src_grant[5];
+  assign mem_io_grant = io_src_grant[1];
+  assign ack_io_grant = io_src_grant[2];
+  assign mem_cpu_grant = cpu_src_grant[1];
+  assign ack_cpu_grant = cpu_src_grant[2];
 
 endmodule

@@ -1,20 +1,20 @@
 // Response port register and arbiter
 
 module slc_front_rsp import slc_pkg::*; #(
-  parameter int SOURCES = 7,
-  parameter int DATA_SOURCES = 5,
-  parameter int GRANTED = 4
+  parameter int SOURCES = 4,
+  parameter int DATA_SOURCES = 2
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
 
+  input  logic                                bank_slot,
   input  logic [SOURCES-1:0]                  src_valid,
   input  logic [SOURCES-1:0]                  src_last,
   input  logic [SOURCES-1:0]                  src_track,
   input  logic [SOURCES-1:0][ID_W-1:0]        src_id,
   input  logic [SOURCES-1:0][2:0]             src_index,
-  input  logic [DATA_SOURCES-GRANTED:0][BEAT_W-1:0] src_data,
+  input  logic [DATA_SOURCES-1:0][BEAT_W-1:0] src_data,
   output logic [SOURCES-1:0]                  src_grant,
   output logic                                room,
 
@@ -44,6 +44,8 @@ module slc_front_rsp import slc_pkg::*; #(
 
   logic                   found;
   logic [SEL_W-1:0]       select;
+  logic [SOURCES-1:0]     offered;
+  logic                   write;
   logic                   load;
   logic                   pop;
   logic [INFO_W-1:0]      info_mux;
@@ -58,21 +60,19 @@ module slc_front_rsp import slc_pkg::*; #(
   logic                   yield_q;
 
   // Pick a source, round robin, holding the port for the rest of a response
-  // The first GRANTED sources offer a beat only under a grant that reserved a place, so they go first.
+  // Source 0 is the bank return. The hub reserves its cycle a cycle ahead (bank_slot), and its valid
+  // only counts the beat, so the select and the entry enables never wait for a bank output.
+  assign offered = {src_valid[SOURCES-1:1], 1'b0};
+
   always_comb begin
     int candidate;
     found = 1'b0;
     select = '0;
     candidate = 0;
-    if (src_valid[GRANTED-1:0] != '0) begin
-      found = 1'b1;
-      for (int i = GRANTED - 1; i >= 0; i--) begin
-        if (src_valid[i]) begin
-          select = SEL_W'(i);
-        end
-      end
+    if (bank_slot) begin
+      found = src_valid[0];
     end else if (lock_q) begin
-      found = src_valid[lock_source_q];
+      found = offered[lock_source_q];
       select = lock_source_q;
     end else begin
       for (int i = SOURCES - 1; i >= 0; i--) begin
@@ -80,7 +80,7 @@ module slc_front_rsp import slc_pkg::*; #(
         if (candidate >= SOURCES) begin
           candidate = candidate - SOURCES;
         end
-        if (src_valid[candidate]) begin
+        if (offered[candidate]) begin
           found = 1'b1;
           select = SEL_W'(candidate);
         end
@@ -89,6 +89,8 @@ module slc_front_rsp import slc_pkg::*; #(
   end
 
   // Take a beat only while a place is sure to be free, so the port ready reaches no source
+  // A reserved bank cycle writes the free place whether or not the beat comes.
+  assign write = (bank_slot || found) && count_q != 2'd2;
   assign load = found && count_q != 2'd2;
 
   always_comb begin
@@ -96,14 +98,11 @@ module slc_front_rsp import slc_pkg::*; #(
     src_grant[select] = load;
   end
 
-  // Merge the data sources (the granted sources share the first, acknowledgements carry zero data)
+  // Merge the data sources (acknowledgements carry zero data)
   always_comb begin
     data_mux = '0;
-    if (int'(select) < GRANTED) begin
-      data_mux = src_data[0];
-    end
-    for (int i = 1; i <= DATA_SOURCES - GRANTED; i++) begin
-      if (int'(select) == GRANTED + i - 1) begin
+    for (int i = 0; i < DATA_SOURCES; i++) begin
+      if (int'(select) == i) begin
         data_mux = src_data[i];
       end
     end
@@ -122,7 +121,7 @@ module slc_front_rsp import slc_pkg::*; #(
   // The port ready is applied last because it arrives late. After a granted response ends while another
   // source waits, no place is promised for one cycle, so that source cannot be starved.
   assign room = (count_q + 2'(load) != 2'd2 || rsp_ready) && !yield_q
-             && !(lock_next && int'(lock_source_next) >= GRANTED);
+             && !(lock_next && lock_source_next != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,7 +133,7 @@ module slc_front_rsp import slc_pkg::*; #(
       pointer_q <= '0;
       yield_q <= 1'b0;
     end else begin
-      yield_q <= load && int'(select) < GRANTED && src_last[select] && src_valid[SOURCES-1:GRANTED] != '0;
+      yield_q <= load && select == '0 && src_last[0] && offered != '0;
       count_q <= count_next;
       if (load) begin
         write_q <= !write_q;
@@ -157,7 +156,7 @@ module slc_front_rsp import slc_pkg::*; #(
 
     slc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load && write_q == 1'(e)),
+      .enable    (write && write_q == 1'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

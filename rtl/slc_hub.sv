@@ -60,17 +60,19 @@ module slc_hub import slc_pkg::*; (
   input  logic [3:0]                    rsp_last,
   input  logic [3:0][RTAG_W-1:0]        rsp_rtag,
   output logic [BEAT_W-1:0]             return_data,
+  output logic                          return_last,
+  output logic [ID_W-1:0]               return_id,
+  output logic [2:0]                    return_index,
 
   output logic                          wb_read_valid,
   output logic [5:0]                    wb_read_addr,
   input  logic [BEAT_W-1:0]             wb_read_data,
   output logic [WB_SLOTS-1:0]           slot_release,
 
-  output logic [3:0]                    bank_io_valid,
-  output logic [3:0]                    bank_cpu_valid,
-  output logic [3:0]                    bank_last,
-  output logic [3:0][ID_W-1:0]          bank_id,
-  output logic [3:0][2:0]               bank_index,
+  output logic                          bank_io_slot,
+  output logic                          bank_io_valid,
+  output logic                          bank_cpu_slot,
+  output logic                          bank_cpu_valid,
   input  logic                          io_room,
   input  logic                          cpu_room,
 
@@ -190,6 +192,8 @@ module slc_hub import slc_pkg::*; (
   } station_t;
 
   localparam int COMMAND_W = $bits(command_t);
+  localparam int OWED_W = 2 + WQ_W;
+  localparam int OWED_DEPTH = 8;
   localparam int MRSP_W = 1 + 2 + ID_W + 1 + BEAT_W;
 
   // Pick the first requester at or after the pointer, returning found and index
@@ -212,6 +216,8 @@ module slc_hub import slc_pkg::*; (
 
   // Command intake
   logic                   tc_ready_q;
+  logic                   tc_ready_n_q;
+  logic                   tc_ready_d;
   logic                   tc_take;
   logic [1:0]             tc_bank;
   logic                   tc_tracked;
@@ -219,7 +225,8 @@ module slc_hub import slc_pkg::*; (
   logic [3:0]             bypass;
   logic [3:0]             push;
   logic [3:0]             pop;
-  logic [3:0]             room_next;
+  logic [3:0]             room_held;
+  logic [3:0]             room_pushed;
   logic [3:0]             head_valid;
   logic [COMMAND_W-1:0]   head_bits [4];
   command_t               head [4];
@@ -229,7 +236,7 @@ module slc_hub import slc_pkg::*; (
   logic [CPU_READS-1:0][LINE_ADDR_W-1:0] cpu_addr_q;
   logic [CPU_READS-1:0][1:0]             cpu_core_q;
   logic [2:0]                            cpu_free;
-  logic                                  hc_cpu_done_q;
+  logic                                  hc_cpu_done_n_q;
 
   // Bank port ownership
   logic [3:0]             fill_want;
@@ -342,8 +349,8 @@ module slc_hub import slc_pkg::*; (
   read_t                  arriving;
   logic                   mrsp_drop;
   logic                   mrsp_port_pop;
-  logic                   hf_valid_q;
-  logic [ENTRY_W-1:0]     hf_entry_q;
+  logic                   hf_valid_n_q;
+  logic [ENTRY_W-1:0]     hf_entry_n_q;
 
   // Snoop requests
   logic                   snq_valid;
@@ -358,7 +365,7 @@ module slc_hub import slc_pkg::*; (
   snoop_t                 snq_stay;
   snoop_t                 snq_head;
   logic                   snp_conflict_d;
-  logic                   ts_ready_q;
+  logic                   ts_ready_n_q;
   logic                   snp_conflict;
   logic                   snp_fire;
   logic                   snp_valid_q;
@@ -412,24 +419,38 @@ module slc_hub import slc_pkg::*; (
   logic [WQ_LINES-1:0][LINE_DWORDS-1:0] snoop_masks;
   logic [WQ_LINES-1:0]    snoop_any;
   logic [LINE_DWORDS-1:0] snw_strb;
-  logic [3:0]             victim;
   logic [3:0]             grant_q;
   logic                   busy_q;
   logic [1:0]             busy_bank_q;
   logic [1:0]             busy_route_q;
   logic [2:0]             grant_pointer_q;
   logic [3:0][3:0]        pending_q;
-  logic [3:0][3:0]        pending_next;
+  logic [3:0]             owed_push;
+  logic [3:0][2:0]        owed_write_q;
+  logic [3:0][2:0]        owed_read_q;
+  logic [3:0][OWED_W-1:0] owed_first;
+  logic [3:0][OWED_W-1:0] owed_second;
+  logic [3:0][OWED_W-1:0] owed_next;
   logic [3:0]             take;
+  logic                   beat_taken;
   logic [3:0]             done;
   logic [3:0]             waiting;
   logic [3:0][1:0]        route;
+  logic [3:0][1:0]        next_route;
   logic                   busy_next;
   logic [3:0]             grant_next;
   logic [3:0]             owing;
   logic                   wq_room_q;
   logic [3:0]             return_select_q;
   logic [3:0][3:0]        grant_option;
+  logic [1:0]             expect_route;
+  logic [WQ_W-1:0]        expect_line;
+  logic                   expect_io_q;
+  logic                   expect_cpu_q;
+  logic                   expect_wq_q;
+  logic [WQ_W-1:0]        expect_line_q;
+  logic                   expect_beat_q;
+  logic                   wq_write_load;
   logic                   wq_write_valid;
   logic [WQ_W-1:0]        wq_write_line;
   logic                   wq_write_beat;
@@ -461,15 +482,21 @@ module slc_hub import slc_pkg::*; (
     incoming.write_mask = tc_write_mask;
   end
 
+  // Offer the next command while every queue keeps room, counting a push whenever one may come
+  // The tag's pin has its own copy, stored inverted so that the flop output drives the pin directly.
+  assign tc_ready_d = init_done && (tc_ready_q ? room_pushed == 4'hF : room_held == 4'hF);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tc_ready_q <= 1'b0;
+      tc_ready_n_q <= 1'b1;
     end else begin
-      tc_ready_q <= init_done && (room_next == 4'hF);
+      tc_ready_q <= tc_ready_d;
+      tc_ready_n_q <= !tc_ready_d;
     end
   end
 
-  assign tc_ready = tc_ready_q;
+  assign tc_ready = !tc_ready_n_q;
 
   // Send an uncontended read straight to an idle bank
   for (genvar b = 0; b < 4; b++) begin : g_queue
@@ -488,7 +515,8 @@ module slc_hub import slc_pkg::*; (
       .pop        (pop[b]),
       .head_valid (head_valid[b]),
       .head_data  (head_bits[b]),
-      .room_next  (room_next[b])
+      .room_held  (room_held[b]),
+      .room_pushed (room_pushed[b])
     );
 
     assign head[b] = command_t'(head_bits[b]);
@@ -507,7 +535,7 @@ module slc_hub import slc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpu_valid_q <= '0;
-      hc_cpu_done_q <= 1'b0;
+      hc_cpu_done_n_q <= 1'b1;
     end else begin
       if (cpu_done) begin
         cpu_valid_q[cpu_done_index] <= 1'b0;
@@ -515,7 +543,7 @@ module slc_hub import slc_pkg::*; (
       if (tc_take && tc_tracked) begin
         cpu_valid_q[cpu_free] <= 1'b1;
       end
-      hc_cpu_done_q <= cpu_done;
+      hc_cpu_done_n_q <= !cpu_done;
     end
   end
 
@@ -540,7 +568,8 @@ module slc_hub import slc_pkg::*; (
     assign cpu_core_q[i] = core_q;
   end
 
-  assign hc_cpu_done = hc_cpu_done_q;
+  // Keep the registers at the tag's input pins inverted, so that no inverter follows the flop output
+  assign hc_cpu_done = !hc_cpu_done_n_q;
 
   // Decode the queue heads
   for (genvar b = 0; b < 4; b++) begin : g_head
@@ -836,7 +865,7 @@ module slc_hub import slc_pkg::*; (
       mrsp_beat_q <= 1'b0;
       fill_busy_q <= '0;
       fread_valid_q <= '0;
-      hf_valid_q <= 1'b0;
+      hf_valid_n_q <= 1'b1;
     end else begin
       if (mrsp_pop) begin
         mrsp_beat_q <= !mrsp_last;
@@ -851,7 +880,7 @@ module slc_hub import slc_pkg::*; (
           fread_valid_q[b] <= 1'b0;
         end
       end
-      hf_valid_q <= (fill_write_fire != 4'b0000) && mrsp_beat_q;
+      hf_valid_n_q <= !((fill_write_fire != 4'b0000) && mrsp_beat_q);
     end
   end
 
@@ -867,12 +896,12 @@ module slc_hub import slc_pkg::*; (
       end
     end
     if ((fill_write_fire != 4'b0000) && mrsp_beat_q) begin
-      hf_entry_q <= mrsp_read.entry;
+      hf_entry_n_q <= ~mrsp_read.entry;
     end
   end
 
-  assign hf_valid = hf_valid_q;
-  assign hf_entry = hf_entry_q;
+  assign hf_valid = !hf_valid_n_q;
+  assign hf_entry = ~hf_entry_n_q;
 
   // Build the command that each bank station loads this cycle
   // Every condition here comes from hub registers, so that cmd_ready only enables the stations.
@@ -1061,7 +1090,7 @@ module slc_hub import slc_pkg::*; (
   end
 
   // Queue snoops from the tag in two places, the head first
-  assign snq_push = ts_valid && ts_ready_q;
+  assign snq_push = ts_valid && !ts_ready_n_q;
   assign snq_in = {ts_addr, ts_cores, ts_entry};
   assign snq_valid = snq_valid_q[0];
   assign snq_head = snq_q[0];
@@ -1081,10 +1110,10 @@ module slc_hub import slc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snq_valid_q <= '0;
-      ts_ready_q <= 1'b0;
+      ts_ready_n_q <= 1'b1;
     end else begin
       snq_valid_q <= snq_valid_d;
-      ts_ready_q <= init_done && !snq_valid_d[1];
+      ts_ready_n_q <= !init_done || snq_valid_d[1];
     end
   end
 
@@ -1097,7 +1126,7 @@ module slc_hub import slc_pkg::*; (
     end
   end
 
-  assign ts_ready = ts_ready_q;
+  assign ts_ready = !ts_ready_n_q;
 
   // A snoop waits while a CPU read response of its line to one of its cores is inside
   // Check the head that stays against the next table a cycle ahead, so that the snoop port registers load
@@ -1233,35 +1262,69 @@ module slc_hub import slc_pkg::*; (
   // A bank sends only under its registered grant, and a grant is given only while every place its
   // beat can go is sure to be free in the next cycle, so no bank output reaches a bank input.
   for (genvar b = 0; b < 4; b++) begin : g_return
-    assign route[b] = rsp_rtag[b][RTAG_W-1 -: 2];
     assign take[b] = rsp_valid[b] && grant_q[b];
     assign done[b] = take[b] && rsp_last[b];
     assign waiting[b] = rsp_valid[b] && !grant_q[b];
-    assign bank_io_valid[b] = take[b] && route[b] == ROUTE_IO;
-    assign bank_cpu_valid[b] = take[b] && route[b] == ROUTE_CPU;
-    assign victim[b] = take[b] && route[b] == ROUTE_WQ;
-    assign bank_last[b] = rsp_last[b];
-    assign bank_id[b] = rsp_rtag[b][ID_W-1:0];
-    assign bank_index[b] = rsp_rtag[b][ID_W +: 3];
     assign rsp_ready[b] = grant_q[b];
+  end
 
-    // Count responses owed by the bank
-    assign pending_next[b] = pending_q[b] + 4'(accept[b] && !out_q[b].write) - 4'(done[b]);
+  assign beat_taken = take != 4'b0000;
+
+  // Keep the route and write-queue line of every read a bank owes, in command order
+  // A bank answers its reads in order, so the destination of its next beat is known from these
+  // registers a cycle ahead, and the return leg needs no decode of rsp_rtag.
+  for (genvar b = 0; b < 4; b++) begin : g_owed
+    logic [OWED_W-1:0] entry_q [OWED_DEPTH];
+
+    assign owed_push[b] = accept[b] && !out_q[b].write;
+
+    always_ff @(posedge clk) begin
+      if (owed_push[b]) begin
+        entry_q[owed_write_q[b]] <= {out_q[b].rtag[RTAG_W-1 -: 2], out_q[b].rtag[WQ_W-1:0]};
+      end
+    end
+
+    // A beat that is offered or taken belongs to the first read; a parked bank may just have ended it
+    assign owed_first[b] = entry_q[owed_read_q[b]];
+    assign owed_second[b] = entry_q[owed_read_q[b] + 3'd1];
+    assign owed_next[b] = done[b] ? owed_second[b] : owed_first[b];
+    assign route[b] = owed_first[b][WQ_W +: 2];
+    assign next_route[b] = owed_next[b][WQ_W +: 2];
+    assign owing[b] = pending_q[b] != 4'(done[b]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+      owed_write_q <= '0;
+      owed_read_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        pending_q[b] <= pending_q[b] + 4'(owed_push[b]) - 4'(done[b]);
+        if (owed_push[b]) begin
+          owed_write_q[b] <= owed_write_q[b] + 3'd1;
+        end
+        if (done[b]) begin
+          owed_read_q[b] <= owed_read_q[b] + 3'd1;
+        end
+      end
+    end
   end
 
   // Grant one bank a cycle: finish a response, else a waiting beat, else park on a bank owing one
   // The grant is worked out for each pair of port room values and chosen by them at the end,
   // because the port ready inputs arrive late.
   assign busy_next = busy_q ? !done[busy_bank_q] : (take & ~rsp_last) != 4'b0000;
-  assign owing = {pending_next[3] != 0, pending_next[2] != 0, pending_next[1] != 0, pending_next[0] != 0};
 
   always_comb begin
     logic [3:0] route_room;
+    logic [3:0] next_room;
     logic [3:0] grant_pick;
     logic [3:0] park_pick;
     for (int option = 0; option < 4; option++) begin
       for (int b = 0; b < 4; b++) begin
         route_room[b] = route[b] == ROUTE_IO ? option[0] : (route[b] == ROUTE_CPU ? option[1] : wq_room_q);
+        next_room[b] = next_route[b] == ROUTE_IO ? option[0] : (next_route[b] == ROUTE_CPU ? option[1] : wq_room_q);
       end
       grant_pick = round_robin({4'd0, waiting & route_room}, grant_pointer_q);
       park_pick = round_robin({4'd0, ~waiting & owing}, grant_pointer_q);
@@ -1273,15 +1336,51 @@ module slc_hub import slc_pkg::*; (
         grant_option[option] = take & route_room;
       end else if (grant_pick[3]) begin
         grant_option[option][grant_pick[1:0]] = 1'b1;
-      end else if (park_pick[3] && option == 3 && wq_room_q) begin
-        grant_option[option][park_pick[1:0]] = 1'b1;
+      end else if (park_pick[3]) begin
+        grant_option[option][park_pick[1:0]] = next_room[park_pick[1:0]];
       end
     end
   end
 
   assign grant_next = grant_option[{cpu_room, io_room}];
 
-  // Select the granted bank's data once for every destination
+  // Register where the granted bank's next beat goes, so that every destination loads on registers alone
+  // A destination that is reserved but gets no beat takes nothing else in that cycle.
+  always_comb begin
+    expect_route = ROUTE_IO;
+    expect_line = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (grant_next[b]) begin
+        expect_route = next_route[b];
+        expect_line = owed_next[b][WQ_W-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_io_q <= 1'b0;
+      expect_cpu_q <= 1'b0;
+      expect_wq_q <= 1'b0;
+    end else begin
+      expect_io_q <= grant_next != 4'b0000 && expect_route == ROUTE_IO;
+      expect_cpu_q <= grant_next != 4'b0000 && expect_route == ROUTE_CPU;
+      expect_wq_q <= grant_next != 4'b0000 && expect_route == ROUTE_WQ;
+    end
+  end
+
+  // A victim is a whole line, beat 0 first
+  always_ff @(posedge clk) begin
+    expect_line_q <= expect_line;
+    expect_beat_q <= busy_next;
+  end
+
+  assign bank_io_slot = expect_io_q;
+  assign bank_cpu_slot = expect_cpu_q;
+  assign bank_io_valid = expect_io_q && beat_taken;
+  assign bank_cpu_valid = expect_cpu_q && beat_taken;
+
+  // Select the granted bank's beat once for every destination
   // A separate copy of the grant, held while no bank is granted, steers the data, so the rsp_ready
   // registers drive little more than their pins.
   always_ff @(posedge clk) begin
@@ -1294,8 +1393,14 @@ module slc_hub import slc_pkg::*; (
 
   always_comb begin
     return_data = '0;
+    return_last = 1'b0;
+    return_id = '0;
+    return_index = '0;
     for (int b = 0; b < 4; b++) begin
       return_data = return_data | ({BEAT_W{return_select_q[b]}} & rsp_data[b]);
+      return_last = return_last | (return_select_q[b] & rsp_last[b]);
+      return_id = return_id | ({ID_W{return_select_q[b]}} & rsp_rtag[b][ID_W-1:0]);
+      return_index = return_index | ({3{return_select_q[b]}} & rsp_rtag[b][ID_W +: 3]);
     end
   end
 
@@ -1306,13 +1411,11 @@ module slc_hub import slc_pkg::*; (
       busy_bank_q <= '0;
       busy_route_q <= '0;
       grant_pointer_q <= '0;
-      pending_q <= '0;
       wq_room_q <= 1'b0;
     end else begin
       grant_q <= grant_next;
-      wq_room_q <= !(eng_valid_q && eng_wq_q && (victim & rsp_last) != 4'b0000);
+      wq_room_q <= !(eng_valid_q && eng_wq_q && expect_wq_q && !busy_next);
       busy_q <= busy_next;
-      pending_q <= pending_next;
       for (int b = 0; b < 4; b++) begin
         if (take[b] && !busy_q) begin
           busy_bank_q <= 2'(b);
@@ -1325,22 +1428,15 @@ module slc_hub import slc_pkg::*; (
     end
   end
 
-  // Give victims the write-queue write port ahead of the buffer engine
+  // Give a reserved victim beat the write-queue write port ahead of the buffer engine
   // The engine gets the port back through wq_room_q, which withholds write-queue grants for a cycle.
-  assign eng_wq_grant = eng_valid_q && eng_wq_q && victim == 4'b0000;
+  assign eng_wq_grant = eng_valid_q && eng_wq_q && !expect_wq_q;
 
-  always_comb begin
-    wq_write_valid = eng_wq_grant || victim != 4'b0000;
-    wq_write_line = eng_line_q;
-    wq_write_beat = eng_beat_q;
-    for (int b = 0; b < 4; b++) begin
-      if (victim[b]) begin
-        wq_write_line = rsp_rtag[b][WQ_W-1:0];
-        wq_write_beat = rsp_beat[b];
-      end
-    end
-    wq_write_data = eng_wq_grant ? wb_read_data : return_data;
-  end
+  assign wq_write_load = expect_wq_q || eng_wq_grant;
+  assign wq_write_valid = (expect_wq_q && beat_taken) || eng_wq_grant;
+  assign wq_write_line = expect_wq_q ? expect_line_q : eng_line_q;
+  assign wq_write_beat = expect_wq_q ? expect_beat_q : eng_beat_q;
+  assign wq_write_data = expect_wq_q ? return_data : wb_read_data;
 
   slc_hub_wq u_wq (
     .clk           (clk),
@@ -1367,6 +1463,7 @@ module slc_hub import slc_pkg::*; (
     .mark_bytes    (head[mark_source].bytes),
     .release_lines (release_lines),
     .snoop_masks   (snoop_masks),
+    .write_load    (wq_write_load),
     .write_valid   (wq_write_valid),
     .write_line    (wq_write_line),
     .write_beat    (wq_write_beat),

@@ -14,7 +14,8 @@ module slc_hub_queue #(
 
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             room_next
+  output logic             room_held,
+  output logic             room_pushed
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -44,8 +45,10 @@ module slc_hub_queue #(
     end
   end
 
+  // Report the room of the next cycle without and with a push in this one, so that room needs no push
   assign head_valid = count_q != '0;
-  assign room_next = count_d != COUNT_W'(DEPTH);
+  assign room_held = count_q - COUNT_W'(pop) != COUNT_W'(DEPTH);
+  assign room_pushed = count_q - COUNT_W'(pop) < COUNT_W'(DEPTH - 1);
 
   always_comb begin
     head_data = '0;

@@ -31,6 +31,7 @@ module slc_hub_wq import slc_pkg::*; (
   input  logic [WQ_LINES-1:0]                  release_lines,
   output logic [WQ_LINES-1:0][LINE_DWORDS-1:0] snoop_masks,
 
+  input  logic                                 write_load,
   input  logic                                 write_valid,
   input  logic [WQ_W-1:0]                      write_line,
   input  logic                                 write_beat,
@@ -57,8 +58,18 @@ module slc_hub_wq import slc_pkg::*; (
 
   localparam int BEATS = 2 * WQ_LINES;
 
+  // Snoop response port register
+  logic                   rsp_ready_q;
+  logic                   rsp_valid_q;
+  logic                   rsp_valid_d;
+  logic                   rsp_clk;
+  logic [SNOOP_ID_W-1:0]  rsp_id_q;
+  logic [BEAT_W-1:0]      rsp_data_q;
+  logic [BEAT_DWORDS-1:0] rsp_strb_q;
+
   // Snoop landing
   logic                   snp_ready_q;
+  logic                   snp_ready_d;
   logic                   snp_take;
   logic                   snp_beat_q;
   logic [WQ_W-1:0]        snp_line_q;
@@ -113,11 +124,11 @@ module slc_hub_wq import slc_pkg::*; (
   logic [LINE_ADDR_W-1:0] head_addr;
   logic [31:0]            port_strb;
 
-  // Snoop event register
-  logic                   hs_valid_q;
-  logic [ENTRY_W-1:0]     hs_entry_q;
-  logic [WQ_W-1:0]        hs_line_q;
-  logic [LINE_DWORDS-1:0] hs_strb_q;
+  // Snoop event register, inverted
+  logic                   hs_valid_n_q;
+  logic [ENTRY_W-1:0]     hs_entry_n_q;
+  logic [WQ_W-1:0]        hs_line_n_q;
+  logic [LINE_DWORDS-1:0] hs_strb_n_q;
 
   // Find the lowest and highest free lines
   always_comb begin
@@ -138,11 +149,39 @@ module slc_hub_wq import slc_pkg::*; (
   assign alloc_ok = free_q != '0;
   assign alloc_line = lowest;
 
-  // Land snoop beats straight from the port, keeping one line for requests
+  // Register the snoop response port before the beat fans out to the lines
+  // The register holds a beat that the landing cannot take, and ready is worked out from the next state
+  // of both, so the port sees only flops.
+  assign snp_rsp_ready = rsp_ready_q;
+  assign rsp_valid_d = rsp_ready_q ? snp_rsp_valid : rsp_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_ready_q <= 1'b0;
+      rsp_valid_q <= 1'b0;
+    end else begin
+      rsp_ready_q <= init_done && (!rsp_valid_d || snp_ready_d);
+      rsp_valid_q <= rsp_valid_d;
+    end
+  end
+
+  slc_clock_gate u_rsp_gate (
+    .clk       (clk),
+    .enable    (snp_rsp_valid && rsp_ready_q),
+    .scan_en   (scan_en),
+    .gated_clk (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_id_q <= snp_rsp_id;
+    rsp_data_q <= snp_rsp_data;
+    rsp_strb_q <= snp_rsp_strb;
+  end
+
+  // Land snoop beats from the port register, keeping one line for requests
   // While ready is high the target line is free or already claimed by this response, so its words load on
-  // ready alone and the port valid reaches only the line state.
-  assign snp_rsp_ready = snp_ready_q;
-  assign snp_take = snp_rsp_valid && snp_ready_q;
+  // ready alone and the beat valid reaches only the line state.
+  assign snp_take = rsp_valid_q && snp_ready_q;
   assign snp_line = snp_beat_q ? snp_line_q : highest;
 
   always_comb begin
@@ -154,17 +193,19 @@ module slc_hub_wq import slc_pkg::*; (
     two_free_d = count >= 2;
   end
 
+  assign snp_ready_d = init_done && ((snp_beat_q != snp_take) || two_free_d);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_ready_q <= 1'b0;
       snp_beat_q <= 1'b0;
-      hs_valid_q <= 1'b0;
+      hs_valid_n_q <= 1'b1;
     end else begin
       if (snp_take) begin
         snp_beat_q <= !snp_beat_q;
       end
-      snp_ready_q <= init_done && ((snp_beat_q != snp_take) || two_free_d);
-      hs_valid_q <= snp_take && snp_beat_q;
+      snp_ready_q <= snp_ready_d;
+      hs_valid_n_q <= !(snp_take && snp_beat_q);
     end
   end
 
@@ -173,16 +214,17 @@ module slc_hub_wq import slc_pkg::*; (
       snp_line_q <= highest;
     end
     if (snp_take && snp_beat_q) begin
-      hs_entry_q <= ENTRY_W'(snp_rsp_id);
-      hs_line_q <= snp_line_q;
-      hs_strb_q <= {snp_rsp_strb, snoop_mask_q[snp_line_q][BEAT_DWORDS-1:0]};
+      hs_entry_n_q <= ~ENTRY_W'(rsp_id_q);
+      hs_line_n_q <= ~snp_line_q;
+      hs_strb_n_q <= ~{rsp_strb_q, snoop_mask_q[snp_line_q][BEAT_DWORDS-1:0]};
     end
   end
 
-  assign hs_valid = hs_valid_q;
-  assign hs_entry = hs_entry_q;
-  assign hs_line = hs_line_q;
-  assign hs_strb = hs_strb_q;
+  // Store the event inverted, so that the flop outputs drive the tag's pins with no inverter
+  assign hs_valid = !hs_valid_n_q;
+  assign hs_entry = ~hs_entry_n_q;
+  assign hs_line = ~hs_line_n_q;
+  assign hs_strb = ~hs_strb_n_q;
 
   // Update line state
   assign freed = release_lines | (mw_done ? mw_line_q : '0);
@@ -216,9 +258,9 @@ module slc_hub_wq import slc_pkg::*; (
           // select with a negative base, and Verilator leaves that select unshifted and drops beat 1.
           if (snp_take && snp_line == WQ_W'(l)) begin
             if (snp_beat_q) begin
-              snoop_mask_q[l][LINE_DWORDS-1:BEAT_DWORDS] <= snp_rsp_strb;
+              snoop_mask_q[l][LINE_DWORDS-1:BEAT_DWORDS] <= rsp_strb_q;
             end else begin
-              snoop_mask_q[l][BEAT_DWORDS-1:0] <= snp_rsp_strb;
+              snoop_mask_q[l][BEAT_DWORDS-1:0] <= rsp_strb_q;
             end
           end
           if (mark_valid && mark_line == WQ_W'(l)) begin
@@ -269,7 +311,7 @@ module slc_hub_wq import slc_pkg::*; (
       logic write_hit;
 
       assign snoop_hit = snp_ready_q && snp_line == WQ_W'(l) && snp_beat_q == 1'(b);
-      assign write_hit = write_valid && write_line == WQ_W'(l) && write_beat == 1'(b);
+      assign write_hit = write_load && write_line == WQ_W'(l) && write_beat == 1'(b);
 
       for (genvar d = 0; d < BEAT_DWORDS; d++) begin : g_dword
         logic        word_clk;
@@ -284,7 +326,7 @@ module slc_hub_wq import slc_pkg::*; (
 
         // The two hits never meet on one line, so an AND-OR takes the place of a mux
         always_ff @(posedge word_clk) begin
-          word_q <= ({32{snoop_hit}} & snp_rsp_data[32*d +: 32]) | ({32{write_hit}} & write_data[32*d +: 32]);
+          word_q <= ({32{snoop_hit}} & rsp_data_q[32*d +: 32]) | ({32{write_hit}} & write_data[32*d +: 32]);
         end
 
         assign beats[2*l + b][32*d +: 32] = word_q;
