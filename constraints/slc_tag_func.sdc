@@ -35,12 +35,11 @@ set_output_delay {*}$outside -min 0 [get_ports {lk_ready init_done}]
 # Command and snoop ports, through the hub's bank mux to a bank input register
 set_output_delay {*}$outside -max 770 [get_ports -filter "direction == output" {tc_* ts_*}]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {tc_* ts_*}]
-set_input_delay {*}$outside -max 450 [get_ports {tc_ready ts_ready}]
-set_input_delay {*}$outside -min 0 [get_ports {tc_ready ts_ready}]
 
-# Events from the hub's registers
-set_input_delay {*}$outside -max 450 [get_ports {hs_* hf_* hc_cpu_done}]
-set_input_delay {*}$outside -min 0 [get_ports {hs_* hf_* hc_cpu_done}]
+# Ready and events from the hub
+# The hub drives these from flops placed beside the partition.
+set_input_delay {*}$outside -max 350 [get_ports {tc_ready ts_ready hs_* hf_* hc_cpu_done}]
+set_input_delay {*}$outside -min 0 [get_ports {tc_ready ts_ready hs_* hf_* hc_cpu_done}]
 
 # Reset, the raw top port
 set_input_delay {*}$outside -max 700 [get_ports rst_n]

@@ -173,6 +173,9 @@ module slc_tag_lookup
   logic                   cpu_ok;
   logic                   queue_ok;
   logic                   array_write;
+  // Kept as a net so that synthesis cannot fold the queue room, which
+  // follows the hub's late ready, into the start of the launch terms.
+  (* keep *) logic        s2_launch_early;
   logic                   s2_launch;
   logic                   s2_free;
   logic                   take;
@@ -253,7 +256,8 @@ module slc_tag_lookup
   // The array write of stage 5 owns the macros in its cycle
   assign array_write = s5_valid && (s5_tag_lo_write || s5_tag_hi_write || s5_dirty_write);
   assign res_launch = res_valid && init_done && !array_write;
-  assign s2_launch = s2_valid && init_done && !array_write && !res_valid && !set_busy && entry_ok && cpu_ok && queue_ok;
+  assign s2_launch_early = s2_valid && init_done && !array_write && !res_valid && !set_busy && entry_ok && cpu_ok;
+  assign s2_launch = s2_launch_early && queue_ok;
   assign queue_reserve = s2_launch;
 
   // Input register and skid buffer

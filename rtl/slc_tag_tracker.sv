@@ -85,6 +85,8 @@ module slc_tag_tracker
   output logic [LINE_DWORDS-1:0]     cmd_write_mask
 );
 
+  localparam int INDEX_W = $clog2(TRACKER_ENTRIES);
+
   // Request fields, written once per entry
   logic [TRACKER_ENTRIES-1:0][LINE_ADDR_W-1:0] addr;
   logic [TRACKER_ENTRIES-1:0][2:0] way;
@@ -135,13 +137,28 @@ module slc_tag_tracker
   logic [TRACKER_ENTRIES-1:0] hs_hit;
   logic [TRACKER_ENTRIES-1:0] pending;
   logic [TRACKER_ENTRIES-1:0] request;
+  logic [TRACKER_ENTRIES-1:0] snoop_ready;
+  logic                       hs_known;
+  logic [INDEX_W-1:0]         hs_index;
+  logic                       snoop_woken;
   logic [TRACKER_ENTRIES-1:0] alloc_select;
   logic [TRACKER_ENTRIES-1:0] alloc_load;
   logic [TRACKER_ENTRIES-1:0] entry_clk;
   logic [TRACKER_ENTRIES-1:0] alloc_first;
   logic [3:0]                 next_kind [TRACKER_ENTRIES];
   logic [TRACKER_ENTRIES-1:0] above_last;
+  logic                       request_above;
+  logic [TRACKER_ENTRIES-1:0] pick_early;
+  logic [TRACKER_ENTRIES-1:0] late_first;
+  logic [TRACKER_ENTRIES-1:0] late_able;
+  logic                       late_win;
   logic [TRACKER_ENTRIES-1:0] pick;
+  logic [3:0]                 kind_early;
+  logic [3:0]                 kind_late;
+  logic                       merge_early;
+  logic                       merge_late;
+  logic [TRACKER_ENTRIES-1:0] above_early;
+  logic [TRACKER_ENTRIES-1:0] above_late;
   logic [3:0]                 pick_kind;
   logic                       pick_merge;
   logic                       select_valid;
@@ -154,6 +171,20 @@ module slc_tag_tracker
   logic [ENTRY_W-1:0]         update_index;
   logic                       update_found;
   logic                       update_take;
+  logic [TRACKER_ENTRIES-1:0] held_early;
+  logic [TRACKER_ENTRIES-1:0] stays_early;
+  logic [TRACKER_ENTRIES-1:0] free_early;
+  logic [TRACKER_ENTRIES-1:0] idle;
+  logic [TRACKER_ENTRIES-1:0] snoop_frees_alone;
+  logic [TRACKER_ENTRIES-1:0] snoop_frees_with_fill;
+  logic [TRACKER_ENTRIES-1:0] fill_frees_alone;
+  logic                       hf_known;
+  logic [INDEX_W-1:0]         hf_index;
+  logic [ENTRY_W-1:0]         free_base;
+  // Kept so that synthesis does not merge the late releases back into the
+  // count's adder, where they would arrive at its first stage.
+  (* keep *) logic [3:0][ENTRY_W-1:0] free_plus;
+  logic [1:0]                 free_late;
   logic [ENTRY_W-1:0]         free_count;
 
   // Pick the lowest free entry
@@ -237,6 +268,11 @@ module slc_tag_tracker
     assign hs_hit[e] = hs_valid && (hs_entry == ENTRY_W'(e));
   end
 
+  assign hs_known = hs_valid && (hs_entry < ENTRY_W'(TRACKER_ENTRIES));
+  assign hs_index = hs_entry[INDEX_W-1:0];
+  assign hf_known = hf_valid && (hf_entry < ENTRY_W'(TRACKER_ENTRIES));
+  assign hf_index = hf_entry[INDEX_W-1:0];
+
   // Snoop results
   always_ff @(posedge clk) begin
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin
@@ -256,7 +292,8 @@ module slc_tag_tracker
   always_comb begin
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin
       pending[e] = need_snoop_write[e] || need_evict[e] || need_write[e] || need_read[e] || need_memwr[e] || need_fill[e];
-      request[e] = need_snoop[e] || ((!wait_snoop[e] || hs_hit[e]) && pending[e]);
+      request[e] = need_snoop[e] || (!wait_snoop[e] && pending[e]);
+      snoop_ready[e] = wait_snoop[e] && !need_snoop[e] && pending[e];
       if (need_snoop[e]) begin
         next_kind[e] = TC_SNOOP;
       end else if (need_snoop_write[e]) begin
@@ -275,22 +312,47 @@ module slc_tag_tracker
     end
   end
 
-  // Round robin, starting above the last grant
+  // Round robin, starting above the last grant. The arbitration runs on the
+  // requests held in flops; the one entry that a snoop response wakes in this
+  // cycle is merged at the end, where it wins if it comes first in the turn.
   always_comb begin
     logic [TRACKER_ENTRIES-1:0] candidates;
     logic                       seen;
-    candidates = (|(request & above_last)) ? (request & above_last) : request;
+    logic                       seen_above;
+    request_above = |(request & above_last);
+    candidates = request_above ? (request & above_last) : request;
     seen = 1'b0;
+    seen_above = 1'b0;
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-      pick[e] = candidates[e] && !seen;
+      pick_early[e] = candidates[e] && !seen;
+      late_first[e] = above_last[e] ? !seen_above : (!request_above && !seen);
       seen = seen || candidates[e];
+      seen_above = seen_above || (request[e] && above_last[e]);
     end
-    pick_kind = '0;
-    pick_merge = 1'b0;
+
+    late_able = snoop_ready & late_first;
+
+    kind_early = '0;
+    merge_early = 1'b0;
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-      pick_kind = pick_kind | ({4{pick[e]}} & next_kind[e]);
-      pick_merge = pick_merge | (pick[e] && need_write[e]);
+      kind_early = kind_early | ({4{pick_early[e]}} & next_kind[e]);
+      merge_early = merge_early | (pick_early[e] && need_write[e]);
+      above_early[e] = |(pick_early & TRACKER_ENTRIES'((1 << e) - 1));
     end
+
+    // Merge the woken entry. It is looked up by its number rather than
+    // through the one-hot hits, so that synthesis cannot fold the response
+    // into the long chains of the arbiter.
+    snoop_woken = hs_known && snoop_ready[hs_index];
+    late_win = hs_known && late_able[hs_index];
+    kind_late = next_kind[hs_index];
+    merge_late = need_write[hs_index];
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      pick[e] = (hs_hit[e] && late_able[e]) || (pick_early[e] && !late_win);
+      above_late[e] = INDEX_W'(e) > hs_index;
+    end
+    pick_kind = late_win ? kind_late : kind_early;
+    pick_merge = late_win ? merge_late : merge_early;
   end
 
   // Register the grant so that the field select starts from a flop. Snoops
@@ -300,7 +362,7 @@ module slc_tag_tracker
   assign snoop_load = issue_valid && (issue_kind == TC_SNOOP) && snoop_hold_free;
   assign cmd_valid = issue_valid && (issue_kind != TC_SNOOP) && queue_room_one;
   assign issue_done = cmd_valid || snoop_load;
-  assign select_valid = (|request) && (!issue_valid || issue_done);
+  assign select_valid = (|request || snoop_woken) && (!issue_valid || issue_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,9 +372,7 @@ module slc_tag_tracker
     end else if (select_valid) begin
       issue_valid <= 1'b1;
       issue_grant <= pick;
-      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-        above_last[e] <= (e > 0) && (|(pick & TRACKER_ENTRIES'((1 << e) - 1)));
-      end
+      above_last <= late_win ? above_late : above_early;
     end else if (issue_done) begin
       issue_valid <= 1'b0;
     end
@@ -528,12 +588,52 @@ module slc_tag_tracker
   end
 
   // Count free entries as they will be after this edge, but for the
-  // allocation of this edge, which the lookup stage counts itself
+  // allocation of this edge, which the lookup stage counts itself. The hub
+  // events and the command handshake arrive late, and each one releases at
+  // most the entry that it names, so the other entries are counted from flops
+  // and the late releases are added at the end. A snoop response that sets a
+  // dirty update also leaves a step pending, so it is left out of the early
+  // test.
   always_comb begin
-    free_count = '0;
+    logic snoop_frees;
+    logic fill_frees;
+    logic issue_frees;
+    logic grant_idle;
+    logic grant_snoop;
+    logic grant_fill;
+    logic update_now;
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-      free_count = free_count + ENTRY_W'(!entry_stays[e]);
+      held_early[e] = issue_valid && issue_grant[e];
+      update_now = update_take && (update_index == ENTRY_W'(e));
+      stays_early[e] = need_snoop[e] || pending[e] || (need_update[e] && !update_now)
+                     || ((wait_update[e] || update_now) && !(res_done && (res_done_entry == ENTRY_W'(e))));
+      idle[e] = entry_valid[e] && !stays_early[e];
+      free_early[e] = !entry_valid[e] || (idle[e] && !wait_snoop[e] && !wait_fill[e] && !held_early[e]);
+      snoop_frees_alone[e] = idle[e] && wait_snoop[e] && !wait_fill[e] && !held_early[e];
+      snoop_frees_with_fill[e] = idle[e] && wait_snoop[e] && wait_fill[e] && !held_early[e];
+      fill_frees_alone[e] = idle[e] && !wait_snoop[e] && wait_fill[e] && !held_early[e];
     end
+
+    free_base = '0;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      free_base = free_base + ENTRY_W'(free_early[e]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      free_plus[k] = free_base + ENTRY_W'(k);
+    end
+
+    // Add the late releases, one entry at most for each event
+    grant_idle = |(issue_grant & idle);
+    grant_snoop = |(issue_grant & wait_snoop);
+    grant_fill = |(issue_grant & wait_fill);
+    snoop_frees = hs_known && (snoop_frees_alone[hs_index]
+                               || (snoop_frees_with_fill[hs_index] && hf_valid && (hf_entry == hs_entry)));
+    fill_frees = hf_known && fill_frees_alone[hf_index];
+    issue_frees = issue_valid && issue_done && grant_idle
+               && (!grant_snoop || (hs_valid && (hs_entry == cmd_entry)))
+               && (!grant_fill || (hf_valid && (hf_entry == cmd_entry)));
+    free_late = 2'(snoop_frees) + 2'(fill_frees) + 2'(issue_frees);
+    free_count = free_plus[free_late];
   end
 
   always_ff @(posedge clk) begin

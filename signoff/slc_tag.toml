@@ -31,15 +31,15 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
+name = ["tc_ready", "ts_ready", "hs_*", "hf_*", "hc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
 name = ["lk_*", "tc_*", "ts_*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.77]
-
-[[timing.port]]
-name = ["hs_*", "hf_*", "hc_*"]
-modes = ["func"]
-input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["init_done"]
