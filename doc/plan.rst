@@ -107,7 +107,9 @@ Units
 
 The front end registers each request beat at the port and arbitrates between the two ports into a
 lookup register. The I/O port and the CPU port take turns when both wait. Write data goes into a
-write-buffer slot, and only the slot number travels with the lookup. Configuration packets and
+write-buffer slot, and only the slot number travels with the lookup. The buffer's write port is
+given to one port's head beat before the lookup register's ready is known, and a head that does not
+go rewrites the same beat in the next cycle, so lk_ready never steers the buffer's data. Configuration packets and
 reserved ops are answered in the front end and never reach u_tag.
 
 u_tag decides everything about a request in one pass through its pipeline and sends the hub a
@@ -130,7 +132,8 @@ at least two are free, so at most WQ_LINES - 1 lines wait for their eviction, an
 allocation at a queue head waits only for memory-bound lines, whose data is already on its way and
 which drain to memory. An eviction whose strobes are all zero (a clean victim that its snoop returned
 clean) sends no victim read; at its queue head it frees its line without a memory write and goes on
-at once with the write it carries.
+at once with the write it carries. Snoop responses are registered at the port before they reach
+the lines, so a response lands one cycle after snp_rsp accepts it.
 
 Lookup outcomes
 ---------------
@@ -248,7 +251,9 @@ Commands, slc_tag to hub
 ------------------------
 
 A command transfers when tc_valid and tc_ready are both high. tc_ready comes from a register in
-the hub, and u_tag holds its decisions in its own output queue while tc_ready is low.
+the hub, and u_tag holds its decisions in its own output queue while tc_ready is low. The hub
+raises tc_ready only while every bank queue would keep room if a command came, so tc_ready never
+depends on this cycle's tc_valid.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +378,11 @@ for the neighbours).
 Events, hub to slc_tag
 ----------------------
 
-Each event is a one-cycle pulse from a register in the hub.
+Each event is a one-cycle pulse from a register in the hub. These registers, and those of
+tc_ready and ts_ready, drive u_tag's pins with no logic after them, so they are placed beside the
+partition and the pins' budget is 350 ps. The registers hold the inverted value, because the scan
+flop has only an inverting output. tc_ready has a copy of its own for the pin, apart from the one
+that the hub's logic reads.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +439,10 @@ Bank, hub to slc_bank
        hub. The hub grants one bank at a time a cycle ahead: a started two-beat response first,
        then a bank whose beat has room at its destination, else a bank that still owes responses,
        so an uncontended hit loses no cycle. Return bandwidth is one beat a cycle over all banks.
+       The hub keeps the route and write-queue line of every read that a bank owes, in command
+       order, so with the grant it also registers where the next beat goes. The return mux and
+       every destination's load enable then come from registers, and rsp_valid only marks the
+       beat.
    * - rsp_data, rsp_beat, rsp_last, rsp_rtag
      - 256, 1, 1, 12
      - Return beat.
@@ -985,9 +998,12 @@ Every minimum delay is 0.
    * - u_bank output register through the hub to the port output register
      - u_bank 270, top 700
      - u_bank ``rsp_*`` and cmd_ready out 700
-   * - Front-end lookup register or hub register to the u_tag input register
+   * - Front-end lookup register to the u_tag input register
      - top 450, u_tag 520
-     - u_tag ``lk_*``, ``hs_*``, ``hf_*``, hc_cpu_done, tc_ready and ts_ready in 450
+     - u_tag ``lk_*`` in 450
+   * - Hub register beside u_tag to a u_tag register
+     - top 350, u_tag 620
+     - u_tag ``hs_*``, ``hf_*``, hc_cpu_done, tc_ready and ts_ready in 350
    * - u_tag register to a hub or front-end register
      - u_tag 200, top 770
      - u_tag lk_ready, init_done and ``ts_*`` out 770
