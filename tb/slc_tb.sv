@@ -10,6 +10,11 @@ module slc_tb;
   localparam int INIT_CYCLES = 256;
   localparam int NO_SET = 256;
 
+  // Performance limits of the specification
+  localparam int READ_HIT_EDGES = 10;
+  localparam real WRITE_INTERVAL_CYCLES = 2.0;
+  localparam int LINK_EDGES = 2;
+
   // Clock
   real period_ns = 1.0;
   logic clk = 1'b0;
@@ -1048,8 +1053,8 @@ module slc_tb;
       if (found_s < 0 && fab_s_history.exists(k) && fab_s_history[k] === fab_s_out) found_s = d;
       if (found_n < 0 && fab_n_history.exists(k) && fab_n_history[k] === fab_n_out) found_n = d;
     end
-    if (found_s != 2 || found_n != 2) begin
-      bench_fail($sformatf("fabric links are not two edges deep (south %0d, north %0d)", found_s, found_n));
+    if (found_s != LINK_EDGES || found_n != LINK_EDGES) begin
+      bench_fail($sformatf("fabric links are not %0d edges deep (south %0d, north %0d)", LINK_EDGES, found_s, found_n));
     end
     if (found_s < link_min) link_min = found_s;
     if (found_n < link_min) link_min = found_n;
@@ -1086,7 +1091,13 @@ module slc_tb;
       longint latency = edge_no - 1 - longint'(e.accept_edge);
       if (cpu) cpu_seen_first[id] = 1'b1;
       else io_seen_first[id] = 1'b1;
-      if (measure_latency && e.hit && e.op == RSP_DATA && latency > max_hit_latency) max_hit_latency = latency;
+      if (measure_latency && e.hit && e.op == RSP_DATA) begin
+        if (latency > max_hit_latency) max_hit_latency = latency;
+        if (latency > READ_HIT_EDGES) begin
+          bench_fail($sformatf("%s id %0d read hit of line %h presents its first beat %0d edges after acceptance, limit %0d",
+                               port, id, e.line, latency, READ_HIT_EDGES));
+        end
+      end
     end
     if (op != e.op) bench_fail($sformatf("%s id %0d op %0d, expected %0d", port, id, op, e.op));
     if (last != (beat == int'(e.beats) - 1)) bench_fail($sformatf("%s id %0d beat %0d last %b, expected %0d beats", port, id, beat, last, e.beats));
@@ -1674,7 +1685,7 @@ module slc_tb;
     progress("preload lines held dirty by the cores");
   endtask
 
-  task automatic run_stream(int set_step, string figure);
+  task automatic run_stream(int set_step, string figure, real limit);
     int lines = (set_step == 1) ? 2048 : 512;
     real interval;
     snoop_latency_min = 20;
@@ -1696,6 +1707,7 @@ module slc_tb;
     $display("[tb] stream: %0d cycles with io_req_valid waiting on io_req_ready, %0d cycles without a request",
              stream_wait_ready, stream_no_request);
     $display("FIGURE %s %0.2f", figure, interval);
+    if (limit > 0.0 && interval > limit) bench_fail($sformatf("write interval %0.3f cycles exceeds the limit of %0.1f", interval, limit));
   endtask
 
   // Uncontended read hits on every bank from both ports
@@ -1745,9 +1757,11 @@ module slc_tb;
     end
     measure_latency = 1'b0;
     progress("CPU read hits done");
-    if (link_min != link_max) bench_fail("link depth varies");
     $display("FIGURE read_hit_cycles %0d", max_hit_latency);
     $display("FIGURE passthrough_cycles %0d", link_max);
+    if (link_min != LINK_EDGES || link_max != LINK_EDGES) begin
+      bench_fail($sformatf("fabric links take %0d to %0d edges, not %0d", link_min, link_max, LINK_EDGES));
+    end
   endtask
 
   // Resets in mid-traffic and during the init walk
@@ -2069,8 +2083,8 @@ module slc_tb;
     clear_state();
     $display("[tb] test %s, clock period %0.3f ns", test_name, period_ns);
     case (test_name)
-      "workload": run_stream(1, "write_interval_cycles");
-      "stride": run_stream(4, "one_bank_interval_cycles");
+      "workload": run_stream(1, "write_interval_cycles", WRITE_INTERVAL_CYCLES);
+      "stride": run_stream(4, "one_bank_interval_cycles", 0.0);
       "latency": run_latency();
       "random": run_random();
       "reset": run_reset();
