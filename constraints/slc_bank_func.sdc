@@ -35,7 +35,9 @@ set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 # Return port, to the top's port output registers
 set_output_delay {*}$outside -max 700 [get_ports {rsp_valid rsp_data* rsp_beat rsp_last rsp_rtag*}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data* rsp_beat rsp_last rsp_rtag*}]
-set_input_delay {*}$outside -max 650 [get_ports rsp_ready]
+# rsp_ready comes straight from the hub's grant register, which reached the pin within 366 ps at
+# the top's placement.
+set_input_delay {*}$outside -max 450 [get_ports rsp_ready]
 set_input_delay {*}$outside -min 0 [get_ports rsp_ready]
 
 # Reset, the raw top port

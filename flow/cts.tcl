@@ -29,15 +29,28 @@ puts "cts: [llength $macro_clocks] macro clock pins detached"
 # the enable path loses, and the subtrees of the gates skew the registers apart. A clone for each
 # group of nearby registers makes the gates the tree's sinks and drives the registers directly.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-set group_size 12
+set group_size 8
 proc split_group {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && max($width, $height) <= 10 * $dbu} {
+    return [list $sinks]
+  }
+
+  # Cut at a gap of more than 8 um first, so that no group spans a macro
+  foreach index {1 2} {
+    set sorted [lsort -integer -index $index $sinks]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set step [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+      if {$step > 8 * $dbu} {
+        return [concat [split_group [lrange $sorted 0 [expr {$i - 1}]] $size] \
+          [split_group [lrange $sorted $i end] $size]]
+      }
+    }
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] \
@@ -94,9 +107,47 @@ global_connect
 detailed_placement
 puts "cts: $clones clock gates after cloning"
 
-# Build the tree from BUFx12 buffers on the clock port's net alone, with the gates as its sinks
+# Split the clock into one root for each column of the partition
+# No wire can cross a macro on M4, so a tree that branches over the macros detours through the
+# bands, and the global route clocked some registers 200 ps late. Each column gets a root buffer at
+# its foot and a tree of its own, fed from the clock port along the south edge.
+set clock_net [[$block findBTerm clk] getNet]
+set tree_nets [list [$clock_net getName]]
+set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set columns [expr {[dict exists $settings clock columns] ? [dict get $settings clock columns] : 1}]
+if {$columns > 1} {
+  set tree_nets {}
+  set width [expr {double([$core dx]) / $columns}]
+  for {set k 0} {$k < $columns} {incr k} {
+    set root [odb::dbInst_create $block $root_master clkroot_$k]
+    set net [odb::dbNet_create $block clk_column_$k]
+    $net setSigType CLOCK
+    [$root findITerm A] connect $clock_net
+    [$root findITerm Y] connect $net
+    $root setLocation [expr {round([$core xMin] + ($k + 0.5) * $width)}] [expr {[$core yMin] + 2 * $dbu}]
+    $root setPlacementStatus PLACED
+    lappend tree_nets [$net getName]
+  }
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match clkroot_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set k [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $width)))}]
+    $iterm disconnect
+    $iterm connect [$block findNet clk_column_$k]
+  }
+  global_connect
+  detailed_placement
+  puts "cts: clock split into $columns column roots"
+}
+
+# Build the tree from BUFx12 buffers on the clock nets alone, with the gates as its sinks
 repair_clock_inverters
-clock_tree_synthesis -clk_nets [[[$block findBTerm clk] getNet] getName] -buf_list BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets $tree_nets -buf_list BUFx12f_ASAP7_75t_L \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 12 \
   -sink_clustering_max_diameter 30 -balance_levels -repair_clock_nets
 
@@ -153,7 +204,7 @@ foreach entry $macro_clocks {
   set best_distance 0
   foreach leaf $leaves {
     lassign $leaf inst output leaf_root
-    if {$leaf_root ne $root} {
+    if {$leaf_root ne $root && $leaf_root ni $tree_nets} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -184,6 +235,17 @@ foreach entry $macro_clocks {
 }
 global_connect
 detailed_placement
+
+# Balance the leaves of the tree
+# The builder's own delay model leaves the leaf buffers up to 100 ps apart in the timer (those near
+# the south edge late), and the clock gates below them add to that.
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+source flow/balance.tcl
+proc legalize_balance {} {
+  detailed_placement
+}
+balance_leaves cts -placement
 
 # Time against the built tree; the SDC then sets the port budgets from the registers' mean arrival
 set ::clock_tree_built 1

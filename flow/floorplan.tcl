@@ -130,6 +130,33 @@ foreach place $places {
   puts "floorplan: $name at $x $y $orient"
 }
 
+# Keep cells out of the band between the macro rows
+# No signal can cross a macro on M2 or M4, so the nets that join the two channel columns cross in the
+# band. Its rows are removed, which leaves it to those nets.
+if {$band > 0} {
+  set rows {}
+  foreach place $places {
+    lassign $place name x y orient
+    lassign [macro_size $name] width height
+    dict lappend rows $y [expr {$y + $height}]
+  }
+  set bottoms [lsort -real [dict keys $rows]]
+  for {set i 1} {$i < [llength $bottoms]} {incr i} {
+    set y0 [expr {round([tcl::mathfunc::max {*}[dict get $rows [lindex $bottoms [expr {$i - 1}]]]] * $dbu)}]
+    set y1 [expr {round([lindex $bottoms $i] * $dbu)}]
+    set removed 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbRow_destroy $row
+        incr removed
+      }
+    }
+    puts [format "floorplan: band from %.2f to %.2f um, %d rows removed" \
+      [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] $removed]
+  }
+}
+
 # Cut rows around the macros and add taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y

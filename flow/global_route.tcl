@@ -21,10 +21,20 @@ proc route_changes {} {
   global_route -end_incremental -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $::out_dir/grt_congestion_repair.rpt
 }
+# Legalize once, so that the placer's state exists before the balancing inserts cells
+detailed_placement
 pin_access
-global_route -congestion_report_file $out_dir/grt_congestion.rpt -congestion_iterations 5 -allow_congestion -verbose
+global_route -congestion_report_file $out_dir/grt_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners "grt: routed"
+
+# Balance the leaves again on the routed clock wires
+# The routed clock nets differ from the placement estimate that the tree was balanced on.
+source flow/balance.tcl
+proc legalize_balance {} {
+  route_changes
+}
+balance_leaves grt -global_routing
 
 # Repair slew, capacitance and fanout on the routed wires
 repair_design
@@ -32,7 +42,7 @@ route_changes
 
 # Repair setup and hold at both corners
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 5 -skip_pin_swap -max_buffer_percent 40 -verbose
+repair_timing -setup -hold -hold_margin 5 -skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -verbose
 route_changes
 
 # Report

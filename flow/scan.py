@@ -58,6 +58,13 @@ def serpentine(flops, band):
     return sorted(flops, key=key)
 
 
+def gated(inst):
+    """True when the flop's clock comes from a clock gate."""
+    net = inst.findITerm("CLK").getNet()
+    driver = net.getFirstOutput() if net is not None else None
+    return driver is not None and driver.getInst().getMaster().getName().startswith("ICG")
+
+
 def stitch(block, chains, band):
     """Cut the placed scan flops into equal chains along a serpentine path and wire them."""
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
@@ -71,6 +78,11 @@ def stitch(block, chains, band):
         size = base + (1 if chain < extra else 0)
         members = ordered[first:first + size]
         first += size
+
+        # Visit the gated flops of the chain before the free ones
+        # A gated flop is clocked a gate's delay after a free one, so a shift from a free flop into a
+        # gated one would need hold buffers. In this order every shift runs the other way.
+        members = [inst for inst in members if gated(inst)] + [inst for inst in members if not gated(inst)]
         scan_in, in_net = port_net(block, f"scan_in[{chain}]")
         if in_net is None:
             in_net = odb.dbNet.create(block, f"scan_in[{chain}]")

@@ -2,7 +2,7 @@
 
 BACKEND_LEVELS := slc_bank slc_tag
 BACKEND_CORNERS := ss ff tt
-backend_common = flow/load_corners.tcl flow/settings/$*.json flow/rc.tcl constraints/$*_func.sdc
+backend_common = flow/load_corners.tcl flow/settings/$*.json flow/rc.tcl flow/balance.tcl constraints/$*_func.sdc
 backend_targets = $(foreach level,$(BACKEND_LEVELS),$(FLOW_BUILD)/$(level)/$(1))
 
 .PRECIOUS: $(call backend_targets,5_cts.odb) $(call backend_targets,5_1_grt.odb) \

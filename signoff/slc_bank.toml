@@ -39,7 +39,7 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name = ["rsp_*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
