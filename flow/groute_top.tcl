@@ -1,14 +1,20 @@
-# Global route of the top
+# Global route of the top and repair on its parasitics
 
-source flow/load.tcl
-read_db $out_dir/4_5_place.odb
+source flow/load_corners.tcl
+source flow/clock_report.tcl
+source flow/links_top.tcl
+source flow/fence_top.tcl
+read_db $out_dir/5_cts.odb
+set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 source flow/rc.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set m6 [$tech findLayer M6]
+set route [dict get $settings route]
 
 # Find the partitions and the corridor
 set plan [dict get $settings floorplan]
@@ -27,23 +33,66 @@ set corridor_bottom [$tag_box yMax]
 set corridor_top [[lindex $banks 0] getBBox]
 set corridor_top [$corridor_top yMin]
 
-# Keep signals off M6 over the banks, where it carries only the grid's via stacks
-# M6 over the tag stays open: the corridor at its west edge can't carry the bank and snoop buses alone.
-foreach bank $banks {
-  set box [$bank getBBox]
-  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+# Keep signals off M6 over the banks when the settings ask for it
+if {[dict get $route m6_over_banks] eq "false"} {
+  foreach bank $banks {
+    set box [$bank getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "grt: M6 closed over the banks"
 }
 
-# Route from M2 up, since M1 holds the cell pins
-lassign [dict get $settings route layers] bottom top
-set_routing_layers -signal M2-$top -clock M2-$top
-set_global_routing_layer_adjustment M2-$top [dict get $settings route adjustment]
-global_route -allow_congestion -congestion_iterations 50 -verbose \
-  -congestion_report_file $out_dir/groute_congestion.rpt
+# Route signals from M2 up, since M1 holds the cell pins, and the clock from M4
+# Each layer keeps the share of its tracks that the settings give it for pin access and the
+# router's detours. M6 and M7 reach no cell pins, so they keep few.
+set top [lindex [dict get $route layers] 1]
+set_routing_layers -signal M2-$top -clock M4-$top
+dict for {layer share} [dict get $route adjustment] {
+  set_global_routing_layer_adjustment $layer $share
+}
+set iterations [dict get $route congestion_iterations]
+
+# Route
+file delete -force $out_dir/grt_congestion.rpt $out_dir/grt_congestion_repair.rpt
+pin_access
+global_route -congestion_iterations $iterations -allow_congestion -verbose \
+  -congestion_report_file $out_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corners "grt: routed"
+
+# Reroute the nets that a repair changed
+proc route_changes {} {
+  global block settings
+  fence_links $block [dict get $settings pins links pairs]
+  fence_strays $block
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_iterations $::iterations -allow_congestion \
+    -congestion_report_file $::out_dir/grt_congestion_repair.rpt
+}
+
+# Repair slew, capacitance and fanout on the routed wires
+repair_design
+route_changes
+
+# Repair setup and hold at both corners, setup on the worst path alone as after the clock tree
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 5 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -verbose
+route_changes
+
+# Report
+estimate_parasitics -global_routing
+report_corners "grt: repaired"
+report_clock_tree "grt: repaired"
+set report $out_dir/grt_timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 20 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
 
 # Name the area that a point lies in
 proc area_of {x y} {
-  upvar banks banks tag tag corridor_bottom corridor_bottom corridor_top corridor_top tag_box tag_box
+  global banks tag corridor_bottom corridor_top tag_box
   foreach inst [concat $banks $tag] {
     set box [$inst getBBox]
     if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
@@ -59,20 +108,24 @@ proc area_of {x y} {
   return "spine"
 }
 
-# Sum the overflow of the congested cells by area and layer
-set handle [open $out_dir/groute_congestion.rpt]
-set text [read $handle]
-close $handle
-set overflow {}
-set layer_of {}
-foreach {match x0 y0 x1 y1 layer} [regexp -all -inline \
-    {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $text] {
-  set key "[area_of [expr {($x0 + $x1) / 2 * $dbu}] [expr {($y0 + $y1) / 2 * $dbu}]] $layer"
-  dict incr overflow $key
+# Sum the overflow of the congested cells by area and direction, from the last incremental route
+# The router's report names the direction of each congested cell but no layer, and it is written
+# only when some congestion is left.
+set text ""
+if {[file exists $out_dir/grt_congestion_repair.rpt]} {
+  set handle [open $out_dir/grt_congestion_repair.rpt]
+  set text [read $handle]
+  close $handle
 }
-puts "groute: congested cells by area and layer"
-dict for {key count} $overflow {
-  puts [format "groute:   %-40s %6d" $key $count]
+set overflow {}
+foreach {match direction amount x0 y0 x1 y1} [regexp -all -inline \
+    {violation type: (\w+) congestion\s+srcs:[^\n]*\s+comment: capacity:\d+ usage:\d+ overflow:(\d+)\s+bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
+  set key "[area_of [expr {($x0 + $x1) / 2 * $dbu}] [expr {($y0 + $y1) / 2 * $dbu}]] [string tolower $direction]"
+  dict incr overflow $key $amount
+}
+puts "grt: overflow by area and direction, [dict size $overflow] areas"
+dict for {key amount} $overflow {
+  puts [format "grt:   %-40s %6d" $key $amount]
 }
 
 # Count the nets that use M6 over each partition and the tracks through the corridor's east end
@@ -110,17 +163,14 @@ foreach net [$block getNets] {
 }
 foreach inst [concat $banks $tag] {
   set count [expr {[dict exists $over [$inst getName]] ? [dict get $over [$inst getName]] : 0}]
-  puts [format "groute: %d nets on M6 over %s" $count [$inst getName]]
+  puts [format "grt: %d nets on M6 over %s" $count [$inst getName]]
 }
 dict for {key count} $crossing {
-  puts [format "groute: %d nets cross the west edge of %s on %s" $count [$tag getName] $key]
+  puts [format "grt: %d nets cross the west edge of %s on %s" $count [$tag getName] $key]
 }
 
-# Report timing on the routed estimate, and the partition boundaries
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -digits 1
-set boundary_stage groute
+# Report the partition boundaries on the routed estimate
+set boundary_stage grt
 source flow/boundary_top.tcl
 
-write_db $out_dir/5_groute.odb
+write_db $out_dir/5_1_grt.odb

@@ -21,6 +21,11 @@ foreach vt {R L SL} {
 foreach macro [dict get $settings macros] {
   read_lef $platform/lef/$macro.lef
 }
+if {[dict exists $settings partitions]} {
+  foreach {partition views} [dict get $settings partitions] {
+    read_lef [dict get $views lef]
+  }
+}
 
 # Read each corner's cells; the macros have one typical view, used at every corner
 define_corners {*}$corners
@@ -33,6 +38,22 @@ foreach corner $corners {
   }
   foreach macro [dict get $settings macros] {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+
+  # Read each partition's view of the corner, or its slow view where that is missing
+  # Interim views come from placed partitions at the slow corner only, so their timing at the other
+  # corners is the slow one's and is good for nothing but a trial run.
+  if {[dict exists $settings partitions]} {
+    foreach {partition views} [dict get $settings partitions] {
+      set slow [dict get $views lib]
+      set lib [regsub {_ss\.lib$} $slow _$corner.lib]
+      if {$corner ne "ss" && ($lib eq $slow || ![file exists $lib])} {
+        puts "WARNING: no $corner view of $partition at $lib, the slow view $slow stands in for it"
+        puts "WARNING: timing at $corner is valid for interim runs only"
+        set lib $slow
+      }
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

@@ -1,4 +1,4 @@
-# GDS stream of a routed partition
+# GDS stream of a routed partition or of the top
 
 import json
 import os
@@ -21,6 +21,8 @@ def main():
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(platform, "lef", f"{macro}.lef") for macro in settings["macros"]]
+    partitions = settings.get("partitions", {})
+    lefs += [os.path.abspath(views["lef"]) for views in partitions.values()]
     options.lefdef_config.lef_files = lefs
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()
@@ -32,8 +34,28 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
+
+    # Take each partition's layout from its own stream, by the partition's cell name
+    # A partition's stream holds the kit cells too, so the kit's layout is read after it and
+    # replaces those cells whole rather than adding a second copy of their shapes.
+    build = os.path.dirname(os.path.dirname(os.path.abspath(def_file)))
+    replace = db.LoadLayoutOptions()
+    replace.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    for name in partitions:
+        stream = os.path.join(build, name, "6_final.gds")
+        if not os.path.exists(stream):
+            print(f"stream: no layout of {name} at {stream}")
+            continue
+        source = db.Layout()
+        source.read(stream)
+        if source.cell(name) is None:
+            sys.exit(f"stream: {stream} holds no cell {name}")
+        if source.dbu != layout.dbu:
+            sys.exit(f"stream: {stream} has a database unit of {source.dbu} um, the top {layout.dbu} um")
+        layout.read(stream, replace)
+        print(f"stream: merged {name} from {stream}")
     for vt in ("R", "L", "SL"):
-        layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+        layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"), replace)
         print(f"stream: merged the {vt} cells")
 
     # Keep the top's tree alone

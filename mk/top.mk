@@ -60,14 +60,41 @@ $(TOP_BUILD)/boundary_place.rpt: $(TOP_BUILD)/4_5_place.odb FORCE
 	    signoff/slc_bank.toml signoff/slc_tag.toml, \
 	  $(top_env) $(OPENROAD) -log $(@D)/boundary_place.log flow/boundary_top.tcl > /dev/null)
 
-$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/4_5_place.odb FORCE
-	$(call top_stage,$< $(top_common) flow/groute_top.tcl flow/boundary_top.tcl flow/rc.tcl constraints/slc_func.sdc \
-	    signoff/slc_bank.toml signoff/slc_tag.toml, \
-	  $(top_env) $(OPENROAD) -log $(@D)/5_groute.log flow/groute_top.tcl > /dev/null)
+# Back-end stages, with each partition's view of every corner that exists
+TOP_CORNER_VIEWS := $(wildcard $(foreach corner,ff tt,$(subst _ss.lib,_$(corner).lib,$(filter %_ss.lib,$(TOP_VIEWS)))))
+top_backend = flow/load_corners.tcl $(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_CORNER_VIEWS) flow/rc.tcl constraints/slc_func.sdc
+.PRECIOUS: $(addprefix $(TOP_BUILD)/,5_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb 6_final.def)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_5_place.odb FORCE
+	$(call top_stage,$< $(top_backend) flow/cts_top.tcl flow/clock_report.tcl flow/links_top.tcl flow/fence_top.tcl, \
+	  $(top_env) $(OPENROAD) -log $(@D)/5_cts.log flow/cts_top.tcl > /dev/null)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_cts.odb FORCE
+	$(call top_stage,$< $(top_backend) flow/groute_top.tcl flow/boundary_top.tcl flow/clock_report.tcl \
+	    flow/links_top.tcl flow/fence_top.tcl signoff/slc_bank.toml signoff/slc_tag.toml, \
+	  $(top_env) $(OPENROAD) -log $(@D)/5_1_grt.log flow/groute_top.tcl > /dev/null)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb FORCE
+	$(call top_stage,$< $(top_backend) flow/route.tcl, \
+	  $(top_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route.tcl > /dev/null)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb FORCE
+	$(call top_stage,$< $(top_backend) flow/finish_top.tcl flow/finish.tcl flow/clock_report.tcl \
+	    flow/boundary_top.tcl signoff/slc_bank.toml signoff/slc_tag.toml, \
+	  $(top_env) CORNERS="ss ff" $(OPENROAD) -log $(@D)/6_final.log flow/finish_top.tcl > /dev/null)
+
+# The partitions' layouts are merged in by cell name, so each is a stamp input when it exists
+TOP_PARTITION_GDS := $(wildcard $(foreach partition,slc_bank slc_tag,$(FLOW_BUILD)/$(partition)/6_final.gds))
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb FORCE
+	$(call top_stage,$(@D)/6_final.def flow/stream.py $(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_PARTITION_GDS), \
+	  $(PYTHON_EXE) flow/stream.py $(@D)/6_final.def $(TOP_SETTINGS) $@ > $(@D)/6_stream.log 2>&1)
 
 # Stage targets of the top
-.PHONY: flow-floorplan-slc flow-pdn-slc flow-place-slc flow-groute-slc
+.PHONY: flow-floorplan-slc flow-pdn-slc flow-place-slc flow-cts-slc flow-grt-slc flow-route-slc flow-final-slc
 flow-floorplan-slc: $(TOP_BUILD)/2_floorplan.odb
 flow-pdn-slc: $(TOP_BUILD)/3_pdn.odb
 flow-place-slc: $(TOP_BUILD)/4_5_place.odb $(TOP_BUILD)/boundary_place.rpt $(TOP_BUILD)/place.png
-flow-groute-slc: $(TOP_BUILD)/5_groute.odb
+flow-cts-slc: $(TOP_BUILD)/5_cts.odb
+flow-grt-slc: $(TOP_BUILD)/5_1_grt.odb
+flow-route-slc: $(TOP_BUILD)/5_2_route.odb
+flow-final-slc: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
