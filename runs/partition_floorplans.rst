@@ -69,7 +69,38 @@ The upper branches of the tree crossed the macro rows, and one of them took a 20
     1    1.1   25.8  198.4  411.2 ^ cts_clkbal_2582439/Y (BUFx2_ASAP7_75t_L)
 
 The clock tree stage now gives each of the bank's two channel columns a root buffer at its foot
-and a tree of its own.
+and a tree of its own. With it, the spread of the leaf buffers' mean arrivals on the routed clock
+wires fell from 335.6 to 442.7 ps (fp-5) to 357.5 to 394.9 ps, and the delay cells that
+balance them at global route from 269 to 137. The bank's rsp_ready input then bound the repair,
+with 350 ps left inside for the skid and credit counters, and its budget was cut to 450 ps, which
+the top's placement meets with 84 ps to spare (it used 366).
+
+The runs that the routing started from (grt-1, commit 55f8efb, 5 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route after repair
+     - slc_bank
+     - slc_tag
+   * - Overflow (M2 / M3 / M4 / M5)
+     - 97
+     - 0
+   * - Setup WNS / TNS at SS (ps)
+     - -33.4 / -703
+     - -10.5 / -37
+   * - Hold WNS at SS / FF (ps)
+     - +0.5 / +4.3
+     - +10.8 / -2.4
+   * - Delay cells balancing the leaves, clock tree and global route
+     - 118 and 137
+     - 369 and 480
+   * - Hold buffers, clock tree and global route
+     - 2,666 and 54
+     - 3,542 and 480
+
+The bank's worst paths run from cmd_valid to the enables of the command queue's clock gates, the
+tag's from hs_entry to the tracker's need flags.
 
 Not checked here: none of these trials was routed in detail, and the figures come from the global
 router's own estimate.

@@ -153,3 +153,111 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - 48,478
      - ``-``
      - top_placement.rst
+   * - fp-1
+     - 55f8efb, trial
+     - slc_bank
+     - global route
+     - -53.5 (before repair)
+     - -373
+     - -123.0 (FF)
+     - 7,127
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_floorplans.rst
+   * - fp-2
+     - 55f8efb, trial
+     - slc_bank
+     - global route
+     - +1.8
+     - 0
+     - -15.7 (FF)
+     - 1,100
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_floorplans.rst
+   * - fp-3
+     - 55f8efb, trial
+     - slc_bank
+     - global route, crashed in balancing
+     - -327.6 (before repair)
+     - -211,592
+     - -190.4
+     - 724
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_floorplans.rst
+   * - fp-4
+     - 55f8efb, trial
+     - slc_bank
+     - global route
+     - -113.3
+     - -15,283
+     - -96.9
+     - 286
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_floorplans.rst
+   * - fp-5
+     - 55f8efb, trial
+     - slc_bank
+     - global route
+     - -64.6
+     - -1,861
+     - -62.3 (FF)
+     - 74
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_floorplans.rst
+   * - fp-6
+     - 55f8efb, trial
+     - slc_tag
+     - global route, stopped
+     - -445.4 (before repair)
+     - -226,857
+     - -140.8 (FF)
+     - 5,654
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_floorplans.rst
+   * - fp-7
+     - 55f8efb, trial
+     - slc_tag
+     - global route
+     - -3.4
+     - -13
+     - +3.4 (FF)
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_floorplans.rst
+   * - grt-1
+     - 55f8efb
+     - slc_bank
+     - global route
+     - -33.4
+     - -703
+     - +0.5 (SS)
+     - 97
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_floorplans.rst
+   * - grt-1
+     - 55f8efb
+     - slc_tag
+     - global route
+     - -10.5
+     - -37
+     - -2.4 (FF)
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_floorplans.rst
