@@ -14,11 +14,16 @@ set top_layer [lindex [dict get $settings route layers] 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
+# Keep the routed database before filling, so that a failure after the router costs no routing
+write_db $out_dir/5_2_routed.odb
+
 # Check antennas by the technology's rules
 check_antennas -report_file $out_dir/5_route_antenna.rpt
 
-# Fill every gap in the rows; the filler cells carry only the rails, so the routing stays clean
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every gap in the rows with fillers of each threshold, since each row segment takes the
+# implant of its neighbours; the filler cells carry only the rails, so the routing stays clean
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 report_design_area
