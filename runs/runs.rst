@@ -261,3 +261,27 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - partition_floorplans.rst
+   * - place-top-4
+     - e12d98c
+     - slc
+     - placement
+     - -265.4
+     - -20,954
+     - ``-``
+     - not run
+     - ``-``
+     - 49,087
+     - ``-``
+     - top_placement.rst
+   * - place-top-5
+     - e12d98c, trial
+     - slc
+     - placement failed (DPL-0036)
+     - ``-``
+     - ``-``
+     - ``-``
+     - not run
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_placement.rst

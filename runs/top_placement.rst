@@ -113,3 +113,52 @@ cross to the hub). Next in line are the return beats from the banks into the I/O
 the write-queue words through the shared return mux (876 to 1,078 ps against 700), cmd_ready into the
 hub's return select, and lk_ready into the write buffer's write data. The snoop-response port needs
 its own register stage near the pins, and the return mux a station or a shorter select.
+
+Fourth placement (place-top-4, RTL of e12d98c, 4 threads). The snoop response now lands in a port
+register, the return select and the destinations' enables load from registers, lk_ready no longer
+steers the write buffer, and tc_ready no longer depends on tc_valid (commit 5fb0aa2). The partitions
+stood in as views of their trial placements (a bank at 45%, 93.80 um wide, and u_tag 147.47 x
+90.18 um), so the outline is not the final one::
+
+    worst slack max -265.4
+    tns max -20953.6
+    place: L cells 23766 (44.2%)
+    place: R cells 24272 (45.2%)
+    place: SL cells 5719 (10.6%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-top-3
+     - place-top-4
+   * - WNS / TNS after placement
+     - -350.3 ps / -205.9 ns
+     - -265.4 ps / -21.0 ns
+   * - Partition port groups over budget
+     - 16 of 41
+     - 12 of 41
+   * - u_bank rsp_* out, worst (ps used of 700)
+     - 1,078.2
+     - 918.9
+   * - u_bank cmd_ready out, worst (ps used of 700)
+     - 964.7
+     - 747.0
+   * - u_tag lk_ready out (ps used of 770)
+     - 872.6
+     - 842.7
+
+Every path worse than +12 ps now starts at a snoop-response port: the port register sits in the
+hub, about 300 um from its pins over u_bank3 (snp_rsp_valid to the port register's valid flop,
+-265.4 ps). The boundary report still shows the banks' rsp_valid reaching the hub's grant logic
+through about 30 gates (918.9 ps used against 700), lk_ready from u_tag reaching the front end's
+lookup arbitration (842.7 against 770), and the scan ports of u_bank0 and u_bank1, whose pins are on
+the east edge, missing their 600 ps func-mode budget by up to 133 ps. These interim views give the
+partitions' outputs a clock-to-output of about -630 ps, so the top's own slack on those paths reads
+as met; the budgets in the boundary report are the figures that count.
+
+A fifth placement fenced the snoop port registers in the corridor below u_bank3, under their pins
+(place-top-5). The global placer diverged on a fence of that size (GPL-0304), and with the fence
+made after global placement instead, the detailed placer could not legalize 136 long-wire buffers
+that repair had put on the port nets over u_bank3 (DPL-0036). The fence was taken out of the flow;
+the snoop port's placement stays open.

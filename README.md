@@ -10,66 +10,89 @@ macros.
 
 ![slc placed](runs/slc_place.png)
 
-The picture is the whole slice after the top's third placement (run place-top-3): the four banks
+The picture is the whole slice after the top's fourth placement (run place-top-4): the four banks
 along the north edge, u_tag in the south-east corner, the write-buffer register files in the
-south-west, and the top's logic in the spine between them.
+south-west, and the top's logic in the spine between them. The partitions have grown since (runs,
+Partition floorplans that route), so the final outline is 419.58 x 299.70 um.
 
 ## Targets
 
-The design is **not signed off**. No level has had a whole sign-off run, and no level is routed
-yet. Figures come from the runs named in the last column; runs/runs.rst gives each run's commit,
-and the figures of the bench and the own checks are those of commit 6cd0840 (RTL unchanged since).
+The design is **not signed off**. No level has passed a whole sign-off run. Figures come from the
+runs named in the last column, and runs/runs.rst gives each run's commit. The bench figures, the
+mutants and coverage are those of commit 6a7b111, the synthesis figures those of e12d98c (RTL
+unchanged since).
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
-| Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 6cd0840 |
-| Read-hit latency, farthest bank | at most 10 cycles | 10 | met | bench at 6cd0840 |
-| Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | bench at 6cd0840 |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank -2.1 ps after the clock tree, slc_tag -162.5 ps after the clock tree, top -350.3 ps after placement (TNS -206 ns) | open | backend-2, backend-1, place-top-3 |
-| Hold at SS and FF | slack at least 0 | after the clock tree: slc_bank +10.8 / +6.2 ps, slc_tag +21.4 / +6.3 ps; top not run | open until routed | backend-2, backend-1 |
-| SLVT share | at most 35% of cells | 10.9% | met so far | check-slvt on the placed databases |
+| Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 6a7b111 |
+| Read-hit latency, farthest bank | at most 10 cycles | 10 | met | bench at 6a7b111 |
+| Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | bench at 6a7b111 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank -33.4 ps and slc_tag -10.5 ps at global route; top -265.4 ps after placement (TNS -21.0 ns) | open | grt-1, place-top-4 |
+| Hold at SS and FF | slack at least 0 | slc_bank +0.5 / +4.3 ps and slc_tag +10.8 / -2.4 ps at global route; top not run | open | grt-1 |
+| SLVT share | at most 35% of cells | 10.6% at the top | met so far | place-top-4 |
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | not run | open | |
 | Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready) | open | |
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
-| Placed cells | about 113,000 (estimate) | about 122,000 synthesized: 4 x 12,521 + 23,505 + 48,478, of which 9,434 are the top's buffers and ties | 8% over | synthesis at 6cd0840 |
-| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 39,044 without buffers | met | top synthesis at 6cd0840 |
-| Utilization, partitions | 53% banks, 54% slc_tag | 54.4% and 54.0% after placement | met | place-1 |
-| Channels between partitions | at most 12 um | 11.43 um | met | place-top-1 |
+| Placed cells | about 113,000 (estimate) | about 123,400 synthesized: 4 x 12,521 + 24,187 + 49,087, of which 8,636 are the top's buffers and ties | 9% over | synthesis at e12d98c |
+| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 40,451 without buffers | met | top synthesis at e12d98c |
+| Utilization, partitions | 53% banks, 54% slc_tag | 43% and 45% at floorplan, 45.7% and 45.3% after placement | missed on purpose, see below | grt-1 |
+| Channels between partitions | at most 12 um | 11.77 um | met | top floorplan at 55f8efb |
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
-synthesizes to 39,044 cells (48,478 with buffers), because the write queue, the port stages, the
-hub's queues and the link stages hold 11,500 flip-flops.
+synthesizes to 40,451 cells (49,087 with buffers), because the write queue, the port stages, the
+hub's queues and the link stages hold about 11,500 flip-flops.
+
+Neither partition routes at the specification's starting utilization. No signal can cross a
+fakeram_256x128 horizontally, so the nets between logic areas on either side of a macro need strips
+without macros, and at 53% and 54% the global route overflowed by 7,127 (bank) and 5,654 (tag).
+The partitions now start at 43% and 45%, with the crossing strips kept free of cells, and route
+globally with an overflow of 97 and 0 (runs/partition_floorplans.rst).
 
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
-random seeds, reset, one-bank stride, 19 review and stress cases, 9 protocol-model cases, about 11 s in all) and the
+random seeds, reset, one-bank stride, 19 review and stress cases, 9 protocol-model cases, about
+13 s of simulation), which fails on the specification's bounds and not only prints them, and the
 reference model; the two Murphi models (`make model`, 5.5 million and 1.2 million states, under two
-minutes); the write-interval, latency and pass-through targets; the mutant check (28 of 30 overall
-and 18 of 20 in control logic at 6cd0840); coverage (100% of lines, 99.8% of branches at 6cd0840); the
-four-state reset check; scan shift through every chain of the placed partitions and the placed top
-(32 chains); the SLVT share; the top's size; placement of every level; the bump feed points of the
-top grid.
+minutes); the write-interval, latency and pass-through targets; the mutant check (27 of 30 overall
+and 17 of 20 in control logic); coverage (100% of lines, 99.83% of branches, the one branch left is
+the last else of the hub's station load chain); the four-state reset check (at e12d98c); scan shift
+through every chain of the placed partitions and the placed top (32 chains, at the previous
+placements); the SLVT share; the top's size; placement of every level; global routes of both
+partitions within 97 overflow; the bump feed points of the top grid.
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- Routing of every level. The partitions' global routes overflow in their logic channels
-  (runs/partition_backend.rst), so the floorplans need wider channels. There is no GDS, no
-  abstract, no whole sign-off run and no runs/signoff.csv yet, and the 30 ps boundary skew is not
-  met inside either partition (167 ps and 86 ps after their clock trees).
-- Setup timing at slc_tag and at the top (runs/top_placement.rst). The top went from -631.8 ps
-  (TNS -2,173 ns) to -350.3 ps (TNS -206 ns) once the hub's command ports and rsp_ready were
-  registered; its worst paths are now the snoop-response inputs, which need a port register near
-  the pins, and the bank return beats through the shared return mux.
+- Detailed routing, GDS, abstracts and whole sign-off runs of the partitions, which were in
+  progress when these figures were taken, and everything after placement at the top: its clock
+  tree, routing, GDS, whole sign-off run and runs/signoff.csv. The top's back-end stages exist and
+  ran only as trials on interim views.
+- Setup at the top (runs/top_placement.rst). Every path worse than +12 ps starts at a
+  snoop-response port, whose register sits about 300 um from its pins over u_bank3; a fence under
+  the pins failed to legalize (place-top-5). The boundary report shows 12 of 41 partition port
+  groups over budget, the worst the banks' rsp_valid into the hub's grant logic (918.9 ps used
+  against 700).
 - Flat timing, boundary skew, the bus plan and static IR drop, which need routed levels.
 - Scan chains of 941 flops in slc_tag and about 1,149 at the top, against the plan's "about 800":
   30,500 scan flops cannot share 32 chains that way.
-- The RTL is not frozen: the timing work above still calls for RTL changes.
-- Six mutants survive the draw at 6cd0840, which passes its bars at 28 of 30 and 18 of 20: two
-  that the mutant record shows cannot reach a port, one in the hub's snoop-conflict check that
-  only delays a snoop by one edge, the write queue's two-free-lines flag, a clock gate's scan pin
-  that shows only in shift mode, and one more in the hub's snoop-conflict check. Each still needs
-  a better test.
+- Partition utilization below the specification's starting point, as explained above.
+- The RTL is not frozen: the top's boundary paths above still call for RTL changes.
+- Six mutants survive, and the draw passes its bars at 27 of 30 and 17 of 20. For each, the bench
+  has no legal stimulus that shows it at a port within a bound that the specification states:
+
+  - rtl/slc_hub.sv:1327, a parked bank's early grant lost: an I/O read hit on bank 1 takes 11 edges
+    while a CPU read response is held at a stalled cpu_rsp port, and the specification bounds the
+    read hit only without other traffic.
+  - rtl/slc_hub_queue.sv:50, a bank queue's room seen short after a pop: tc_ready rises one cycle
+    later, with order and content unchanged.
+  - rtl/slc_front.sv:267, the I/O head's slot check: at most 31 requests can hold a write-buffer
+    slot outside the two port heads, so the condition is never reached.
+  - rtl/slc_bank.sv:137, land_group loaded every cycle: it is read only in the cycle after an
+    access, and then holds the same value.
+  - rtl/slc_hub.sv:1139, the snoop-conflict check ignoring a CPU read completion of entry 3: the
+    snoop goes out one edge later, still after the read response, and no rule bounds snoop timing.
+  - rtl/slc_clock_gate.sv:10, a clock gate's scan enable: visible only while scan_en is high, and
+    the RTL has no scan function.
 
 ## Tools
 
@@ -87,6 +110,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`,
 | `make model` | The two Murphi models (outside CI) |
 | `make flow-place-slc_bank` | slc_bank from RTL to placement; likewise `slc_tag`, and `slc` for the top |
 | `make flow-grt-slc_bank` | The partition's clock tree and global route; `flow-route-`, `flow-final-` and `flow-abstract-` follow |
+| `make flow-cts-slc` | The top's clock tree; `flow-grt-slc`, `flow-route-slc` and `flow-final-slc` follow, once the partitions' abstracts exist |
 | `make check-scan-slc_bank`, `check-reset`, `check-slvt` | The project's own checks; `flat-timing`, `boundary-skew` and `bus-plan` wait for routed levels |
 | `make signoff` | Every level from RTL to GDS, then the sign-off command and the own checks (hours, outside CI) |
 
