@@ -156,7 +156,9 @@ finding is closed when the test or run in its last column passes.
      - serious
      - Top-level signals may use M6 over u_tag between the supply via stacks. The snoop data and
        part of the u_bank3 buses are assigned there.
-     - Global route of the top with the partition abstracts (not yet run).
+     - Global route of the top with the partition abstracts (not yet run). A trial on interim views
+       of the earlier, smaller outline left 32 overflow in the corridor above u_tag and 19 over it
+       after 15 congestion iterations, with M6 and M7 keeping all their tracks.
    * - R17
      - If a line became memory-bound when the hub takes its TC_EVICT, a sub-dword write waiting at
        a bank queue head for a free line, behind a snooped eviction that already holds its place in
