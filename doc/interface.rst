@@ -613,10 +613,10 @@ stitched netlist settles it.
      - Flops per chain
    * - [9:0]
      - Top level
-     - about 1,149
+     - about 1,276
    * - [10+4b +: 4]
      - Bank b, for b = 0 to 3
      - 836
    * - [31:26]
      - Tag partition
-     - 940 or 941
+     - 964

@@ -661,8 +661,8 @@ the flops are swapped, and the macros are not in chains. In the RTL all scan_out
 
 Each level balances its own chains, and the lengths are listed in the interface document (Leda-SLC
 interface, section Scan). The earlier target of about 800 flops a chain cannot hold. The slice has
-about 30,500 scan flops (13,376 in the banks, 5,645 in u_tag and about 11,490 at the top), which is
-about 950 a chain on average, and the top's chains are the longest at about 1,149.
+about 31,900 scan flops (13,372 in the banks, 5,784 in u_tag and about 12,760 at the top), which is
+about 1,000 a chain on average, and the top's chains are the longest at about 1,276.
 
 Clock gates are ICGx1 cells behind the slc_clock_gate wrapper, one per register group with a common
 enable (pseudo-LRU rows, tracker fields, write-queue lines, port data registers and the wide data

@@ -57,8 +57,8 @@ reference model; the two Murphi models (`make model`, 5.5 million and 1.2 millio
 minutes); the write-interval, latency and pass-through targets; the mutant check (27 of 30 overall
 and 17 of 20 in control logic); coverage (100% of lines, 99.83% of branches, the one branch left is
 the last else of the hub's station load chain); the four-state reset check (at e12d98c); scan shift
-through every chain of the placed partitions and the placed top (32 chains, at the previous
-placements); the SLVT share; the top's size; placement of every level; global routes of both
+through every chain of both partitions at their global routes (grt-1, 4 x 836 and 6 x 964 flops),
+and of the top at its previous placement; the SLVT share; the top's size; placement of every level; global routes of both
 partitions within 97 overflow; the bump feed points of the top grid.
 
 Open, each listed in signoff/pending with its figure or reason:
@@ -73,8 +73,8 @@ Open, each listed in signoff/pending with its figure or reason:
   groups over budget, the worst the banks' rsp_valid into the hub's grant logic (918.9 ps used
   against 700).
 - Flat timing, boundary skew, the bus plan and static IR drop, which need routed levels.
-- Scan chains of 941 flops in slc_tag and about 1,149 at the top, against the plan's "about 800":
-  30,500 scan flops cannot share 32 chains that way.
+- Scan chains of 964 flops in slc_tag and about 1,276 at the top, against the plan's "about 800":
+  31,918 scan flops cannot share 32 chains that way.
 - Partition utilization below the specification's starting point, as explained above.
 - The RTL is not frozen: the top's boundary paths above still call for RTL changes.
 - Six mutants survive, and the draw passes its bars at 27 of 30 and 17 of 20. For each, the bench
