@@ -40,13 +40,14 @@ unchanged since).
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
 synthesizes to 40,451 cells (49,087 with buffers), because the write queue, the port stages, the
-hub's queues and the link stages hold about 11,500 flip-flops.
+hub's queues and the link stages hold about 12,800 flip-flops.
 
 Neither partition routes at the specification's starting utilization. No signal can cross a
 fakeram_256x128 horizontally, so the nets between logic areas on either side of a macro need strips
-without macros, and at 53% and 54% the global route overflowed by 7,127 (bank) and 5,654 (tag).
-The partitions now start at 43% and 45%, with the crossing strips kept free of cells, and route
-globally with an overflow of 97 and 0 (runs/partition_floorplans.rst).
+without macros. At 53% and 54% the global route overflowed by 7,127 (bank, fp-1) and about 7,000
+(tag, backend-1), and the tag still overflowed by 5,654 at 45% until the strips above and below its
+macros were freed. The partitions now start at 43% and 45%, with the crossing strips kept free of
+cells, and route globally with an overflow of 97 and 0 (runs/partition_floorplans.rst).
 
 ## What is closed and what is open
 
