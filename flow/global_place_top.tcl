@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/links_top.tcl
+source flow/ports_top.tcl
 read_db $out_dir/4_1_scan.odb
 read_sdc constraints/${level}_func.sdc
 source flow/rc.tcl
@@ -12,6 +13,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Fence the swapped link flops again
 fence_links [ord::get_db_block] [dict get $settings pins links pairs]
+
+# Hold the snoop response registers below their pins
+foreach group [dict get $settings place port_registers] {
+  place_port_registers [ord::get_db_block] [dict get $group ports] [dict get $group under]
+}
 
 # Place driven by timing; the chains are stitched afterwards along this placement
 global_placement -timing_driven -density [dict get $settings place density]

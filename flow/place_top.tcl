@@ -2,12 +2,18 @@
 
 source flow/load.tcl
 source flow/links_top.tcl
+source flow/ports_top.tcl
 read_db $out_dir/4_3_chains.odb
 read_sdc constraints/${level}_func.sdc
 source flow/rc.tcl
 global_connect
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
+
+# Let repair size the port registers that global placement held
+foreach group [dict get $settings place port_registers] {
+  release_port_registers $block [dict get $group ports]
+}
 
 # Repair ties, ports and electrical limits
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L

@@ -44,7 +44,7 @@ $(TOP_BUILD)/4_1_scan.odb: $(TOP_BUILD)/3_pdn.odb FORCE
 	  openroad -python -exit flow/scan.py swap $< $@ $(TOP_SETTINGS) > $(@D)/4_1_scan.log 2>&1)
 
 $(TOP_BUILD)/4_2_global.odb: $(TOP_BUILD)/4_1_scan.odb FORCE
-	$(call top_stage,$< $(top_common) flow/global_place_top.tcl flow/links_top.tcl flow/rc.tcl constraints/slc_func.sdc, \
+	$(call top_stage,$< $(top_common) flow/global_place_top.tcl flow/links_top.tcl flow/ports_top.tcl flow/rc.tcl constraints/slc_func.sdc, \
 	  $(top_env) $(OPENROAD) -log $(@D)/4_2_global.log flow/global_place_top.tcl > /dev/null)
 
 $(TOP_BUILD)/4_3_chains.odb: $(TOP_BUILD)/4_2_global.odb FORCE
@@ -52,7 +52,7 @@ $(TOP_BUILD)/4_3_chains.odb: $(TOP_BUILD)/4_2_global.odb FORCE
 	  openroad -python -exit flow/scan.py stitch $< $@ $(TOP_SETTINGS) > $(@D)/4_3_chains.log 2>&1)
 
 $(TOP_BUILD)/4_5_place.odb: $(TOP_BUILD)/4_3_chains.odb FORCE
-	$(call top_stage,$< $(top_common) flow/place_top.tcl flow/links_top.tcl flow/rc.tcl constraints/slc_func.sdc, \
+	$(call top_stage,$< $(top_common) flow/place_top.tcl flow/links_top.tcl flow/ports_top.tcl flow/rc.tcl constraints/slc_func.sdc, \
 	  $(top_env) $(OPENROAD) -log $(@D)/4_5_place.log flow/place_top.tcl > /dev/null)
 
 $(TOP_BUILD)/boundary_place.rpt: $(TOP_BUILD)/4_5_place.odb FORCE

@@ -34,10 +34,15 @@ module slc_front_rsp import slc_pkg::*; #(
 
   logic                   occupied;
   logic [1:0]             count_q;
-  logic                   write_q;
-  logic [1:0]             read_q;
-  logic [1:0][INFO_W-1:0] info;
-  logic [1:0][BEAT_W-1:0] data;
+  logic                   into_head;
+  logic                   head_write;
+  logic                   tail_write;
+  logic                   head_clk;
+  logic                   tail_clk;
+  logic [INFO_W-1:0]      head_info_q;
+  logic [BEAT_W-1:0]      head_data_q;
+  logic [INFO_W-1:0]      tail_info_q;
+  logic [BEAT_W-1:0]      tail_data_q;
   logic                   lock_q;
   logic [SEL_W-1:0]       lock_source_q;
   logic [SEL_W-1:0]       pointer_q;
@@ -110,7 +115,7 @@ module slc_front_rsp import slc_pkg::*; #(
 
   assign info_mux = {src_last[select], (int'(select) >= DATA_SOURCES) ? RSP_ACK : RSP_DATA, src_track[select], src_id[select], src_index[select]};
 
-  // Two places, written alternately and read with a one-hot pointer
+  // Two places: the head drives the port pins straight from its flops, the tail backs it up
   assign pop = occupied && rsp_ready;
 
   assign count_next = count_q + 2'(load) - 2'(pop);
@@ -126,8 +131,6 @@ module slc_front_rsp import slc_pkg::*; #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
-      write_q <= 1'b0;
-      read_q <= 2'b01;
       lock_q <= 1'b0;
       lock_source_q <= '0;
       pointer_q <= '0;
@@ -136,12 +139,8 @@ module slc_front_rsp import slc_pkg::*; #(
       yield_q <= load && select == '0 && src_last[0] && offered != '0;
       count_q <= count_next;
       if (load) begin
-        write_q <= !write_q;
         lock_q <= !src_last[select];
         lock_source_q <= select;
-      end
-      if (pop) begin
-        read_q <= {read_q[0], read_q[1]};
       end
       if (load && src_last[select]) begin
         pointer_q <= (select == SEL_W'(SOURCES - 1)) ? '0 : select + 1'b1;
@@ -149,35 +148,49 @@ module slc_front_rsp import slc_pkg::*; #(
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic              entry_clk;
-    logic [INFO_W-1:0] info_q;
-    logic [BEAT_W-1:0] data_q;
+  // Write the head when it is or becomes free, and move the tail up when the head leaves a full pair
+  // The port ready reaches only the gate enables, and the head's input select comes from the count.
+  assign into_head = count_q == 2'd0 || (count_q == 2'd1 && pop);
+  assign head_write = (write && into_head) || (pop && count_q == 2'd2);
+  assign tail_write = write && !into_head;
 
-    slc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write && write_q == 1'(e)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+  slc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_write),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
 
-    always_ff @(posedge entry_clk) begin
-      info_q <= info_mux;
-      data_q <= data_mux;
+  always_ff @(posedge head_clk) begin
+    if (count_q == 2'd2) begin
+      head_info_q <= tail_info_q;
+      head_data_q <= tail_data_q;
+    end else begin
+      head_info_q <= info_mux;
+      head_data_q <= data_mux;
     end
+  end
 
-    assign info[e] = info_q;
-    assign data[e] = data_q;
+  slc_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_write),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_info_q <= info_mux;
+    tail_data_q <= data_mux;
   end
 
   assign occupied = count_q != '0;
   assign rsp_valid = occupied;
-  assign {head_last, head_op, track, rsp_id, index} = ({INFO_W{read_q[0]}} & info[0]) | ({INFO_W{read_q[1]}} & info[1]);
+  assign {head_last, head_op, track, rsp_id, index} = head_info_q;
 
-  // Hold op and last low while no beat is offered, since the entries have no reset
+  // Hold op and last low while no beat is offered, since the places have no reset
   assign rsp_last = occupied && head_last;
   assign rsp_op = occupied && head_op;
-  assign rsp_data = ({BEAT_W{read_q[0]}} & data[0]) | ({BEAT_W{read_q[1]}} & data[1]);
+  assign rsp_data = head_data_q;
 
   // Report a tracked read response that has left
   assign done_valid = pop && head_last && track;

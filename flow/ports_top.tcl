@@ -1,0 +1,155 @@
+# Port registers under their pins
+
+# Tell whether a register drives a partition pin, since such a register belongs beside that pin
+proc drives_partition {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Find the registers that load from or drive the given ports
+# The trace passes buffers, inverters and up to three gates after an input, so it finds the port
+# register behind a hold mux and the clock gate whose enable comes from the port valid.
+proc port_registers {block patterns} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set nets [list [$bterm getNet]]
+      for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] in {SI SE}} {
+              continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+              continue
+            }
+            if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+              if {![drives_partition $inst]} {
+                dict set found [$inst getName] $inst
+              }
+              continue
+            }
+            foreach output [$inst getITerms] {
+              if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+        set nets $next
+      }
+    } else {
+      set net [$bterm getNet]
+      for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+          break
+        }
+        if {[[$driver getMaster] findMTerm CLK] ne "NULL"} {
+          dict set found [$driver getName] $driver
+          break
+        }
+        set net NULL
+        foreach iterm [$driver getITerms] {
+          if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Place the port registers in rows just below the partitions that the pins stand over
+# The registers keep the pins' order from west to east, in as few rows as the partition's width
+# allows, and stay fixed through global placement, so that the port paths are short wires and the
+# long leg to their loads gets a whole cycle.
+proc place_port_registers {block patterns under} {
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [port_registers $block $patterns]
+  set boxes [lmap name $under {[$block findInst $name] getBBox}]
+  set box [odb::Rect]
+  $box init [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] \
+    [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]
+
+  # Order the registers by the mean x of the pins on their nets
+  set keyed {}
+  foreach inst $registers {
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        lappend xs [[$bterm getBBox] xMin]
+      }
+    }
+    set x [expr {[llength $xs] > 0 ? ([tcl::mathop::+ {*}$xs] / [llength $xs]) : (([$box xMin] + [$box xMax]) / 2)}]
+    lappend keyed [list $x $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+
+  # Fill rows from the partition's lower edge downwards, on a pitch of the widest register
+  set pitch 0
+  foreach pair $keyed {
+    set pitch [expr {max($pitch, [[[lindex $pair 1] getMaster] getWidth])}]
+  }
+  set span [expr {([$box xMax] - [$box xMin]) - 2 * $dbu}]
+  set per_row [expr {max(1, $span / $pitch)}]
+  set rows [expr {int(ceil(double([llength $keyed]) / $per_row))}]
+  set per_row [expr {int(ceil(double([llength $keyed]) / $rows))}]
+  set first [lindex $keyed 0 0]
+  set start [expr {min(max($first - $pitch, [$box xMin] + $dbu), [$box xMax] - $dbu - $per_row * $pitch)}]
+  set row0 [lindex [$block getRows] 0]
+  set site_width [[$row0 getSite] getWidth]
+  set row_height [[$row0 getSite] getHeight]
+  set origin [lindex [$row0 getOrigin] 1]
+  set top [expr {$origin + (([$box yMin] - $origin) / $row_height - 2) * $row_height}]
+  set index 0
+  foreach pair $keyed {
+    set inst [lindex $pair 1]
+    set x [expr {(($start + ($index / $rows) * $pitch) / $site_width) * $site_width}]
+    set y [expr {$top - ($index % $rows) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts "ports: [llength $keyed] registers of $patterns placed in $rows rows below $under"
+  return [lmap pair $keyed {lindex $pair 1}]
+}
+
+# Release the port registers to the legalizer
+proc release_port_registers {block patterns} {
+  set registers [port_registers $block $patterns]
+  foreach inst $registers {
+    $inst setPlacementStatus PLACED
+  }
+  puts "ports: [llength $registers] registers of $patterns released"
+}
