@@ -147,6 +147,11 @@ module slc_front import slc_pkg::*; (
   logic                   write_conflict;
   logic                   write_cpu;
   logic                   conflict;
+  logic                   conflict_free;
+  logic                   io_go_free;
+  logic                   cpu_go_free;
+  logic                   io_go_held;
+  logic                   cpu_go_held;
   logic                   lookup_free;
   logic                   lookup_load;
   logic                   lookup_from_cpu;
@@ -259,23 +264,27 @@ module slc_front import slc_pkg::*; (
   assign write_conflict = io_write_ok && cpu_write_ok;
   assign write_cpu = cpu_write_ok && (!io_write_ok || priority_q);
 
-  // Check what each head needs
-  assign lookup_free = !lk_valid_q || lk_ready;
+  // Check what each head needs, apart from a free lookup register
   assign io_can = io_head_valid
                && (!io_ack_op || !io_ack_valid_q)
-               && (!io_wants_lookup || lookup_free)
                && (!io_needs_slot || slot_valid)
                && (!io_write || !write_cpu);
   assign cpu_can = cpu_head_valid
                 && (!cpu_ack_op || !cpu_ack_valid_q)
-                && (!cpu_wants_lookup || lookup_free)
                 && (!cpu_needs_slot || slot_valid)
                 && (!cpu_write || write_cpu);
 
   // Alternate between the ports when both need the buffer or the lookup register
-  assign conflict = io_can && cpu_can && io_wants_lookup && cpu_wants_lookup;
-  assign io_go = io_can && (!conflict || !priority_q);
-  assign cpu_go = cpu_can && (!conflict || priority_q);
+  // Both outcomes are worked out before lk_ready, which comes late over a long wire, chooses one.
+  assign lookup_free = !lk_valid_q || lk_ready;
+  assign conflict_free = io_can && cpu_can && io_wants_lookup && cpu_wants_lookup;
+  assign io_go_free = io_can && (!conflict_free || !priority_q);
+  assign cpu_go_free = cpu_can && (!conflict_free || priority_q);
+  assign io_go_held = io_can && !io_wants_lookup;
+  assign cpu_go_held = cpu_can && !cpu_wants_lookup;
+  assign conflict = lookup_free && conflict_free;
+  assign io_go = lookup_free ? io_go_free : io_go_held;
+  assign cpu_go = lookup_free ? cpu_go_free : cpu_go_held;
   assign io_head_ready = io_go;
   assign cpu_head_ready = cpu_go;
 
@@ -386,8 +395,9 @@ module slc_front import slc_pkg::*; (
   end
 
   // Load the lookup register
+  // A head asks for a lookup only while the register is free, so the load is worked out as if it were.
   assign lookup_from_cpu = cpu_go && cpu_wants_lookup;
-  assign lookup_load = (io_go && io_wants_lookup) || lookup_from_cpu;
+  assign lookup_load = lookup_free && ((io_go_free && io_wants_lookup) || (cpu_go_free && cpu_wants_lookup));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

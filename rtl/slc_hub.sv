@@ -191,6 +191,14 @@ module slc_hub import slc_pkg::*; (
     logic [RTAG_W-1:0]      rtag;
   } station_t;
 
+  // Destination of a bank's owed read, decoded
+  typedef struct packed {
+    logic            io;
+    logic            cpu;
+    logic            wq;
+    logic [WQ_W-1:0] line;
+  } owed_slot_t;
+
   localparam int COMMAND_W = $bits(command_t);
   localparam int OWED_W = 2 + WQ_W;
   localparam int OWED_DEPTH = 8;
@@ -208,6 +216,28 @@ module slc_hub import slc_pkg::*; (
       end
     end
     return result;
+  endfunction
+
+  // Pick the first requester in round-robin order, given which banks come ahead of each
+  function automatic logic [3:0] first_pick(input logic [3:0] requests, input logic [3:0][3:0] ahead);
+    logic [3:0] result;
+    for (int b = 0; b < 4; b++) begin
+      result[b] = requests[b] && (requests & ahead[b]) == 4'b0000;
+    end
+    return result;
+  endfunction
+
+  function automatic logic port_room(input logic [1:0] route, input logic [1:0] rooms, input logic wq_room);
+    return route == ROUTE_IO ? rooms[0] : (route == ROUTE_CPU ? rooms[1] : wq_room);
+  endfunction
+
+  function automatic owed_slot_t owed_slot(input logic [OWED_W-1:0] entry);
+    owed_slot_t slot;
+    slot.io = entry[WQ_W +: 2] == ROUTE_IO;
+    slot.cpu = entry[WQ_W +: 2] == ROUTE_CPU;
+    slot.wq = entry[WQ_W +: 2] == ROUTE_WQ;
+    slot.line = entry[WQ_W-1:0];
+    return slot;
   endfunction
 
   function automatic logic [RTAG_W-1:0] port_rtag(input logic dest, input logic [2:0] index, input logic [ID_W-1:0] id);
@@ -405,6 +435,8 @@ module slc_hub import slc_pkg::*; (
   logic                   data_spare_clk;
   logic                   data_load;
   logic                   data_accept;
+  logic [3:0]             data_head_write;
+  logic [1:0]             data_count_held;
   logic [1:0]             data_load_bank;
   logic                   data_head_sure;
   logic [3:0]             data_ok;
@@ -425,26 +457,34 @@ module slc_hub import slc_pkg::*; (
   logic [1:0]             busy_route_q;
   logic [2:0]             grant_pointer_q;
   logic [3:0][3:0]        pending_q;
+  logic [3:0]             owed_ready;
   logic [3:0]             owed_push;
   logic [3:0][2:0]        owed_write_q;
   logic [3:0][2:0]        owed_read_q;
   logic [3:0][OWED_W-1:0] owed_first;
   logic [3:0][OWED_W-1:0] owed_second;
-  logic [3:0][OWED_W-1:0] owed_next;
+  owed_slot_t [3:0]       first_slot;
+  owed_slot_t [3:0]       second_slot;
   logic [3:0]             take;
   logic                   beat_taken;
   logic [3:0]             done;
-  logic [3:0]             waiting;
   logic [3:0][1:0]        route;
-  logic [3:0][1:0]        next_route;
+  logic [3:0][3:0]        ahead;
+  logic [3:0]             busy_mask;
+  logic [3:0]             open_mask;
+  owed_slot_t             busy_slot;
+  owed_slot_t             open_slot;
+  logic [3:0]             park_request;
+  logic [3:0]             park_pick;
   logic                   busy_next;
   logic [3:0]             grant_next;
-  logic [3:0]             owing;
+  logic [1:0]             grant_bank;
+  logic [1:0]             grant_route;
   logic                   wq_room_q;
   logic [3:0]             return_select_q;
   logic [3:0][3:0]        grant_option;
-  logic [1:0]             expect_route;
-  logic [WQ_W-1:0]        expect_line;
+  owed_slot_t [3:0]       slot_option;
+  owed_slot_t             expect_slot;
   logic                   expect_io_q;
   logic                   expect_cpu_q;
   logic                   expect_wq_q;
@@ -974,23 +1014,30 @@ module slc_hub import slc_pkg::*; (
   // Hold each bank command in a two-place station whose first place drives the bank pins
   for (genvar b = 0; b < 4; b++) begin : g_station
     logic [1:0] count;
-    logic [1:0] count_next;
+    logic [1:0] count_held;
+    logic [1:0] count_sent;
     logic       out_clk;
     logic       spare_clk;
 
     assign accept[b] = out_valid_q[b] && cmd_ready[b];
     assign count = 2'(out_valid_q[b]) + 2'(spare_valid_q[b]);
-    assign count_next = count + 2'(load[b]) - 2'(accept[b]);
+    assign count_held = count + 2'(load[b]);
+    assign count_sent = count_held - 2'(out_valid_q[b]);
 
+    // Count both ways and let cmd_ready, which arrives late, choose
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid_q[b] <= 1'b0;
         spare_valid_q[b] <= 1'b0;
         room_q[b] <= 1'b0;
+      end else if (cmd_ready[b]) begin
+        out_valid_q[b] <= count_sent != 2'd0;
+        spare_valid_q[b] <= count_sent == 2'd2;
+        room_q[b] <= count_sent != 2'd2;
       end else begin
-        out_valid_q[b] <= count_next != 2'd0;
-        spare_valid_q[b] <= count_next == 2'd2;
-        room_q[b] <= count_next != 2'd2;
+        out_valid_q[b] <= count_held != 2'd0;
+        spare_valid_q[b] <= count_held == 2'd2;
+        room_q[b] <= count_held != 2'd2;
       end
     end
 
@@ -1032,13 +1079,19 @@ module slc_hub import slc_pkg::*; (
   // Share one write-data register among the banks, with a second place behind it
   // A write beat of another bank may follow only when the head beat is the last beat of a write at its
   // bank pins, because the bank takes a write's second beat in any case.
-  assign data_accept = accept[data_owner_q] && out_q[data_owner_q].write;
+  for (genvar b = 0; b < 4; b++) begin : g_data_head
+    assign data_head_write[b] = data_owner_q == 2'(b) && out_valid_q[b] && out_q[b].write;
+  end
+
+  assign data_accept = (cmd_ready & data_head_write) != 4'b0000;
   assign data_head_sure = out_valid_q[data_owner_q] && out_q[data_owner_q].write && out_q[data_owner_q].last;
 
   for (genvar b = 0; b < 4; b++) begin : g_data_ok
     assign data_ok[b] = data_count_q == 2'd0
                      || (data_count_q == 2'd1 && (data_owner_q == 2'(b) || data_head_sure));
   end
+
+  assign data_count_held = data_count_q + 2'(data_load);
 
   always_comb begin
     data_load_bank = '0;
@@ -1055,7 +1108,7 @@ module slc_hub import slc_pkg::*; (
       data_owner_q <= '0;
       data_spare_owner_q <= '0;
     end else begin
-      data_count_q <= data_count_q + 2'(data_load) - 2'(data_accept);
+      data_count_q <= data_accept ? data_count_held - 2'd1 : data_count_held;
       if (data_count_q == 2'd2 && data_accept) begin
         data_owner_q <= data_spare_owner_q;
       end else if (data_load && (data_count_q == 2'd0 || data_accept)) begin
@@ -1264,7 +1317,6 @@ module slc_hub import slc_pkg::*; (
   for (genvar b = 0; b < 4; b++) begin : g_return
     assign take[b] = rsp_valid[b] && grant_q[b];
     assign done[b] = take[b] && rsp_last[b];
-    assign waiting[b] = rsp_valid[b] && !grant_q[b];
     assign rsp_ready[b] = grant_q[b];
   end
 
@@ -1276,7 +1328,8 @@ module slc_hub import slc_pkg::*; (
   for (genvar b = 0; b < 4; b++) begin : g_owed
     logic [OWED_W-1:0] entry_q [OWED_DEPTH];
 
-    assign owed_push[b] = accept[b] && !out_q[b].write;
+    assign owed_ready[b] = out_valid_q[b] && !out_q[b].write;
+    assign owed_push[b] = owed_ready[b] && cmd_ready[b];
 
     always_ff @(posedge clk) begin
       if (owed_push[b]) begin
@@ -1287,12 +1340,12 @@ module slc_hub import slc_pkg::*; (
     // A beat that is offered or taken belongs to the first read; a parked bank may just have ended it
     assign owed_first[b] = entry_q[owed_read_q[b]];
     assign owed_second[b] = entry_q[owed_read_q[b] + 3'd1];
-    assign owed_next[b] = done[b] ? owed_second[b] : owed_first[b];
     assign route[b] = owed_first[b][WQ_W +: 2];
-    assign next_route[b] = owed_next[b][WQ_W +: 2];
-    assign owing[b] = pending_q[b] != 4'(done[b]);
+    assign first_slot[b] = owed_slot(owed_first[b]);
+    assign second_slot[b] = owed_slot(owed_second[b]);
   end
 
+  // Count the reads owed, choosing among precomputed counts by cmd_ready and the last beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= '0;
@@ -1300,7 +1353,11 @@ module slc_hub import slc_pkg::*; (
       owed_read_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        pending_q[b] <= pending_q[b] + 4'(owed_push[b]) - 4'(done[b]);
+        case ({owed_push[b], done[b]})
+          2'b10: pending_q[b] <= pending_q[b] + 4'd1;
+          2'b01: pending_q[b] <= pending_q[b] - 4'd1;
+          default: pending_q[b] <= pending_q[b];
+        endcase
         if (owed_push[b]) begin
           owed_write_q[b] <= owed_write_q[b] + 3'd1;
         end
@@ -1312,66 +1369,107 @@ module slc_hub import slc_pkg::*; (
   end
 
   // Grant one bank a cycle: finish a response, else a waiting beat, else park on a bank owing one
-  // The grant is worked out for each pair of port room values and chosen by them at the end,
-  // because the port ready inputs arrive late.
-  assign busy_next = busy_q ? !done[busy_bank_q] : (take & ~rsp_last) != 4'b0000;
+  // Only rsp_valid, rsp_last and the port rooms arrive late. Everything else is worked out from
+  // registers, a grant is formed for each pair of room values, and the rooms choose among them last.
+  // At most one bank holds a grant, so the granted bank's fields are picked with AND-OR selects.
+  always_comb begin
+    logic [1:0] start;
+    start = grant_pointer_q[2] ? 2'd0 : grant_pointer_q[1:0];
+    for (int b = 0; b < 4; b++) begin
+      for (int j = 0; j < 4; j++) begin
+        ahead[b][j] = 2'(j) - start < 2'(b) - start;
+      end
+    end
+  end
+
+  assign busy_mask = busy_q ? grant_q & (4'b0001 << busy_bank_q) : 4'b0000;
+  assign open_mask = busy_q ? 4'b0000 : grant_q;
+  assign busy_next = (busy_q && (rsp_valid & rsp_last & busy_mask) == 4'b0000)
+                  || (rsp_valid & ~rsp_last & open_mask) != 4'b0000;
 
   always_comb begin
-    logic [3:0] route_room;
-    logic [3:0] next_room;
-    logic [3:0] grant_pick;
-    logic [3:0] park_pick;
+    busy_slot = first_slot[busy_bank_q];
+    open_slot = '0;
+    for (int b = 0; b < 4; b++) begin
+      open_slot = open_slot | ({$bits(owed_slot_t){grant_q[b]}} & first_slot[b]);
+    end
+  end
+
+  // Park on a bank that will still owe a beat, whether or not its valid and last bits come
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (!rsp_valid[b]) begin
+        park_request[b] = pending_q[b] != 4'd0;
+      end else if (rsp_last[b]) begin
+        park_request[b] = grant_q[b] && pending_q[b] != 4'd1;
+      end else begin
+        park_request[b] = grant_q[b] && pending_q[b] != 4'd0;
+      end
+    end
+  end
+
+  assign park_pick = first_pick(park_request, ahead);
+
+  always_comb begin
+    logic [3:0]   first_room;
+    logic [3:0]   second_room;
+    logic         busy_room;
+    logic [3:0]   hold_grant;
+    logic [3:0]   grant_pick;
+    logic [3:0]   park_grant;
+    owed_slot_t   hold_slot;
+    owed_slot_t   pick_slot;
     for (int option = 0; option < 4; option++) begin
       for (int b = 0; b < 4; b++) begin
-        route_room[b] = route[b] == ROUTE_IO ? option[0] : (route[b] == ROUTE_CPU ? option[1] : wq_room_q);
-        next_room[b] = next_route[b] == ROUTE_IO ? option[0] : (next_route[b] == ROUTE_CPU ? option[1] : wq_room_q);
+        first_room[b] = port_room(owed_first[b][WQ_W +: 2], option[1:0], wq_room_q);
+        second_room[b] = port_room(owed_second[b][WQ_W +: 2], option[1:0], wq_room_q);
       end
-      grant_pick = round_robin({4'd0, waiting & route_room}, grant_pointer_q);
-      park_pick = round_robin({4'd0, ~waiting & owing}, grant_pointer_q);
-      grant_option[option] = '0;
-      if (busy_q && busy_next) begin
-        grant_option[option][busy_bank_q] = busy_route_q == ROUTE_IO ? option[0]
-                                            : (busy_route_q == ROUTE_CPU ? option[1] : wq_room_q);
-      end else if (busy_next) begin
-        grant_option[option] = take & route_room;
-      end else if (grant_pick[3]) begin
-        grant_option[option][grant_pick[1:0]] = 1'b1;
-      end else if (park_pick[3]) begin
-        grant_option[option][park_pick[1:0]] = next_room[park_pick[1:0]];
+      busy_room = port_room(busy_route_q, option[1:0], wq_room_q);
+
+      // Hold the port for the rest of a response
+      hold_grant = busy_q ? ((4'b0001 << busy_bank_q) & {4{busy_room}}) : take & first_room;
+      hold_slot = busy_q ? (busy_room ? busy_slot : '0)
+                         : (((take & first_room) != 4'b0000) ? open_slot : '0);
+
+      // Otherwise give a waiting beat the port, else park
+      grant_pick = first_pick(rsp_valid & ~grant_q & first_room, ahead);
+      park_grant = park_pick & ((done & second_room) | (~done & first_room));
+      pick_slot = '0;
+      for (int b = 0; b < 4; b++) begin
+        pick_slot = pick_slot | ({$bits(owed_slot_t){grant_pick[b]}} & first_slot[b]);
       end
+      if (grant_pick == 4'b0000) begin
+        for (int b = 0; b < 4; b++) begin
+          pick_slot = pick_slot | ({$bits(owed_slot_t){park_grant[b] && !done[b]}} & first_slot[b])
+                                | ({$bits(owed_slot_t){park_grant[b] && done[b]}} & second_slot[b]);
+        end
+      end
+
+      grant_option[option] = busy_next ? hold_grant : (grant_pick != 4'b0000 ? grant_pick : park_grant);
+      slot_option[option] = busy_next ? hold_slot : pick_slot;
     end
   end
 
   assign grant_next = grant_option[{cpu_room, io_room}];
+  assign expect_slot = slot_option[{cpu_room, io_room}];
 
   // Register where the granted bank's next beat goes, so that every destination loads on registers alone
   // A destination that is reserved but gets no beat takes nothing else in that cycle.
-  always_comb begin
-    expect_route = ROUTE_IO;
-    expect_line = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (grant_next[b]) begin
-        expect_route = next_route[b];
-        expect_line = owed_next[b][WQ_W-1:0];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_io_q <= 1'b0;
       expect_cpu_q <= 1'b0;
       expect_wq_q <= 1'b0;
     end else begin
-      expect_io_q <= grant_next != 4'b0000 && expect_route == ROUTE_IO;
-      expect_cpu_q <= grant_next != 4'b0000 && expect_route == ROUTE_CPU;
-      expect_wq_q <= grant_next != 4'b0000 && expect_route == ROUTE_WQ;
+      expect_io_q <= expect_slot.io;
+      expect_cpu_q <= expect_slot.cpu;
+      expect_wq_q <= expect_slot.wq;
     end
   end
 
   // A victim is a whole line, beat 0 first
   always_ff @(posedge clk) begin
-    expect_line_q <= expect_line;
+    expect_line_q <= expect_slot.line;
     expect_beat_q <= busy_next;
   end
 
@@ -1404,6 +1502,16 @@ module slc_hub import slc_pkg::*; (
     end
   end
 
+  // Take the granted bank's number, route and next pointer from the grant, which is one-hot
+  assign grant_bank = {grant_q[3] || grant_q[2], grant_q[3] || grant_q[1]};
+
+  always_comb begin
+    grant_route = '0;
+    for (int b = 0; b < 4; b++) begin
+      grant_route = grant_route | ({2{grant_q[b]}} & route[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_q <= '0;
@@ -1416,14 +1524,12 @@ module slc_hub import slc_pkg::*; (
       grant_q <= grant_next;
       wq_room_q <= !(eng_valid_q && eng_wq_q && expect_wq_q && !busy_next);
       busy_q <= busy_next;
-      for (int b = 0; b < 4; b++) begin
-        if (take[b] && !busy_q) begin
-          busy_bank_q <= 2'(b);
-          busy_route_q <= route[b];
-        end
-        if (done[b]) begin
-          grant_pointer_q <= (b == 3) ? 3'd0 : 3'(b + 1);
-        end
+      if (!busy_q && take != 4'b0000) begin
+        busy_bank_q <= grant_bank;
+        busy_route_q <= grant_route;
+      end
+      if (done != 4'b0000) begin
+        grant_pointer_q <= {1'b0, grant_bank + 2'd1};
       end
     end
   end
