@@ -286,9 +286,6 @@ depends on this cycle's tc_valid.
    * - tc_dest, tc_id, tc_core
      - 1, 6, 2
      - Response port (DEST_IO or DEST_CPU), request id and core.
-   * - tc_cores
-     - 4
-     - Tied to zero. The port is kept, but the hub does not use it.
    * - tc_single, tc_beat
      - 1, 1
      - Read only beat tc_beat.

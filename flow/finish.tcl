@@ -2,7 +2,7 @@
 
 source flow/load_corners.tcl
 source flow/clock_report.tcl
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 global_connect
 
 # Write the database and the DEF first, because extraction drops the router's patches

@@ -16,7 +16,8 @@ fence_links [ord::get_db_block] [dict get $settings pins links pairs]
 
 # Hold the snoop response registers below their pins
 foreach group [dict get $settings place port_registers] {
-  place_port_registers [ord::get_db_block] [dict get $group ports] [dict get $group under]
+  place_port_registers [ord::get_db_block] [dict get $group ports] [dict get $group under] \
+    [dict get $group with]
 }
 
 # Place driven by timing; the chains are stitched afterwards along this placement

@@ -12,15 +12,20 @@ set block [ord::get_db_block]
 
 # Let repair size the port registers that global placement held
 foreach group [dict get $settings place port_registers] {
-  release_port_registers $block [dict get $group ports]
+  release_port_registers $block [dict get $group ports] [dict get $group with]
 }
 
 # Repair ties, ports and electrical limits
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+# Free scan_en from its case analysis while the electrical limits are repaired
+# Held at a constant, the net has no slew in the timer, so neither buffer_ports nor repair_design
+# would buffer its fanout of every scan flop.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup on the placed netlist
 repair_timing -setup -skip_pin_swap

@@ -86,13 +86,33 @@ proc port_registers {block patterns} {
   return [dict values $found]
 }
 
+# Find the registers that the settings name beside a port's own
+proc named_registers {block patterns} {
+  set found {}
+  if {[llength $patterns] == 0} {
+    return $found
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # Place the port registers in rows just below the partitions that the pins stand over
 # The registers keep the pins' order from west to east, in as few rows as the partition's width
 # allows, and stay fixed through global placement, so that the port paths are short wires and the
 # long leg to their loads gets a whole cycle.
-proc place_port_registers {block patterns under} {
+proc place_port_registers {block patterns under {extra {}}} {
   set dbu [$block getDbUnitsPerMicron]
-  set registers [port_registers $block $patterns]
+  set registers [concat [port_registers $block $patterns] [named_registers $block $extra]]
   set boxes [lmap name $under {[$block findInst $name] getBBox}]
   set box [odb::Rect]
   $box init [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] \
@@ -146,8 +166,8 @@ proc place_port_registers {block patterns under} {
 }
 
 # Release the port registers to the legalizer
-proc release_port_registers {block patterns} {
-  set registers [port_registers $block $patterns]
+proc release_port_registers {block patterns {extra {}}} {
+  set registers [concat [port_registers $block $patterns] [named_registers $block $extra]]
   foreach inst $registers {
     $inst setPlacementStatus PLACED
   }

@@ -115,7 +115,6 @@ module slc import slc_pkg::*; (
   logic                          tc_dest;
   logic [ID_W-1:0]               tc_id;
   logic [1:0]                    tc_core;
-  logic [CORES-1:0]              tc_cores;
   logic                          tc_single;
   logic                          tc_beat;
   logic                          tc_respond;
@@ -317,7 +316,6 @@ module slc import slc_pkg::*; (
     .tc_dest     (tc_dest),
     .tc_id       (tc_id),
     .tc_core     (tc_core),
-    .tc_cores    (tc_cores),
     .tc_single   (tc_single),
     .tc_beat     (tc_beat),
     .tc_respond  (tc_respond),

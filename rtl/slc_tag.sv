@@ -41,7 +41,6 @@ module slc_tag
   output logic                   tc_dest,
   output logic [ID_W-1:0]        tc_id,
   output logic [1:0]             tc_core,
-  output logic [CORES-1:0]       tc_cores,
   output logic                   tc_single,
   output logic                   tc_beat,
   output logic                   tc_respond,
@@ -169,9 +168,6 @@ module slc_tag
   logic [6:0]                 plru_write_tree;
 
   assign scan_out = '0;
-
-  // Snoops leave on their own channel
-  assign tc_cores = '0;
 
   slc_reset_pipe #(.STAGES(RESET_STAGES - 1)) u_reset (
     .clk        (clk),
