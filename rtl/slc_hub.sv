@@ -383,20 +383,23 @@ module slc_hub import slc_pkg::*; (
   logic [ENTRY_W-1:0]     hf_entry_n_q;
 
   // Snoop requests
-  logic                   snq_valid;
-  logic                   snq_pop;
   logic                   snq_push;
   snoop_t                 snq_in;
   logic [1:0]             snq_valid_q;
-  logic [1:0]             snq_left;
-  logic [1:0]             snq_valid_d;
+  logic [1:0]             snq_pop_valid;
+  logic [1:0]             snq_stay_valid;
+  logic                   snq_pop_ready_n;
+  logic                   snq_stay_ready_n;
   snoop_t                 snq_q [2];
-  snoop_t                 snq_next;
+  logic                   snq_read_q;
+  logic                   snq_write_q;
   snoop_t                 snq_stay;
+  logic                   snq_send_q;
   snoop_t                 snq_head;
   logic                   snp_conflict_d;
+  logic [CPU_READS-1:0]   snp_read_match;
+  logic [CPU_READS-1:0]   snp_read_left;
   logic                   ts_ready_n_q;
-  logic                   snp_conflict;
   logic                   snp_fire;
   logic                   snp_valid_q;
   logic [ADDR_W-1:0]      snp_addr_q;
@@ -1142,40 +1145,36 @@ module slc_hub import slc_pkg::*; (
     data_spare_q <= load_data;
   end
 
-  // Queue snoops from the tag in two places, the head first
+  // Queue snoops from the tag in a ring of two places
+  // Entries never move, so a pop from the late snp_req_ready only steps the read pointer and the valid
+  // bits. The valid bits count from the head (bit 0 is the head) and take the state with or without a pop.
   assign snq_push = ts_valid && !ts_ready_n_q;
   assign snq_in = {ts_addr, ts_cores, ts_entry};
-  assign snq_valid = snq_valid_q[0];
-  assign snq_head = snq_q[0];
+  assign snq_head = snq_q[snq_read_q];
+  assign snq_stay = snq_valid_q[0] ? snq_head : snq_in;
 
-  always_comb begin
-    snq_left = snq_pop ? {1'b0, snq_valid_q[1]} : snq_valid_q;
-    snq_next = snq_pop ? snq_q[1] : snq_q[0];
-    snq_valid_d = snq_left;
-    if (snq_push) begin
-      snq_valid_d = {snq_left[0], 1'b1};
-    end
-    if (!snq_left[0]) begin
-      snq_next = snq_in;
-    end
-  end
+  assign snq_pop_valid = snq_push ? {snq_valid_q[1], 1'b1} : {1'b0, snq_valid_q[1]};
+  assign snq_stay_valid = snq_push ? {snq_valid_q[0], 1'b1} : snq_valid_q;
+  assign snq_pop_ready_n = !init_done || snq_pop_valid[1];
+  assign snq_stay_ready_n = !init_done || snq_stay_valid[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snq_valid_q <= '0;
+      snq_read_q <= 1'b0;
+      snq_write_q <= 1'b0;
       ts_ready_n_q <= 1'b1;
     end else begin
-      snq_valid_q <= snq_valid_d;
-      ts_ready_n_q <= !init_done || snq_valid_d[1];
+      snq_valid_q <= snp_fire ? snq_pop_valid : snq_stay_valid;
+      snq_read_q <= snq_read_q ^ snp_fire;
+      snq_write_q <= snq_write_q ^ snq_push;
+      ts_ready_n_q <= snp_fire ? snq_pop_ready_n : snq_stay_ready_n;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snq_pop || !snq_valid_q[0]) begin
-      snq_q[0] <= snq_next;
-    end
-    if (snq_push && snq_left[0]) begin
-      snq_q[1] <= snq_in;
+    if (snq_push) begin
+      snq_q[snq_write_q] <= snq_in;
     end
   end
 
@@ -1184,32 +1183,35 @@ module slc_hub import slc_pkg::*; (
   // A snoop waits while a CPU read response of its line to one of its cores is inside
   // Check the head that stays against the next table a cycle ahead, so that the snoop port registers load
   // from a short path. A head that moves up after a pop is checked in its first cycle and waits for it.
-  assign snq_stay = snq_valid_q[0] ? snq_q[0] : snq_in;
-
+  // The late cpu_done only chooses whether the read it retires still counts
   always_comb begin
-    snp_conflict_d = tc_take && tc_tracked && tc_addr == snq_stay.addr && snq_stay.cores[tc_core];
     for (int i = 0; i < CPU_READS; i++) begin
-      if (cpu_valid_q[i] && !(cpu_done && cpu_done_index == 3'(i))
-          && cpu_addr_q[i] == snq_stay.addr && snq_stay.cores[cpu_core_q[i]]) begin
-        snp_conflict_d = 1'b1;
-      end
+      snp_read_match[i] = cpu_valid_q[i] && cpu_addr_q[i] == snq_stay.addr && snq_stay.cores[cpu_core_q[i]];
     end
   end
 
+  assign snp_read_left = snp_read_match & ~(CPU_READS'(1) << cpu_done_index);
+  assign snp_conflict_d = (tc_take && tc_tracked && tc_addr == snq_stay.addr && snq_stay.cores[tc_core])
+                       || (cpu_done ? snp_read_left != '0 : snp_read_match != '0);
+
+  // Register whether the head may be sent, a valid head without a conflict
+  // A popped head always waits a cycle, so the flop clears on every send.
   always_ff @(posedge clk) begin
-    snp_conflict <= snp_conflict_d || snq_pop;
+    if (!rst_n) begin
+      snq_send_q <= 1'b0;
+    end else begin
+      snq_send_q <= !snp_fire && snq_stay_valid[0] && !snp_conflict_d;
+    end
   end
 
-  assign snp_fire = snq_valid && !snp_conflict && (!snp_valid_q || snp_req_ready);
-  assign snq_pop = snp_fire;
+  // Let the port ready choose whether the head goes this cycle
+  assign snp_fire = snq_send_q && (snp_req_ready || !snp_valid_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_valid_q <= 1'b0;
-    end else if (snp_fire) begin
-      snp_valid_q <= 1'b1;
-    end else if (snp_req_ready) begin
-      snp_valid_q <= 1'b0;
+    end else begin
+      snp_valid_q <= snp_req_ready ? snq_send_q : (snq_send_q || snp_valid_q);
     end
   end
 

@@ -60,6 +60,8 @@ module slc_hub_wq import slc_pkg::*; (
 
   // Snoop response port register
   logic                   rsp_ready_q;
+  logic                   rsp_ready_idle;
+  logic                   rsp_ready_block;
   logic                   rsp_valid_q;
   logic                   rsp_valid_d;
   logic                   rsp_clk;
@@ -78,7 +80,6 @@ module slc_hub_wq import slc_pkg::*; (
   // Line state
   logic [WQ_LINES-1:0]                  free_q;
   logic [WQ_LINES-1:0]                  free_d;
-  logic [WQ_LINES-1:0]                  free_kept;
   logic [WQ_LINES-1:0]                  mem_q;
   logic [WQ_LINES-1:0][1:0]             wrote_q;
   logic [WQ_LINES-1:0][LINE_ADDR_W-1:0] addr_q;
@@ -91,7 +92,10 @@ module slc_hub_wq import slc_pkg::*; (
   logic [WQ_LINES-1:0]                  freed;
   logic [WQ_W-1:0]                      lowest;
   logic [WQ_W-1:0]                      highest;
-  logic                                 two_free_d;
+  logic [WQ_LINES-1:0]                  free_soon;
+  logic                                 two_free_kept;
+  logic                                 two_free_done;
+  logic                                 two_free;
   logic [BEATS-1:0][BEAT_W-1:0]         beats;
 
   // Memory order
@@ -155,12 +159,16 @@ module slc_hub_wq import slc_pkg::*; (
   assign snp_rsp_ready = rsp_ready_q;
   assign rsp_valid_d = rsp_ready_q ? snp_rsp_valid : rsp_valid_q;
 
+  // Work out ready without a beat and what a beat would block, so the port valid enters at the last gate
+  assign rsp_ready_idle = init_done && (snp_ready_d || rsp_ready_q || !rsp_valid_q);
+  assign rsp_ready_block = !snp_ready_d && (rsp_ready_q || rsp_valid_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_ready_q <= 1'b0;
       rsp_valid_q <= 1'b0;
     end else begin
-      rsp_ready_q <= init_done && (!rsp_valid_d || snp_ready_d);
+      rsp_ready_q <= rsp_ready_idle && !(snp_rsp_valid && rsp_ready_block);
       rsp_valid_q <= rsp_valid_d;
     end
   end
@@ -184,16 +192,27 @@ module slc_hub_wq import slc_pkg::*; (
   assign snp_take = rsp_valid_q && snp_ready_q;
   assign snp_line = snp_beat_q ? snp_line_q : highest;
 
+  // Count next cycle's free lines with and without the memory write port's release
+  // Only the choice between the two counts waits for mem_wr_ready, which arrives late from the south edge.
+  // The snoop claim is left out, because the ready register never needs it.
+  assign free_soon = (free_q & ~alloc_taken) | release_lines;
+
   always_comb begin
-    int count;
-    count = 0;
+    int kept;
+    int done;
+    kept = 0;
+    done = 0;
     for (int l = 0; l < WQ_LINES; l++) begin
-      count = count + int'(free_kept[l]);
+      kept = kept + int'(free_soon[l]);
+      done = done + int'(free_soon[l] || mw_line_q[l]);
     end
-    two_free_d = count >= 2;
+    two_free_kept = kept >= 2;
+    two_free_done = done >= 2;
   end
 
-  assign snp_ready_d = init_done && ((snp_beat_q != snp_take) || two_free_d);
+  assign two_free = (mem_own_q && mw_last_q && mem_wr_ready) ? two_free_done : two_free_kept;
+
+  assign snp_ready_d = init_done && ((snp_beat_q != snp_take) || two_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,9 +255,7 @@ module slc_hub_wq import slc_pkg::*; (
     end
   end
 
-  // Count free lines without the snoop claim, which the ready register never needs
-  assign free_kept = (free_q & ~alloc_taken) | freed;
-  assign free_d = free_kept & ~snoop_taken;
+  assign free_d = ((free_q & ~alloc_taken) | freed) & ~snoop_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
