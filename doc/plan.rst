@@ -668,11 +668,11 @@ registers of the bank). Their scan enable pin is tied to scan_en.
 Floorplan
 =========
 
-The die is about 420 x 300 um (1.40:1). The four banks stand in one row along the north edge, each
-94.99 x 184.14 um with its pin edge facing south. Below them runs the spine, 111.24 um tall, whose
+The die is about 426 x 305 um (1.40:1). The four banks stand in one row along the north edge, each
+96.82 x 189.00 um with its pin edge facing south. Below them runs the spine, 111.24 um tall, whose
 upper 15 um is a bus corridor under the whole bank row. Below the corridor lie, from west to east,
 the front end with the I/O pins, the hub with the memory pins on the south edge below it, the link
-stages, and u_tag (143.64 x 96.12 um) in the south-east corner. The west edge of u_tag faces the
+stages, and u_tag (143.05 x 96.12 um) in the south-east corner. The west edge of u_tag faces the
 hub, so the lookup and command buses are short, and no bus between the front end and the hub crosses
 u_tag.
 
@@ -685,24 +685,24 @@ between the banks take the width that is left.
 
    * - Item
      - Size
-   * - Height of a bank (184.14 um), the corridor (15 um) and u_tag (96.12 um), rounded up to
+   * - Height of a bank (189.00 um), the corridor (15 um) and u_tag (96.12 um), rounded up to
        whole rows, and a 2.16 um margin on each side
-     - 299.70 um
+     - 304.56 um
    * - Width at 1.40:1
-     - 419.58 um
-   * - Channel between banks, (419.58 - 2 x 2.16 - 4 x 94.99) / 3
-     - 11.77 um
+     - 426.33 um
+   * - Channel between banks, (426.33 - 2 x 2.16 - 4 x 96.82) / 3
+     - 11.57 um
 
 The channels are within the specification's 12 um for plain channels. Because the width follows
-the height, each micron of partition height widens them by about 0.47 um, so the banks are only as
-tall as their routing needs. The corridor is not
+the height, each micron of partition height widens them by about 0.47 um, so a bank that grows taller
+must also grow about 0.35 um wider for each micron. The corridor is not
 a plain channel. It is the bus route of the bank row and carries repeaters.
 
 Bank
 ----
 
 Each bank has two macro rows of four. In each row two facing pairs (MY and R0) each share a logic
-channel of 13.50 um, so the bank has two channel columns. The west column holds the pairs of
+channel of 14.42 um, so the bank has two channel columns. The west column holds the pairs of
 parts 0 and 1, one in each row, and the east column those of parts 2 and 3. The pins sit on the
 south edge on M5, which is vertical (M4 is horizontal and cannot leave a south edge), with lanes 0
 to 127 spread below the west half of the bank and lanes 128 to 255 below the east half, wider than
@@ -711,8 +711,9 @@ M4 only.
 
 No signal can cross a macro horizontally, because M2 and M4 are blocked over it and M5 runs
 vertically. The few nets that join the two columns (queue controls, clock, scan enable) therefore
-turn through the 10.26 um strip along the south edge or the 4.8 um band between the rows, which has
-no rows of cells. The clock has a root at the foot of each column, so no branch of the tree crosses
+turn through the 13.5 um strip along the south edge, the 4.8 um band between the rows, which has
+no rows of cells, or the 1.62 um strip along the north edge. The SRAM address and enable nets reach
+all four macros of a row, in both columns, so they need that path too. The clock has a root at the foot of each column, so no branch of the tree crosses
 a macro (Leda-SLC runs, Partition floorplans that route).
 
 Tag partition
@@ -723,7 +724,8 @@ the logic column is as wide as the utilization needs. From west to east the part
 logic column, u_dirty (R0) with its pins facing the logic, and u_tag_lo (MY) and u_tag_hi (R0) with
 their pins facing each other across a 20 um channel. The tag words of u_tag_lo and u_tag_hi reach the
 logic column over u_dirty and u_tag_lo, so the strips of about 5.9 um above and below the macros
-hold no rows and carry those nets. The signal pins are on the west edge facing the hub,
+hold no rows except one pair at each end, which joins the M5 straps over the macros to the rails,
+and carry those nets. The signal pins are on the west edge facing the hub,
 except the ``hs_*`` events, which enter on the north edge above the logic column.
 
 Partition sizes
@@ -732,9 +734,9 @@ Partition sizes
 The specification starts the banks at 53% and u_tag at 54% utilization, counted over the area that
 the macros and their halos leave. At those figures neither partition routed, because the nets that
 must pass a macro had nowhere to cross (Leda-SLC runs, Partition floorplans that route). The
-outlines are now solved for 43% in the banks and 45% in u_tag, and the band and strips that carry
+outlines are now solved for 37.4% in the banks and 45% in u_tag, and the band and strips that carry
 the crossing nets hold no cells. The halo is 1.0 um on the pin edge of a macro and 1.2 um above and
-below it in the bank, 5.94 um in u_tag. A fakeram_256x128 is 16.72 x 84 um (1,404 um²). The
+below it in the bank, 5.4 um in u_tag. A fakeram_256x128 is 16.72 x 84 um (1,404 um²). The
 floorplan measures the synthesized cells with every flop at its scan size and solves one dimension
 of the partition for the target utilization.
 
@@ -746,26 +748,26 @@ of the partition for the target utilization.
      - slc_bank
      - slc_tag
    * - Solved dimension
-     - Two logic channels of 13.50 um
-     - Logic column of 72.36 um
+     - Two logic channels of 14.42 um
+     - Logic column of 71.77 um
    * - Width
-     - 4 x 16.72 + 2 x 13.50 and margins, 94.99 um
-     - 72.36 + 3 x 16.72 + 20 and margins, 143.64 um
+     - 4 x 16.72 + 2 x 14.42 and margins, 96.82 um
+     - 71.77 + 3 x 16.72 + 20 and margins, 143.05 um
    * - Height
-     - 10.26 (south strip) + 2 x 84 + 4.8 (band) and margins, rounded to rows, 184.14 um
+     - 13.5 (south strip) + 2 x 84 + 4.8 (band) + 1.62 (north strip) and margins, 189.00 um
      - Fixed, 96.12 um
    * - Macros
      - 8, 11,236 um²
      - 3, 4,213 um²
    * - Area left for cells
-     - 4,857 um²
-     - 8,452 um²
+     - 5,574 um²
+     - 8,453 um²
    * - Cell area at scan size
      - 2,082 um², 3,343 flops
-     - 3,798 um², 5,784 flops
+     - 3,800 um², 5,784 flops
    * - Utilization at floorplan and after placement
-     - 42.9% and 45.7%
-     - 44.9% and 45.3%
+     - 37.4% and 40.3%
+     - 45.0% at floorplan
 
 The top holds its own cells and the four write-buffer macros (8.36 x 28 um each) in the area that
 the partitions leave, about 38,900 um² with the corridor, the channels and the margins.

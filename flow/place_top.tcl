@@ -11,9 +11,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 
 # Let repair size the port registers that global placement held
-foreach group [dict get $settings place port_registers] {
-  release_port_registers $block [dict get $group ports] [dict get $group with]
-}
+release_port_registers $block
 
 # Repair ties, ports and electrical limits
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L

@@ -166,10 +166,15 @@ proc place_port_registers {block patterns under {extra {}}} {
 }
 
 # Release the port registers to the legalizer
-proc release_port_registers {block patterns {extra {}}} {
-  set registers [concat [port_registers $block $patterns] [named_registers $block $extra]]
-  foreach inst $registers {
-    $inst setPlacementStatus PLACED
+# Port and repair buffers lengthen the traced paths, so every standard cell that global placement
+# held is released, not only those that the trace still finds.
+proc release_port_registers {block} {
+  set released 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
   }
-  puts "ports: [llength $registers] registers of $patterns released"
+  puts "ports: $released port registers released"
 }

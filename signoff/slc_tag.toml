@@ -67,3 +67,16 @@ reason = "scan chains are stitched by placement after synthesis"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Entry numbers are as wide as the snoop id, five bits for up to 24 tracker entries; with the
+# sixteen built, the top bit is always low
+[[allow]]
+what = "constant_output"
+names = ["tc_entry[4]", "ts_entry[4]"]
+reason = "tracker entry numbers share the five-bit snoop id; with 16 entries the top bit is zero"
+
+# Lookups carry the whole byte address, but the tag works on lines and beats
+[[allow]]
+what = "unread_input"
+names = ["lk_addr[0]", "lk_addr[1]", "lk_addr[2]", "lk_addr[3]", "lk_addr[4]"]
+reason = "the byte offset within a 32-byte beat does not enter the tag's lookup"
