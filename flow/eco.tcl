@@ -9,10 +9,7 @@ set block [ord::get_db_block]
 set margin_setup 8
 set margin_hold 6
 
-# Extract the routed wires and time every corner on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/5_3_before.spef
+# Time every corner on the extraction of flow/extract.tcl
 foreach corner $corners {
   read_spef -corner $corner $out_dir/5_3_before.spef
 }

@@ -14,10 +14,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Fence the swapped link flops again
 fence_links [ord::get_db_block] [dict get $settings pins links pairs]
 
-# Hold the snoop response registers below their pins
+# Hold the north port registers below their pins
 foreach group [dict get $settings place port_registers] {
   place_port_registers [ord::get_db_block] [dict get $group ports] [dict get $group under] \
-    [dict get $group with]
+    [dict get $group with] [dict get $group except]
 }
 
 # Place driven by timing; the chains are stitched afterwards along this placement

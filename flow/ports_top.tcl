@@ -20,6 +20,7 @@ proc drives_partition {inst} {
 # register behind a hold mux and the clock gate whose enable comes from the port valid.
 proc port_registers {block patterns} {
   set found [dict create]
+  set ::port_x [dict create]
   foreach bterm [$block getBTerms] {
     set matched 0
     foreach pattern $patterns {
@@ -46,6 +47,7 @@ proc port_registers {block patterns} {
             if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
               if {![drives_partition $inst]} {
                 dict set found [$inst getName] $inst
+                dict lappend ::port_x [$inst getName] [[$bterm getBBox] xMin]
               }
               continue
             }
@@ -72,6 +74,7 @@ proc port_registers {block patterns} {
         }
         if {[[$driver getMaster] findMTerm CLK] ne "NULL"} {
           dict set found [$driver getName] $driver
+          dict lappend ::port_x [$driver getName] [[$bterm getBBox] xMin]
           break
         }
         set net NULL
@@ -110,57 +113,82 @@ proc named_registers {block patterns} {
 # The registers keep the pins' order from west to east, in as few rows as the partition's width
 # allows, and stay fixed through global placement, so that the port paths are short wires and the
 # long leg to their loads gets a whole cycle.
-proc place_port_registers {block patterns under {extra {}}} {
+proc place_port_registers {block patterns under {extra {}} {except {}}} {
   set dbu [$block getDbUnitsPerMicron]
-  set registers [concat [port_registers $block $patterns] [named_registers $block $extra]]
+  set registers {}
+  foreach inst [concat [port_registers $block $patterns] [named_registers $block $extra]] {
+    set kept 1
+    foreach pattern $except {
+      if {[string match $pattern [$inst getName]]} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      lappend registers $inst
+    }
+  }
   set boxes [lmap name $under {[$block findInst $name] getBBox}]
   set box [odb::Rect]
   $box init [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] \
     [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]
 
-  # Order the registers by the mean x of the pins on their nets
+  # Order the registers by the mean x of the pins that the trace reached them from
+  # Registers named in the settings, and clock gates, take the mean of the whole group.
+  set all {}
+  foreach {name xs} $::port_x {
+    lappend all {*}$xs
+  }
+  set middle [expr {[llength $all] > 0 ? [tcl::mathop::+ {*}$all] / [llength $all] : ([$box xMin] + [$box xMax]) / 2}]
   set keyed {}
   foreach inst $registers {
-    set xs {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
-        continue
-      }
-      foreach bterm [$net getBTerms] {
-        lappend xs [[$bterm getBBox] xMin]
-      }
+    set x $middle
+    if {[dict exists $::port_x [$inst getName]]} {
+      set xs [dict get $::port_x [$inst getName]]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     }
-    set x [expr {[llength $xs] > 0 ? ([tcl::mathop::+ {*}$xs] / [llength $xs]) : (([$box xMin] + [$box xMax]) / 2)}]
     lappend keyed [list $x $inst]
   }
   set keyed [lsort -integer -index 0 $keyed]
 
-  # Fill rows from the partition's lower edge downwards, on a pitch of the widest register
-  set pitch 0
-  foreach pair $keyed {
-    set pitch [expr {max($pitch, [[[lindex $pair 1] getMaster] getWidth])}]
-  }
-  set span [expr {([$box xMax] - [$box xMin]) - 2 * $dbu}]
-  set per_row [expr {max(1, $span / $pitch)}]
-  set rows [expr {int(ceil(double([llength $keyed]) / $per_row))}]
-  set per_row [expr {int(ceil(double([llength $keyed]) / $rows))}]
-  set first [lindex $keyed 0 0]
-  set start [expr {min(max($first - $pitch, [$box xMin] + $dbu), [$box xMax] - $dbu - $per_row * $pitch)}]
+  # Put each register in the row below the partition where it lands nearest its pins
+  # Registers come in the pins' order, so each row keeps a cursor at its first free x.
   set row0 [lindex [$block getRows] 0]
   set site_width [[$row0 getSite] getWidth]
   set row_height [[$row0 getSite] getHeight]
   set origin [lindex [$row0 getOrigin] 1]
   set top [expr {$origin + (([$box yMin] - $origin) / $row_height - 2) * $row_height}]
-  set index 0
-  foreach pair $keyed {
-    set inst [lindex $pair 1]
-    set x [expr {(($start + ($index / $rows) * $pitch) / $site_width) * $site_width}]
-    set y [expr {$top - ($index % $rows) * $row_height}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    incr index
+  set rows 12
+  set low [expr {[$box xMin] + $dbu}]
+  set high [expr {[$box xMax] - $dbu}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set cursor($row) $low
   }
+  set used 0
+  foreach pair $keyed {
+    lassign $pair target inst
+    set width [[$inst getMaster] getWidth]
+    set want [expr {min(max($target - $width / 2, $low), $high - $width)}]
+    set best -1
+    foreach row [lsort -integer [array names cursor]] {
+      set x [expr {max($cursor($row), $want)}]
+      if {$x + $width > $high} {
+        continue
+      }
+      if {$best < 0 || $x - $want < $best_gap} {
+        set best $row
+        set best_gap [expr {$x - $want}]
+      }
+    }
+    if {$best < 0} {
+      set best [lindex [lsort -integer -stride 2 -index 1 [array get cursor]] 0]
+    }
+    set x [expr {((max($cursor($best), $want) + $site_width - 1) / $site_width) * $site_width}]
+    $inst setLocation $x [expr {$top - $best * $row_height}]
+    $inst setPlacementStatus FIRM
+    set cursor($best) [expr {$x + $width}]
+    set used [expr {max($used, $best + 1)}]
+  }
+  set rows $used
   puts "ports: [llength $keyed] registers of $patterns placed in $rows rows below $under"
   return [lmap pair $keyed {lindex $pair 1}]
 }

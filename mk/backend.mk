@@ -21,7 +21,8 @@ $(call backend_targets,5_2_route.odb): $(FLOW_BUILD)/%/5_2_route.odb: $(FLOW_BUI
 	  $(flow_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route.tcl > /dev/null)
 
 $(call backend_targets,5_3_eco.odb): $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_2_route.odb FORCE
-	$(call flow_stage,$< $(backend_common) flow/eco.tcl, \
+	$(call flow_stage,$< $(backend_common) flow/extract.tcl flow/eco.tcl, \
+	  $(flow_env) $(OPENROAD) -log $(@D)/5_3_extract.log flow/extract.tcl > /dev/null && \
 	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco.tcl > /dev/null)
 
 $(call backend_targets,6_final.odb): $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_3_eco.odb FORCE

@@ -119,3 +119,46 @@ crossings, placement, routing, antenna, power, drc, corners, parasitics, clocks)
 * slack: -21.4 ps setup and -4.5 ps hold, as above.
 
 Both partitions ran again from their floorplans with these fixes (route-2).
+
+Second routes (route-2)
+-----------------------
+
+With the fixes above (slc_tag at 31e4e96, slc_bank at grt-3 of 2457dce), both partitions routed
+clean and went through the ECO, the final extraction, the GDS and the abstracts from make. Detailed
+routing took 35 minutes for slc_tag (6 threads) and 34 for slc_bank (7 threads), against 76 minutes
+and no convergence in route-1::
+
+    slc_tag  violations by pass: 11170 1704 1332 98 7 7 0
+    slc_bank violations by pass: 8147 1504 1176 117 33 30 20 20 7 1 1 0
+    [INFO ANT-0002] Found 0 net violations.   (both)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - slc_tag
+     - slc_bank
+   * - Setup WNS / TNS at SS, routed
+     - -5.6 / -19.0
+     - -41.1 / -303.5
+   * - ECO swaps, setup / hold
+     - 88 to SLVT / 7 slower
+     - 0 / 99 slower
+   * - Setup WNS at SS after the ECO
+     - +11.2
+     - -41.1
+   * - Hold WNS after the ECO, SS / FF
+     - +3.2 / -11.1 (TNS -52.7)
+     - +0.8 / -6.4 (TNS -9.6)
+
+The bank's setup misses all run from cmd_valid (500 ps input budget) through three AND3 levels and a
+135 ps wire up the channel to the command queue's clock-gate clones, whose clock arrives about 80 ps
+before the registers' (265.8 against 344.9 ps); every cell on them is already SLVT, so no swap
+helps. The hold misses left at FF are paths into u_dirty's write data and between neighbouring scan
+flops, whose cells are already RVT, so they need delay cells and a local reroute. A trial of that
+(hold buffers by insert_buffer, incremental global route, detailed route) was running when these
+figures were taken and is not part of the flow.
+
+A first ECO form wrote its database after extracting in the same session, which drops the router's
+patches (thousands of M2 to M4 minimum-area and corner-spacing markers in the sign-off run's routing
+check). Extraction now runs in a session of its own (flow/extract.tcl) before the ECO.

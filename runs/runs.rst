@@ -285,3 +285,123 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_placement.rst
+   * - route-1
+     - 0bd7f4c
+     - slc_tag
+     - routed, final, ECO
+     - -21.4 (+9.0 after ECO)
+     - -263 (0)
+     - -4.9 FF (-2.9)
+     - 0
+     - 0
+     - ``-``
+     - 4,487
+     - partition_routing.rst
+   * - route-1
+     - 0bd7f4c
+     - slc_bank
+     - detailed route stopped
+     - ``-``
+     - ``-``
+     - ``-``
+     - 97
+     - 46 (pass 20)
+     - ``-``
+     - ``-``
+     - partition_routing.rst
+   * - place-top-6
+     - f1f977a flow, 0bd7f4c RTL
+     - slc
+     - placement, interim views
+     - -162.2
+     - -19,893
+     - ``-``
+     - not run
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_placement.rst
+   * - grt-2
+     - 31e4e96
+     - slc_bank
+     - global route
+     - -59.8
+     - -662
+     - +7.1
+     - 667
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_routing.rst
+   * - grt-3
+     - 2457dce
+     - slc_bank
+     - global route
+     - -23.6
+     - -237
+     - -2.0 / -3.7 (FF)
+     - 3
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_routing.rst
+   * - grt-2
+     - 31e4e96
+     - slc_tag
+     - global route
+     - -9.8
+     - -29
+     - +6.0 / -11.8 (FF)
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_routing.rst
+   * - place-top-7
+     - 31e4e96
+     - slc
+     - placement failed (DPL-0033)
+     - ``-``
+     - ``-``
+     - ``-``
+     - not run
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_placement.rst
+   * - place-top-8
+     - ce62e83
+     - slc
+     - placement, interim views
+     - -247.2
+     - -8,877
+     - ``-``
+     - not run
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_placement.rst
+   * - route-2
+     - 31e4e96
+     - slc_tag
+     - routed, ECO, final, GDS, abstracts
+     - +11.2
+     - 0
+     - +3.2 / -11.1 (FF)
+     - 0
+     - 0
+     - ``-``
+     - ``-``
+     - partition_routing.rst
+   * - route-2
+     - 2457dce
+     - slc_bank
+     - routed, ECO, final, GDS, abstracts
+     - -41.1
+     - -304
+     - +0.8 / -6.4 (FF)
+     - 3
+     - 0
+     - ``-``
+     - ``-``
+     - partition_routing.rst

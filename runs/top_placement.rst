@@ -162,3 +162,37 @@ A fifth placement fenced the snoop port registers in the corridor below u_bank3,
 made after global placement instead, the detailed placer could not legalize 136 long-wire buffers
 that repair had put on the port nets over u_bank3 (DPL-0036). The fence was taken out of the flow;
 the snoop port's placement stays open.
+
+Port registers under their pins (place-top-6 to place-top-9)
+------------------------------------------------------------
+
+place-top-6 (flow of f1f977a on the RTL of 0bd7f4c, the old interim views, 1 thread) held the snoop
+registers in rows just below u_bank3 through global placement (flow/ports_top.tcl) instead of fencing
+them. The snoop paths closed, and the worst slack moved to the CPU response pins::
+
+    worst slack max -162.2          (place-top-4: -265.4)
+    tns max -19892.7                (place-top-4: -20953.6)
+    Groups over budget: 9 of 41     (place-top-4: 12 of 41)
+
+The new worst path ran from the response port's read pointer through a 265-bit output mux and 180 um
+of wire, with no buffer possible over the bank, to cpu_rsp_data. A north pin loses about 180 ps to
+that wire before the first gate in the corridor, so the CPU port's outputs now come straight from a
+head register (f1f977a), the CPU port registers are held below u_bank0 and u_bank1 as well, and the
+hub's late-input logic was shortened (35d481b, ce62e83). place-top-7 stopped in legalization
+(DPL-0033) because two held registers were no longer found by the trace after port buffering and
+stayed fixed off the rows; every held cell is now released before repair.
+
+place-top-8 (RTL of ce62e83, the views of the route-2 placements, 2 threads)::
+
+    worst slack max -247.2
+    tns max -8876.6
+    Groups over budget: 11 of 41
+
+The total negative slack fell to 8.9 ns, but two faults of the row packing showed. The registers were
+packed into rows by order only, so a register could sit far from its own pin, and the trace keyed
+each register by every port on its nets, scan_en included, which pulled the CPU registers east
+(cpu_req_data[42] at -123.5 ps, cpu_rsp_data[96] at -101.2 ps). snp_rsp_ready's register, held at
+the pins, was also 250 um from the hub logic that its next state needs (u_hub.g_queue[3] to
+snp_rsp_ready at -247.2 ps through the write queue's free-line count). Each register is now keyed by
+the pin that the trace started from and put in the nearest row with room at that x, and the
+snp_rsp_ready register is left to the placer. The next placement is place-top-9.
