@@ -162,3 +162,25 @@ figures were taken and is not part of the flow.
 A first ECO form wrote its database after extracting in the same session, which drops the router's
 patches (thousands of M2 to M4 minimum-area and corner-spacing markers in the sign-off run's routing
 check). Extraction now runs in a session of its own (flow/extract.tcl) before the ECO.
+
+Whole sign-off runs of route-2
+------------------------------
+
+signoff run signoff/slc_bank.toml and signoff/slc_tag.toml (all checks, --record into
+runs/signoff.csv) both end in SIGNOFF FAIL. Apart from pending rows that no longer fail, which are
+now removed, the misses are the ones in signoff/pending: scan_en unbuffered at the clock-gate clones
+that the tree stage adds (electrical), the slack figures above, port-register skew (clocks), and in
+slc_tag the mutants (22 of 30). DRC, LVS, antennas, routing, the power grid, IR drop, equivalence,
+gate-level simulation, crossings and the constraint checks pass at both levels::
+
+    SIGNOFF FAIL slc_bank ... open: slack, clocks, electrical
+    slc_bank  setup_slack_ns -0.040738  hold_slack_ns -0.006291  power_mw 52.50
+    slc_tag   setup_slack_ns  0.011106  hold_slack_ns -0.011056  power_mw 27.55
+
+.. image:: slc_bank_place.png
+   :width: 30%
+
+.. image:: slc_tag_place.png
+   :width: 45%
+
+The pictures are the placements of route-2 (slc_bank 96.82 x 189.00 um, slc_tag 143.05 x 96.12 um).
