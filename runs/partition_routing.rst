@@ -155,9 +155,11 @@ The bank's setup misses all run from cmd_valid (500 ps input budget) through thr
 135 ps wire up the channel to the command queue's clock-gate clones, whose clock arrives about 80 ps
 before the registers' (265.8 against 344.9 ps); every cell on them is already SLVT, so no swap
 helps. The hold misses left at FF are paths into u_dirty's write data and between neighbouring scan
-flops, whose cells are already RVT, so they need delay cells and a local reroute. A trial of that
-(hold buffers by insert_buffer, incremental global route, detailed route) was running when these
-figures were taken and is not part of the flow.
+flops, whose cells are already RVT, so they need delay cells and a local reroute. A trial of that on
+slc_tag (33 hold cells by insert_buffer at the failing pins, the other cells locked, incremental
+global route, then detailed route of the 66 changed nets) took 25 minutes in the router's first pass
+and then stopped with "checkConnectivity break" on four nets (tc_mask[15], _07029_, _07032_ and
+net2285), so it is not part of the flow.
 
 A first ECO form wrote its database after extracting in the same session, which drops the router's
 patches (thousands of M2 to M4 minimum-area and corner-spacing markers in the sign-off run's routing

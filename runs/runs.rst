@@ -405,3 +405,15 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - partition_routing.rst
+   * - place-top-9
+     - aace591 flow, ce62e83 RTL
+     - slc
+     - placement, interim views
+     - -78.4
+     - -1,178
+     - ``-``
+     - not run
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_placement.rst

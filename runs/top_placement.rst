@@ -196,3 +196,38 @@ the pins, was also 250 um from the hub logic that its next state needs (u_hub.g_
 snp_rsp_ready at -247.2 ps through the write queue's free-line count). Each register is now keyed by
 the pin that the trace started from and put in the nearest row with room at that x, and the
 snp_rsp_ready register is left to the placer. The next placement is place-top-9.
+
+place-top-9 (RTL of ce62e83, flow of aace591, views of the route-2 placements, 3 threads)::
+
+    worst slack max -78.4
+    tns max -1177.5
+    place: SL cells 6026 (10.6%)
+    Groups over budget: 11 of 41
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-top-4
+     - place-top-6
+     - place-top-8
+     - place-top-9
+   * - WNS (ps)
+     - -265.4
+     - -162.2
+     - -247.2
+     - -78.4
+   * - TNS (ns)
+     - -21.0
+     - -19.9
+     - -8.9
+     - -1.2
+
+The worst paths are now the CPU response pins (cpu_rsp_data[145] at -78.4 ps, the head register's
+clock-to-output, its output buffer and 180 um of wire over the bank), cpu_rsp_ready into the hub
+(-45.0 ps), snp_rsp_ready's register (-44.4 ps) and snp_req_valid (-29.0 ps). The boundary report
+still puts the banks' rsp_valid and rsp_last into the return arbiter over budget (up to 888.1 ps
+used against 700), lk_ready into the front end's slot logic (884.0 against 770) and u_tag's snoop
+outputs into the snoop queue, which now sits at the north-east pins (834.1 against 770). The views
+are interim ones from the partitions' placements, so every figure here is an estimate; the routed
+abstracts of route-2 exist, and the next top run takes them.
