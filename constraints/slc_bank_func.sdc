@@ -29,6 +29,11 @@ set outside [at_mean_arrival clk]
 # Command port, from the command station register in the hub
 set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" {cmd_*}]
 set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {cmd_*}]
+# The gate enables' inputs have a shorter budget outside, because inside they fan out to the
+# clock gates of the queue entries across the bank, which are clocked a gate delay early. At 500 ps
+# cmd_valid missed by 40.7 ps in route-2; outside, each is one register's wire to the pin (Leda-SLC
+# plan, Partition port budgets).
+set_input_delay {*}$outside -max 400 [get_ports {cmd_valid cmd_write cmd_last}]
 set_output_delay {*}$outside -max 700 [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 

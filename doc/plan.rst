@@ -1003,6 +1003,9 @@ Every minimum delay is 0.
    * - Hub command station to the u_bank input register
      - top 500, u_bank 500
      - u_bank ``cmd_*`` in 500 (the second placement of the top used at most 495)
+   * - Hub command station to the u_bank queue's clock-gate enables
+     - top 400, u_bank 600
+     - u_bank cmd_valid, cmd_write and cmd_last in 400
    * - u_bank output register through the hub to the port output register
      - u_bank 270, top 700
      - u_bank ``rsp_*`` and cmd_ready out 700
@@ -1027,6 +1030,13 @@ Every minimum delay is 0.
    * - Every port in shift mode
      -
      - 4,500
+
+cmd_valid, cmd_write and cmd_last have a budget of their own. Inside the bank they select the
+clock-gate enables of every command-queue entry, whose clones sit beside their registers across the
+whole bank, and the gates are clocked one gate delay ahead of the registers. At 500 ps cmd_valid
+missed by 40.7 ps in the bank's second routed run with every cell on the path already SLVT. Outside,
+each pin is driven straight from a command-station register of the hub, and the top's first
+placement on the routed partitions' views reached them within 377, 274 and 359 ps.
 
 rsp_ready comes from a grant register in the hub. Its budget was 650 ps at first, which left the
 bank's skid and credit counters and the gate enables of its output register 350 ps, and they missed

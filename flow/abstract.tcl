@@ -24,6 +24,12 @@ if {$::env(VIEW) eq "lef"} {
   set ::clock_tree_built 1
   read_sdc $out_dir/abstract_${corners}.sdc
 
+  # Record the registers' mean clock arrival, the insertion delay that the top's tree allows for
+  set handle [open $out_dir/${level}_$corners.insertion w]
+  puts $handle [format %.1f [mean_clock_arrival clk]]
+  close $handle
+  puts "abstract: insertion delay [format %.1f [mean_clock_arrival clk]] ps at $corners"
+
   # Leave the clock source out, since the model keeps the latency inside the partition
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${level}_$corners -cell_name $level $out_dir/${level}_$corners.lib

@@ -2,26 +2,113 @@
 # Each leaf buffer that clocks its registers early gets delay cells ahead of it until its
 # registers' mean arrival is within a few picoseconds of the latest leaf's.
 
+# Clock pins that end the tree: registers' and clock gates' clock pins, the macros' aside
+proc is_clock_sink {iterm} {
+  if {![$iterm isInputSignal]} {
+    return 0
+  }
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set pin [[$iterm getMTerm] getName]
+  return [expr {$pin eq "CLK" && ([$master isSequential] || [string match ICG* [$master getName]])}]
+}
+
 # Registers that a leaf buffer clocks, directly or through a clock gate
 proc leaf_registers {leaf} {
   set names {}
   foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
-    if {![$sink isInputSignal]} {
+    if {![is_clock_sink $sink]} {
       continue
     }
     set inst [$sink getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       foreach register [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[[$register getMTerm] getName] eq "CLK"} {
           lappend names [[$register getInst] getName]
         }
       }
-    } elseif {[[$sink getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+    } else {
       lappend names [$inst getName]
     }
   }
   return $names
+}
+
+# Buffers and inverters of the tree that clock registers or clock gates directly
+# The tree builder names its buffers by level, and it hangs a few registers on buffers above the
+# leaf level (clkbuf_3_1__f_clk_regs, for instance), so a leaf is found by its sinks, not its name.
+proc clock_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if {[is_clock_sink $sink]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# Give the registers and clock gates of a buffer that also drives the tree's next level a leaf
+# buffer of their own, beside them, so that every leaf can be balanced on its own
+# Macro clock buffers and the builder's dummy loads do not count as the next level.
+proc split_mixed_leaves {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [clock_leaves] {
+    set net [[$inst findITerm Y] getNet]
+    set sinks {}
+    set tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_clock_sink $iterm]} {
+        lappend sinks $iterm
+        continue
+      }
+      set load [$iterm getInst]
+      set load_output [$load findITerm Y]
+      if {![string match clkbuf_macro_* [$load getName]] && $load_output ne "NULL" && [$load_output getNet] ne "NULL"} {
+        set tree 1
+      }
+    }
+    if {!$tree || [llength $sinks] == 0} {
+      continue
+    }
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {double($sum_x) / [llength $sinks] / $dbu}]
+    set y [expr {double($sum_y) / [llength $sinks] / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+      -buffer_name ${stage}_clkleaf_$count -net_name ${stage}_clknet_leaf_$count -location [list $x $y]
+    set leaf_net [[lindex $sinks 0] getNet]
+    $leaf_net setSigType CLOCK
+    puts [format "%s: %d clock sinks of %s moved to %s" $stage [llength $sinks] [$inst getName] \
+      [[[$leaf_net getFirstOutput] getInst] getName]]
+    incr count
+  }
+  puts "$stage: $count leaf buffers split from the tree's upper levels"
+  return $count
 }
 
 proc mean_arrival {names} {
@@ -35,12 +122,10 @@ proc mean_arrival {names} {
 # Mean register arrival of every leaf buffer
 proc leaf_arrivals {} {
   set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf_leaf* [$inst getName]]} {
-      set registers [leaf_registers $inst]
-      if {[llength $registers]} {
-        dict set arrivals [$inst getName] [mean_arrival $registers]
-      }
+  foreach inst [clock_leaves] {
+    set registers [leaf_registers $inst]
+    if {[llength $registers]} {
+      dict set arrivals [$inst getName] [mean_arrival $registers]
     }
   }
   return $arrivals
@@ -56,6 +141,9 @@ proc balance_leaves {stage estimate} {
   set count 0
   set target ""
   set previous {}
+  if {[split_mixed_leaves $stage]} {
+    legalize_balance
+  }
   for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics $estimate
     set arrivals [leaf_arrivals]

@@ -256,7 +256,11 @@ report_clock_tree "cts: built"
 
 # Buffer the enables of the cloned gates, then repair setup and hold at both corners, with a
 # hold margin for the routing to come
+# scan_en is freed from its case analysis while the electrical limits are repaired, since the
+# clones' test enables hang on its placed buffers and a constant net has no slew in the timer.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin 10 -skip_pin_swap -max_buffer_percent 40 -verbose
 
 # Legalize

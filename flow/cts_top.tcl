@@ -222,39 +222,17 @@ puts "cts: [llength $partition_pins] partition clock pins on clkbuf_partition_tr
 
 # Balance the leaves of the tree
 # The builder's own delay model leaves the leaf buffers up to 100 ps apart in the timer, and the
-# clock gates below them add to that. Each leaf buffer that clocks its registers early gets delay
-# cells ahead of it until its registers' mean arrival is within a few picoseconds of the latest leaf.
-# The target is the latest leaf of the first round and stays there: a delay cell here is slower
-# than its nominal figure, and a target that followed the overshoots ran away by 40 ps a round.
+# clock gates below them add to that.
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
-proc leaf_registers {leaf} {
-  set names {}
-  foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
-    if {![$sink isInputSignal]} {
-      continue
-    }
-    set inst [$sink getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      foreach register [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[$register getMTerm] getName] eq "CLK"} {
-          lappend names [[$register getInst] getName]
-        }
-      }
-    } elseif {[[$sink getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
+source flow/balance.tcl
+proc legalize_balance {} {
+  fence_strays [ord::get_db_block]
+  detailed_placement
 }
-proc mean_arrival {names} {
-  set sum 0.0
-  foreach name $names {
-    set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $names]}]
-}
+balance_leaves cts -placement
+
+# Delay cells for the alignment with the partitions
 set delay_cells {70 HB4xp67_ASAP7_75t_L 52 HB3xp67_ASAP7_75t_L 40 HB2xp67_ASAP7_75t_L 27 HB1xp67_ASAP7_75t_L}
 proc delay_cell {deficit} {
   foreach {delay name} $::delay_cells {
@@ -277,40 +255,8 @@ proc location_of {inst} {
   lassign [$inst getLocation] x y
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
-for {set round 0} {$round < 5} {incr round} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach leaf $leaves {
-    set registers [leaf_registers $leaf]
-    if {[llength $registers]} {
-      lappend arrivals [list $leaf [mean_arrival $registers]]
-    }
-  }
-  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
-  set earliest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 1}]]
-  if {$round == 0} {
-    set leaf_target $latest
-  }
-  puts [format "cts: balance round %d, %d leaves, mean arrivals %.1f to %.1f ps, target %.1f ps" \
-    $round [llength $arrivals] $earliest $latest $leaf_target]
-  set inserted 0
-  foreach entry $arrivals {
-    lassign $entry leaf arrival
-    set cell [delay_cell [expr {$leaf_target - $arrival}]]
-    if {$cell ne ""} {
-      insert_delay $cell [$leaf getName]/A [location_of $leaf]
-      incr inserted
-    }
-  }
-  if {$inserted == 0} {
-    break
-  }
-  fence_strays $block
-  detailed_placement
-}
-puts "cts: $balanced delay cells ahead of leaf buffers"
 
-# Read each partition's insertion delay, from the environment, the settings or the default
+# Read each partition's insertion delay, from the environment, its routed run or the default
 # A partition's registers are clocked its insertion delay after its pin, so the pin must see the
 # clock that much ahead of the registers here.
 set insertion {}
@@ -318,10 +264,12 @@ foreach {partition views} $partitions {
   set variable [string toupper $partition]_INSERTION_PS
   if {[info exists ::env($variable)]} {
     dict set insertion $partition $::env($variable)
-  } elseif {[dict exists $views insertion_ps]} {
-    dict set insertion $partition [dict get $views insertion_ps]
+  } elseif {[dict exists $views insertion]} {
+    set handle [open [dict get $views insertion]]
+    dict set insertion $partition [string trim [read $handle]]
+    close $handle
   } else {
-    dict set insertion $partition 300.0
+    error "cts: no insertion delay for $partition in the settings or in $variable"
   }
   puts "cts: $partition insertion delay [dict get $insertion $partition] ps"
 }
@@ -433,7 +381,11 @@ report_clock_tree "cts: built"
 # Repair setup and hold at both corners, with a hold margin for the routing to come
 # Setup repair works on the worst path alone. The other violating paths start at the north ports,
 # whose wires cross the die, and placement has taken them as far as sizing and buffering can.
+# scan_en is freed from its case analysis while the electrical limits are repaired, since the
+# clones' test enables hang on its placed buffers and a constant net has no slew in the timer.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin 10 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -verbose
 
 # Legalize, with new link buffers in their fence

@@ -1,4 +1,4 @@
-# Timing ECO on the routed partition by threshold swaps
+# Timing ECO on the routed level by threshold swaps
 
 source flow/load_corners.tcl
 read_db $out_dir/5_2_route.odb
@@ -58,14 +58,34 @@ proc path_cells {path_end} {
 set ends_setup [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
   -slack_max $margin_setup -corner ss]
 set count_setup [llength $ends_setup]
+# A cell on a path with little hold slack stays, since a faster cell shortens that path too.
 set changes [dict create]
+set candidates_setup {}
 foreach path_end $ends_setup {
   foreach inst [path_cells $path_end] {
     set master [$inst getMaster]
     if {[threshold $master] ne "SL" && [threshold_master $master SL] ne "NULL"} {
-      dict set changes [$inst getName] [list $inst SL]
+      lappend candidates_setup $inst
     }
   }
+}
+set kept 0
+foreach inst $candidates_setup {
+  if {[dict exists $changes [$inst getName]]} {
+    continue
+  }
+  set hold_room 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set hold_room [expr {min($hold_room, [get_property $pin slack_min])}]
+    }
+  }
+  if {$hold_room < 2 * $margin_hold} {
+    incr kept
+    continue
+  }
+  dict set changes [$inst getName] [list $inst SL]
 }
 set faster [dict size $changes]
 
@@ -112,6 +132,6 @@ foreach {name change} $changes {
   lassign $change inst vt
   $inst swapMaster [threshold_master [$inst getMaster] $vt]
 }
-puts "eco: $count_setup setup endpoints within $margin_setup ps, $faster cells to SLVT"
+puts "eco: $count_setup setup endpoints within $margin_setup ps, $faster cells to SLVT, $kept kept for hold"
 puts "eco: $count_hold hold endpoints within $margin_hold ps, $slowed cells one threshold slower"
 write_db $out_dir/5_3_eco.odb

@@ -1,4 +1,4 @@
-# Extraction of the routed partition for the ECO stage
+# Extraction of the routed level for the ECO stage
 
 source flow/load_corners.tcl
 read_db $out_dir/5_2_route.odb

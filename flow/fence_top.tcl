@@ -1,9 +1,10 @@
-# New cells in the link stages' fence
+# Cells added after placement
 
 # Move every ungrouped cell whose centre lies in the link stages' fence into its group
 # The fence is exclusive, so a clock or repair buffer placed among the link flops could not stay
 # there and often finds no room outside within the legalizer's reach.
 proc fence_strays {block} {
+  evict_from_blocks $block
   set group [$block findGroup link_stages]
   set boxes [[$group getRegion] getBoundaries]
   set joined 0
@@ -23,4 +24,67 @@ proc fence_strays {block} {
     }
   }
   puts "fence: $joined new cells joined the link stages"
+}
+
+proc inside {x y box} {
+  return [expr {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]}]
+}
+
+# Move every cell that the tree builder or a repair dropped over a partition or a macro to the
+# nearest free edge of that block
+# The legalizer searches only about 27 um around a cell, less than half a bank's width.
+proc evict_from_blocks {block} {
+  set core [$block getCoreArea]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set margin [expr {[$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set width [$cell getDX]
+    set height [$cell getDY]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    foreach box $blocks {
+      if {![inside $x $y $box]} {
+        continue
+      }
+      set best ""
+      foreach spot [list \
+          [list [expr {[$box xMin] - $margin - $width / 2}] $y] \
+          [list [expr {[$box xMax] + $margin + $width / 2}] $y] \
+          [list $x [expr {[$box yMin] - $margin - $height / 2}]] \
+          [list $x [expr {[$box yMax] + $margin + $height / 2}]]] {
+        lassign $spot spot_x spot_y
+        if {$spot_x < [$core xMin] || $spot_x > [$core xMax] || $spot_y < [$core yMin] || $spot_y > [$core yMax]} {
+          continue
+        }
+        set free 1
+        foreach other $blocks {
+          if {[inside $spot_x $spot_y $other]} {
+            set free 0
+            break
+          }
+        }
+        set distance [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
+        if {$free && ($best eq "" || $distance < [lindex $best 2])} {
+          set best [list $spot_x $spot_y $distance]
+        }
+      }
+      if {$best ne ""} {
+        $inst setLocation [expr {[lindex $best 0] - $width / 2}] [expr {[lindex $best 1] - $height / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+      break
+    }
+  }
+  puts "evict: $moved cells moved off the partitions and macros"
 }

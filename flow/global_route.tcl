@@ -36,13 +36,17 @@ proc legalize_balance {} {
 }
 balance_leaves grt -global_routing
 
-# Repair slew, capacitance and fanout on the routed wires
+# Repair slew, capacitance and fanout on the routed wires, scan_en's too
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 route_changes
 
 # Repair setup and hold at both corners
+# The hold margin covers the change from the global route's estimate to the extracted wires, which
+# left hold 11 ps short at the fast corner in route-2 with a margin of 5 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 5 -skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -verbose
+repair_timing -setup -hold -hold_margin 15 -skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -verbose
 route_changes
 
 # Report

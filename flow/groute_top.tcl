@@ -71,13 +71,15 @@ proc route_changes {} {
     -congestion_report_file $::out_dir/grt_congestion_repair.rpt
 }
 
-# Repair slew, capacitance and fanout on the routed wires
+# Repair slew, capacitance and fanout on the routed wires, scan_en's too
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 route_changes
 
 # Repair setup and hold at both corners, setup on the worst path alone as after the clock tree
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 5 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -verbose
+repair_timing -setup -hold -hold_margin 15 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -verbose
 route_changes
 
 # Report

@@ -44,6 +44,8 @@ $(FLOW_BUILD)/$(1)/$(1)$(2): $(FLOW_BUILD)/$(1)/6_final.odb FORCE
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_abstract,$(level),.lef,ss,lef)))
 $(foreach level,$(BACKEND_LEVELS),$(foreach corner,$(BACKEND_CORNERS), \
+  $(eval $(FLOW_BUILD)/$(level)/$(level)_$(corner).insertion: $(FLOW_BUILD)/$(level)/$(level)_$(corner).lib ;)))
+$(foreach level,$(BACKEND_LEVELS),$(foreach corner,$(BACKEND_CORNERS), \
   $(eval $(call backend_abstract,$(level),_$(corner).lib,$(corner),lib))))
 
 # Stage targets for each partition

@@ -31,6 +31,11 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
+name = ["cmd_valid", "cmd_write", "cmd_last"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
 name = ["cmd_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]

@@ -58,7 +58,8 @@ Closed: the full-size RTL of every unit; the testbench with nine runs (workload,
 random seeds, reset, one-bank stride, 19 review and stress cases, 9 protocol-model cases), which
 fails on the specification's bounds and not only prints them, and the reference model; the two
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant check
-of the top (28 of 30 overall and 18 of 20 in control logic at ce62e83) and of slc_bank; coverage;
+of the top (28 of 30 overall and 18 of 20 in control logic at ce62e83), of slc_bank and of slc_tag
+(29 of 30 and 19 of 20 after four directed cases, runs/mutants_tag.rst); coverage;
 the four-state reset check (at e12d98c); scan shift through every chain of both partitions at grt-1;
 detailed routing, fill, the threshold ECO, extraction, GDS and abstracts (LEF, and Liberty at SS, FF
 and TT, each from a session of its own) of both partitions from make (route-2); whole sign-off runs
@@ -76,9 +77,6 @@ Open, each listed in signoff/pending with its figure or reason:
   u_dirty's write data and between scan neighbours, cells already RVT, so the threshold ECO cannot
   lengthen them) and one port register's skew (62.9 ps). A trial hold ECO with delay cells and an
   incremental reroute stopped in the detailed router on broken nets and is not in the flow.
-- slc_tag's mutants: 22 of 30 caught through the top bench (bar 85%). The tracker still computes
-  cmd_cores, which no port reads since tc_cores was removed, and needs that logic removed and tests
-  aimed at the other survivors.
 - The top: setup after placement (-78.4 ps against the -50 ps allowed at this stage, place-top-9;
   the CPU response pins, cpu_rsp_ready and the snoop readies), and everything after placement (clock tree,
   routing, GDS, whole sign-off run). The back-end stages exist and ran only as trials on interim
