@@ -345,8 +345,8 @@ for {set round 0} {$round < 10} {incr round} {
 puts "cts: $balanced delay cells in all"
 
 # Time against the built tree; the SDC then sets the port budgets from the registers' mean arrival
-read_sdc constraints/${level}_func.sdc
 estimate_parasitics -placement
+read_sdc constraints/${level}_func.sdc
 proc corner_arrival {pin corner} {
   set arrival ""
   set paths [[lindex [[get_pins $pin] vertices] 0] path_iterator rise max]
@@ -359,6 +359,21 @@ proc corner_arrival {pin corner} {
   $paths finish
   return $arrival
 }
+# Each partition's insertion delay at each corner, from the view of that corner where it exists
+set corner_insertion {}
+foreach {partition views} $partitions {
+  foreach corner $corners {
+    dict set corner_insertion $partition $corner [dict get $insertion $partition]
+    if {[dict exists $views insertion]} {
+      set path [regsub {_ss\.insertion$} [dict get $views insertion] _$corner.insertion]
+      if {[file exists $path]} {
+        set handle [open $path]
+        dict set corner_insertion $partition $corner [string trim [read $handle]]
+        close $handle
+      }
+    }
+  }
+}
 proc report_alignment {stage} {
   foreach corner $::corners {
     set times [lmap name $::registers {corner_arrival $name/CLK $corner}]
@@ -370,13 +385,18 @@ proc report_alignment {stage} {
       lassign $entry name master buffer
       set arrival [corner_arrival $name/clk $corner]
       puts [format "%s: %s %s clock pin at %.1f ps, its registers at %.1f ps" $stage $corner $name \
-        $arrival [expr {$arrival + [dict get $::insertion $master]}]]
+        $arrival [expr {$arrival + [dict get $::corner_insertion $master $corner]}]]
     }
   }
 }
 report_corners "cts: built"
 report_alignment "cts: built"
 report_clock_tree "cts: built"
+set report $out_dir/cts_built.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -format end -digits 1 >> $report
 
 # Repair setup and hold at both corners, with a hold margin for the routing to come
 # Setup repair works on the worst path alone. The other violating paths start at the north ports,
@@ -386,7 +406,7 @@ report_clock_tree "cts: built"
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -hold_margin 10 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -verbose
+repair_timing -setup -hold -hold_margin 10 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -max_iterations 200 -verbose
 
 # Legalize, with new link buffers in their fence
 fence_links $block [dict get $settings pins links pairs]

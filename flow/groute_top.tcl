@@ -58,6 +58,11 @@ pin_access
 global_route -congestion_iterations $iterations -allow_congestion -verbose \
   -congestion_report_file $out_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed clock wires
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when
+# it is read; picked before the wires had parasitics, it stood 13 ps off the mean in a bank.
+read_sdc constraints/${level}_func.sdc
 report_corners "grt: routed"
 
 # Reroute the nets that a repair changed
@@ -79,7 +84,7 @@ route_changes
 
 # Repair setup and hold at both corners, setup on the worst path alone as after the clock tree
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 15 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -verbose
+repair_timing -setup -hold -hold_margin 15 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -max_iterations 200 -verbose
 route_changes
 
 # Report

@@ -417,3 +417,75 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_placement.rst
+   * - tag-mut-2
+     - 1518e65
+     - slc_tag
+     - RTL mutants
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - mutants_tag.rst
+   * - route-3
+     - 1518e65
+     - slc_tag
+     - routed, ECO, final, GDS, abstracts
+     - +8.1
+     - 0
+     - +16.1 / -16.0 (FF)
+     - 0
+     - 0
+     - ``-``
+     - 9,046 with macros
+     - partition_route3.rst
+   * - route-3
+     - 1518e65
+     - slc_bank
+     - routed, ECO, final, GDS, abstracts
+     - -29.2
+     - -283
+     - +16.4 / +3.9 (FF)
+     - 0
+     - 0
+     - ``-``
+     - 14,094 with macros
+     - partition_route3.rst
+   * - place-top-10
+     - 1518e65 flow, ce62e83 RTL
+     - slc
+     - placement, route-2 views
+     - -40.7
+     - -460
+     - ``-``
+     - not run
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_backend.rst
+   * - cts-top-x3
+     - 1518e65 flow
+     - slc
+     - clock tree trial, stopped in hold repair
+     - -106.7
+     - -32,100
+     - -62.7
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_backend.rst
+   * - place-top-11
+     - 1518e65 flow, ce62e83 RTL
+     - slc
+     - placement, route-3 views
+     - -126.2
+     - -1,644
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_backend.rst
