@@ -99,7 +99,7 @@ foreach gate [$block getInsts] {
 }
 global_connect
 fence_strays $block
-detailed_placement
+detailed_placement -max_displacement {60 200}
 puts "cts: $clones clock gates after cloning"
 
 # Build the register tree from BUFx12 buffers on the clock port's net
@@ -217,7 +217,7 @@ foreach iterm $partition_pins {
 repair_clock_nets
 global_connect
 fence_strays $block
-detailed_placement
+detailed_placement -max_displacement {60 200}
 puts "cts: [llength $partition_pins] partition clock pins on clkbuf_partition_trunk"
 
 # Balance the leaves of the tree
@@ -228,7 +228,7 @@ read_sdc constraints/${level}_func.sdc
 source flow/balance.tcl
 proc legalize_balance {} {
   fence_strays [ord::get_db_block]
-  detailed_placement
+  detailed_placement -max_displacement {60 200}
 }
 balance_leaves cts -placement
 
@@ -340,7 +340,7 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
   fence_strays $block
-  detailed_placement
+  detailed_placement -max_displacement {60 200}
 }
 puts "cts: $balanced delay cells in all"
 
@@ -411,7 +411,7 @@ repair_timing -setup -hold -hold_margin 10 -repair_tns 0 -skip_pin_swap -max_buf
 # Legalize, with new link buffers in their fence
 fence_links $block [dict get $settings pins links pairs]
 fence_strays $block
-detailed_placement
+detailed_placement -max_displacement {60 200}
 optimize_mirroring
 check_placement -verbose
 

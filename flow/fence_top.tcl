@@ -32,7 +32,8 @@ proc inside {x y box} {
 
 # Move every cell that the tree builder or a repair dropped over a partition or a macro to the
 # nearest free edge of that block
-# The legalizer searches only about 27 um around a cell, less than half a bank's width.
+# The legalizer searches only about 27 um around a cell by default, less than half a bank's width,
+# so the stages after placement also legalize with the placement stage's wider reach.
 proc evict_from_blocks {block} {
   set core [$block getCoreArea]
   set blocks {}

@@ -71,7 +71,7 @@ proc route_changes {} {
   fence_links $block [dict get $settings pins links pairs]
   fence_strays $block
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {60 200}
   global_route -end_incremental -congestion_iterations $::iterations -allow_congestion \
     -congestion_report_file $::out_dir/grt_congestion_repair.rpt
 }
