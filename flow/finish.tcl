@@ -2,7 +2,13 @@
 
 source flow/load_corners.tcl
 source flow/clock_report.tcl
-read_db $out_dir/5_3_eco.odb
+
+# Read the hold ECO's database on a partition, the threshold ECO's on the top, which has no hold stage
+if {[dict exists $settings partitions]} {
+  read_db $out_dir/5_3_eco.odb
+} else {
+  read_db $out_dir/5_4_hold.odb
+}
 global_connect
 
 # Write the database and the DEF first, because extraction drops the router's patches

@@ -33,6 +33,15 @@ repair_timing -setup -skip_pin_swap
 fence_links $block [dict get $settings pins links pairs]
 global_connect
 detailed_placement -max_displacement {60 200}
+
+# Repair again where legalization moved the cells
+# The north pins' port buffers start over the banks and land in the corridor, up to 227 um away,
+# which took the worst slack from -61 to -126 ps in place-top-11.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -max_iterations 1000
+fence_links $block [dict get $settings pins links pairs]
+global_connect
+detailed_placement -max_displacement {60 200}
 optimize_mirroring
 check_placement -verbose
 

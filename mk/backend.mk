@@ -6,7 +6,8 @@ backend_common = flow/load_corners.tcl flow/settings/$*.json flow/rc.tcl flow/ba
 backend_targets = $(foreach level,$(BACKEND_LEVELS),$(FLOW_BUILD)/$(level)/$(1))
 
 .PRECIOUS: $(call backend_targets,5_cts.odb) $(call backend_targets,5_1_grt.odb) \
-  $(call backend_targets,5_2_route.odb) $(call backend_targets,5_3_eco.odb) $(call backend_targets,6_final.odb) $(call backend_targets,6_final.def)
+  $(call backend_targets,5_2_route.odb) $(call backend_targets,5_3_eco.odb) $(call backend_targets,5_4_hold.odb) \
+  $(call backend_targets,6_final.odb) $(call backend_targets,6_final.def)
 
 $(call backend_targets,5_cts.odb): $(FLOW_BUILD)/%/5_cts.odb: $(FLOW_BUILD)/%/4_5_place.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/cts.tcl flow/clock_report.tcl, \
@@ -25,7 +26,11 @@ $(call backend_targets,5_3_eco.odb): $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/
 	  $(flow_env) $(OPENROAD) -log $(@D)/5_3_extract.log flow/extract.tcl > /dev/null && \
 	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco.tcl > /dev/null)
 
-$(call backend_targets,6_final.odb): $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_3_eco.odb FORCE
+$(call backend_targets,5_4_hold.odb): $(FLOW_BUILD)/%/5_4_hold.odb: $(FLOW_BUILD)/%/5_3_eco.odb FORCE
+	$(call flow_stage,$< $(backend_common) flow/hold_eco.tcl, \
+	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_4_hold.log flow/hold_eco.tcl > /dev/null)
+
+$(call backend_targets,6_final.odb): $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_4_hold.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/finish.tcl flow/clock_report.tcl, \
 	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/6_final.log flow/finish.tcl > /dev/null)
 
@@ -53,7 +58,8 @@ $(foreach level,$(BACKEND_LEVELS),$(eval flow-cts-$(level): $(FLOW_BUILD)/$(leve
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-grt-$(level): $(FLOW_BUILD)/$(level)/5_1_grt.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-route-$(level): $(FLOW_BUILD)/$(level)/5_2_route.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-eco-$(level): $(FLOW_BUILD)/$(level)/5_3_eco.odb))
+$(foreach level,$(BACKEND_LEVELS),$(eval flow-hold-$(level): $(FLOW_BUILD)/$(level)/5_4_hold.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-final-$(level): $(FLOW_BUILD)/$(level)/6_final.odb $(FLOW_BUILD)/$(level)/6_final.gds))
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-abstract-$(level): $(FLOW_BUILD)/$(level)/$(level).lef \
   $(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/$(level)/$(level)_$(corner).lib)))
-.PHONY: $(foreach stage,cts grt route eco final abstract,$(addprefix flow-$(stage)-,$(BACKEND_LEVELS)))
+.PHONY: $(foreach stage,cts grt route eco hold final abstract,$(addprefix flow-$(stage)-,$(BACKEND_LEVELS)))

@@ -489,3 +489,27 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_backend.rst
+   * - hold-eco-1
+     - 1518e65 flow and the hold stage
+     - slc_tag
+     - hold ECO, final, GDS, abstracts
+     - +8.0
+     - 0
+     - +24.0 / +7.6 (FF)
+     - 0
+     - 0
+     - ``-``
+     - ``-``
+     - hold_eco.rst
+   * - place-top-12
+     - cf4b6bc flow and the second repair, ce62e83 RTL
+     - slc
+     - placement, route-3 views
+     - -90.8
+     - -171
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_backend.rst

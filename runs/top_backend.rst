@@ -58,3 +58,22 @@ drivers::
 
 The worst path is now cpu_rsp_data[143], whose head register drives about 200 um of wire through an
 INVx2 with a 147 ps slew. The run went on to the clock tree (top route-1, below).
+
+A second repair after legalization (place-top-12, trial)
+--------------------------------------------------------
+
+place-top-12 repeated place-top-11's placement stage with setup repair run again after
+legalization, on the cells' legal positions, and a second legalization (flow/place_top.tcl, in a
+separate build from the same inputs)::
+
+    final |      11 |     406 |       86 |      1 |     0 |    +0.0% |  -92.474 |    -4363.7 |     -199.8 |     21 | u_hub.snq_send_q
+    worst slack max -90.8           (place-top-11: -126.2)
+    tns max -171.2                  (place-top-11: -1643.9)
+
+The CPU response pin improved to -24.2 ps. The worst path is now snp_req_ready, a north pin over
+u_bank3, to the hub's snoop-queue send register about 300 um away: two long wires of 113 and 141
+ps on the placement estimate, which uses the platform's mean wire resistance (0.032 ohm/um) where
+the plan routes these nets on M7 (0.013 ohm/um). The placed slack of the top is still outside the
+-50 ps that the placement stage allows; global route on the real layers will show how much of it
+is the estimate. top route-1 (below) ran from place-top-11, because it had started before this
+change.
