@@ -53,8 +53,11 @@ route-3's) passed slack and clocks and left only the electrical item open (65 sc
 to 0.358 ns). The router rerouted about nine clock nets beside the new cells, which moved the
 worst setup path by 0.005 ps and changed the Liberty views by a few tenths of a picosecond.
 
-Not yet run: the stage on slc_bank (its hold passed at every corner in route-3, but endpoints under
-8 ps will get cells), the path that copies the database when nothing is under the margin, the
-setup undo and chains of more than one cell (every endpoint had 113 ps or more of setup slack), and
-the router retry. The recorded partition runs and the top's route-1 predate the stage, so the next
-run of make reruns both partitions from it, and the top after them.
+The same stage on slc_bank's route-3 database (hold-eco-1, bank) found 9 endpoints under 8 ps and
+inserted 9 cells; detailed routing went from 185 violations to 0 in seven passes, and the final
+report reads setup -28.1 ps at SS (from -29.2) and hold +8.8 ps at FF (from +3.9).
+
+Not yet run: the path that copies the database when nothing is under the margin, the setup undo
+and chains of more than one cell (every endpoint had 113 ps or more of setup slack), and the router
+retry. The recorded partition runs and the top's route-1 predate the stage, so the next run of make
+reruns both partitions from it, and the top after them.

@@ -513,3 +513,27 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_backend.rst
+   * - hold-eco-1
+     - 1518e65 flow and the hold stage
+     - slc_bank
+     - hold ECO, final, GDS
+     - -28.1
+     - -264
+     - +16.1 / +8.8 (FF)
+     - 0
+     - 0
+     - ``-``
+     - ``-``
+     - hold_eco.rst
+   * - top route-1
+     - cf4b6bc flow, ce62e83 RTL
+     - slc
+     - clock tree; global route before repair
+     - -271.9 (tree), -404.9 (global route)
+     - -118,744 (tree)
+     - -61.4 / -48.8 (FF) (tree)
+     - 525
+     - ``-``
+     - ``-``
+     - 99,413 with partitions
+     - top_backend.rst

@@ -77,3 +77,41 @@ the plan routes these nets on M7 (0.013 ohm/um). The placed slack of the top is 
 -50 ps that the placement stage allows; global route on the real layers will show how much of it
 is the estimate. top route-1 (below) ran from place-top-11, because it had started before this
 change.
+
+First clock tree, route and final of the top (top route-1)
+----------------------------------------------------------
+
+top route-1 took place-top-11 through the tree stage on the flow of cf4b6bc. A first attempt had
+stopped after 40 minutes in the tree stage's last legalization (DPL-0036): repair had left 900
+cells over the partitions, and some were still more than 27 um from a row after being moved to a
+bank's edge. The stages after placement now legalize with the placement stage's reach.
+
+The tree was built and balanced as in the trial (520 leaves, 1,554 delay cells; registers 523.9 to
+566.8 ps at SS, each partition's registers within 27 ps of the top's mean). Repair then left::
+
+    cts: repaired: ss setup worst slack -271.9 ps, total negative slack -118743.9 ps
+    cts: repaired: ss hold worst slack -61.4 ps, total negative slack -5772.6 ps
+    cts: repaired: ff setup worst slack -69.5 ps, total negative slack -107.8 ps
+    cts: repaired: ff hold worst slack -48.8 ps, total negative slack -8740.7 ps
+    cts: repaired: ss registers' clock arrival mean 526.2 ps, 452.3 to 578.9 ps, skew 126.6 ps
+    [INFO RSZ-0032] Inserted 11737 hold buffers.
+
+Hold repair added 11,737 buffers in about 25 minutes and took hold TNS at SS from -89.4 to -5.8 ns.
+Legalizing them moved clock cells as well, and the register skew grew from 42.8 to 126.6 ps; u_tag's
+clock pin moved 60 ps later. The worst setup path is snp_rsp_valid, a north pin over u_bank3, to
+the hub's snp_rsp_ready register and the write queue's response gate enables, about 300 um of wire
+with the input used before any register.
+
+Global route then overflowed by 525 after 15 extra iterations, 412 of it on M6, and nearly all in
+the spine west of u_tag and under the link crossing (x 250 to 350 um, y 0 to 150 um), where the tag's
+west-edge pins, the hub and the link stages meet. On the routed wires, before the stage's repair::
+
+    grt: routed: ss setup worst slack -404.9 ps, total negative slack -455479.3 ps
+    grt: routed: ss hold worst slack -148.9 ps, total negative slack -14212.0 ps
+    grt: routed: ff hold worst slack -166.4 ps, total negative slack -27141.8 ps
+    Total         10350817       2795125           27.00%             9 /  2 / 525
+
+What the top needs next, in order: RTL changes for the clock-gate enables and for the north inputs
+that reach hub logic before any register (snp_rsp_valid, snp_req_ready, cpu_rsp_ready); hold buffers
+legalized with the clock cells fixed, so that they no longer disturb the tree; and room for the
+spine's routing west of u_tag.

@@ -19,18 +19,18 @@ runs/slc_bank_route.png and runs/slc_tag_route.png (route-3, drawn by flow/image
 ## Targets
 
 The design is **not signed off**. Both partitions are routed and have whole sign-off runs (route-3,
-recorded in runs/signoff.csv), which fail on the items below; the top is placed, and its first
-clock tree and route (top route-1) are running. Figures come from the runs named in the last column,
+recorded in runs/signoff.csv), which fail on the items below. The top is placed and has its first
+clock tree (top route-1); its first global route overflowed by 525, and it is not routed in detail. Figures come from the runs named in the last column,
 and runs/runs.rst gives each run's commit. The partitions' figures are those of commit 1518e65's
-flow; the hold stage of commit 4c38b75 ran on slc_tag's route-3 database only (hold-eco-1).
+flow; the hold stage of commit 4c38b75 ran on copies of their route-3 databases (hold-eco-1).
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench, route-3 sign-off runs |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | bench, route-3 sign-off runs |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | bench, route-3 sign-off runs |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_tag +9.7 ps and slc_bank -29.9 ps routed and extracted; top -90.8 ps after placement (TNS -0.17 ns) | open | route-3, place-top-12 |
-| Hold at SS and FF | slack at least 0 | slc_tag -16.0 ps at FF (+7.6 ps after the hold stage), slc_bank +3.9 ps at FF; top not routed | open | route-3, hold-eco-1 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_tag +9.7 ps and slc_bank -29.9 ps routed and extracted; top -90.8 ps after placement (TNS -0.17 ns), -271.9 ps after its tree (TNS -119 ns) | open | route-3, place-top-12, top route-1 |
+| Hold at SS and FF | slack at least 0 | slc_tag -16.0 ps at FF (+7.6 ps after the hold stage), slc_bank +3.9 ps at FF (+8.8 ps after it); top -61.4 ps at SS and -48.8 ps at FF after its tree | open | route-3, hold-eco-1, top route-1 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass | met in the partitions | route-3 |
 | SLVT share | at most 35% of cells | 8.7% in slc_bank, 6.5% in slc_tag, 11.3% at the top after placement; 9.2% over the slice | met so far | route-3, place-top-11 |
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check; top not run | open | route-3 |
@@ -77,8 +77,7 @@ Open, each listed in signoff/pending with its figure or reason:
   gates are clocked about 90 ps before the register that the input budgets count from, and their
   setup time reaches 92 ps with the enable's slew; every cell on the path is SLVT.
 - slc_tag hold at FF: -16.0 ps on six scan-in paths in route-3. The new hold stage fixed them on
-  that database (hold-eco-1, +7.6 ps); the recorded run predates it, and the stage has not yet run
-  on slc_bank.
+  that database (hold-eco-1, +7.6 ps, and +8.8 ps on slc_bank's); the recorded runs predate it.
 - Slews on scan_en and one bank net, up to 0.36 ns (tag) and 0.43 ns (bank) against 0.32 ns: they
   were buffered on the global route's estimate and the extracted wires are slower. The route stage
   needs a slew margin.
@@ -86,7 +85,9 @@ Open, each listed in signoff/pending with its figure or reason:
   place-top-12), with the snoop and CPU ports' north pins 200 to 300 um from the hub's logic, and
   the clock-gate enables, which lose a gate delay once the tree is built (about 3,000 endpoints
   missed in the tree trial, runs/top_backend.rst). These call for RTL changes in the hub and the
-  front end. The clock tree, route, GDS and whole sign-off run of the top are not done.
+  front end. After its tree (top route-1) the top reads -271.9 ps of setup, -61.4 ps of hold and a
+  register skew of 126.6 ps, and its global route overflowed by 525 in the spine west of u_tag and
+  under the link crossing; its detailed route, GDS and whole sign-off run are not done.
 - Flat timing, boundary skew and the bus plan, which need the top's sign-off output.
 - The top's own logic is 139 cells over its 42,000 bound.
 - Scan chains of 964 flops in slc_tag and about 1,276 at the top, against the plan's "about 800":
