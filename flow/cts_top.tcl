@@ -408,10 +408,12 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin 10 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -max_iterations 200 -verbose
 
-# Legalize, with new link buffers in their fence
+# Legalize, with new link buffers in their fence and the tree held in place
 fence_links $block [dict get $settings pins links pairs]
 fence_strays $block
+set clock_cells [lock_clock_cells $block]
 detailed_placement -max_displacement {60 200}
+unlock_cells $clock_cells
 optimize_mirroring
 check_placement -verbose
 

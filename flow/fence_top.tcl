@@ -89,3 +89,30 @@ proc evict_from_blocks {block} {
   }
   puts "evict: $moved cells moved off the partitions and macros"
 }
+
+# Hold the clock tree's cells where they are while repair buffers are legalized
+# Legalizing about 11,700 hold buffers with the placement stage's reach moved tree cells as well,
+# and the registers' clock skew grew from 43 to 127 ps in top route-1.
+proc lock_clock_cells {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        break
+      }
+    }
+  }
+  puts "lock: [llength $locked] clock cells held in place"
+  return $locked
+}
+
+proc unlock_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -36,9 +36,22 @@ proc legalize_balance {} {
 }
 balance_leaves grt -global_routing
 
+# Read the constraints again on the routed and balanced clock, where the settings ask for it
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when
+# it is read; picked before the wires had parasitics, it stood 13 ps off the mean in slc_bank's
+# route-3. The bank keeps the old order until a run shows the effect there: its trial with both
+# changes missed by 99 ps at this stage.
+if {[dict exists $settings route reread_constraints] && [dict get $settings route reread_constraints]} {
+  estimate_parasitics -global_routing
+  read_sdc constraints/${level}_func.sdc
+}
+
 # Repair slew, capacitance and fanout on the routed wires, scan_en's too
+# A slew margin covers the extracted wires, which left slews up to 0.36 ns against 0.32 ns in
+# slc_tag's route-3 where the global route's estimate had met the limit.
+set slew_margin [expr {[dict exists $settings route slew_margin_pct] ? [dict get $settings route slew_margin_pct] : 0}]
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 route_changes
 

@@ -71,7 +71,9 @@ proc route_changes {} {
   fence_links $block [dict get $settings pins links pairs]
   fence_strays $block
   global_route -start_incremental
+  set clock_cells [lock_clock_cells $block]
   detailed_placement -max_displacement {60 200}
+  unlock_cells $clock_cells
   global_route -end_incremental -congestion_iterations $::iterations -allow_congestion \
     -congestion_report_file $::out_dir/grt_congestion_repair.rpt
 }

@@ -93,3 +93,23 @@ clock wires have parasitics, so the register that the port budgets count from is
 wrong arrivals. In the bank it stood 13 ps off the mean at global route, which made the input hold
 repair add delay that setup then lost. The top's global route reads the constraints again after
 routing; the partitions' stage will do the same in their next run.
+
+Trial of the next route stage (route-4)
+---------------------------------------
+
+Run route-4 repeated both partitions from global route, in a separate build, with the constraints
+read again after the clock wires are routed and balanced, and repair_design given a 25% slew
+margin, followed by the hold stage (runs/hold_eco.rst).
+
+slc_tag improved everywhere. Global route's repair ended at -7.1 ps (route-3: -23.9), the final
+report read setup +9.0 ps and hold +8.3 ps at FF, and a whole sign-off run (not recorded in
+runs/signoff.csv) passed slack and clocks. Only slews are left, and only at TT and FF::
+
+    fail slew/func/TT: 14 pins over; worst _34702_/B 0.3249 ns (at most 0.32)
+    fail slew/func/FF: 32 pins over; worst _34702_/B 0.3487 ns (at most 0.32)
+
+slc_bank got worse and was stopped after global route, at -99.2 ps of setup (route-3: -18.6 ps at
+the same stage): a cmd_data input net had been rerouted after repair into a wire of 428 ps to the
+queue's data registers, which now stood 72 ps before the register that the budgets count from. Both
+changes are therefore settings of the route stage (route reread_constraints and slew_margin_pct),
+on for slc_tag and off for slc_bank until a run shows which of them hurt the bank.

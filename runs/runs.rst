@@ -537,3 +537,39 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - 99,413 with partitions
      - top_backend.rst
+   * - cts-top-x4
+     - top route-1 inputs, clock cells held
+     - slc
+     - clock tree trial
+     - -272.4
+     - -109,796
+     - -61.4 / -48.6 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_backend.rst
+   * - route-4
+     - e7e9bb7 flow, route settings on
+     - slc_tag
+     - routed, ECO, hold stage, final (trial build)
+     - +9.0
+     - 0
+     - +23.9 / +8.3 (FF)
+     - 0
+     - 0
+     - ``-``
+     - ``-``
+     - partition_route3.rst
+   * - route-4
+     - e7e9bb7 flow, route settings on
+     - slc_bank
+     - global route (stopped)
+     - -99.2
+     - -1,283
+     - -4.6 / -4.0 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_route3.rst

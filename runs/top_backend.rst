@@ -115,3 +115,17 @@ What the top needs next, in order: RTL changes for the clock-gate enables and fo
 that reach hub logic before any register (snp_rsp_valid, snp_req_ready, cpu_rsp_ready); hold buffers
 legalized with the clock cells fixed, so that they no longer disturb the tree; and room for the
 spine's routing west of u_tag.
+
+The global route's own repair then reached -231.1 ps of setup (6,036 endpoints) in its 200
+iterations, and its hold repair was stopped after 25 minutes at its tenth iteration, so top route-1
+has no global-route database and went no further.
+
+A fourth tree trial (cts-top-x4, same inputs as top route-1) held every cell that drives a clock
+net in place while the repair buffers were legalized (flow/fence_top.tcl, now in the tree and
+global-route stages). Its repair printed the same figures as top route-1's; after legalization::
+
+    cts: repaired: ss setup worst slack -272.4 ps, total negative slack -109795.4 ps
+    cts: repaired: ss registers' clock arrival mean 525.0 ps, 452.4 to 553.2 ps, skew 100.8 ps
+
+The late side came back from 578.9 to 553.2 ps, but the earliest registers stayed at 452 ps, so
+something other than legalization (not yet found) makes some registers 70 ps early after repair.
