@@ -103,7 +103,9 @@ margin, followed by the hold stage (runs/hold_eco.rst).
 
 slc_tag improved everywhere. Global route's repair ended at -7.1 ps (route-3: -23.9), the final
 report read setup +9.0 ps and hold +8.3 ps at FF, and a whole sign-off run (not recorded in
-runs/signoff.csv) passed slack and clocks. Only slews are left, and only at TT and FF::
+runs/signoff.csv) passed every check but the electrical one; its slack and record items only
+reported that the pending hold row and the recorded hold figure of route-3 no longer hold. Only
+slews are left, and only at TT and FF::
 
     fail slew/func/TT: 14 pins over; worst _34702_/B 0.3249 ns (at most 0.32)
     fail slew/func/FF: 32 pins over; worst _34702_/B 0.3487 ns (at most 0.32)

@@ -81,8 +81,8 @@ Open, each listed in signoff/pending with its figure or reason:
 - Slews on scan_en and one bank net, up to 0.36 ns (tag) and 0.43 ns (bank) against 0.32 ns: they
   were buffered on the global route's estimate and the extracted wires are slower. slc_tag's route
   stage now reads the constraints again after the clock is routed and repairs with a 25% slew
-  margin; in a trial build (route-4) with the hold stage it passed slack and clocks, and 14 pins at
-  TT (0.325 ns) and 32 at FF (0.349 ns) were left. The same settings made slc_bank worse at global
+  margin; in a trial build (route-4) with the hold stage its whole sign-off run passed every check
+  but this one, with 14 pins at TT (0.325 ns) and 32 at FF (0.349 ns) left. The same settings made slc_bank worse at global
   route (-99.2 ps), so they are off there (runs/partition_route3.rst).
 - The top: setup after placement (-90.8 ps against the -50 ps allowed at this stage,
   place-top-12), with the snoop and CPU ports' north pins 200 to 300 um from the hub's logic, and
