@@ -403,6 +403,7 @@ report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -form
 # whose wires cross the die, and placement has taken them as far as sizing and buffering can.
 # scan_en is freed from its case analysis while the electrical limits are repaired, since the
 # clones' test enables hang on its placed buffers and a constant net has no slew in the timer.
+protect_clock_tree $block
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -573,3 +573,15 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - partition_route3.rst
+   * - cts-top-x5
+     - top route-1 inputs, clock tree protected
+     - slc
+     - clock tree trial
+     - -287.4
+     - -88,010
+     - -29.0 / -46.2 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 99,409 with partitions
+     - top_backend.rst

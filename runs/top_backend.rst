@@ -129,3 +129,36 @@ global-route stages). Its repair printed the same figures as top route-1's; afte
 
 The late side came back from 578.9 to 553.2 ps, but the earliest registers stayed at 452 ps, so
 something other than legalization (not yet found) makes some registers 70 ps early after repair.
+
+The cause was found in cts-top-x4's database: repair had resized or swapped to SLVT 21 cells of the
+tree, among them the root's buffers (clkbuf_0_clk and the levels below it, BUFx12f_ASAP7_75t_SL),
+and the registers below them were clocked 70 ps early. A fifth trial (cts-top-x5, same inputs) set
+every clock net and every cell that drives one, the clock gates aside, to dont_touch before the
+repairs (protect_clock_tree in flow/fence_top.tcl). A first attempt that protected the gates too
+stopped in repair_design (RSZ-3006), which must buffer the gates' enables. The tree then kept its
+shape through repair::
+
+    cts: repaired: ss setup worst slack -287.4 ps, total negative slack -88009.8 ps
+    cts: repaired: ss hold worst slack -29.0 ps, total negative slack -1542.5 ps
+    cts: repaired: ff hold worst slack -46.2 ps, total negative slack -6178.6 ps
+    cts: repaired: ss registers' clock arrival mean 537.2 ps, 521.4 to 563.7 ps, skew 42.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree stage's repair
+     - top route-1
+     - cts-top-x4
+     - cts-top-x5
+   * - Register skew at SS (ps)
+     - 126.6
+     - 100.8
+     - 42.3
+   * - Setup WNS / TNS at SS (ps / ns)
+     - -271.9 / -118.7
+     - -272.4 / -109.8
+     - -287.4 / -88.0
+   * - Hold WNS at SS and FF (ps)
+     - -61.4 / -48.8
+     - -61.4 / -48.6
+     - -29.0 / -46.2

@@ -89,7 +89,7 @@ Open, each listed in signoff/pending with its figure or reason:
   the clock-gate enables, which lose a gate delay once the tree is built (about 3,000 endpoints
   missed in the tree trial, runs/top_backend.rst). These call for RTL changes in the hub and the
   front end. After its tree (top route-1) the top reads -271.9 ps of setup, -61.4 ps of hold and a
-  register skew of 126.6 ps, and its global route overflowed by 525 in the spine west of u_tag and
+  register skew of 126.6 ps (42.3 ps once the tree is kept from repair, trial cts-top-x5), and its global route overflowed by 525 in the spine west of u_tag and
   under the link crossing; its detailed route, GDS and whole sign-off run are not done.
 - Flat timing, boundary skew and the bus plan, which need the top's sign-off output.
 - The top's own logic is 139 cells over its 42,000 bound.
