@@ -258,7 +258,10 @@ report_clock_tree "cts: built"
 # hold margin for the routing to come
 # scan_en is freed from its case analysis while the electrical limits are repaired, since the
 # clones' test enables hang on its placed buffers and a constant net has no slew in the timer.
+# The tree is kept from repair, as at the top (protect_clock_tree in flow/balance.tcl).
+protect_clock_tree [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
+limit_fanout
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin 10 -skip_pin_swap -max_buffer_percent 40 -verbose
@@ -280,4 +283,5 @@ report_clock_skew -hold -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area
 
+release_clock_tree [ord::get_db_block]
 write_db $out_dir/5_cts.odb

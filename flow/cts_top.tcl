@@ -405,6 +405,7 @@ report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -form
 # clones' test enables hang on its placed buffers and a constant net has no slew in the timer.
 protect_clock_tree $block
 unset_case_analysis [get_ports scan_en]
+limit_fanout
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin 10 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -max_iterations 200 -verbose

@@ -116,25 +116,3 @@ proc unlock_cells {cells} {
     $inst setPlacementStatus PLACED
   }
 }
-
-# Keep repair away from the built tree
-# repair_design and repair_timing resized and swapped 21 tree cells to SLVT in cts-top-x4, among
-# them the root's buffers, and the registers below them were clocked 70 ps early. The clock gates
-# stay free, because their enables need buffers in front of them.
-proc protect_clock_tree {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        incr count
-      }
-    }
-  }
-  puts "protect: $count clock cells kept from repair"
-}

@@ -50,7 +50,9 @@ if {[dict exists $settings route reread_constraints] && [dict get $settings rout
 # A slew margin covers the extracted wires, which left slews up to 0.36 ns against 0.32 ns in
 # slc_tag's route-3 where the global route's estimate had met the limit.
 set slew_margin [expr {[dict exists $settings route slew_margin_pct] ? [dict get $settings route slew_margin_pct] : 0}]
+protect_clock_tree [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
+limit_fanout
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 route_changes
@@ -72,4 +74,5 @@ report_checks -path_delay min -group_path_count 20 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area
 
+release_clock_tree [ord::get_db_block]
 write_db $out_dir/5_1_grt.odb

@@ -80,6 +80,7 @@ proc route_changes {} {
 
 # Repair slew, capacitance and fanout on the routed wires, scan_en's too
 unset_case_analysis [get_ports scan_en]
+limit_fanout
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 route_changes

@@ -22,6 +22,7 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 estimate_parasitics -placement
+limit_fanout
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -45,6 +45,7 @@ module slc_bank_queue import slc_pkg::*; (
   logic [POINTER_W-1:0] open_pointer;
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] count_next;
+  logic queue_full;
 
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_complete;
@@ -70,6 +71,7 @@ module slc_bank_queue import slc_pkg::*; (
   assign allocate = accept & ~complete;
 
   // Count the entries
+  assign queue_full = (count == COUNT_W'(DEPTH));
   assign count_next = count + COUNT_W'(allocate) - COUNT_W'(pop);
   assign write_open_next = allocate ? cmd_write : (write_open & ~complete);
 
@@ -105,6 +107,8 @@ module slc_bank_queue import slc_pkg::*; (
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic allocate_here;
     logic complete_here;
+    logic beat0_enable;
+    logic beat1_enable;
     logic beat0_clk;
     logic beat1_clk;
     logic [BEAT_W-1:0] beat0_data;
@@ -141,17 +145,25 @@ module slc_bank_queue import slc_pkg::*; (
       end
     end
 
-    // Gate the write data by beat
+    // Gate the write data by beat, from registered state only
+    // The free entry at the write pointer takes cmd_data in every cycle, so that it holds the first
+    // beat once a command allocates it; the entry of an open write takes cmd_data until the cycle of
+    // its last beat, after which write_open falls. Neither enable waits for cmd_valid, whose budget
+    // leaves the clock gates too little time once the tree clocks them early. A read's entry keeps a
+    // beat that nothing reads.
+    assign beat0_enable = (write_pointer == POINTER_W'(e)) & ~queue_full;
+    assign beat1_enable = write_open & (open_pointer == POINTER_W'(e));
+
     slc_clock_gate u_beat0_gate (
       .clk       (clk),
-      .enable    (allocate_here & cmd_write),
+      .enable    (beat0_enable),
       .scan_en   (scan_en),
       .gated_clk (beat0_clk)
     );
 
     slc_clock_gate u_beat1_gate (
       .clk       (clk),
-      .enable    (complete_here),
+      .enable    (beat1_enable),
       .scan_en   (scan_en),
       .gated_clk (beat1_clk)
     );
