@@ -12,7 +12,11 @@ Ports
 =====
 
 Directions are seen from the slice. The valid and ready outputs of the slice are driven from
-registers, and io_rsp_ready and cpu_rsp_ready reach only registers inside the slice.
+registers, and io_rsp_ready reaches only registers inside the slice. cpu_rsp_ready and snp_req_ready
+reach only the count and pointers of a small output buffer beside their pins, and snp_rsp_valid
+reaches only the valid flag of a registered input stage. That stage works out snp_rsp_ready as if a
+beat came in every cycle that ready is high, so ready can drop for a cycle while the slice cannot
+land snoop data, even when no beat is offered.
 
 .. list-table:: Clock, reset and scan
    :header-rows: 1

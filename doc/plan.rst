@@ -87,7 +87,8 @@ Units
      - slc
      - Port input registers for I/O and CPU, the round-robin arbiter, the configuration decoder,
        acks for configuration and reserved ops, the write buffer with its free list of slots, and
-       the two response ports, each with its arbitration and a two-entry output stage.
+       the two response ports, each with its arbitration and an output stage of two entries (three
+       on the CPU port, so that cpu_rsp_ready stays out of the hub's return grant).
    * - Tag and snoop filter
      - slc_tag (u_tag)
      - Tag, presence and dirty arrays, pseudo-LRU, the tracker of TRACKER_ENTRIES entries, the

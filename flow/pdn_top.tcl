@@ -24,13 +24,17 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch [dict get $g
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Space the stacked cuts as the rule deck wants, since pdngen's default arrays break V6 spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Keep each M5 to M8 stack to a few rows of cuts, since its M6 pad cuts every horizontal M6 track
+# it spans: with the full 1.6 um arrays under each M8 strap, a third of M6 was closed over the
+# partitions and the spine, and global route overflowed west of u_tag (top route-1).
+set stack_rows [dict get $grid m5_m8_cut_rows]
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the partitions' M5 straps from the M8 straps through M6 and M7
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [dict keys [dict get $settings partitions]] \
   -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_rows
 
 pdngen
 

@@ -409,9 +409,11 @@ module slc_front import slc_pkg::*; (
     end
   end
 
+  // Load the fields on every cycle that the register is free
+  // The port arbitration then reaches only lk_valid_q, and a free register may take a value nobody reads.
   slc_clock_gate u_lookup_gate (
     .clk       (clk),
-    .enable    (lookup_load),
+    .enable    (lookup_free),
     .scan_en   (scan_en),
     .gated_clk (lookup_clk)
   );
@@ -524,7 +526,10 @@ module slc_front import slc_pkg::*; (
     .done_index ()
   );
 
-  slc_front_rsp u_cpu_rsp (
+  // The CPU port has a third place, so that the north-edge cpu_rsp_ready reaches only the port's own count
+  slc_front_rsp #(
+    .PLACES (3)
+  ) u_cpu_rsp (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),

@@ -2,7 +2,8 @@
 
 module slc_front_rsp import slc_pkg::*; #(
   parameter int SOURCES = 4,
-  parameter int DATA_SOURCES = 2
+  parameter int DATA_SOURCES = 2,
+  parameter int PLACES = 2
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -34,15 +35,13 @@ module slc_front_rsp import slc_pkg::*; #(
 
   logic                   occupied;
   logic [1:0]             count_q;
-  logic                   into_head;
-  logic                   head_write;
-  logic                   tail_write;
-  logic                   head_clk;
-  logic                   tail_clk;
-  logic [INFO_W-1:0]      head_info_q;
-  logic [BEAT_W-1:0]      head_data_q;
-  logic [INFO_W-1:0]      tail_info_q;
-  logic [BEAT_W-1:0]      tail_data_q;
+  logic [PLACES-1:0]      write_q;
+  logic [PLACES-1:0]      read_q;
+  logic [PLACES-1:0][INFO_W-1:0] place_info;
+  logic [PLACES-1:0][BEAT_W-1:0] place_data;
+  logic [INFO_W-1:0]      head_info;
+  logic                   done_valid_q;
+  logic [2:0]             done_index_q;
   logic                   lock_q;
   logic [SEL_W-1:0]       lock_source_q;
   logic [SEL_W-1:0]       pointer_q;
@@ -50,7 +49,6 @@ module slc_front_rsp import slc_pkg::*; #(
   logic                   found;
   logic [SEL_W-1:0]       select;
   logic [SOURCES-1:0]     offered;
-  logic                   write;
   logic                   load;
   logic                   pop;
   logic [INFO_W-1:0]      info_mux;
@@ -94,9 +92,7 @@ module slc_front_rsp import slc_pkg::*; #(
   end
 
   // Take a beat only while a place is sure to be free, so the port ready reaches no source
-  // A reserved bank cycle writes the free place whether or not the beat comes.
-  assign write = (bank_slot || found) && count_q != 2'd2;
-  assign load = found && count_q != 2'd2;
+  assign load = found && count_q != 2'(PLACES);
 
   always_comb begin
     src_grant = '0;
@@ -115,7 +111,7 @@ module slc_front_rsp import slc_pkg::*; #(
 
   assign info_mux = {src_last[select], (int'(select) >= DATA_SOURCES) ? RSP_ACK : RSP_DATA, src_track[select], src_id[select], src_index[select]};
 
-  // Two places: the head drives the port pins straight from its flops, the tail backs it up
+  // Keep the places in a ring, the oldest one driving the port pins
   assign pop = occupied && rsp_ready;
 
   assign count_next = count_q + 2'(load) - 2'(pop);
@@ -123,10 +119,17 @@ module slc_front_rsp import slc_pkg::*; #(
   assign lock_source_next = load ? select : lock_source_q;
 
   // Promise a place for the next cycle unless another source holds the port mid-response
-  // The port ready is applied last because it arrives late. After a granted response ends while another
-  // source waits, no place is promised for one cycle, so that source cannot be starved.
-  assign room = (count_q + 2'(load) != 2'd2 || rsp_ready) && !yield_q
-             && !(lock_next && lock_source_next != '0);
+  // With two places the port ready is applied last, because it arrives late. A third place covers a beat
+  // that the port does not take, so rsp_ready then stays out of the promise and the hub's grant. After a
+  // granted response ends while another source waits, no place is promised for one cycle, so that source
+  // cannot be starved.
+  if (PLACES > 2) begin : g_room_held
+    assign room = count_q + 2'(load) != 2'(PLACES) && !yield_q
+               && !(lock_next && lock_source_next != '0);
+  end else begin : g_room_ready
+    assign room = (count_q + 2'(load) != 2'(PLACES) || rsp_ready) && !yield_q
+               && !(lock_next && lock_source_next != '0);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,52 +151,77 @@ module slc_front_rsp import slc_pkg::*; #(
     end
   end
 
-  // Write the head when it is or becomes free, and move the tail up when the head leaves a full pair
-  // The port ready reaches only the gate enables, and the head's input select comes from the count.
-  assign into_head = count_q == 2'd0 || (count_q == 2'd1 && pop);
-  assign head_write = (write && into_head) || (pop && count_q == 2'd2);
-  assign tail_write = write && !into_head;
-
-  slc_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_write),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (count_q == 2'd2) begin
-      head_info_q <= tail_info_q;
-      head_data_q <= tail_data_q;
+  // Step the ring pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= PLACES'(1);
+      read_q <= PLACES'(1);
     end else begin
-      head_info_q <= info_mux;
-      head_data_q <= data_mux;
+      if (load) begin
+        write_q <= {write_q[PLACES-2:0], write_q[PLACES-1]};
+      end
+      if (pop) begin
+        read_q <= {read_q[PLACES-2:0], read_q[PLACES-1]};
+      end
     end
   end
 
-  slc_clock_gate u_tail_gate (
-    .clk       (clk),
-    .enable    (tail_write),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
+  // Load the write place on every cycle that the ring is not full
+  // The place is free then, so a reserved bank cycle writes it whether or not the beat comes, and neither
+  // the source arbitration nor the port ready reaches a clock gate.
+  for (genvar p = 0; p < PLACES; p++) begin : g_place
+    logic              place_clk;
+    logic [INFO_W-1:0] info_q;
+    logic [BEAT_W-1:0] data_q;
 
-  always_ff @(posedge tail_clk) begin
-    tail_info_q <= info_mux;
-    tail_data_q <= data_mux;
+    slc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_q[p] && count_q != 2'(PLACES)),
+      .scan_en   (scan_en),
+      .gated_clk (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      info_q <= info_mux;
+      data_q <= data_mux;
+    end
+
+    assign place_info[p] = info_q;
+    assign place_data[p] = data_q;
+  end
+
+  // Read the oldest place with the one-hot pointer
+  always_comb begin
+    head_info = '0;
+    rsp_data = '0;
+    for (int p = 0; p < PLACES; p++) begin
+      head_info = head_info | ({INFO_W{read_q[p]}} & place_info[p]);
+      rsp_data = rsp_data | ({BEAT_W{read_q[p]}} & place_data[p]);
+    end
   end
 
   assign occupied = count_q != '0;
   assign rsp_valid = occupied;
-  assign {head_last, head_op, track, rsp_id, index} = head_info_q;
+  assign {head_last, head_op, track, rsp_id, index} = head_info;
 
   // Hold op and last low while no beat is offered, since the places have no reset
   assign rsp_last = occupied && head_last;
   assign rsp_op = occupied && head_op;
-  assign rsp_data = head_data_q;
 
-  // Report a tracked read response that has left
-  assign done_valid = pop && head_last && track;
-  assign done_index = index;
+  // Report a tracked read response that has left, a cycle later so the port ready stays local
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= 1'b0;
+    end else begin
+      done_valid_q <= pop && head_last && track;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_index_q <= index;
+  end
+
+  assign done_valid = done_valid_q;
+  assign done_index = done_index_q;
 
 endmodule

@@ -53,13 +53,15 @@ module slc_front_skid #(
   end
 
   // Load the entries alternately, each behind its own clock gate
+  // While ready is high the write entry is free, so it loads the port on every cycle and the port valid
+  // reaches no gate.
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_q;
 
     slc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_q == 1'(e)),
+      .enable    (ready_q && write_q == 1'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -401,10 +401,9 @@ module slc_hub import slc_pkg::*; (
   logic [CPU_READS-1:0]   snp_read_left;
   logic                   ts_ready_n_q;
   logic                   snp_fire;
-  logic                   snp_valid_q;
-  logic [ADDR_W-1:0]      snp_addr_q;
-  logic [CORES-1:0]       snp_cores_q;
-  logic [SNOOP_ID_W-1:0]  snp_id_q;
+  logic                   snp_out_ready;
+  logic                   snp_out_valid;
+  logic [CORES-1:0]       snp_out_cores;
 
   // Acknowledgements
   logic [3:0]             ack_pend_q;
@@ -595,9 +594,10 @@ module slc_hub import slc_pkg::*; (
     logic [LINE_ADDR_W-1:0] addr_q;
     logic [1:0]             core_q;
 
+    // Load a free entry on every cycle, so the command valid reaches only the valid bits
     slc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (tc_take && tc_tracked && cpu_free == 3'(i)),
+      .enable    (!cpu_valid_q[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -854,9 +854,10 @@ module slc_hub import slc_pkg::*; (
     logic  entry_clk;
     read_t entry_q;
 
+    // Load a free entry on every cycle, so the read arbitration reaches only the valid bits
     slc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (mrd_fire && read_free == READ_W'(i)),
+      .enable    (!read_valid_q[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -1044,17 +1045,19 @@ module slc_hub import slc_pkg::*; (
       end
     end
 
-    // Load both places behind clock gates
+    // Load each place behind a clock gate on every cycle that it is free
+    // A load never meets a full station, so the spare place is free whenever it is not valid. The station
+    // load, which comes out of the bank arbitration, then reaches only the valid bits.
     slc_clock_gate u_out_gate (
       .clk       (clk),
-      .enable    ((!out_valid_q[b] || accept[b]) && (spare_valid_q[b] || load[b])),
+      .enable    (!out_valid_q[b] || accept[b]),
       .scan_en   (scan_en),
       .gated_clk (out_clk)
     );
 
     slc_clock_gate u_spare_gate (
       .clk       (clk),
-      .enable    (load[b] && (spare_valid_q[b] || (out_valid_q[b] && !accept[b]))),
+      .enable    (!spare_valid_q[b]),
       .scan_en   (scan_en),
       .gated_clk (spare_clk)
     );
@@ -1123,16 +1126,18 @@ module slc_hub import slc_pkg::*; (
     end
   end
 
+  // Load each place whenever it is free, whether or not a beat comes
+  // No beat is loaded while both places are full, so the second place is free at a count below two.
   slc_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    ((data_count_q == 2'd2 && data_accept) || (data_load && (data_count_q == 2'd0 || data_accept))),
+    .enable    (data_count_q == 2'd0 || data_accept),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
 
   slc_clock_gate u_data_spare_gate (
     .clk       (clk),
-    .enable    (data_load && data_count_q != 2'd0 && !data_accept),
+    .enable    (data_count_q != 2'd2),
     .scan_en   (scan_en),
     .gated_clk (data_spare_clk)
   );
@@ -1204,37 +1209,28 @@ module slc_hub import slc_pkg::*; (
     end
   end
 
-  // Let the port ready choose whether the head goes this cycle
-  assign snp_fire = snq_send_q && (snp_req_ready || !snp_valid_q);
+  // Send the head into a two-entry port buffer
+  // The buffer's ready is a flop, so snp_req_ready reaches only the buffer's own count and pointers.
+  assign snp_fire = snq_send_q && snp_out_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snp_valid_q <= 1'b0;
-    end else begin
-      snp_valid_q <= snp_req_ready ? snq_send_q : (snq_send_q || snp_valid_q);
-    end
-  end
+  slc_front_skid #(
+    .WIDTH (ADDR_W + CORES + SNOOP_ID_W)
+  ) u_snp_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .enable    (init_done),
+    .in_valid  (snq_send_q),
+    .in_ready  (snp_out_ready),
+    .in_data   ({snq_head.addr, 6'd0, snq_head.cores, SNOOP_ID_W'(snq_head.entry)}),
+    .out_valid (snp_out_valid),
+    .out_ready (snp_req_ready),
+    .out_data  ({snp_req_addr, snp_out_cores, snp_req_id})
+  );
 
-  always_ff @(posedge clk) begin
-    if (snp_fire) begin
-      snp_addr_q <= {snq_head.addr, 6'd0};
-      snp_id_q <= SNOOP_ID_W'(snq_head.entry);
-    end
-  end
-
-  // Reset the snooped cores, a control output
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snp_cores_q <= '0;
-    end else if (snp_fire) begin
-      snp_cores_q <= snq_head.cores;
-    end
-  end
-
-  assign snp_req_valid = snp_valid_q;
-  assign snp_req_addr = snp_addr_q;
-  assign snp_req_cores = snp_cores_q;
-  assign snp_req_id = snp_id_q;
+  // Hold the snooped cores low while no snoop is offered, since the buffer entries have no reset
+  assign snp_req_valid = snp_out_valid;
+  assign snp_req_cores = snp_out_valid ? snp_out_cores : '0;
 
   // Retire queue heads
   always_comb begin

@@ -58,13 +58,15 @@ module slc_hub_queue #(
   end
 
   // Store each entry behind its own clock gate
+  // The write entry is free whenever the queue is not full, so it loads on every such cycle and the push
+  // reaches only the pointers.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_q;
 
     slc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && write_q[e]),
+      .enable    (write_q[e] && count_q != COUNT_W'(DEPTH)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

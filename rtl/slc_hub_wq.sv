@@ -92,6 +92,9 @@ module slc_hub_wq import slc_pkg::*; (
   logic [WQ_LINES-1:0]                  freed;
   logic [WQ_W-1:0]                      lowest;
   logic [WQ_W-1:0]                      highest;
+  logic [WQ_LINES-1:0]                  highest_next;
+  logic [WQ_LINES-1:0]                  highest_q;
+  logic [WQ_LINES-1:0]                  snp_line_hit;
   logic [WQ_LINES-1:0]                  free_soon;
   logic                                 two_free_kept;
   logic                                 two_free_done;
@@ -153,13 +156,32 @@ module slc_hub_wq import slc_pkg::*; (
   assign alloc_ok = free_q != '0;
   assign alloc_line = lowest;
 
+  // Keep a one-hot copy of the highest free line, worked out from the next free set
+  // The landing's word gates take their line from this register instead of the priority encoder.
+  always_comb begin
+    highest_next = '0;
+    for (int l = 0; l < WQ_LINES; l++) begin
+      if (free_d[l]) begin
+        highest_next = WQ_LINES'(1) << l;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      highest_q <= WQ_LINES'(1) << (WQ_LINES - 1);
+    end else begin
+      highest_q <= highest_next;
+    end
+  end
+
   // Register the snoop response port before the beat fans out to the lines
-  // The register holds a beat that the landing cannot take, and ready is worked out from the next state
-  // of both, so the port sees only flops.
+  // The register holds a beat that the landing cannot take. Ready is worked out from registers alone, as if
+  // a beat came in every ready cycle, so the port valid reaches only the valid flop.
   assign snp_rsp_ready = rsp_ready_q;
   assign rsp_valid_d = rsp_ready_q ? snp_rsp_valid : rsp_valid_q;
 
-  // Work out ready without a beat and what a beat would block, so the port valid enters at the last gate
+  // Keep ready while the landing takes the register next cycle, or while the register stays empty
   assign rsp_ready_idle = init_done && (snp_ready_d || rsp_ready_q || !rsp_valid_q);
   assign rsp_ready_block = !snp_ready_d && (rsp_ready_q || rsp_valid_q);
 
@@ -168,14 +190,15 @@ module slc_hub_wq import slc_pkg::*; (
       rsp_ready_q <= 1'b0;
       rsp_valid_q <= 1'b0;
     end else begin
-      rsp_ready_q <= rsp_ready_idle && !(snp_rsp_valid && rsp_ready_block);
+      rsp_ready_q <= rsp_ready_idle && !rsp_ready_block;
       rsp_valid_q <= rsp_valid_d;
     end
   end
 
+  // Load the register on every ready cycle, since it is then empty or being taken
   slc_clock_gate u_rsp_gate (
     .clk       (clk),
-    .enable    (snp_rsp_valid && rsp_ready_q),
+    .enable    (rsp_ready_q),
     .scan_en   (scan_en),
     .gated_clk (rsp_clk)
   );
@@ -191,6 +214,12 @@ module slc_hub_wq import slc_pkg::*; (
   // ready alone and the beat valid reaches only the line state.
   assign snp_take = rsp_valid_q && snp_ready_q;
   assign snp_line = snp_beat_q ? snp_line_q : highest;
+
+  always_comb begin
+    for (int l = 0; l < WQ_LINES; l++) begin
+      snp_line_hit[l] = snp_beat_q ? snp_line_q == WQ_W'(l) : highest_q[l];
+    end
+  end
 
   // Count next cycle's free lines with and without the memory write port's release
   // Only the choice between the two counts waits for mem_wr_ready, which arrives late from the south edge.
@@ -294,6 +323,8 @@ module slc_hub_wq import slc_pkg::*; (
   assign snoop_masks = snoop_mask_q;
 
   // Line fields, written when the line becomes memory-bound
+  // Nothing reads them before then, so they load on every cycle that the line is not memory-bound, and
+  // the mark, which comes out of the bank arbitration, reaches no clock gate.
   for (genvar l = 0; l < WQ_LINES; l++) begin : g_fields
     logic                   field_clk;
     logic [LINE_ADDR_W-1:0] line_addr_q;
@@ -303,7 +334,7 @@ module slc_hub_wq import slc_pkg::*; (
 
     slc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (mark_valid && mark_line == WQ_W'(l)),
+      .enable    (!mem_q[l]),
       .scan_en   (scan_en),
       .gated_clk (field_clk)
     );
@@ -327,7 +358,7 @@ module slc_hub_wq import slc_pkg::*; (
       logic snoop_hit;
       logic write_hit;
 
-      assign snoop_hit = snp_ready_q && snp_line == WQ_W'(l) && snp_beat_q == 1'(b);
+      assign snoop_hit = snp_ready_q && snp_line_hit[l] && snp_beat_q == 1'(b);
       assign write_hit = write_load && write_line == WQ_W'(l) && write_beat == 1'(b);
 
       for (genvar d = 0; d < BEAT_DWORDS; d++) begin : g_dword
