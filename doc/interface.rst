@@ -16,7 +16,9 @@ registers, and io_rsp_ready reaches only registers inside the slice. cpu_rsp_rea
 reach only the count and pointers of a small output buffer beside their pins, and snp_rsp_valid
 reaches only the valid flag of a registered input stage. That stage works out snp_rsp_ready as if a
 beat came in every cycle that ready is high, so ready can drop for a cycle while the slice cannot
-land snoop data, even when no beat is offered.
+land snoop data, even when no beat is offered. The stage counts free lines from registers. A line
+that a request may claim in the same cycle counts as taken, and a line freed in that cycle counts
+from the next one, so ready can also drop for a cycle in which a line was in fact free.
 
 .. list-table:: Clock, reset and scan
    :header-rows: 1

@@ -137,8 +137,20 @@ module slc_hub import slc_pkg::*; (
   localparam logic [1:0] ROUTE_CPU = 2'd1;
   localparam logic [1:0] ROUTE_WQ = 2'd2;
 
+  // Command kind, decoded on entry so that the head needs no compare
   typedef struct packed {
-    logic [3:0]             kind;
+    logic read;
+    logic write;
+    logic evict;
+    logic fill;
+    logic memrd;
+    logic memwr;
+    logic snpwr;
+    logic ack;
+  } kind_t;
+
+  typedef struct packed {
+    kind_t                  kind;
     logic [LINE_ADDR_W-1:0] addr;
     logic [2:0]             way;
     logic [LINE_DWORDS-1:0] mask;
@@ -204,18 +216,32 @@ module slc_hub import slc_pkg::*; (
   localparam int OWED_DEPTH = 8;
   localparam int MRSP_W = 1 + 2 + ID_W + 1 + BEAT_W;
 
-  // Pick the first requester at or after the pointer, returning found and index
-  function automatic logic [3:0] round_robin(input logic [7:0] requests, input logic [2:0] pointer);
-    logic [3:0] result;
-    logic [2:0] candidate;
-    result = '0;
-    for (int i = 7; i >= 0; i--) begin
-      candidate = pointer + 3'(i);
-      if (requests[candidate]) begin
-        result = {1'b1, candidate};
+  // Pick the first requester at or after the pointer, one-hot
+  // Every requester is checked against the ones ahead of it in parallel, and a pointer of four starts at bank 0.
+  function automatic logic [3:0] rotate_pick(input logic [3:0] requests, input logic [2:0] pointer);
+    logic [1:0] start;
+    logic [3:0] pick;
+    start = pointer[2] ? 2'd0 : pointer[1:0];
+    for (int b = 0; b < 4; b++) begin
+      pick[b] = requests[b];
+      for (int j = 0; j < 4; j++) begin
+        if (j != b && requests[j] && 2'(j) - start < 2'(b) - start) begin
+          pick[b] = 1'b0;
+        end
       end
     end
-    return result;
+    return pick;
+  endfunction
+
+  function automatic logic [1:0] bank_of(input logic [3:0] pick);
+    return {pick[3] || pick[2], pick[3] || pick[1]};
+  endfunction
+
+  // Pick the first requester at or after the pointer, returning found and index
+  function automatic logic [3:0] round_robin(input logic [3:0] requests, input logic [2:0] pointer);
+    logic [3:0] pick;
+    pick = rotate_pick(requests, pointer);
+    return {pick != 4'b0000, 1'b0, bank_of(pick)};
   endfunction
 
   // Pick the first requester in round-robin order, given which banks come ahead of each
@@ -255,8 +281,14 @@ module slc_hub import slc_pkg::*; (
   logic [3:0]             bypass;
   logic [3:0]             push;
   logic [3:0]             pop;
-  logic [3:0]             room_held;
-  logic [3:0]             room_pushed;
+  logic [3:0]             full;
+  logic [3:0]             nearly_full;
+  logic [3:0]             pop_held;
+  logic [3:0]             pop_sent;
+  logic [3:0]             fits_popped;
+  logic [3:0]             fits_held;
+  logic                   ready_held;
+  logic                   ready_sent;
   logic [3:0]             head_valid;
   logic [COMMAND_W-1:0]   head_bits [4];
   command_t               head [4];
@@ -307,6 +339,8 @@ module slc_hub import slc_pkg::*; (
 
   // Mark arbiter: victim reads and memory writes, one write-queue line a cycle
   logic [3:0]             mark_request;
+  logic [3:0]             mark_pick;
+  logic [3:0]             head_snooped;
   logic                   mark_found;
   logic [1:0]             mark_bank;
   logic [2:0]             mark_pointer_q;
@@ -315,6 +349,7 @@ module slc_hub import slc_pkg::*; (
 
   // Write-buffer read engine
   logic [3:0]             write_request;
+  logic [3:0]             write_pick;
   logic                   write_found;
   logic [1:0]             write_bank;
   logic [2:0]             write_pointer_q;
@@ -354,8 +389,12 @@ module slc_hub import slc_pkg::*; (
   logic                   mrd_found;
   logic [1:0]             mrd_bank;
   logic [2:0]             mrd_pointer_q;
-  logic                   mrd_check_hit;
+  logic [3:0]             mrd_check_hit;
+  logic [3:0]             mrd_pick;
+  logic                   mrd_blocked;
+  logic [3:0][LINE_ADDR_W-1:0] head_addr;
   logic                   mrd_fire;
+  logic                   mrd_issue;
   logic                   mrd_valid_q;
   logic [ADDR_W-1:0]      mrd_addr_q;
   logic [READ_W-1:0]      mrd_id_q;
@@ -447,6 +486,7 @@ module slc_hub import slc_pkg::*; (
   logic                   alloc_ok;
   logic [WQ_W-1:0]        alloc_line;
   logic                   alloc_take;
+  logic                   alloc_may;
   logic                   mark_valid;
   logic [WQ_W-1:0]        mark_line;
   logic [WQ_LINES-1:0]    release_lines;
@@ -504,7 +544,14 @@ module slc_hub import slc_pkg::*; (
   assign tc_tracked = tc_dest == DEST_CPU && (tc_kind == TC_READ || (tc_kind == TC_FILL && tc_respond));
 
   always_comb begin
-    incoming.kind = tc_kind;
+    incoming.kind.read = tc_kind == TC_READ;
+    incoming.kind.write = tc_kind == TC_WRITE;
+    incoming.kind.evict = tc_kind == TC_EVICT;
+    incoming.kind.fill = tc_kind == TC_FILL;
+    incoming.kind.memrd = tc_kind == TC_FILL || tc_kind == TC_MEMRD;
+    incoming.kind.memwr = tc_kind == TC_MEMWR;
+    incoming.kind.snpwr = tc_kind == TC_SNPWR;
+    incoming.kind.ack = tc_kind == TC_ACK;
     incoming.addr = tc_addr;
     incoming.way = tc_way;
     incoming.mask = tc_mask;
@@ -526,7 +573,17 @@ module slc_hub import slc_pkg::*; (
 
   // Offer the next command while every queue keeps room, counting a push whenever one may come
   // The tag's pin has its own copy, stored inverted so that the flop output drives the pin directly.
-  assign tc_ready_d = init_done && (tc_ready_q ? room_pushed == 4'hF : room_held == 4'hF);
+  // The room is worked out for both values of mem_rd_ready, which arrives late and only chooses.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      fits_popped[b] = !tc_ready_q || !full[b];
+      fits_held[b] = tc_ready_q ? !nearly_full[b] : !full[b];
+    end
+  end
+
+  assign ready_held = ((pop_held & fits_popped) | (~pop_held & fits_held)) == 4'hF;
+  assign ready_sent = ((pop_sent & fits_popped) | (~pop_sent & fits_held)) == 4'hF;
+  assign tc_ready_d = init_done && (mem_rd_ready ? ready_sent : ready_held);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -557,8 +614,8 @@ module slc_hub import slc_pkg::*; (
       .pop        (pop[b]),
       .head_valid (head_valid[b]),
       .head_data  (head_bits[b]),
-      .room_held  (room_held[b]),
-      .room_pushed (room_pushed[b])
+      .full        (full[b]),
+      .nearly_full (nearly_full[b])
     );
 
     assign head[b] = command_t'(head_bits[b]);
@@ -616,17 +673,17 @@ module slc_hub import slc_pkg::*; (
 
   // Decode the queue heads
   for (genvar b = 0; b < 4; b++) begin : g_head
-    assign kind_read[b] = head_valid[b] && head[b].kind == TC_READ;
-    assign kind_evict[b] = head_valid[b] && head[b].kind == TC_EVICT && !phase_q[b];
-    assign kind_write[b] = head_valid[b] && (head[b].kind == TC_WRITE || (head[b].kind == TC_EVICT && phase_q[b]));
-    assign kind_memwr[b] = head_valid[b] && head[b].kind == TC_MEMWR;
-    assign kind_snpwr[b] = head_valid[b] && head[b].kind == TC_SNPWR;
-    assign kind_memrd[b] = head_valid[b] && (head[b].kind == TC_FILL || head[b].kind == TC_MEMRD);
-    assign kind_ack[b] = head_valid[b] && head[b].kind == TC_ACK;
+    assign kind_read[b] = head_valid[b] && head[b].kind.read;
+    assign kind_evict[b] = head_valid[b] && head[b].kind.evict && !phase_q[b];
+    assign kind_write[b] = head_valid[b] && (head[b].kind.write || (head[b].kind.evict && phase_q[b]));
+    assign kind_memwr[b] = head_valid[b] && head[b].kind.memwr;
+    assign kind_snpwr[b] = head_valid[b] && head[b].kind.snpwr;
+    assign kind_memrd[b] = head_valid[b] && head[b].kind.memrd;
+    assign kind_ack[b] = head_valid[b] && head[b].kind.ack;
     assign ack_ok[b] = !head[b].respond || !ack_pend_q[b];
     assign head_row[b] = {head[b].addr[9:4], head[b].way[1:0]};
     assign head_group[b] = head[b].way[2];
-    assign head_write_mask[b] = (head[b].kind == TC_EVICT) ? head[b].write_mask : head[b].mask;
+    assign head_write_mask[b] = head[b].kind.evict ? head[b].write_mask : head[b].mask;
 
     // Share the bank port between fills and the queue head
     assign fill_want[b] = fread_valid_q[b] || (mrsp_valid && mrsp_fill && mrsp_bank == 2'(b));
@@ -642,7 +699,7 @@ module slc_hub import slc_pkg::*; (
     // A victim with no dirty dword and no snooped dword is not written back
     assign evict_empty[b] = head[b].mask == '0 && !(head[b].snooped && snoop_any[head[b].line]);
     assign evict_skip[b] = kind_evict[b] && evict_empty[b];
-    assign evict_fire[b] = mark_found && mark_bank == 2'(b);
+    assign evict_fire[b] = mark_pick[b] && !mark_memwr;
     assign evict_done[b] = evict_skip[b] || evict_fire[b];
 
     assign snw_empty[b] = !snoop_any[head[b].line];
@@ -650,6 +707,7 @@ module slc_hub import slc_pkg::*; (
 
     assign ack_fire[b] = kind_ack[b] && ack_ok[b];
 
+    assign head_snooped[b] = head[b].snooped;
     assign mark_request[b] = kind_evict[b] && !evict_empty[b] && head_may[b] && room_q[b] && (head[b].snooped || alloc_ok);
     assign write_request[b] = (kind_write[b] || (kind_memwr[b] && alloc_ok)) && !started_q[b] && ack_ok[b];
     assign snw_request[b] = kind_snpwr[b] && !snw_empty[b] && head_may[b];
@@ -657,27 +715,24 @@ module slc_hub import slc_pkg::*; (
   end
 
   // Pick the next engine job without looking at the engine, so the buffer read address comes from registers
-  always_comb begin
-    logic [3:0] pick;
-    pick = round_robin({4'd0, write_request}, write_pointer_q);
-    write_found = pick[3];
-    write_bank = pick[1:0];
-  end
+  assign write_pick = rotate_pick(write_request, write_pointer_q);
+  assign write_found = write_pick != 4'b0000;
+  assign write_bank = bank_of(write_pick);
 
   assign eng_start = write_found && engine_free;
   assign eng_start_bank = write_bank;
-  assign mark_memwr = eng_start && head[write_bank].kind == TC_MEMWR;
+  assign mark_memwr = eng_start && (write_pick & kind_memwr) != 4'b0000;
 
   // Pick one victim read a cycle, unless a memory write claims the write-queue line
-  always_comb begin
-    logic [3:0] pick;
-    pick = round_robin({4'd0, mark_request}, mark_pointer_q);
-    mark_found = pick[3] && !mark_memwr;
-    mark_bank = pick[1:0];
-  end
+  assign mark_pick = rotate_pick(mark_request, mark_pointer_q);
+  assign mark_found = mark_pick != 4'b0000 && !mark_memwr;
+  assign mark_bank = bank_of(mark_pick);
 
   // Claim a write-queue line and make it memory-bound
-  assign alloc_take = mark_memwr || (mark_found && !head[mark_bank].snooped);
+  assign alloc_take = mark_memwr || (mark_found && (mark_pick & head_snooped) == 4'b0000);
+
+  // Tell the write queue whether a line may be claimed, without waiting for the picks
+  assign alloc_may = (write_request & kind_memwr) != 4'b0000 || (mark_request & ~head_snooped) != 4'b0000;
   assign mark_valid = mark_found || mark_memwr;
   assign mark_line = (mark_found && head[mark_bank].snooped) ? head[mark_bank].line : alloc_line;
   assign mark_source = mark_memwr ? write_bank : mark_bank;
@@ -756,7 +811,7 @@ module slc_hub import slc_pkg::*; (
   // Move snoop data from a write-queue line into its bank, one beat at a time
   always_comb begin
     logic [3:0] pick;
-    pick = round_robin({4'd0, snw_request}, snw_pointer_q);
+    pick = round_robin(snw_request, snw_pointer_q);
     snw_pick = pick;
   end
 
@@ -785,12 +840,16 @@ module slc_hub import slc_pkg::*; (
   end
 
   // Issue memory reads after the same-line check
-  always_comb begin
-    logic [3:0] pick;
-    pick = round_robin({4'd0, mrd_request}, mrd_pointer_q);
-    mrd_found = pick[3];
-    mrd_bank = pick[1:0];
+  // Every head is checked, so that the check starts from the head registers and the pick only selects.
+  assign mrd_pick = rotate_pick(mrd_request, mrd_pointer_q);
+  assign mrd_found = mrd_pick != 4'b0000;
+  assign mrd_bank = bank_of(mrd_pick);
+
+  for (genvar b = 0; b < 4; b++) begin : g_check
+    assign head_addr[b] = head[b].addr;
   end
+
+  assign mrd_blocked = (mrd_pick & mrd_check_hit) != 4'b0000;
 
   always_comb begin
     read_free_found = 1'b0;
@@ -803,10 +862,11 @@ module slc_hub import slc_pkg::*; (
     end
   end
 
-  assign mrd_fire = mrd_found && !mrd_check_hit && read_free_found && (!mrd_valid_q || mem_rd_ready);
+  assign mrd_issue = mrd_found && !mrd_blocked && read_free_found;
+  assign mrd_fire = mrd_issue && (!mrd_valid_q || mem_rd_ready);
 
   always_comb begin
-    read_new.fill = head[mrd_bank].kind == TC_FILL;
+    read_new.fill = head[mrd_bank].kind.fill;
     read_new.bank = mrd_bank;
     read_new.row = head_row[mrd_bank];
     read_new.group = head_group[mrd_bank];
@@ -1232,18 +1292,21 @@ module slc_hub import slc_pkg::*; (
   assign snp_req_valid = snp_out_valid;
   assign snp_req_cores = snp_out_valid ? snp_out_cores : '0;
 
-  // Retire queue heads
+  // Retire queue heads, with and without a memory read that waits for mem_rd_ready
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      pop[b] = read_fire[b]
-            || (evict_done[b] && !head[b].write)
-            || (eng_done && eng_bank_q == 2'(b))
-            || snw_drop[b]
-            || (snw_done && snw_bank_q == 2'(b))
-            || (mrd_fire && mrd_bank == 2'(b))
-            || ack_fire[b];
+      pop_held[b] = read_fire[b]
+                 || (evict_done[b] && !head[b].write)
+                 || (eng_done && eng_bank_q == 2'(b))
+                 || snw_drop[b]
+                 || (snw_done && snw_bank_q == 2'(b))
+                 || (mrd_issue && !mrd_valid_q && mrd_pick[b])
+                 || ack_fire[b];
+      pop_sent[b] = pop_held[b] || (mrd_issue && mrd_pick[b]);
     end
   end
+
+  assign pop = mem_rd_ready ? pop_sent : pop_held;
 
   // Free buffer slots and write-queue lines
   always_comb begin
@@ -1263,8 +1326,8 @@ module slc_hub import slc_pkg::*; (
   end
 
   // Hold one acknowledgement per bank
-  assign ack_io_pick = round_robin({4'd0, ack_pend_q & ~ack_dest_q}, ack_io_pointer_q);
-  assign ack_cpu_pick = round_robin({4'd0, ack_pend_q & ack_dest_q}, ack_cpu_pointer_q);
+  assign ack_io_pick = round_robin(ack_pend_q & ~ack_dest_q, ack_io_pointer_q);
+  assign ack_cpu_pick = round_robin(ack_pend_q & ack_dest_q, ack_cpu_pointer_q);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -1559,6 +1622,7 @@ module slc_hub import slc_pkg::*; (
     .alloc_ok      (alloc_ok),
     .alloc_line    (alloc_line),
     .alloc_take    (alloc_take),
+    .alloc_may     (alloc_may),
     .mark_valid    (mark_valid),
     .mark_line     (mark_line),
     .mark_addr     (head[mark_source].addr),
@@ -1579,7 +1643,7 @@ module slc_hub import slc_pkg::*; (
     .read_valid    (wq_read_valid),
     .read_take     (snw_send),
     .read_data     (wq_read_data),
-    .check_addr    (head[mrd_bank].addr),
+    .check_addr    (head_addr),
     .check_hit     (mrd_check_hit),
     .mem_wr_valid  (mem_wr_valid),
     .mem_wr_ready  (mem_wr_ready),

@@ -14,8 +14,8 @@ module slc_hub_queue #(
 
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             room_held,
-  output logic             room_pushed
+  output logic             full,
+  output logic             nearly_full
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -23,12 +23,16 @@ module slc_hub_queue #(
   logic [COUNT_W-1:0] count_q;
   logic [COUNT_W-1:0] count_d;
   logic [DEPTH-1:0]   read_q;
+  logic [DEPTH-1:0]   read_next;
   logic [DEPTH-1:0]   write_q;
   logic [WIDTH-1:0]   entries [DEPTH];
+  logic [WIDTH-1:0]   next_data;
+  logic [WIDTH-1:0]   head_q;
 
   assign count_d = count_q + COUNT_W'(push) - COUNT_W'(pop);
+  assign read_next = {read_q[DEPTH-2:0], read_q[DEPTH-1]};
 
-  // Rotate one-hot pointers so that the head needs only an AND-OR
+  // Rotate one-hot pointers so that the entry behind the head needs only an AND-OR
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q <= '0;
@@ -40,22 +44,35 @@ module slc_hub_queue #(
         write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
       end
       if (pop) begin
-        read_q <= {read_q[DEPTH-2:0], read_q[DEPTH-1]};
+        read_q <= read_next;
       end
     end
   end
 
-  // Report the room of the next cycle without and with a push in this one, so that room needs no push
+  // Decode the count for the room checks, which take the pop themselves
   assign head_valid = count_q != '0;
-  assign room_held = count_q - COUNT_W'(pop) != COUNT_W'(DEPTH);
-  assign room_pushed = count_q - COUNT_W'(pop) < COUNT_W'(DEPTH - 1);
+  assign full = count_q == COUNT_W'(DEPTH);
+  assign nearly_full = count_q >= COUNT_W'(DEPTH - 1);
 
   always_comb begin
-    head_data = '0;
+    next_data = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      head_data = head_data | ({WIDTH{read_q[e]}} & entries[e]);
+      next_data = next_data | ({WIDTH{read_next[e]}} & entries[e]);
     end
   end
+
+  // Hold the head in its own register, so that the head fields leave a flop
+  // A pop moves up the entry behind the head, or the incoming command when that entry is the write
+  // entry. An empty queue loads the incoming command, which is the head if a push comes.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_q <= (count_q > COUNT_W'(1)) ? next_data : push_data;
+    end else if (count_q == '0) begin
+      head_q <= push_data;
+    end
+  end
+
+  assign head_data = head_q;
 
   // Store each entry behind its own clock gate
   // The write entry is free whenever the queue is not full, so it loads on every such cycle and the push

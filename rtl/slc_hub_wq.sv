@@ -20,6 +20,7 @@ module slc_hub_wq import slc_pkg::*; (
   output logic                                 alloc_ok,
   output logic [WQ_W-1:0]                      alloc_line,
   input  logic                                 alloc_take,
+  input  logic                                 alloc_may,
 
   input  logic                                 mark_valid,
   input  logic [WQ_W-1:0]                      mark_line,
@@ -45,8 +46,8 @@ module slc_hub_wq import slc_pkg::*; (
   input  logic                                 read_take,
   output logic [BEAT_W-1:0]                    read_data,
 
-  input  logic [LINE_ADDR_W-1:0]               check_addr,
-  output logic                                 check_hit,
+  input  logic [3:0][LINE_ADDR_W-1:0]          check_addr,
+  output logic [3:0]                           check_hit,
 
   output logic                                 mem_wr_valid,
   input  logic                                 mem_wr_ready,
@@ -95,7 +96,7 @@ module slc_hub_wq import slc_pkg::*; (
   logic [WQ_LINES-1:0]                  highest_next;
   logic [WQ_LINES-1:0]                  highest_q;
   logic [WQ_LINES-1:0]                  snp_line_hit;
-  logic [WQ_LINES-1:0]                  free_soon;
+  logic [WQ_LINES-1:0]                  free_released;
   logic                                 two_free_kept;
   logic                                 two_free_done;
   logic                                 two_free;
@@ -223,8 +224,10 @@ module slc_hub_wq import slc_pkg::*; (
 
   // Count next cycle's free lines with and without the memory write port's release
   // Only the choice between the two counts waits for mem_wr_ready, which arrives late from the south edge.
-  // The snoop claim is left out, because the ready register never needs it.
-  assign free_soon = (free_q & ~alloc_taken) | release_lines;
+  // The count is conservative so that it starts from registers. Lines that the banks release are counted
+  // a cycle later, and a line that may be allocated is counted as taken (alloc_may covers every
+  // alloc_take). The snoop claim is left out, because the ready register never needs it.
+  assign free_released = free_q | mw_line_q;
 
   always_comb begin
     int kept;
@@ -232,11 +235,11 @@ module slc_hub_wq import slc_pkg::*; (
     kept = 0;
     done = 0;
     for (int l = 0; l < WQ_LINES; l++) begin
-      kept = kept + int'(free_soon[l]);
-      done = done + int'(free_soon[l] || mw_line_q[l]);
+      kept = kept + int'(free_q[l]);
+      done = done + int'(free_released[l]);
     end
-    two_free_kept = kept >= 2;
-    two_free_done = done >= 2;
+    two_free_kept = alloc_may ? kept >= 3 : kept >= 2;
+    two_free_done = alloc_may ? done >= 3 : done >= 2;
   end
 
   assign two_free = (mem_own_q && mw_last_q && mem_wr_ready) ? two_free_done : two_free_kept;
@@ -382,12 +385,14 @@ module slc_hub_wq import slc_pkg::*; (
     end
   end
 
-  // Same-line check against every write still in the queue
+  // Check each bank's head against every write still in the queue
   always_comb begin
-    check_hit = 1'b0;
-    for (int l = 0; l < WQ_LINES; l++) begin
-      if (mem_q[l] && addr_q[l] == check_addr) begin
-        check_hit = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      check_hit[b] = 1'b0;
+      for (int l = 0; l < WQ_LINES; l++) begin
+        if (mem_q[l] && addr_q[l] == check_addr[b]) begin
+          check_hit[b] = 1'b1;
+        end
       end
     end
   end
