@@ -32,14 +32,24 @@ module slc_front_rsp import slc_pkg::*; #(
 
   localparam int SEL_W = $clog2(SOURCES);
   localparam int INFO_W = 1 + 1 + 1 + ID_W + 3;
+  localparam int QUEUE = PLACES - 1;
 
   logic                   occupied;
+  logic                   queued;
   logic [1:0]             count_q;
-  logic [PLACES-1:0]      write_q;
-  logic [PLACES-1:0]      read_q;
-  logic [PLACES-1:0][INFO_W-1:0] place_info;
-  logic [PLACES-1:0][BEAT_W-1:0] place_data;
-  logic [INFO_W-1:0]      head_info;
+  logic [QUEUE-1:0]       write_q;
+  logic [QUEUE-1:0]       read_q;
+  logic [QUEUE-1:0][INFO_W-1:0]  place_info;
+  logic [QUEUE-1:0][BEAT_W-1:0]  place_data;
+  logic [INFO_W-1:0]      queue_info;
+  logic [BEAT_W-1:0]      queue_data;
+  logic                   head_clk;
+  logic                   head_load;
+  logic                   valid_q;
+  logic                   last_q;
+  logic                   op_q;
+  logic [INFO_W-3:0]      info_q;
+  logic [BEAT_W-1:0]      data_q;
   logic                   done_valid_q;
   logic [2:0]             done_index_q;
   logic                   lock_q;
@@ -54,8 +64,6 @@ module slc_front_rsp import slc_pkg::*; #(
   logic [INFO_W-1:0]      info_mux;
   logic [BEAT_W-1:0]      data_mux;
   logic                   track;
-  logic                   head_last;
-  logic                   head_op;
   logic [2:0]             index;
   logic [1:0]             count_next;
   logic                   lock_next;
@@ -111,7 +119,9 @@ module slc_front_rsp import slc_pkg::*; #(
 
   assign info_mux = {src_last[select], (int'(select) >= DATA_SOURCES) ? RSP_ACK : RSP_DATA, src_track[select], src_id[select], src_index[select]};
 
-  // Keep the places in a ring, the oldest one driving the port pins
+  // Hold the oldest beat in the head register, the others in a ring behind it
+  assign occupied = valid_q;
+  assign queued = count_q >= 2'd2;
   assign pop = occupied && rsp_ready;
 
   assign count_next = count_q + 2'(load) - 2'(pop);
@@ -152,68 +162,101 @@ module slc_front_rsp import slc_pkg::*; #(
   end
 
   // Step the ring pointers
+  // Every beat taken while the head is occupied enters the ring. When the head empties in the same cycle
+  // it also takes that beat, and the read pointer passes over the copy, so the write side never sees the
+  // port ready.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_q <= PLACES'(1);
-      read_q <= PLACES'(1);
+      write_q <= QUEUE'(1);
+      read_q <= QUEUE'(1);
     end else begin
-      if (load) begin
-        write_q <= {write_q[PLACES-2:0], write_q[PLACES-1]};
+      if (load && occupied) begin
+        write_q <= (write_q << 1) | (write_q >> (QUEUE - 1));
       end
-      if (pop) begin
-        read_q <= {read_q[PLACES-2:0], read_q[PLACES-1]};
+      if (pop && (queued || load)) begin
+        read_q <= (read_q << 1) | (read_q >> (QUEUE - 1));
       end
     end
   end
 
-  // Load the write place on every cycle that the ring is not full
+  // Load the write place on every cycle that the head is occupied and the ring has room
   // The place is free then, so a reserved bank cycle writes it whether or not the beat comes, and neither
-  // the source arbitration nor the port ready reaches a clock gate.
-  for (genvar p = 0; p < PLACES; p++) begin : g_place
-    logic              place_clk;
-    logic [INFO_W-1:0] info_q;
-    logic [BEAT_W-1:0] data_q;
+  // the source arbitration nor the port ready reaches a place's clock gate.
+  for (genvar p = 0; p < QUEUE; p++) begin : g_place
+    logic                place_clk;
+    logic [INFO_W-1:0]   place_info_q;
+    logic [BEAT_W-1:0]   place_data_q;
 
     slc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_q[p] && count_q != 2'(PLACES)),
+      .enable    (write_q[p] && occupied && count_q != 2'(PLACES)),
       .scan_en   (scan_en),
       .gated_clk (place_clk)
     );
 
     always_ff @(posedge place_clk) begin
-      info_q <= info_mux;
-      data_q <= data_mux;
+      place_info_q <= info_mux;
+      place_data_q <= data_mux;
     end
 
-    assign place_info[p] = info_q;
-    assign place_data[p] = data_q;
+    assign place_info[p] = place_info_q;
+    assign place_data[p] = place_data_q;
   end
 
-  // Read the oldest place with the one-hot pointer
+  // Read the oldest ring place with the one-hot pointer
   always_comb begin
-    head_info = '0;
-    rsp_data = '0;
-    for (int p = 0; p < PLACES; p++) begin
-      head_info = head_info | ({INFO_W{read_q[p]}} & place_info[p]);
-      rsp_data = rsp_data | ({BEAT_W{read_q[p]}} & place_data[p]);
+    queue_info = '0;
+    queue_data = '0;
+    for (int p = 0; p < QUEUE; p++) begin
+      queue_info = queue_info | ({INFO_W{read_q[p]}} & place_info[p]);
+      queue_data = queue_data | ({BEAT_W{read_q[p]}} & place_data[p]);
     end
   end
 
-  assign occupied = count_q != '0;
-  assign rsp_valid = occupied;
-  assign {head_last, head_op, track, rsp_id, index} = head_info;
+  // Refill the head on a pop, and on every cycle while it is empty
+  // The port ready enters the gate enable only through the last OR, because it arrives late from the
+  // edge. The refill source is chosen by the registered count alone.
+  assign head_load = !occupied || rsp_ready;
 
-  // Hold op and last low while no beat is offered, since the places have no reset
-  assign rsp_last = occupied && head_last;
-  assign rsp_op = occupied && head_op;
+  slc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    info_q <= queued ? queue_info[INFO_W-3:0] : info_mux[INFO_W-3:0];
+    data_q <= queued ? queue_data : data_mux;
+  end
+
+  // Keep valid, last and op in reset flops, low while no beat is offered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      last_q <= 1'b0;
+      op_q <= 1'b0;
+    end else begin
+      valid_q <= count_next != '0;
+      if (head_load) begin
+        last_q <= queued ? queue_info[INFO_W-1] : load && info_mux[INFO_W-1];
+        op_q <= queued ? queue_info[INFO_W-2] : load && info_mux[INFO_W-2];
+      end
+    end
+  end
+
+  assign rsp_valid = valid_q;
+  assign rsp_last = last_q;
+  assign rsp_op = op_q;
+  assign rsp_data = data_q;
+  assign {track, rsp_id, index} = info_q;
 
   // Report a tracked read response that has left, a cycle later so the port ready stays local
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid_q <= 1'b0;
     end else begin
-      done_valid_q <= pop && head_last && track;
+      done_valid_q <= pop && last_q && track;
     end
   end
 
