@@ -1,7 +1,7 @@
 # Timing ECO on the routed level by threshold swaps
 
 source flow/load_corners.tcl
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/$::env(ECO_SOURCE).odb
 global_connect
 set block [ord::get_db_block]
 
@@ -11,7 +11,7 @@ set margin_hold 6
 
 # Time every corner on the extraction of flow/extract.tcl
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/5_3_before.spef
+  read_spef -corner $corner $out_dir/$::env(ECO_SPEF).spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
@@ -134,4 +134,4 @@ foreach {name change} $changes {
 }
 puts "eco: $count_setup setup endpoints within $margin_setup ps, $faster cells to SLVT, $kept kept for hold"
 puts "eco: $count_hold hold endpoints within $margin_hold ps, $slowed cells one threshold slower"
-write_db $out_dir/5_3_eco.odb
+write_db $out_dir/$::env(ECO_TARGET).odb

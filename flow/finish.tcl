@@ -3,11 +3,12 @@
 source flow/load_corners.tcl
 source flow/clock_report.tcl
 
-# Read the hold ECO's database on a partition, the threshold ECO's on the top, which has no hold stage
+# Read the last threshold ECO's database: after the hold stage on a partition, after routing on the
+# top, which has no hold stage
 if {[dict exists $settings partitions]} {
   read_db $out_dir/5_3_eco.odb
 } else {
-  read_db $out_dir/5_4_hold.odb
+  read_db $out_dir/5_5_swap.odb
 }
 global_connect
 

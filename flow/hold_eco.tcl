@@ -147,34 +147,28 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 # Route the changes
-# The router can stop on a pin without an access point (DRT-1231) on a net that kept its wire
-# beside a new cell. That net loses its wire, and the router runs again.
+# The router can stop on a pin without an access point (DRT-1231) far from any change, and its
+# error names no pin. slc_tag's route-5 stopped so twice, once with the wires of the new cells'
+# neighbours removed, so every signal wire is then removed and the design is routed again on its
+# guides.
 set drc_report $out_dir/5_4_hold_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]} {
-    break
-  }
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
-  puts "hold: router stopped on a pin without access ($message)"
+  puts "hold: router stopped on a pin without access ($message), routing every signal net again"
   set cleared 0
-  foreach word [regexp -all -inline {\S+} $message] {
-    set net [$block findNet [string trim $word ".,"]]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm [string trim $word ".,"]]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+    if {[set wire [$net getWire]] ne "NULL"} {
       odb::dbWire_destroy $wire
       incr cleared
     }
   }
-  if {$cleared == 0} {
-    error $message
-  }
+  puts "hold: $cleared wires removed"
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 }
 
 # Check antennas by the technology's rules

@@ -4,9 +4,12 @@ BACKEND_LEVELS := slc_bank slc_tag
 BACKEND_CORNERS := ss ff tt
 backend_common = flow/load_corners.tcl flow/settings/$*.json flow/rc.tcl flow/balance.tcl constraints/$*_func.sdc
 backend_targets = $(foreach level,$(BACKEND_LEVELS),$(FLOW_BUILD)/$(level)/$(1))
+eco_3 = ECO_SOURCE=5_2_route ECO_SPEF=5_3_before ECO_TARGET=5_3_eco
+eco_5 = ECO_SOURCE=5_4_hold ECO_SPEF=5_5_before ECO_TARGET=5_5_swap
 
 .PRECIOUS: $(call backend_targets,5_cts.odb) $(call backend_targets,5_1_grt.odb) \
   $(call backend_targets,5_2_route.odb) $(call backend_targets,5_3_eco.odb) $(call backend_targets,5_4_hold.odb) \
+  $(call backend_targets,5_5_swap.odb) \
   $(call backend_targets,6_final.odb) $(call backend_targets,6_final.def)
 
 $(call backend_targets,5_cts.odb): $(FLOW_BUILD)/%/5_cts.odb: $(FLOW_BUILD)/%/4_5_place.odb FORCE
@@ -23,14 +26,20 @@ $(call backend_targets,5_2_route.odb): $(FLOW_BUILD)/%/5_2_route.odb: $(FLOW_BUI
 
 $(call backend_targets,5_3_eco.odb): $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_2_route.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/extract.tcl flow/eco.tcl, \
-	  $(flow_env) $(OPENROAD) -log $(@D)/5_3_extract.log flow/extract.tcl > /dev/null && \
-	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco.tcl > /dev/null)
+	  $(flow_env) $(eco_3) $(OPENROAD) -log $(@D)/5_3_extract.log flow/extract.tcl > /dev/null && \
+	  $(flow_env) $(eco_3) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco.tcl > /dev/null)
 
 $(call backend_targets,5_4_hold.odb): $(FLOW_BUILD)/%/5_4_hold.odb: $(FLOW_BUILD)/%/5_3_eco.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/hold_eco.tcl, \
 	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_4_hold.log flow/hold_eco.tcl > /dev/null)
 
-$(call backend_targets,6_final.odb): $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_4_hold.odb FORCE
+# Swap thresholds again on the hold stage's routing, whose new wires can cost a few ps of setup
+$(call backend_targets,5_5_swap.odb): $(FLOW_BUILD)/%/5_5_swap.odb: $(FLOW_BUILD)/%/5_4_hold.odb FORCE
+	$(call flow_stage,$< $(backend_common) flow/extract.tcl flow/eco.tcl, \
+	  $(flow_env) $(eco_5) $(OPENROAD) -log $(@D)/5_5_extract.log flow/extract.tcl > /dev/null && \
+	  $(flow_env) $(eco_5) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_5_swap.log flow/eco.tcl > /dev/null)
+
+$(call backend_targets,6_final.odb): $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_5_swap.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/finish.tcl flow/clock_report.tcl, \
 	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/6_final.log flow/finish.tcl > /dev/null)
 
@@ -59,7 +68,8 @@ $(foreach level,$(BACKEND_LEVELS),$(eval flow-grt-$(level): $(FLOW_BUILD)/$(leve
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-route-$(level): $(FLOW_BUILD)/$(level)/5_2_route.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-eco-$(level): $(FLOW_BUILD)/$(level)/5_3_eco.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-hold-$(level): $(FLOW_BUILD)/$(level)/5_4_hold.odb))
+$(foreach level,$(BACKEND_LEVELS),$(eval flow-swap-$(level): $(FLOW_BUILD)/$(level)/5_5_swap.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-final-$(level): $(FLOW_BUILD)/$(level)/6_final.odb $(FLOW_BUILD)/$(level)/6_final.gds))
 $(foreach level,$(BACKEND_LEVELS),$(eval flow-abstract-$(level): $(FLOW_BUILD)/$(level)/$(level).lef \
   $(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/$(level)/$(level)_$(corner).lib)))
-.PHONY: $(foreach stage,cts grt route eco hold final abstract,$(addprefix flow-$(stage)-,$(BACKEND_LEVELS)))
+.PHONY: $(foreach stage,cts grt route eco hold swap final abstract,$(addprefix flow-$(stage)-,$(BACKEND_LEVELS)))

@@ -1,0 +1,135 @@
+Clock-gate enables, port stages and the top's grid (top route-2)
+=================================================================
+
+The top's first tree (top route-1, runs/top_backend.rst) failed on about 3,000 clock-gate enables
+and on three north inputs that reached hub logic before any register, and its global route
+overflowed west of u_tag. This record covers the RTL and grid changes made for both, and the run
+of the top that followed them.
+
+Clock-gate enables from registered state
+----------------------------------------
+
+Once the tree is built, a gate clone is clocked a gate delay and a buffer level before the
+registers that it drives, and its setup time grows with the enable's slew. An enable that comes out
+of the bank arbitration then loses 200 to 300 ps against a plain register. Each gate of the front
+end and the hub now loads its slot on every cycle that the slot is free (a free slot may hold a
+value that nothing reads), so that the arbitration results set only valid bits. The CPU response
+port has a third place, the snoop request port a two-entry buffer, and snp_rsp_ready is worked out
+from registers alone, so cpu_rsp_ready, snp_req_ready and snp_rsp_valid reach only registers beside
+their pins. The bench figures are unchanged (write interval 2.0, read hit 10 and pass-through 2
+cycles), and the mutant and coverage checks pass.
+
+The worst enable arrival of each group, timed at SS on the synthesized top with ideal clocks and no
+wires (cells counted from the launching register or port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gate
+     - Before (ps / cells)
+     - After (ps / cells)
+   * - u_hub.u_wq.g_fields[]
+     - 733 / 25
+     - 67 / 0
+   * - u_hub.g_station[].u_out_gate
+     - 723 / 31
+     - 196 / 2
+   * - u_hub.g_read[]
+     - 710 / 32
+     - 69 / 0
+   * - u_hub.u_data_gate
+     - 664 / 23
+     - 297 / 7
+   * - u_front.u_cpu_rsp places
+     - 595 / 3, from cpu_rsp_ready
+     - 116 / 1
+   * - u_front.u_io_rsp places
+     - 590 / 22
+     - 143 / 2
+   * - u_front.u_cpu_skid.g_entry[]
+     - 580 / 2, from cpu_req_valid
+     - 113 / 2
+   * - u_hub.u_wq dword gates
+     - 508 / 13
+     - 409 / 8
+
+The synthesized top grew by 94 cells (50,927 with buffers and ties, 42,175 without) and 338
+flip-flops. Inputs that still pass several cells before a register: mem_wr_ready into the memory
+write strobes (16 cells, 40 ps of slack with ideal clocks), io_rsp_ready into the hub's return grant
+(10 cells; a third place at the I/O port would cost about 540 cells), mem_rd_ready and mem_rsp_id
+(6 to 8 cells).
+
+The bank's command queue had the same fault (route-3: -29.9 ps from cmd_valid to its beat gates).
+Its free entry at the write pointer and the open write's entry now take cmd_data on every cycle,
+with enables from registers only.
+
+Smaller via arrays under the M8 straps
+--------------------------------------
+
+The overflow of top route-1 lay on M6 at the tag's west edge and over the partitions. Each stack
+from an M5 strap to an M8 strap had 20 rows of cuts under the 1.6 um strap, and its M6 pad closed
+every horizontal M6 track that it spans: with a VDD and a VSS strap in every 10 um, about a third of
+M6 was closed wherever the grid has M5 straps. The stacks now keep 6 rows (settings
+pdn.m5_m8_cut_rows). On top route-1's tree database, with the grid rebuilt both ways and the same
+global-route settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow after extra iterations
+     - 20 rows (top route-1)
+     - 6 rows
+   * - after 5 iterations, M6 / total
+     - 2,601 / 2,888
+     - 886 / 1,085
+   * - after 15 iterations, M6 / total
+     - 412 / 525
+     - 15 / 21
+
+The hub's queue logic
+---------------------
+
+A trial placement of the top on that RTL (place-top-s1, in a separate build on the route-3 bank
+views and the new tag views) read -107.9 ps and a TNS of -7.9 ns. The worst paths were no longer
+at the ports but 45 cells deep inside the hub, with little wire: from a bank queue's read pointer
+through its head multiplexer, the pops and the memory-read arbitration of the four banks, to
+tc_ready, the queue counts and pointers, the memory read address and snp_rsp_ready. Each bank
+queue now keeps its head in a register, command kinds are one-hot, the round robin checks every
+requester at once, every queue head is compared with the write queue's lines from registers,
+mem_rd_ready only chooses between two precomputed pops, and snp_rsp_ready counts free lines from
+registers (conservatively, as doc/interface.rst now says). On the synthesized top at SS with ideal
+clocks and M3 wire estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Arrival before (ps)
+     - Arrival after (ps)
+   * - u_hub.tc_ready_n_q
+     - 805.9
+     - 627.5
+   * - u_hub.g_queue[2].u_queue.count_q[1]
+     - 790.9
+     - 639.6
+   * - snp_rsp_ready (rsp_ready_q)
+     - 800.9
+     - 606.4
+   * - u_hub.phase_q
+     - 796.5
+     - 637.2
+   * - mem_rd_addr
+     - 784.4
+     - 592.1
+
+The worst register paths of the synthesized top fell from 808 to 815 ps to 673 to 690 ps. The
+paths from mem_rd_ready and mem_wr_ready, which arrive 450 ps into the cycle, now lead at 637 to
+705 ps. The top grew by 2,290 cells, to 53,208 with buffers and ties and 44,143 without, mostly in
+the four head registers and the per-bank line compare.
+
+A bench case (tests/cases/write_queue_full_snoop.txt) fills the write queue behind a stalled memory
+write port while snoop data waits. It passes, but the two write-queue mutants that it was written
+for survive: one (snp_beat_q held at 0 for line 0) cannot be reached, since a snoop response
+always claims the highest of at least two free lines; the other (the free-line threshold held at
+its low value) needs a request to claim the last free line in the same cycle as a memory write's
+last beat, which the case does not produce.
