@@ -399,8 +399,9 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 300 -endpoint_path_count 1 -format end -digits 1 >> $report
 
 # Repair setup and hold at both corners, with a hold margin for the routing to come
-# Setup repair works on the worst path alone. The other violating paths start at the north ports,
-# whose wires cross the die, and placement has taken them as far as sizing and buffering can.
+# Setup repair works on every violating endpoint: after the tree of cts-top-s2 about 1,750
+# endpoints inside the hub missed by up to 65 ps, and repair of the worst path alone left a total
+# of -11.5 ns.
 # scan_en is freed from its case analysis while the electrical limits are repaired, since the
 # clones' test enables hang on its placed buffers and a constant net has no slew in the timer.
 protect_clock_tree $block
@@ -408,7 +409,7 @@ unset_case_analysis [get_ports scan_en]
 limit_fanout
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -hold_margin 10 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -max_iterations 200 -verbose
+repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 1000 -verbose
 
 # Legalize, with new link buffers in their fence and the tree held in place
 fence_links $block [dict get $settings pins links pairs]

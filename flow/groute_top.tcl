@@ -85,11 +85,11 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 route_changes
 
-# Repair setup and hold at both corners, setup on the worst path alone as after the clock tree
+# Repair setup and hold at both corners, setup on every violating endpoint as after the clock tree
 # The hold margin is the tree stage's 10 ps: that stage already inserts about 10,000 hold buffers,
 # and each round of hold repair on the top takes half an hour.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 10 -repair_tns 0 -skip_pin_swap -max_buffer_percent 40 -max_iterations 200 -verbose
+repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 1000 -verbose
 route_changes
 
 # Report
