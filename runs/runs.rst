@@ -585,3 +585,87 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - 99,409 with partitions
      - top_backend.rst
+   * - route-5
+     - 8c6be04 (swap stage 66348a5)
+     - slc_tag
+     - whole sign-off run, SIGNOFF PASS
+     - +1.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - ``-``
+     - 4,868
+     - partition_route5.rst
+   * - route-5
+     - 8c6be04
+     - slc_bank
+     - detailed route (not finished)
+     - -41.1 (global route)
+     - -560
+     - +1.0 / +4.7 (FF)
+     - 74
+     - 378 after 19 passes
+     - ``-``
+     - ``-``
+     - partition_route5.rst
+   * - exp-pdn
+     - top route-1 database
+     - slc
+     - global route trial, 6 rows of stacked vias
+     - ``-``
+     - ``-``
+     - ``-``
+     - 21 (525 with 20 rows)
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route2.rst
+   * - place-top-s1
+     - 3d7db8f
+     - slc
+     - placement (separate build)
+     - -107.9
+     - -7,893
+     - ``-``
+     - ``-``
+     - ``-``
+     - 50,927 synthesized
+     - ``-``
+     - top_route2.rst
+   * - place-top-s2
+     - 8c6be04
+     - slc
+     - placement (separate build)
+     - -100.7
+     - -1,623
+     - ``-``
+     - ``-``
+     - ``-``
+     - 53,217 synthesized
+     - ``-``
+     - top_route2.rst
+   * - place-top-s3
+     - 9efe870
+     - slc
+     - placement (separate build)
+     - -31.0
+     - -60
+     - ``-``
+     - ``-``
+     - ``-``
+     - 54,062 synthesized
+     - ``-``
+     - top_route2.rst
+   * - cts-top-s2
+     - 8c6be04
+     - slc
+     - clock tree (separate build), before repair
+     - -152.6
+     - -106,344
+     - -78.3 / -54.5 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route2.rst

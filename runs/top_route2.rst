@@ -133,3 +133,55 @@ for survive: one (snp_beat_q held at 0 for line 0) cannot be reached, since a sn
 always claims the highest of at least two free lines; the other (the free-line threshold held at
 its low value) needs a request to claim the last free line in the same cycle as a memory write's
 last beat, which the case does not produce.
+
+Trial placements and tree on the new RTL
+----------------------------------------
+
+Each trial ran the committed flow in a build of its own, on slc_tag's route-5 views and slc_bank's
+route-3 views (the bank's route-5 had not finished), so its figures are trial figures.
+
+place-top-s2 (RTL of b8f45fc) placed the top at -100.7 ps, TNS -1.6 ns. The hub's paths now met;
+what was left ran to the north pins::
+
+    -100.7  snp_rsp_ready$_SDFF_PN0_ -> snp_rsp_ready (output port), about 300 um of wire
+     -55.9  u_front.u_cpu_rsp.read_q[1] -> cpu_rsp_data[143] (output port), through the read mux
+
+The snp_rsp_ready register had been kept out of the snoop port's rows under u_bank3, because its
+input came from long logic. Its input now comes from registers, so it joins them. Both response
+ports now drive their pins from a head register (9efe870).
+
+cts-top-s2 built the tree on place-top-s2. Before repair, none of the 300 worst endpoints was a
+clock-gate enable (in cts-top-x5 all 300 were), and the worst slack was -152.6 ps against -603.8
+ps::
+
+    cts: built: ss setup worst slack -152.6 ps, total negative slack -106343.7 ps
+    cts: built: ss registers' clock arrival mean 551.0 ps, 529.4 to 581.2 ps, skew 51.8 ps
+
+The total was spread over about 1,750 endpoints in the hub (write-queue fields and words, queue
+heads, mem_wr_strb) at about -65 ps. Setup repair of the worst path alone (200 iterations) ended at
+-97.7 ps with a total of -11.5 ns, so the tree and global-route stages now repair every violating
+endpoint (-repair_tns 100, up to 1,000 iterations). Hold repair found 10,505 endpoints and had
+inserted 11,800 buffers when this record was written.
+
+Mutants
+-------
+
+With the CPU response port's third place, the case cpu_read_limit_snoop no longer kept more CPU
+reads in flight than the tag allows, and the mutant that removes that limit (slc_tag_lookup.sv,
+s2_cpu_read held at 0) survived. A new case, cpu_read_limit_banks, reads sixteen lines over the
+four banks with cpu_rsp_ready low and then writes the lines read last from the I/O port; with the
+mutant, a snoop overtakes a read response and the case fails. At e978371 the top's draw catches
+29 of 30 mutants and 16 of 20 in control logic.
+
+place-top-s3 (RTL of 9efe870, same views) placed the top within the -50 ps that the placement
+stage allows::
+
+    worst slack max -31.0           (place-top-s2: -100.7)
+    tns max -59.5                   (place-top-s2: -1622.6)
+    place: SL cells 5165 (8.7%)
+
+    -31.0  u_hub.snq_read_q -> u_hub.snq_send_q
+     -8.9  u_hub.u_wq.select_q[0] -> mem_wr_data[79] (output port)
+
+runs/slc_place.png shows it. Its tree stage, with every violating endpoint repaired, was running
+when this record was written.

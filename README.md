@@ -10,7 +10,7 @@ macros.
 
 ![slc placed](runs/slc_place.png)
 
-The picture is the whole slice after the top's twelfth placement (run place-top-12, 426.33 x
+The picture is the whole slice after trial placement place-top-s3 (commit 9efe870, 426.33 x
 304.56 um): the four banks along the north edge, u_tag in the south-east corner, the write-buffer
 register files in the south-west, the hub in the spine, and the CPU and snoop port registers in rows
 just below the banks that their pins stand over. The routed partitions are in
@@ -31,11 +31,11 @@ runs/runs.rst gives each run's commit, and runs/top_route2.rst the top's changes
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_tag +1.1 ps (sign-off); slc_bank -29.9 ps (route-3), -41.1 ps at route-5's global route; top -100.7 ps after placement (TNS -1.6 ns, place-top-s2) | met in slc_tag | route-5, route-3, place-top-s2 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_tag +1.1 ps (sign-off); slc_bank -29.9 ps (route-3), -41.1 ps at route-5's global route; top -31.0 ps after placement (TNS -0.06 ns, place-top-s3; -50 ps allowed at that stage) | met in slc_tag | route-5, route-3, place-top-s3 |
 | Hold at SS and FF | slack at least 0 | slc_tag +7.4 ps at FF (sign-off); slc_bank +3.9 ps at FF (route-3) | met in the partitions | route-5, route-3 |
 | Slew, capacitance, fanout | 0.32 ns slew | slc_tag passes; slc_bank 189 pins up to 0.426 ns (route-3) | met in slc_tag | route-5, route-3 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass | met in the partitions | route-5, route-3 |
-| SLVT share | at most 35% of cells | 8.7% in slc_bank (route-3), 11.2% at the top after placement (place-top-s1) | met so far | route-3, place-top-s1 |
+| SLVT share | at most 35% of cells | 8.7% in slc_bank (route-3), 8.7% at the top after placement (place-top-s3) | met so far | route-3, place-top-s3 |
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check; top not run | open | route-5, route-3 |
 | Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready; they read the top's sign-off output) | open | |
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
@@ -61,10 +61,10 @@ channels within 12 um as the bank grew taller, and u_tag at 45%; both route
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
-random seeds, reset, one-bank stride, 24 review and stress cases, 9 protocol-model cases), which
+random seeds, reset, one-bank stride, 25 review and stress cases, 9 protocol-model cases), which
 fails on the specification's bounds and not only prints them, and the reference model; the two
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
-(at 9efe870: 29 of 30 overall and 15 of 20 in control logic at the top, within their bars) and
+(at e978371: 29 of 30 overall and 16 of 20 in control logic at the top, within their bars) and
 coverage; the four-state reset check; slc_tag signed off (route-5: SIGNOFF PASS, with DRC, LVS,
 routing, the power grid, IR drop, equivalence, gate-level simulation, crossings, clocks, slack,
 electrical limits, mutants, coverage and the constraint checks passing), and its scan shift through
@@ -85,7 +85,9 @@ Open, each listed in signoff/pending with its figure or reason:
   cts-top-s2 none of the 300 worst endpoints is a gate enable (before: all 300; worst -152.6 ps
   before repair against -603.8 ps). Trial placement place-top-s2 read -100.7 ps (TNS -1.6 ns): the
   snp_rsp_ready register in the hub 300 um from its pin, and cpu_rsp_data through the CPU port's
-  read-pointer multiplexer (-55.9 ps); commit 9efe870 addresses both (place-top-s3). The smaller
+  read-pointer multiplexer (-55.9 ps). With both changed (9efe870), place-top-s3 read -31.0 ps
+  (TNS -0.06 ns), within the -50 ps that placement allows; its tree stage was running when these
+  figures were taken. The smaller
   via arrays under the M8 straps cut the global route's overflow on top route-1's database from 525
   to 21. The top has no routed database, GDS or whole sign-off run yet.
 - Flat timing, boundary skew and the bus plan, which need the top's sign-off output.
@@ -94,8 +96,8 @@ Open, each listed in signoff/pending with its figure or reason:
   about 32,700 scan flops cannot share 32 chains that way.
 - Partition utilization below the specification's starting point, as explained above.
 - The RTL is not frozen: the top has not yet been through its tree and routing on the current RTL.
-- Surviving mutants at 9efe870: six in the top's draw, within its bars. For four, the bench has no
-  legal stimulus that shows them at a port within a bound that the specification states; two need
+- Surviving mutants at e978371: five in the top's draw, within its bars. For four, the bench has no
+  legal stimulus that shows them at a port within a bound that the specification states; one needs
   a better test:
 
   - rtl/slc_front.sv:270, the I/O head's slot check: at most 31 requests can hold a write-buffer
@@ -109,8 +111,11 @@ Open, each listed in signoff/pending with its figure or reason:
   - rtl/slc_hub_wq.sv:242, the free-line threshold held at its low value: it shows only when a
     request claims the last free line in the cycle of a memory write's last beat while snoop data
     waits. The case write_queue_full_snoop does not reach it. Needs a better test.
-  - rtl/slc_tag_lookup.sv:234, s2_cpu_read held at 0: new since the hub's changes, not yet
-    analysed. Needs a better test or a reason.
+
+- The bench's reference model takes requests in the order that the ports accept them. Where the
+  specification leaves the order free (an I/O write and a CPU read of one line that waits at the CPU
+  port, Ordering, "Same line from both ports"), a legal outcome of the RTL can fail the bench. A
+  draft of the case cpu_read_limit_banks met it; the committed case avoids it.
 
 ## Tools
 
