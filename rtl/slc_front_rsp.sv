@@ -43,7 +43,6 @@ module slc_front_rsp import slc_pkg::*; #(
   logic [QUEUE-1:0][BEAT_W-1:0]  place_data;
   logic [INFO_W-1:0]      queue_info;
   logic [BEAT_W-1:0]      queue_data;
-  logic                   head_clk;
   logic                   head_load;
   logic                   valid_q;
   logic                   last_q;
@@ -214,20 +213,17 @@ module slc_front_rsp import slc_pkg::*; #(
   end
 
   // Refill the head on a pop, and on every cycle while it is empty
-  // The port ready enters the gate enable only through the last OR, because it arrives late from the
-  // edge. The refill source is chosen by the registered count alone.
+  // The head holds its value through a multiplexer, not a clock gate: the port ready arrives late
+  // from the edge, and behind a gate's enable it lost about 230 ps to the gate's early clock and
+  // setup time in the top's tree trial (cts-top-s3). The refill source is chosen by the registered
+  // count alone.
   assign head_load = !occupied || rsp_ready;
 
-  slc_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    info_q <= queued ? queue_info[INFO_W-3:0] : info_mux[INFO_W-3:0];
-    data_q <= queued ? queue_data : data_mux;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      info_q <= queued ? queue_info[INFO_W-3:0] : info_mux[INFO_W-3:0];
+      data_q <= queued ? queue_data : data_mux;
+    end
   end
 
   // Keep valid, last and op in reset flops, low while no beat is offered

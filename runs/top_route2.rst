@@ -160,8 +160,20 @@ ps::
 The total was spread over about 1,750 endpoints in the hub (write-queue fields and words, queue
 heads, mem_wr_strb) at about -65 ps. Setup repair of the worst path alone (200 iterations) ended at
 -97.7 ps with a total of -11.5 ns, so the tree and global-route stages now repair every violating
-endpoint (-repair_tns 100, up to 1,000 iterations). Hold repair found 10,505 endpoints and had
-inserted 11,800 buffers when this record was written.
+endpoint (-repair_tns 100, up to 1,000 iterations). Hold repair found 10,505 endpoints and inserted 12,272
+buffers. Legalizing them cost setup again (after repair and legalization)::
+
+    cts: repaired: ss setup worst slack -108.6 ps, total negative slack -37527.2 ps
+    cts: repaired: ss hold worst slack -17.9 ps, total negative slack -172.8 ps
+    cts: repaired: ff hold worst slack -16.3 ps, total negative slack -1447.6 ps
+    cts: repaired: ss registers' clock arrival mean 547.7 ps, 526.2 to 577.6 ps, skew 51.4 ps
+
+All of the 300 worst hold endpoints before repair were D pins of the I/O and memory-response
+port skids, fed from their input ports through one buffer. The input budgets count from a
+register near the mean clock arrival, and that register's early clock (with the 5% derate on a
+475 ps tree) against the skid registers' late clock, which passes a clock gate, leaves such a
+path about 80 ps short of hold. Every input bit then needs a few delay cells; the trial was
+stopped there, since place-top-s3 supersedes it.
 
 Mutants
 -------
@@ -185,3 +197,19 @@ stage allows::
 
 runs/slc_place.png shows it. Its tree stage, with every violating endpoint repaired, was running
 when this record was written.
+
+cts-top-s3 built the tree on place-top-s3. Before repair it read -237.9 ps (TNS -175.9 ns), worse
+than cts-top-s2::
+
+    -237.9  cpu_rsp_ready (input port) -> cpu_rsp_op
+    -233.1  cpu_rsp_ready -> u_front.u_cpu_rsp.u_head_gate.u_icg_clone1/ENA
+    -228.3  io_rsp_ready -> u_front.u_io_rsp.u_head_gate clones (32 endpoints)
+    -150    u_hub.g_queue[].u_queue.head_data[] (144 of the 300 worst)
+
+cpu_rsp_ready arrives 500 ps into the cycle, and the head register's clock gate, cloned beside
+its 150-odd flops, is clocked early and needs up to 170 ps of setup with the enable's slew. The
+heads now hold their value through a multiplexer, as a flop's setup is all that the late ready can
+afford: on the synthesized top, cpu_rsp_ready reaches the head's D pins at 740 ps with 207 ps to
+spare. The bench passes unchanged; the change adds about 700 cells and has not been placed yet.
+The hub queues' head registers, which take their data from their places behind a multiplexer
+chosen by the pops, were the next group.

@@ -39,16 +39,17 @@ runs/runs.rst gives each run's commit, and runs/top_route2.rst the top's changes
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check; top not run | open | route-5, route-3 |
 | Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready; they read the top's sign-off output) | open | |
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
-| Placed cells | about 113,000 (estimate) | about 127,300 synthesized: 4 x 12,513 + 24,205 + 54,062, of which about 9,100 are the top's buffers and ties | 13% over | synthesis at 9efe870 |
-| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | about 45,000 without buffers and ties (44,143 at b8f45fc, before the response ports' head registers) | over by about 7% | top synthesis at b8f45fc and 9efe870 |
+| Placed cells | about 113,000 (estimate) | about 128,000 synthesized: 4 x 12,513 + 24,205 + 54,750, of which 9,720 are the top's buffers and ties | 13% over | synthesis at the landing commit |
+| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 45,030 without buffers and ties | over by 7.2% | top synthesis at the landing commit |
 | Utilization, partitions | 53% banks, 54% slc_tag | 37.4% and 45.0% at floorplan | missed on purpose, see below | route-5 |
 | Channels between partitions | at most 12 um | 11.57 um | met | top floorplan at 2457dce |
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
-synthesizes to about 45,000 cells (54,062 with buffers), because the write queue, the port stages,
+synthesizes to 45,030 cells (54,750 with buffers), because the write queue, the port stages,
 the hub's queues and the link stages hold about 13,600 flip-flops. The changes of this pass for
-timing after the clock tree added about 2,900 cells: registered queue heads and a per-bank line
-compare in the hub (2,290) and head registers at both response ports (854).
+timing after the clock tree added about 3,500 cells: registered queue heads and a per-bank line
+compare in the hub (2,290) and head registers at both response ports (854, and about 700 more for
+the multiplexers that hold them in place of a clock gate).
 
 Neither partition routes at the specification's starting utilization. No signal can cross a
 fakeram_256x128 horizontally, so the nets between logic areas on either side of a macro need strips
@@ -86,12 +87,16 @@ Open, each listed in signoff/pending with its figure or reason:
   before repair against -603.8 ps). Trial placement place-top-s2 read -100.7 ps (TNS -1.6 ns): the
   snp_rsp_ready register in the hub 300 um from its pin, and cpu_rsp_data through the CPU port's
   read-pointer multiplexer (-55.9 ps). With both changed (9efe870), place-top-s3 read -31.0 ps
-  (TNS -0.06 ns), within the -50 ps that placement allows; its tree stage was running when these
-  figures were taken. The smaller
+  (TNS -0.06 ns), within the -50 ps that placement allows. Its tree (cts-top-s3) then read
+  -237.9 ps before repair: cpu_rsp_ready, which arrives 500 ps into the cycle, reached the response
+  ports' new head-register clock gates, whose clones are clocked early and need up to 170 ps of
+  setup. The heads now hold their value through multiplexers (landing commit); that change has not
+  been placed yet. The 144 other worst endpoints were the hub queues' head registers, at up to
+  -150 ps before repair. The smaller
   via arrays under the M8 straps cut the global route's overflow on top route-1's database from 525
   to 21. The top has no routed database, GDS or whole sign-off run yet.
 - Flat timing, boundary skew and the bus plan, which need the top's sign-off output.
-- The top's own logic is about 7% over its 42,000 bound.
+- The top's own logic is 7.2% over its 42,000 bound (45,030 cells).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
   about 32,700 scan flops cannot share 32 chains that way.
 - Partition utilization below the specification's starting point, as explained above.
