@@ -65,9 +65,9 @@ the queue's read pointer into the SRAM write data, with the SRAMs clocked 42 ps 
 Detailed routing then converged slowly: 11,981 violations after the first pass, 3,483 after the
 third, 196 after the fifteenth and 378 after the nineteenth, nearly all in the south strip at x 60
 to 80 um, where the pins enter and the SRAM address nets turn. route-3 had reached 0 after seven
-passes. The run was still routing when this record was written; the likely cause is the fanout
-limit's new buffers in that strip (203 at placement, 107 after the tree, 169 at global route), not
-yet shown.
+passes. The run was stopped after 24 passes, at 875 violations, with no sign of converging; the
+likely cause is the fanout limit's new buffers in that strip (203 at placement, 107 after the tree,
+169 at global route), not yet shown. slc_bank has no route-5 database after global route.
 
 Found on the way
 ----------------

@@ -600,12 +600,12 @@ area after the stage. A dash marks a figure that the stage does not produce.
    * - route-5
      - 8c6be04
      - slc_bank
-     - detailed route (not finished)
+     - detailed route (stopped, not converging)
      - -41.1 (global route)
      - -560
      - +1.0 / +4.7 (FF)
      - 74
-     - 378 after 19 passes
+     - 875 after 24 passes (stopped)
      - ``-``
      - ``-``
      - partition_route5.rst
@@ -668,4 +668,16 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - ``-``
+     - top_route2.rst
+   * - cts-top-s3
+     - 9efe870
+     - slc
+     - clock tree (separate build), repaired
+     - -89.2
+     - -4,784
+     - -24.5 / -27.2 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 99,741 with partitions
      - top_route2.rst

@@ -213,3 +213,38 @@ afford: on the synthesized top, cpu_rsp_ready reaches the head's D pins at 740 p
 spare. The bench passes unchanged; the change adds about 700 cells and has not been placed yet.
 The hub queues' head registers, which take their data from their places behind a multiplexer
 chosen by the pops, were the next group.
+
+Setup repair of every violating endpoint, then hold repair (11,820 buffers) and legalization,
+took cts-top-s3 to::
+
+    cts: repaired: ss setup worst slack -89.2 ps, total negative slack -4783.8 ps
+    cts: repaired: ss hold worst slack -24.5 ps, total negative slack -1622.3 ps
+    cts: repaired: ff hold worst slack -27.2 ps, total negative slack -6272.6 ps
+    cts: repaired: ss registers' clock arrival mean 529.7 ps, 509.8 to 572.3 ps, skew 62.5 ps
+
+Before legalization its setup repair had ended at -82.4 ps with 73 endpoints left. These figures
+are on the RTL of 9efe870, before the response ports' heads moved to multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree stage's repair
+     - top route-1
+     - cts-top-x5
+     - cts-top-s3
+   * - Setup WNS / TNS at SS (ps / ns)
+     - -271.9 / -118.7
+     - -287.4 / -88.0
+     - -89.2 / -4.8
+   * - Hold WNS at SS and FF (ps)
+     - -61.4 / -48.8
+     - -29.0 / -46.2
+     - -24.5 / -27.2
+   * - Register skew at SS (ps)
+     - 126.6
+     - 42.3
+     - 62.5
+   * - Hold buffers
+     - 11,737
+     - ``-``
+     - 11,820

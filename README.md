@@ -19,8 +19,8 @@ runs/slc_tag_route.png (route-5) and runs/slc_bank_route.png (route-3), drawn by
 ## Targets
 
 The design is **not signed off**. slc_tag is: its whole sign-off run of route-5 (commit 8c6be04's
-flow and RTL, recorded in runs/signoff.csv) ended in SIGNOFF PASS. slc_bank's route-5 was still in
-detailed routing when these figures were taken, so its last whole run is route-3's (commit 1518e65),
+flow and RTL, recorded in runs/signoff.csv) ended in SIGNOFF PASS. slc_bank's route-5 did not
+converge in detailed routing and was stopped, so its last whole run is route-3's (commit 1518e65),
 which failed on setup and slews. The top has RTL changes for its clock-gate enables, its north ports
 and its hub queues (commits ad72a33, b8f45fc and 9efe870); trial placements of it ran in separate
 builds on slc_tag's route-5 views and slc_bank's route-3 views, and it has no routed database yet.
@@ -77,7 +77,8 @@ SLVT share; placement of every level.
 Open, each listed in signoff/pending with its figure or reason:
 
 - slc_bank: route-5 (the queue's beat gates now enabled from registers, the fanout limit and the
-  protected tree) was still in detailed routing at 378 violations after 19 passes; route-3 took 7.
+  protected tree) did not converge in detailed routing and was stopped at 875 violations after 24
+  passes; route-3 took 7.
   Its global route read -41.1 ps (from the queue's read pointer into the SRAM write data, with the
   SRAMs clocked 42 ps before the pointer) and overflowed by 74, 60 of it on M2 in the south strip,
   where the router's violations also lie. The route-3 figures stand in signoff/pending until a new
@@ -90,8 +91,10 @@ Open, each listed in signoff/pending with its figure or reason:
   (TNS -0.06 ns), within the -50 ps that placement allows. Its tree (cts-top-s3) then read
   -237.9 ps before repair: cpu_rsp_ready, which arrives 500 ps into the cycle, reached the response
   ports' new head-register clock gates, whose clones are clocked early and need up to 170 ps of
-  setup. The heads now hold their value through multiplexers (landing commit); that change has not
-  been placed yet. The 144 other worst endpoints were the hub queues' head registers, at up to
+  setup. After repair of every violating endpoint and 11,820 hold buffers, cts-top-s3 read -89.2
+  ps (TNS -4.8 ns) and -24.5 / -27.2 ps of hold at SS and FF, against -271.9 ps (TNS -118.7 ns) in
+  top route-1. The heads now hold their value through multiplexers (commit 13e25f5); that change
+  has not been placed yet. The 144 other worst endpoints were the hub queues' head registers, at up to
   -150 ps before repair. The smaller
   via arrays under the M8 straps cut the global route's overflow on top route-1's database from 525
   to 21. The top has no routed database, GDS or whole sign-off run yet.
