@@ -248,3 +248,11 @@ are on the RTL of 9efe870, before the response ports' heads moved to multiplexer
      - 11,737
      - ``-``
      - 11,820
+
+The global route of cts-top-s3's database, with the 6-row stacks, overflowed by 192 after its
+extra iterations (top route-1: 525), 131 of it on M6::
+
+    M6             2216137        555340           25.06%             2 /  0 / 131
+    Total         10398869       2871481           27.61%             8 /  6 / 192
+
+Its repair was still running when the session's runs ended, so the stage saved no database.

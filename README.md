@@ -97,7 +97,7 @@ Open, each listed in signoff/pending with its figure or reason:
   has not been placed yet. The 144 other worst endpoints were the hub queues' head registers, at up to
   -150 ps before repair. The smaller
   via arrays under the M8 straps cut the global route's overflow on top route-1's database from 525
-  to 21. The top has no routed database, GDS or whole sign-off run yet.
+  to 21, and cts-top-s3's global route overflowed by 192 (131 on M6). The top has no routed database, GDS or whole sign-off run yet.
 - Flat timing, boundary skew and the bus plan, which need the top's sign-off output.
 - The top's own logic is 7.2% over its 42,000 bound (45,030 cells).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
