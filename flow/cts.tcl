@@ -264,7 +264,7 @@ unset_case_analysis [get_ports scan_en]
 limit_fanout
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -hold_margin 10 -skip_pin_swap -max_buffer_percent 40 -verbose
+repair_setup_hold {-skip_pin_swap -max_buffer_percent 40 -verbose} {-hold_margin 10 -max_buffer_percent 40 -verbose}
 
 # Legalize
 detailed_placement

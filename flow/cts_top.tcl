@@ -409,7 +409,7 @@ unset_case_analysis [get_ports scan_en]
 limit_fanout
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 1000 -verbose
+repair_setup_hold {-repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 1000 -verbose} {-hold_margin 10 -max_buffer_percent 40 -verbose}
 
 # Legalize, with new link buffers in their fence and the tree held in place
 fence_links $block [dict get $settings pins links pairs]

@@ -61,7 +61,7 @@ route_changes
 # The hold margin covers the change from the global route's estimate to the extracted wires, which
 # left hold 11 ps short at the fast corner in route-2 with a margin of 5 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 15 -skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -verbose
+repair_setup_hold {-skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -verbose} {-hold_margin 15 -max_buffer_percent 40 -verbose}
 route_changes
 
 # Report

@@ -89,7 +89,7 @@ route_changes
 # The hold margin is the tree stage's 10 ps: that stage already inserts about 10,000 hold buffers,
 # and each round of hold repair on the top takes half an hour.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 1000 -verbose
+repair_setup_hold {-repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 1000 -verbose} {-hold_margin 10 -max_buffer_percent 40 -verbose}
 route_changes
 
 # Report
