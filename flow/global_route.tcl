@@ -54,6 +54,12 @@ protect_clock_tree [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 limit_fanout
 repair_design -slew_margin $slew_margin
+set split_loads [expr {[dict exists $settings route split_slow_loads] && [dict get $settings route split_slow_loads]}]
+if {$split_loads} {
+  route_changes
+  estimate_parasitics -global_routing
+  split_slow_loads grt
+}
 set_case_analysis 0 [get_ports scan_en]
 route_changes
 
@@ -63,6 +69,15 @@ route_changes
 estimate_parasitics -global_routing
 repair_setup_hold {-skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -verbose} {-hold_margin 15 -max_buffer_percent 40 -verbose}
 route_changes
+
+# Buffer the loads of the new delay cells and of any net still over the slew limit
+if {$split_loads} {
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
+  split_slow_loads grt_hold
+  set_case_analysis 0 [get_ports scan_en]
+  route_changes
+}
 
 # Report
 estimate_parasitics -global_routing

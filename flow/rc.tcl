@@ -32,3 +32,59 @@ proc repair_setup_hold {setup_args hold_args} {
     repair_timing -setup -hold {*}$setup_args -hold_margin [dict get $hold_args -hold_margin]
   }
 }
+
+# Buffer the loads that stay over the slew limit after repair_design
+# repair_design buffers a net along its Steiner estimate, which crosses the SRAMs, while the routed
+# net runs round them: in slc_bank's route-6 a BUFx16f in the west channel drove 15 clock-gate test
+# enables in the east channel at 0.42 ns. Each net's violating loads get a buffer of their own at
+# their centre.
+proc split_slow_loads {stage} {
+  global out_dir
+  set report $out_dir/${stage}_slow_loads.rpt
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set loads [dict create]
+  set nets [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+    dict lappend loads [get_full_name $net] $pin
+  }
+  close $handle
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set count 0
+  dict for {net pins} $loads {
+    set unique [dict create]
+    foreach pin $pins {
+      dict set unique [get_full_name $pin] [sta::sta_to_db_pin $pin]
+    }
+    set sum_x 0
+    set sum_y 0
+    dict for {name iterm} $unique {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set size [dict size $unique]
+    set buffer [odb::dbInst_create $block $master slew_split_${stage}_$count]
+    set output [odb::dbNet_create $block slew_split_${stage}_$count]
+    [$buffer findITerm A] connect [dict get $nets $net]
+    [$buffer findITerm Y] connect $output
+    dict for {name iterm} $unique {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "$stage: [dict size $loads] nets over the slew limit, $count load groups buffered"
+}
