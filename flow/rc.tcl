@@ -37,7 +37,9 @@ proc repair_setup_hold {setup_args hold_args} {
 # repair_design buffers a net along its Steiner estimate, which crosses the SRAMs, while the routed
 # net runs round them: in slc_bank's route-6 a BUFx16f in the west channel drove 15 clock-gate test
 # enables in the east channel at 0.42 ns. Each net's violating loads get a buffer of their own at
-# their centre.
+# their centre. The violators are found on the parasitics that the caller estimated; the buffers go
+# in on placement estimates, since insert_buffer stops on a floating-point exception while the
+# global route's parasitics are loaded.
 proc split_slow_loads {stage} {
   global out_dir
   set report $out_dir/${stage}_slow_loads.rpt
@@ -50,41 +52,40 @@ proc split_slow_loads {stage} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    if {$pin eq ""} {
+      error "$stage: no pin $name in the slew report"
+    }
+    if {[get_property $pin direction] ne "input"} {
       continue
     }
     set net [get_nets -of_objects $pin]
-    dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
-    dict lappend loads [get_full_name $net] $pin
+    dict set nets [get_full_name $net] $net
+    dict set loads [get_full_name $net] [get_full_name $pin] $pin
   }
   close $handle
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
+  # Insert one buffer for each net's group of slow loads
+  estimate_parasitics -placement
   set count 0
-  dict for {net pins} $loads {
-    set unique [dict create]
-    foreach pin $pins {
-      dict set unique [get_full_name $pin] [sta::sta_to_db_pin $pin]
-    }
+  dict for {name group} $loads {
+    set pins [dict values $group]
+    set net [dict get $nets $name]
     set sum_x 0
     set sum_y 0
-    dict for {name iterm} $unique {
-      lassign [$iterm getAvgXY] found x y
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set size [dict size $unique]
-    set buffer [odb::dbInst_create $block $master slew_split_${stage}_$count]
-    set output [odb::dbNet_create $block slew_split_${stage}_$count]
-    [$buffer findITerm A] connect [dict get $nets $net]
-    [$buffer findITerm Y] connect $output
-    dict for {name iterm} $unique {
-      $iterm disconnect
-      $iterm connect $output
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+    if {[llength $pins] == [llength [get_pins -of_objects $net -filter "direction == input"]]} {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -location $location -buffer_name slew_split
+    } else {
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location $location \
+        -buffer_name slew_split
     }
-    $buffer setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
-    $buffer setPlacementStatus PLACED
     incr count
   }
-  puts "$stage: [dict size $loads] nets over the slew limit, $count load groups buffered"
+  puts "$stage: $count nets over the slew limit, their slow loads buffered"
 }
