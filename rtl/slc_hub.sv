@@ -472,7 +472,6 @@ module slc_hub import slc_pkg::*; (
   logic [1:0]             data_spare_owner_q;
   logic [BEAT_W-1:0]      data_q;
   logic [BEAT_W-1:0]      data_spare_q;
-  logic                   data_clk;
   logic                   data_spare_clk;
   logic                   data_load;
   logic                   data_accept;
@@ -1188,13 +1187,9 @@ module slc_hub import slc_pkg::*; (
 
   // Load each place whenever it is free, whether or not a beat comes
   // No beat is loaded while both places are full, so the second place is free at a count below two.
-  slc_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (data_count_q == 2'd0 || data_accept),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
-
+  // The first place holds through a multiplexer, not a clock gate: data_accept follows the banks'
+  // cmd_ready late in the cycle, and behind the gate's enable it missed by about 470 ps before
+  // repair in the top's tree trial cts-top-s4.
   slc_clock_gate u_data_spare_gate (
     .clk       (clk),
     .enable    (data_count_q != 2'd2),
@@ -1202,8 +1197,10 @@ module slc_hub import slc_pkg::*; (
     .gated_clk (data_spare_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    data_q <= (data_count_q == 2'd2) ? data_spare_q : load_data;
+  always_ff @(posedge clk) begin
+    if (data_count_q == 2'd0 || data_accept) begin
+      data_q <= (data_count_q == 2'd2) ? data_spare_q : load_data;
+    end
   end
 
   always_ff @(posedge data_spare_clk) begin

@@ -126,11 +126,15 @@ module slc_hub_wq import slc_pkg::*; (
   logic                   mw_done;
   logic [WQ_LINES-1:0]    port_line;
   logic                   port_beat;
-  logic [LINE_DWORDS-1:0] port_mask;
-  logic                   port_sub;
-  logic [3:0]             port_bytes;
+  logic [LINE_DWORDS-1:0] first_mask;
+  logic                   first_sub;
+  logic [3:0]             first_bytes;
+  logic [31:0]            first_strb;
+  logic [LINE_DWORDS-1:0] second_mask;
+  logic                   second_sub;
+  logic [3:0]             second_bytes;
+  logic [31:0]            second_strb;
   logic [LINE_ADDR_W-1:0] head_addr;
-  logic [31:0]            port_strb;
 
   // Snoop event register, inverted
   logic                   hs_valid_n_q;
@@ -451,24 +455,29 @@ module slc_hub_wq import slc_pkg::*; (
     end
   end
 
-  // Select line fields with the one-hot line
+  // Build the strobes of a new line's first beat and of the open line's second beat
+  // Both come from registers, so that the late mem_wr_ready only picks one: through the line select
+  // it missed by about 100 ps at the strobe registers after the top's tree (cts-top-s4).
   always_comb begin
-    port_mask = '0;
-    port_sub = 1'b0;
-    port_bytes = '0;
+    first_mask = '0;
+    first_sub = 1'b0;
+    first_bytes = '0;
+    second_mask = '0;
+    second_sub = 1'b0;
+    second_bytes = '0;
     head_addr = '0;
     for (int l = 0; l < WQ_LINES; l++) begin
-      port_mask = port_mask | ({LINE_DWORDS{port_line[l]}} & mask_q[l]);
-      port_sub = port_sub | (port_line[l] & sub_q[l]);
-      port_bytes = port_bytes | ({4{port_line[l]}} & bytes_q[l]);
+      first_mask = first_mask | ({LINE_DWORDS{order_head[l]}} & mask_q[l]);
+      first_sub = first_sub | (order_head[l] & sub_q[l]);
+      first_bytes = first_bytes | ({4{order_head[l]}} & bytes_q[l]);
+      second_mask = second_mask | ({LINE_DWORDS{mw_line_q[l]}} & mask_q[l]);
+      second_sub = second_sub | (mw_line_q[l] & sub_q[l]);
+      second_bytes = second_bytes | ({4{mw_line_q[l]}} & bytes_q[l]);
       head_addr = head_addr | ({LINE_ADDR_W{order_head[l]}} & addr_q[l]);
     end
     for (int j = 0; j < BEAT_DWORDS; j++) begin
-      if (port_mask[BEAT_DWORDS*port_beat + j]) begin
-        port_strb[4*j +: 4] = port_sub ? port_bytes : 4'hF;
-      end else begin
-        port_strb[4*j +: 4] = 4'h0;
-      end
+      first_strb[4*j +: 4] = first_mask[j] ? (first_sub ? first_bytes : 4'hF) : 4'h0;
+      second_strb[4*j +: 4] = second_mask[BEAT_DWORDS + j] ? (second_sub ? second_bytes : 4'hF) : 4'h0;
     end
   end
 
@@ -501,7 +510,7 @@ module slc_hub_wq import slc_pkg::*; (
       mw_strb_q <= '0;
     end else if (load_first || load_second) begin
       mw_last_q <= load_second;
-      mw_strb_q <= port_strb;
+      mw_strb_q <= load_second ? second_strb : first_strb;
     end
   end
 
