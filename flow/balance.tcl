@@ -134,6 +134,9 @@ proc leaf_arrivals {} {
 # Insert delay cells in rounds, learning each cell's real gain from the round before
 # stage names the cells and the report lines; estimate is the estimate_parasitics option. Cells
 # start from their table delays. After each round the caller's placement is legalized.
+# Open the stage's state for new cells; a stage that routes globally opens an incremental route
+proc open_balance {} {}
+
 proc balance_leaves {stage estimate} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -141,9 +144,9 @@ proc balance_leaves {stage estimate} {
   set count 0
   set target ""
   set previous {}
-  if {[split_mixed_leaves $stage]} {
-    legalize_balance
-  }
+  open_balance
+  split_mixed_leaves $stage
+  legalize_balance
   for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics $estimate
     set arrivals [leaf_arrivals]
@@ -166,6 +169,7 @@ proc balance_leaves {stage estimate} {
     }
 
     # Put the longest cell that does not overshoot ahead of each early leaf
+    open_balance
     set previous {}
     dict for {leaf arrival} $arrivals {
       set deficit [expr {$target - $arrival}]
@@ -189,10 +193,10 @@ proc balance_leaves {stage estimate} {
       dict set previous $leaf [list $cell $arrival]
       incr count
     }
+    legalize_balance
     if {[dict size $previous] == 0} {
       break
     }
-    legalize_balance
   }
   puts "$stage: $count delay cells ahead of leaf buffers"
 }

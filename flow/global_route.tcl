@@ -14,13 +14,21 @@ set top_layer [lindex [dict get $settings route layers] 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-# Route
-proc route_changes {} {
+# Open the global route, then legalize and route what changed
+# The balancing and the slow-load buffers open the session before they insert cells, as the hold
+# stage does: a session opened after the balancing had inserted its delay cells stopped in detailed
+# placement (segmentation fault in the router's callback) in slc_bank's route-7. Repair opens it
+# after its changes, as before.
+proc open_changes {} {
   global_route -start_incremental
+}
+proc route_changes {} {
   detailed_placement
   global_route -end_incremental -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $::out_dir/grt_congestion_repair.rpt
 }
+
+# Route
 # Legalize once, so that the placer's state exists before the balancing inserts cells
 detailed_placement
 pin_access
@@ -31,6 +39,9 @@ report_corners "grt: routed"
 # Balance the leaves again on the routed clock wires
 # The routed clock nets differ from the placement estimate that the tree was balanced on.
 source flow/balance.tcl
+proc open_balance {} {
+  open_changes
+}
 proc legalize_balance {} {
   route_changes
 }
@@ -56,11 +67,14 @@ limit_fanout
 repair_design -slew_margin $slew_margin
 set split_loads [expr {[dict exists $settings route split_slow_loads] && [dict get $settings route split_slow_loads]}]
 if {$split_loads} {
+  open_changes
   route_changes
   estimate_parasitics -global_routing
+  open_changes
   split_slow_loads grt
 }
 set_case_analysis 0 [get_ports scan_en]
+open_changes
 route_changes
 
 # Repair setup and hold at both corners
@@ -68,12 +82,14 @@ route_changes
 # left hold 11 ps short at the fast corner in route-2 with a margin of 5 ps.
 estimate_parasitics -global_routing
 repair_setup_hold {-skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -verbose} {-hold_margin 15 -max_buffer_percent 40 -verbose}
+open_changes
 route_changes
 
 # Buffer the loads of the new delay cells and of any net still over the slew limit
 if {$split_loads} {
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports scan_en]
+  open_changes
   split_slow_loads grt_hold
   set_case_analysis 0 [get_ports scan_en]
   route_changes
