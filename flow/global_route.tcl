@@ -61,20 +61,17 @@ if {[dict exists $settings route reread_constraints] && [dict get $settings rout
 # A slew margin covers the extracted wires, which left slews up to 0.36 ns against 0.32 ns in
 # slc_tag's route-3 where the global route's estimate had met the limit.
 set slew_margin [expr {[dict exists $settings route slew_margin_pct] ? [dict get $settings route slew_margin_pct] : 0}]
+set split_limit [dict get $settings route split_limit_ps]
 protect_clock_tree [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 limit_fanout
 repair_design -slew_margin $slew_margin
-set split_loads [expr {[dict exists $settings route split_slow_loads] && [dict get $settings route split_slow_loads]}]
-if {$split_loads} {
-  open_changes
-  route_changes
-  estimate_parasitics -global_routing
-  open_changes
-  split_slow_loads grt
-}
-set_case_analysis 0 [get_ports scan_en]
 open_changes
+route_changes
+estimate_parasitics -global_routing
+open_changes
+split_slow_loads grt $split_limit
+set_case_analysis 0 [get_ports scan_en]
 route_changes
 
 # Repair setup and hold at both corners
@@ -85,15 +82,13 @@ repair_setup_hold {-skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -ve
 open_changes
 route_changes
 
-# Buffer the loads of the new delay cells and of any net still over the slew limit
-if {$split_loads} {
-  estimate_parasitics -global_routing
-  unset_case_analysis [get_ports scan_en]
-  open_changes
-  split_slow_loads grt_hold
-  set_case_analysis 0 [get_ports scan_en]
-  route_changes
-}
+# Buffer the loads of any net that setup and hold repair left over the slew limit
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+open_changes
+split_slow_loads grt_hold $split_limit
+set_case_analysis 0 [get_ports scan_en]
+route_changes
 
 # Report
 estimate_parasitics -global_routing

@@ -16,34 +16,33 @@ proc limit_fanout {} {
 # Repair setup, then hold, at both corners
 # The platform's list of cells not to use bars every name with "xp" in it, and with it the delay
 # cells HB1xp67 to HB4xp67, so hold repair inserted BUFx2 at about 20 ps a cell: slc_bank's route-5
-# global route held 4,774 of them, most in its channels and south strip, where detailed routing
-# stalled. A level whose settings name route hold_delay_cells = true allows the delay cells for the
-# hold repair alone, so that setup repair and repair_design never take them as drivers; the others
-# keep the single repair call of their signed-off runs.
+# global route held 4,774 of them. The delay cells are allowed for the hold repair alone, so that
+# setup repair and repair_design never take them as drivers.
 set ::hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 proc repair_setup_hold {setup_args hold_args} {
-  global settings
-  if {[dict exists $settings route hold_delay_cells] && [dict get $settings route hold_delay_cells]} {
-    repair_timing -setup {*}$setup_args
-    unset_dont_use $::hold_cells
-    repair_timing -hold {*}$hold_args
-    set_dont_use $::hold_cells
-  } else {
-    repair_timing -setup -hold {*}$setup_args -hold_margin [dict get $hold_args -hold_margin]
-  }
+  repair_timing -setup {*}$setup_args
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$hold_args
+  set_dont_use $::hold_cells
 }
 
-# Buffer the loads that stay over the slew limit after repair_design
+# Buffer the loads that stay over the slew limit after repair
 # repair_design buffers a net along its Steiner estimate, which crosses the SRAMs, while the routed
 # net runs round them: in slc_bank's route-6 a BUFx16f in the west channel drove 15 clock-gate test
-# enables in the east channel at 0.42 ns. Each net's violating loads get a buffer of their own at
-# their centre. The violators are found on the parasitics that the caller estimated; the buffers go
-# in on placement estimates, since insert_buffer stops on a floating-point exception while the
-# global route's parasitics are loaded.
-proc split_slow_loads {stage} {
+# enables in the east channel at 0.42 ns. Each net's loads over the limit get a BUFx4f at their
+# centre, and a driver more than 40 um away gets a BUFx12f beside it for the long wire: in route-7
+# the load buffers alone, fed by BUFx2 port buffers 100 to 240 um away, read up to 0.57 ns. The
+# violators are found against a tighter limit, since the extracted wires read up to 25% slower than
+# the global route's estimate, on the parasitics that the caller estimated; the buffers go in on
+# placement estimates, since insert_buffer stops on a floating-point exception while the global
+# route's parasitics are loaded.
+proc split_slow_loads {stage limit_ps} {
   global out_dir
   set report $out_dir/${stage}_slow_loads.rpt
+  set_max_transition $limit_ps [current_design]
   report_check_types -max_slew -violators > $report
+  # Restore the cells' own limit of 320 ps
+  set_max_transition 320 [current_design]
   set handle [open $report]
   set loads [dict create]
   set nets [dict create]
@@ -64,9 +63,10 @@ proc split_slow_loads {stage} {
   }
   close $handle
 
-  # Insert one buffer for each net's group of slow loads
+  # Buffer each net's slow loads at their centre, and a far driver beside it
   estimate_parasitics -placement
-  set count 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set far 0
   dict for {name group} $loads {
     set pins [dict values $group]
     set net [dict get $nets $name]
@@ -77,15 +77,24 @@ proc split_slow_loads {stage} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
-      [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+    set centre_x [expr {$sum_x / [llength $pins]}]
+    set centre_y [expr {$sum_y / [llength $pins]}]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $pins] == [llength [get_pins -of_objects $net -filter "direction == input"]]} {
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -location $location -buffer_name slew_split
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -buffer_name slew_split \
+        -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
     } else {
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location $location \
-        -buffer_name slew_split
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -buffer_name slew_split \
+        -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
     }
-    incr count
+    if {[llength $driver] == 1} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+      if {abs($x - $centre_x) + abs($y - $centre_y) > 40 * $dbu} {
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -buffer_name slew_drive \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr far
+      }
+    }
   }
-  puts "$stage: $count nets over the slew limit, their slow loads buffered"
+  puts "$stage: [dict size $loads] nets over [expr {$limit_ps}] ps, $far of them with a far driver"
 }
