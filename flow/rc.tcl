@@ -64,12 +64,18 @@ proc split_slow_loads {stage limit_ps} {
   close $handle
 
   # Buffer each net's slow loads at their centre, and a far driver beside it
+  # Nets that these buffers already drive are left alone, so that a second call adds no hops.
   estimate_parasitics -placement
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set far 0
+  set split 0
   dict for {name group} $loads {
     set pins [dict values $group]
     set net [dict get $nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match slew_* [get_full_name [get_cells -of_objects $driver]]]} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     foreach pin $pins {
@@ -79,14 +85,6 @@ proc split_slow_loads {stage limit_ps} {
     }
     set centre_x [expr {$sum_x / [llength $pins]}]
     set centre_y [expr {$sum_y / [llength $pins]}]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $pins] == [llength [get_pins -of_objects $net -filter "direction == input"]]} {
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -buffer_name slew_split \
-        -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
-    } else {
-      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -buffer_name slew_split \
-        -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
-    }
     if {[llength $driver] == 1} {
       lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
       if {abs($x - $centre_x) + abs($y - $centre_y) > 40 * $dbu} {
@@ -95,6 +93,9 @@ proc split_slow_loads {stage limit_ps} {
         incr far
       }
     }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -buffer_name slew_split \
+      -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+    incr split
   }
-  puts "$stage: [dict size $loads] nets over [expr {$limit_ps}] ps, $far of them with a far driver"
+  puts "$stage: [dict size $loads] nets over $limit_ps ps, $split buffered, $far of them with a far driver"
 }
