@@ -31,40 +31,8 @@ foreach corner $corners {
 }
 puts "hold: [llength $endpoints] endpoints within $margin_hold ps"
 
-# Collect the loads over the slew limit at the slow corner, grouped by net
-# The global route's estimate misses some nets by up to 25%, so the extracted slews are checked
-# here against a margin of 30 ps. scan_en is freed from its case analysis, since sign-off checks
-# its slews in the shift mode.
-set slew_limit 290
-set slew_report $out_dir/5_4_slow_loads.rpt
-unset_case_analysis [get_ports scan_en]
-set_max_transition $slew_limit [current_design]
-report_check_types -max_slew -violators -corner ss > $slew_report
-set_max_transition 320 [current_design]
-set_case_analysis 0 [get_ports scan_en]
-set slow_loads [dict create]
-set slow_nets [dict create]
-set handle [open $slew_report]
-foreach line [split [read $handle] "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    error "hold: no pin $name in the slew report"
-  }
-  if {[get_property $pin direction] ne "input"} {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
-  dict set slow_nets [get_full_name $net] $net
-  dict set slow_loads [get_full_name $net] [get_full_name $pin] $pin
-}
-close $handle
-puts "hold: [dict size $slow_loads] nets with loads over $slew_limit ps at SS"
-
-# Pass the database on unchanged when every endpoint has its margin and every slew its limit
-if {$endpoints eq {} && [dict size $slow_loads] == 0} {
+# Pass the database on unchanged when every endpoint has its margin
+if {$endpoints eq {}} {
   file copy -force $out_dir/5_3_eco.odb $out_dir/5_4_hold.odb
   puts "hold: nothing to repair, 5_4_hold.odb is a copy of 5_3_eco.odb"
   return
@@ -154,54 +122,6 @@ foreach endpoint $endpoints {
 }
 report_corners "hold: inserted"
 puts "hold: [llength $added] delay cells, [llength $short] endpoints still within $margin_hold ps"
-
-# Buffer each net's slow loads at their centre, and a far driver beside it
-# repair_design and the global-route stage judge slews on estimates, and routed nets that run round
-# the SRAMs or across a channel from a port buffer came out slower: 171 pins of slc_bank's route-7
-# read up to 0.57 ns at sign-off. A driver more than 40 um from its slow loads gets a BUFx12f for
-# the long wire, and the loads a BUFx4f.
-set buffered 0
-set far 0
-dict for {name group} $slow_loads {
-  set net [dict get $slow_nets $name]
-  set pins {}
-  foreach pin [dict values $group] {
-    if {[get_full_name [get_nets -of_objects $pin]] eq $name} {
-      lappend pins $pin
-    }
-  }
-  if {$pins eq {}} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  lappend touched [sta::sta_to_db_net $net]
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set centre_x [expr {$sum_x / [llength $pins]}]
-  set centre_y [expr {$sum_y / [llength $pins]}]
-  set first [lindex $pins 0]
-  if {[llength $driver] == 1} {
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-    if {abs($x - $centre_x) + abs($y - $centre_y) > 40 * [$block getDbUnitsPerMicron]} {
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -buffer_name slew_eco \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      set output [get_pins -of_objects [get_nets -of_objects $first] -filter "direction == output"]
-      lappend added [[sta::sta_to_db_inst [get_cells -of_objects $output]] getName]
-      incr far
-    }
-  }
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -buffer_name slew_eco \
-    -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
-  set output [get_pins -of_objects [get_nets -of_objects $first] -filter "direction == output"]
-  lappend added [[sta::sta_to_db_inst [get_cells -of_objects $output]] getName]
-  incr buffered
-}
-puts "hold: $buffered slow load groups buffered, $far with a buffer beside a far driver"
 
 # Legalize the new cells only, with every other cell held where it is
 set held {}
