@@ -681,3 +681,87 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - 99,741 with partitions
      - top_route2.rst
+   * - slc_bank route-6
+     - 9a252cd
+     - slc_bank
+     - sign-off
+     - +12.5 (final)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - ``-``
+     - ``-``
+     - partition_route6.rst
+   * - slc_bank strip-13.5
+     - 9a252cd
+     - slc_bank
+     - detailed route, stopped (separate build)
+     - -12.3 (global route)
+     - -30
+     - ``-``
+     - 21
+     - 73 after 20 passes
+     - ``-``
+     - ``-``
+     - partition_route6.rst
+   * - slc_bank route-7
+     - f91668c
+     - slc_bank
+     - sign-off (recorded)
+     - +12.9
+     - 0
+     - +6.8 / +8.3 (FF)
+     - 0
+     - 0
+     - 19,036
+     - 2,916
+     - partition_route6.rst
+   * - slc_tag route-7
+     - 7f0cec9
+     - slc_tag
+     - sign-off (recorded)
+     - +8.0
+     - 0
+     - +10.3 / +8.2 (FF)
+     - 0
+     - 0
+     - 31,438
+     - 4,862
+     - partition_route6.rst
+   * - place-top-s4
+     - 13e25f5
+     - slc
+     - placement (separate build)
+     - -41.2
+     - -1,044
+     - ``-``
+     - ``-``
+     - ``-``
+     - 54,750 synthesized
+     - ``-``
+     - top_route3.rst
+   * - cts-top-s4
+     - 13e25f5
+     - slc
+     - clock tree (separate build), repaired
+     - -105.4
+     - -8,618
+     - +7.2 / +7.4 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route3.rst
+   * - grt-top-s4
+     - 13e25f5
+     - slc
+     - global route (separate build), repaired
+     - -210.9
+     - -29,795
+     - +9.4 / -50.2 (FF)
+     - 58
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route3.rst
