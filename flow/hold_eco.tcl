@@ -171,6 +171,14 @@ if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -ver
   detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 }
 
+# Stop when the router leaves violations, so that no later stage builds on them
+set handle [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+if {$violations > 0} {
+  error "hold: detailed routing left $violations violations ($drc_report)"
+}
+
 # Check antennas by the technology's rules
 check_antennas -report_file $out_dir/5_4_hold_antenna.rpt
 

@@ -30,8 +30,10 @@ proc repair_setup_hold {setup_args hold_args} {
 # repair_design buffers a net along its Steiner estimate, which crosses the SRAMs, while the routed
 # net runs round them: in slc_bank's route-6 a BUFx16f in the west channel drove 15 clock-gate test
 # enables in the east channel at 0.42 ns. Each net's loads over the limit get a BUFx4f at their
-# centre, and a driver more than 40 um away gets a BUFx12f beside it for the long wire: in route-7
-# the load buffers alone, fed by BUFx2 port buffers 100 to 240 um away, read up to 0.57 ns. The
+# centre, and a driver more than 40 um away gets a BUFx12f halfway to them: in route-7 the load
+# buffers alone, fed by BUFx2 port buffers 100 to 240 um away, read up to 0.57 ns, and in route-8
+# the BUFx12f beside those port buffers crowded the pins in the south strip, where the hold stage's
+# router then left 304 violations. The
 # violators are found against a tighter limit, since the extracted wires read up to 25% slower than
 # the global route's estimate, on the parasitics that the caller estimated; the buffers go in on
 # placement estimates, since insert_buffer stops on a floating-point exception while the global
@@ -89,7 +91,8 @@ proc split_slow_loads {stage limit_ps} {
       lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
       if {abs($x - $centre_x) + abs($y - $centre_y) > 40 * $dbu} {
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -buffer_name slew_drive \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+          -location [list [ord::dbu_to_microns [expr {($x + $centre_x) / 2}]] \
+            [ord::dbu_to_microns [expr {($y + $centre_y) / 2}]]]
         incr far
       }
     }

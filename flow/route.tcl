@@ -14,6 +14,14 @@ set top_layer [lindex [dict get $settings route layers] 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
+# Stop when the router leaves violations, so that no later stage builds on them
+set handle [open $out_dir/5_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+if {$violations > 0} {
+  error "route: detailed routing left $violations violations ($out_dir/5_route_drc.rpt)"
+}
+
 # Keep the routed database before filling, so that a failure after the router costs no routing
 write_db $out_dir/5_2_routed.odb
 
