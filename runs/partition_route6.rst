@@ -131,5 +131,33 @@ the loads over 290 ps on the extracted wires (commit 7b1beef) buffered 26 nets o
 a BUFx12f beside a port buffer in the south strip, met a pin without access (DRT-1231), and its
 full reroute stayed at 1,304 to 1,314 violations for 20 passes, most of them shorts on those port
 nets in the strip. It was stopped and taken out (commit b025eee), and both partitions' hold stages
-were run again from their routed databases. Their results were not in at the landing of this
-record.
+were run again from their routed databases. Both stopped on a pin without access again, and
+their full reroutes ended after 64 passes with violations left: 304 in slc_bank, in the south strip
+at x 35 to 55 um where the new BUFx12f stand beside the port buffers, and 53 in slc_tag. The stages
+after them took those databases on without a word. Their final reports read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route-8, final report
+     - slc_bank
+     - slc_tag
+   * - Setup at SS (ps)
+     - -11.0 (TNS -56.1)
+     - +8.1
+   * - Hold at SS / FF (ps)
+     - +6.1 / +7.4
+     - +8.9 / +9.5
+   * - Router violations left
+     - 304
+     - 53
+
+Whole sign-off runs of route-8, not recorded, read: slc_bank 95 pins over the slew limit (worst
+0.681 ns on a port net's flops), setup -9.2 ps, and 16 port registers up to 53.6 ps from the mean
+clock arrival (limit 50 ps); slc_tag failed only on its pending slew row, since no slew failed any
+more. Both runs passed DRC, LVS and routing, although the router's own reports list the violations
+above, 13 of them shorts in slc_tag: sign-off's DRC ran on 40 of 200 windows, and its LVS did not
+report the shorts. route-8 is therefore no candidate for sign-off, and route-7 stays the recorded
+run of both partitions. Commit 4db02f2 puts the far driver's buffer halfway to its loads, away from the pins,
+and makes the route and hold stages fail when the router's final report lists a violation; the
+check failed on route-8's hold report of slc_bank and passed on its clean route report.

@@ -765,3 +765,27 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route3.rst
+   * - slc_bank route-8
+     - b025eee
+     - slc_bank
+     - final report, 304 router violations left
+     - -11.0
+     - -56
+     - +6.1 / +7.4 (FF)
+     - 0 (global route)
+     - 304
+     - ``-``
+     - ``-``
+     - partition_route6.rst
+   * - slc_tag route-8
+     - b025eee
+     - slc_tag
+     - final report, 53 router violations left
+     - +8.1
+     - 0
+     - +8.9 / +9.5 (FF)
+     - ``-``
+     - 53
+     - ``-``
+     - ``-``
+     - partition_route6.rst

@@ -25,11 +25,13 @@ FF), and its whole sign-off run failed only on slews (171 pins up to 0.569 ns) a
 slack row that the run no longer needed, which is now removed. slc_tag's route-7 (commit 7f0cec9,
 the same global-route and hold steps) failed only on one slew, 0.3207 ns against 0.32 ns. Both runs
 are recorded in runs/signoff.csv. slc_tag's earlier SIGNOFF PASS (route-5, commit 8c6be04's flow) no
-longer matches the flow. route-8 (commit b025eee), which gives far drivers of slow loads a buffer of
-their own, was running at this landing. The top has been through placement, its tree and global
-routing only in trial builds; its RTL has changed since (commit 6c32b07), and it has no routed
-database. runs/runs.rst gives each run's commit, runs/partition_route6.rst the partitions' runs, and
-runs/top_route3.rst the top's trial s4.
+longer matches the flow. route-8 (commit b025eee), which gave far drivers of slow loads a buffer of
+their own beside them, crowded the pins in slc_bank's south strip, and its hold stages left router
+violations (304 and 53); commit 4db02f2 moves those buffers halfway to the loads and stops a stage
+on router violations, and has not been run yet. The top has been through placement, its tree and
+global routing only in trial builds; its RTL has changed since (commit 6c32b07), and it has no
+routed database. runs/runs.rst gives each run's commit, runs/partition_route6.rst the partitions'
+runs, and runs/top_route3.rst the top's trial s4.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
@@ -82,14 +84,17 @@ own); the SLVT share; placement of every level.
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- Slews in both partitions (route-7): slc_bank 171 pins up to 0.569 ns, slc_tag one pin at
-  0.3207 ns. The global-route stage buffers each net's loads that stay over the limit at their
-  centre, but where the driver stood 100 to 240 um away (the bank's BUFx2 port buffers) the new
-  buffer's own input became the slow pin, and about 150 pins read 0.32 to 0.40 ns once extracted
-  where the estimate had them under the limit. route-8 (commit b025eee) gives a far driver a
-  BUFx12f of its own and finds the violators against 280 ps; it was running at this landing. A
-  version that also buffered slow loads in the hold stage, on the extracted wires, left the bank's
-  full reroute stuck at 1,307 violations and was taken out.
+- Slews in both partitions (route-7): slc_bank 171 pins up to 0.569 ns, slc_tag one pin at 0.3207
+  ns. The global-route stage buffers each net's loads that stay over the limit at their centre, but
+  where the driver stood 100 to 240 um away (the bank's BUFx2 port buffers) the new buffer's own
+  input became the slow pin, and about 150 pins read 0.32 to 0.40 ns once extracted where the
+  estimate had them under the limit. route-8 gave each far driver a BUFx12f beside it and found the
+  violators against 280 ps; the new cells crowded the pins in slc_bank's south strip, and the hold
+  stages' reroutes left 304 (slc_bank) and 53 (slc_tag) router violations, which the later stages
+  did not catch. A version that also buffered slow loads in the hold stage on the extracted wires
+  left the bank's reroute at about 1,307 violations and was taken out. Commit 4db02f2 puts the far
+  driver's buffer halfway to the loads and makes the route and hold stages fail on router
+  violations; it has not been run.
 - The top (runs/top_route3.rst): trial s4 on the RTL of 13e25f5 and the delay-cell flow met hold
   after its tree for the first time (+7.2 / +7.4 ps with 9,189 cells, against 11,820 BUFx2 and
   -27.2 ps before) and cut the tree's skew to 40.4 ps. Its global route overflowed by 58 and its
@@ -99,6 +104,9 @@ Open, each listed in signoff/pending with its figure or reason:
   cross the die to the east edge, miss their functional-mode budget by about 100 ps. The write-data
   head and the memory write strobes, the two worst groups after the tree, are changed in the RTL
   (commit 6c32b07) but not yet placed. The top has no routed database, GDS or whole sign-off run.
+- Sign-off's DRC (40 of 200 windows) and LVS passed both route-8 layouts, whose router reports
+  list 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts between nets. The
+  flow's route and hold stages now fail on any violation left by the router (commit 4db02f2).
 - Flat timing, boundary skew and the bus plan, which need the top's sign-off output.
 - The top's own logic is 7.8% over its 42,000 bound (45,280 cells).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
