@@ -21,6 +21,39 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # would buffer its fanout of every scan flop.
 unset_case_analysis [get_ports scan_en]
 buffer_ports
+
+# Keep repair off the port wires that cross the banks
+# No cell can stand over a bank, so every buffer that repair put on these wires was legalized into
+# a stack at the bank's south edge: in trial s4 four wire buffers and a hold buffer took about
+# 300 ps of fab_s_in's 500 ps budget. The wire stays whole, driven by a BUFx12f at the south edge
+# on the way out, and hold repair works on the short net behind the port buffer on the way in.
+set crossing [dict get $settings place crossing]
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set matched 0
+  foreach pattern [dict get $crossing ports] {
+    if {[string match $pattern [$bterm getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        replace_cell [get_cells [[$iterm getInst] getName]] [dict get $crossing driver]
+      }
+    }
+  }
+  $net setDoNotTouch 1
+  incr held
+}
+puts "place: $held port wires over the banks held from repair"
 estimate_parasitics -placement
 limit_fanout
 repair_design
