@@ -28,6 +28,28 @@ proc route_changes {} {
     -congestion_report_file $::out_dir/grt_congestion_repair.rpt
 }
 
+# Size up the buffers that feed a far driver's buffer
+# The slew_drive buffer that split_slow_loads puts halfway to a net's loads still takes its input
+# over the first half of the wire. In slc_bank's route-9 a BUFx2 port buffer drove that half, about
+# 120 um, and the leg read 446 ps at the global route, for a worst slack of -196 ps.
+proc strengthen_far_drivers {stage} {
+  set count 0
+  foreach inst [get_cells -quiet slew_drive*] {
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7} $master -> strength] && $strength < 12} {
+      replace_cell $cell BUFx12f_ASAP7_75t_R
+      incr count
+    }
+  }
+  puts "$stage: $count buffers ahead of far drivers sized up to BUFx12f"
+}
+
 # Route
 # Legalize once, so that the placer's state exists before the balancing inserts cells
 detailed_placement
@@ -71,6 +93,7 @@ route_changes
 estimate_parasitics -global_routing
 open_changes
 split_slow_loads grt $split_limit
+strengthen_far_drivers grt
 set_case_analysis 0 [get_ports scan_en]
 route_changes
 
@@ -87,6 +110,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 open_changes
 split_slow_loads grt_hold $split_limit
+strengthen_far_drivers grt_hold
 set_case_analysis 0 [get_ports scan_en]
 route_changes
 
