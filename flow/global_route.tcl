@@ -114,6 +114,24 @@ strengthen_far_drivers grt_hold
 set_case_analysis 0 [get_ports scan_en]
 route_changes
 
+# Route every net afresh, repair on those wires, and route afresh again
+# The incremental routes after repair leave detours that a full route avoids. In slc_bank's
+# route-10 a port buffer's net to eight flops 64 um away took 56 fF of wire after the last
+# incremental route (1.09 ns of slew at the flops) and the stage read -261 ps; the same database
+# routed afresh gave that net 15 fF, and the stage -112 ps with 19 slew violations.
+proc route_afresh {name} {
+  grt::clear
+  global_route -congestion_report_file $::out_dir/grt_congestion_$name.rpt -congestion_iterations 30 \
+    -allow_congestion
+  estimate_parasitics -global_routing
+}
+route_afresh afresh
+report_corners "grt: afresh"
+repair_setup_hold {-skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -verbose} {-hold_margin 15 -max_buffer_percent 40 -verbose}
+open_changes
+route_changes
+route_afresh final
+
 # Report
 estimate_parasitics -global_routing
 report_corners "grt: repaired"
