@@ -92,6 +92,14 @@ estimate_parasitics -global_routing
 repair_setup_hold {-repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 1000 -verbose} {-hold_margin 10 -max_buffer_percent 40 -verbose}
 route_changes
 
+# Route every net afresh
+# The incremental routes after repair leave detours that a full route avoids: in slc_bank's
+# route-10 a net to flops 64 um away took 56 fF of wire after them, and 15 fF routed afresh.
+file delete -force $out_dir/grt_congestion_repair.rpt
+grt::clear
+global_route -congestion_iterations $iterations -allow_congestion \
+  -congestion_report_file $out_dir/grt_congestion_repair.rpt
+
 # Report
 estimate_parasitics -global_routing
 report_corners "grt: repaired"
