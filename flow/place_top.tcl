@@ -29,6 +29,13 @@ buffer_ports
 # on the way out, and hold repair works on the short net behind the port buffer on the way in.
 set crossing [dict get $settings place crossing]
 set held 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [dict exists [dict get $settings partitions] [[$inst getMaster] getName]]} {
+    lappend partitions $inst
+  }
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -52,6 +59,22 @@ foreach bterm [$block getBTerms] {
   }
   $net setDoNotTouch 1
   incr held
+
+  # Move the port buffer from the pin down to the partition's south edge
+  # buffer_ports leaves it at the pin over the partition, where repair's wire buffers would follow
+  # it and then be legalized into the channels' north ends (trial s5: -312.8 ps on snp_rsp_ready).
+  set x [[$bterm getBBox] xCenter]
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax]} {
+      foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![[$buffer getMaster] isBlock]} {
+          $buffer setLocation $x [expr {[$box yMin] - 3 * $row_height}]
+        }
+      }
+    }
+  }
 }
 puts "place: $held port wires over the banks held from repair"
 estimate_parasitics -placement
