@@ -118,7 +118,8 @@ route_changes
 # The incremental routes after repair leave detours that a full route avoids. In slc_bank's
 # route-10 a port buffer's net to eight flops 64 um away took 56 fF of wire after the last
 # incremental route (1.09 ns of slew at the flops) and the stage read -261 ps; the same database
-# routed afresh gave that net 15 fF, and the stage -112 ps with 19 slew violations.
+# routed afresh gave that net 15 fF, and the stage -112 ps with 19 slew violations. Repair then
+# starts from the electrical limits, since a port buffer's net kept 0.70 ns of slew otherwise.
 proc route_afresh {name} {
   grt::clear
   global_route -congestion_report_file $::out_dir/grt_congestion_$name.rpt -congestion_iterations 30 \
@@ -127,6 +128,9 @@ proc route_afresh {name} {
 }
 route_afresh afresh
 report_corners "grt: afresh"
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_setup_hold {-skip_pin_swap -max_buffer_percent 40 -max_iterations 400 -verbose} {-hold_margin 15 -max_buffer_percent 40 -verbose}
 open_changes
 route_changes
