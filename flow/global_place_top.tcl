@@ -20,6 +20,12 @@ foreach group [dict get $settings place port_registers] {
     [dict get $group with] [dict get $group except]
 }
 
+# Hold the port wires that cross the banks from the placer's timing repair
+# Its wire buffers on them stand over the banks and are legalized into the channels' north ends,
+# where trial s5 found one of snp_rsp_ready's at -341.2 ps after placement.
+set held [hold_crossing_wires [ord::get_db_block] [dict get $settings place crossing ports] 1]
+puts "global: $held port wires over the banks held from repair"
+
 # Place driven by timing; the chains are stitched afterwards along this placement
 global_placement -timing_driven -density [dict get $settings place density]
 global_connect

@@ -20,6 +20,7 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # Held at a constant, the net has no slew in the timer, so neither buffer_ports nor repair_design
 # would buffer its fanout of every scan flop.
 unset_case_analysis [get_ports scan_en]
+hold_crossing_wires $block [dict get $settings place crossing ports] 0
 buffer_ports
 
 # Keep repair off the port wires that cross the banks

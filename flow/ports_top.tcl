@@ -206,3 +206,22 @@ proc release_port_registers {block} {
   }
   puts "ports: $released port registers released"
 }
+
+# Hold or free the nets of the ports whose wires cross the partitions
+proc hold_crossing_wires {block patterns hold} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        $net setDoNotTouch $hold
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
