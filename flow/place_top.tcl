@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getBTermCount] > 1} {
     continue
   }
   set matched 0
@@ -53,7 +53,7 @@ foreach bterm [$block getBTerms] {
   }
   if {[$bterm getIoType] eq "OUTPUT"} {
     foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
+      if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         replace_cell [get_cells [[$iterm getInst] getName]] [dict get $crossing driver]
       }
     }

@@ -208,11 +208,12 @@ proc release_port_registers {block} {
 }
 
 # Hold or free the nets of the ports whose wires cross the partitions
+# A net shared by several ports is a constant, which the scan stitch takes apart.
 proc hold_crossing_wires {block patterns hold} {
   set count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getBTermCount] > 1} {
       continue
     }
     foreach pattern $patterns {
