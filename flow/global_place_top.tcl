@@ -28,6 +28,9 @@ puts "global: $held port wires over the banks held from repair"
 
 # Place driven by timing; the chains are stitched afterwards along this placement
 global_placement -timing_driven -density [dict get $settings place density]
+
+# Free them for the scan stitch, which hangs the next flop's scan input on an output register
+hold_crossing_wires [ord::get_db_block] [dict get $settings place crossing ports] 0
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
