@@ -3,31 +3,31 @@ slc_bank,bench_one_bank_interval_cycles,4.1
 slc_bank,bench_passthrough_cycles,2
 slc_bank,bench_read_hit_cycles,10
 slc_bank,bench_write_interval_cycles,2
-slc_bank,cell_area_um2,2916.28
+slc_bank,cell_area_um2,2945.06
 slc_bank,core_area_um2,18863.8
 slc_bank,die_area_um2,19179.1
 slc_bank,excepted_endpoints,0
 slc_bank,exceptions,2
-slc_bank,hold_slack_ns,0.006824
+slc_bank,hold_slack_ns,0.003315
 slc_bank,period_ns,1
-slc_bank,power_mw,53.8239
-slc_bank,setup_slack_ns,0.012899
+slc_bank,power_mw,53.8814
+slc_bank,setup_slack_ns,0.008531
 slc_bank,synth_cells,12836
 slc_bank,timed_endpoints,17320
-slc_bank,wire_length_um,181196
+slc_bank,wire_length_um,183170
 slc_tag,bench_one_bank_interval_cycles,4.1
 slc_tag,bench_passthrough_cycles,2
 slc_tag,bench_read_hit_cycles,10
 slc_tag,bench_write_interval_cycles,2
-slc_tag,cell_area_um2,4861.83
+slc_tag,cell_area_um2,4877.02
 slc_tag,core_area_um2,13492.4
 slc_tag,die_area_um2,13749.6
 slc_tag,excepted_endpoints,0
 slc_tag,exceptions,2
-slc_tag,hold_slack_ns,0.008168
+slc_tag,hold_slack_ns,0.00821
 slc_tag,period_ns,1
-slc_tag,power_mw,27.6247
-slc_tag,setup_slack_ns,0.008024
+slc_tag,power_mw,27.6269
+slc_tag,setup_slack_ns,0.011094
 slc_tag,synth_cells,24205
 slc_tag,timed_endpoints,26196
-slc_tag,wire_length_um,203235
+slc_tag,wire_length_um,204021
