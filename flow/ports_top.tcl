@@ -116,7 +116,11 @@ proc named_registers {block patterns} {
 proc place_port_registers {block patterns under {extra {}} {except {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set registers {}
+  set candidates [dict create]
   foreach inst [concat [port_registers $block $patterns] [named_registers $block $extra]] {
+    dict set candidates [$inst getName] $inst
+  }
+  foreach inst [dict values $candidates] {
     set kept 1
     foreach pattern $except {
       if {[string match $pattern [$inst getName]]} {
