@@ -789,3 +789,27 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - partition_route6.rst
+   * - slc_bank route-12
+     - dfd83fc
+     - slc_bank
+     - whole sign-off run (recorded), OPEN on slews
+     - +8.5
+     - 0
+     - +3.3
+     - 0 (global route)
+     - 0
+     - ``-``
+     - 2,945
+     - partition_route12.rst
+   * - slc_tag route-12
+     - dfd83fc
+     - slc_tag
+     - whole sign-off run (recorded), SIGNOFF PASS
+     - +11.1
+     - 0
+     - +8.2
+     - 0 (global route)
+     - 0
+     - ``-``
+     - 4,877
+     - partition_route12.rst
