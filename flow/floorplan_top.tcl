@@ -67,6 +67,21 @@ foreach bank $banks {
   set x [expr {$x + $bank_x + $channel}]
 }
 
+# Keep cells out of the channels between the banks
+# The channels carry the top's wires only. Global placement pulled gates that drive the north
+# pins up to the channels' north ends, 200 um from their registers (trial place-top-m3:
+# snp_req_cores at -169.9 ps through an AND gate at the top of the channel west of u_bank3).
+set previous {}
+foreach bank $banks {
+  if {$previous ne ""} {
+    lassign [dict get $spans $previous] from_x left
+    lassign [dict get $spans $bank] right to_x
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bank_bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round(($margin + $core_y) * $dbu)}]
+  }
+  set previous $bank
+}
+
 # Place the tag in the south-east corner, its west edge facing the hub
 set tag_left [expr {$margin + $core_x - $tag_x}]
 set tag_top [expr {$margin + $tag_y}]
