@@ -67,21 +67,6 @@ foreach bank $banks {
   set x [expr {$x + $bank_x + $channel}]
 }
 
-# Keep cells out of the channels between the banks
-# The channels carry the top's wires only. Global placement pulled gates that drive the north
-# pins up to the channels' north ends, 200 um from their registers (trial place-top-m3:
-# snp_req_cores at -169.9 ps through an AND gate at the top of the channel west of u_bank3).
-set previous {}
-foreach bank $banks {
-  if {$previous ne ""} {
-    lassign [dict get $spans $previous] from_x left
-    lassign [dict get $spans $bank] right to_x
-    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bank_bottom * $dbu)}] \
-      [expr {round($right * $dbu)}] [expr {round(($margin + $core_y) * $dbu)}]
-  }
-  set previous $bank
-}
-
 # Place the tag in the south-east corner, its west edge facing the hub
 set tag_left [expr {$margin + $core_x - $tag_x}]
 set tag_top [expr {$margin + $tag_y}]
@@ -114,6 +99,46 @@ foreach inst [instances_of [dict get $buffer master]] {
 lassign [dict get $plan halo_um] halo_x halo_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Take the rows out of the channels between the banks
+# The channels carry the top's wires only. Global placement pulled the gate that drives
+# snp_req_cores to the north end of a channel, 200 um from its skid registers (-169.9 ps after
+# placement), and placement blockages there made it diverge (GPL-0307).
+set channel_boxes {}
+set previous {}
+foreach bank $banks {
+  if {$previous ne ""} {
+    lassign [dict get $spans $previous] from_x left
+    lassign [dict get $spans $bank] right to_x
+    lappend channel_boxes [list [expr {round($left * $dbu)}] [expr {round($bank_bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round(($margin + $core_y) * $dbu)}]]
+  }
+  set previous $bank
+}
+proc in_channel {box boxes} {
+  foreach channel $boxes {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[in_channel [$row getBBox] $channel_boxes]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+set removed_taps 0
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]] && [in_channel [$inst getBBox] $channel_boxes]} {
+    odb::dbInst_destroy $inst
+    incr removed_taps
+  }
+}
+puts "floorplan: $removed_rows rows and $removed_taps taps taken out of the bank channels"
 
 # Fence the link stages in the spine under their crossing, west of the tag
 source flow/links_top.tcl

@@ -14,36 +14,30 @@ The picture is the whole slice after trial placement place-top-s3 (commit 9efe87
 304.56 um): the four banks along the north edge, u_tag in the south-east corner, the write-buffer
 register files in the south-west, the hub in the spine, and the CPU and snoop port registers in rows
 just below the banks that their pins stand over. The routed partitions are in
-runs/slc_tag_route.png and runs/slc_bank_route.png (both route-7), drawn by flow/image.py.
+runs/slc_tag_route.png and runs/slc_bank_route.png (both route-12), drawn by flow/image.py.
 
 ## Targets
 
-The design is **not signed off**. Both partitions were rebuilt from make in this pass. slc_bank's
-route-7 (commit f91668c: an 18.9 um south strip at 32.6% utilization, delay cells for hold, and
-buffers for slow loads at global route) routed clean and met setup (+12.9 ps) and hold (+8.3 ps at
-FF), and its whole sign-off run failed only on slews (171 pins up to 0.569 ns) and on a pending
-slack row that the run no longer needed, which is now removed. slc_tag's route-7 (commit 7f0cec9,
-the same global-route and hold steps) failed only on one slew, 0.3207 ns against 0.32 ns. Both runs
-are recorded in runs/signoff.csv. slc_tag's earlier SIGNOFF PASS (route-5, commit 8c6be04's flow) no
-longer matches the flow. route-8 (commit b025eee), which gave far drivers of slow loads a buffer of
-their own beside them, crowded the pins in slc_bank's south strip, and its hold stages left router
-violations (304 and 53); commit 4db02f2 moves those buffers halfway to the loads and stops a stage
-on router violations, and has not been run yet. The top has been through placement, its tree and
-global routing only in trial builds; its RTL has changed since (commit 6c32b07), and it has no
-routed database. runs/runs.rst gives each run's commit, runs/partition_route6.rst the partitions'
-runs, and runs/top_route3.rst the top's trial s4.
+The design is **not signed off**. slc_tag has SIGNOFF PASS on its route-12 (the flow of commit
+dfd83fc, recorded in runs/signoff.csv): setup +11.1 ps and hold +8.2 ps at sign-off, no slew over
+the limit, and every check passed. slc_bank's route-12, from the same flow, met setup (+8.5 ps) and
+hold (+3.3 ps) and passed every check except the slew limit, where 35 pins remain (171 in route-7),
+worst 0.589 ns: nets from the south pin strip whose routes detour round it. Both partitions' global
+route now routes every net afresh after its incremental repairs, repairs the fresh wires and routes
+afresh again (runs/partition_route12.rst). The top has been placed again on the current RTL and
+views (TOP_STATUS). runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +12.9 ps, slc_tag +8.0 ps (sign-off, route-7); top -210.9 ps at global route (trial grt-top-s4, TNS -29.8 ns) | met in the partitions | route-7, grt-top-s4 |
-| Hold at SS and FF | slack at least 0 | slc_bank +6.8 / +8.3 ps, slc_tag +10.3 / +8.2 ps (sign-off, route-7); top +9.4 / -50.2 ps at global route (grt-top-s4) | met in the partitions | route-7, grt-top-s4 |
-| Slew, capacitance, fanout | 0.32 ns slew | slc_bank 171 pins up to 0.569 ns; slc_tag 1 pin at 0.3207 ns (route-7) | missed | route-7 |
-| Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-7) | met in the partitions | route-7 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +8.5 ps, slc_tag +11.1 ps (sign-off, route-12); top TOP_SETUP | met in the partitions | route-12, TOP_RUN |
+| Hold at SS and FF | slack at least 0 | slc_bank +3.3 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-12); top TOP_HOLD | met in the partitions | route-12, TOP_RUN |
+| Slew, capacitance, fanout | 0.32 ns slew | slc_bank 35 pins up to 0.589 ns; slc_tag none (route-12) | missed in slc_bank | route-12 |
+| Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-12) | met in the partitions | route-12 |
 | SLVT share | at most 35% of cells | 8.7% in slc_bank (route-3), 8.7% at the top after placement (place-top-s3) | met so far | route-3, place-top-s3 |
-| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-7); top not run | open | route-7 |
+| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-12); top not run | open | route-12 |
 | Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready; they read the top's sign-off output) | open | |
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
 | Placed cells | about 113,000 (estimate) | about 131,000 synthesized: 4 x 12,836 + 24,205 + 55,119, of which 9,839 are the top's buffers and ties | 16% over | synthesis at 6c32b07 |
@@ -72,41 +66,29 @@ channels at 11.66 um. u_tag stays at 45% (runs/partition_routing.rst, runs/parti
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
-random seeds, reset, one-bank stride, 26 review and stress cases, 9 protocol-model cases), which
+random seeds, reset, one-bank stride, 28 review and stress cases, 9 protocol-model cases), which
 fails on the specification's bounds and not only prints them, and the reference model; the two
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
-(at 6c32b07: 29 of 30 overall and 17 of 20 in control logic at the top, within their bars) and coverage; the four-state reset
-check; both partitions routed to GDS from make with setup and hold met at every corner in their
-whole sign-off runs (route-7), and DRC, LVS, routing, the power grid, IR drop, equivalence,
-gate-level simulation, crossings, clocks, mutants, coverage and the constraint checks passing in
-both; abstracts of both partitions (LEF, and Liberty at SS, FF and TT, each from a session of its
-own); the SLVT share; placement of every level.
+(at 6c32b07: 29 of 30 overall and 17 of 20 in control logic at the top, within their bars) and
+coverage; the four-state reset check; slc_tag signed off (SIGNOFF PASS, route-12); slc_bank routed
+to GDS from make with setup and hold met at every corner, and DRC, LVS, routing, the power grid, IR
+drop, equivalence, gate-level simulation, crossings, clocks, mutants, coverage and the constraint
+checks passing in its whole run (route-12); the scan shift through every chain of both partitions
+(route-12 netlists); abstracts of both partitions (LEF, and Liberty at SS, FF and TT, each from a
+session of its own); the SLVT share; placement of every level.
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- Slews in both partitions (route-7): slc_bank 171 pins up to 0.569 ns, slc_tag one pin at 0.3207
-  ns. The global-route stage buffers each net's loads that stay over the limit at their centre, but
-  where the driver stood 100 to 240 um away (the bank's BUFx2 port buffers) the new buffer's own
-  input became the slow pin, and about 150 pins read 0.32 to 0.40 ns once extracted where the
-  estimate had them under the limit. route-8 gave each far driver a BUFx12f beside it and found the
-  violators against 280 ps; the new cells crowded the pins in slc_bank's south strip, and the hold
-  stages' reroutes left 304 (slc_bank) and 53 (slc_tag) router violations, which the later stages
-  did not catch. A version that also buffered slow loads in the hold stage on the extracted wires
-  left the bank's reroute at about 1,307 violations and was taken out. Commit 4db02f2 puts the far
-  driver's buffer halfway to the loads and makes the route and hold stages fail on router
-  violations; it has not been run.
-- The top (runs/top_route3.rst): trial s4 on the RTL of 13e25f5 and the delay-cell flow met hold
-  after its tree for the first time (+7.2 / +7.4 ps with 9,189 cells, against 11,820 BUFx2 and
-  -27.2 ps before) and cut the tree's skew to 40.4 ps. Its global route overflowed by 58 and its
-  repair ended at -210.9 ps (TNS -29.8 ns), with -50.2 ps of hold at FF. The worst endpoints are
-  the ports that cross the banks on M7 from the north edge (fab_s_in, snp_rsp_data, cpu_req):
-  about 200 um of wire that no cell can buffer. The scan_out ports of u_bank0's chains, which
-  cross the die to the east edge, miss their functional-mode budget by about 100 ps. The write-data
-  head and the memory write strobes, the two worst groups after the tree, are changed in the RTL
-  (commit 6c32b07) but not yet placed. The top has no routed database, GDS or whole sign-off run.
-- Sign-off's DRC (40 of 200 windows) and LVS passed both route-8 layouts, whose router reports
-  list 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts between nets. The
-  flow's route and hold stages now fail on any violation left by the router (commit 4db02f2).
+- Slews in slc_bank (route-12): 35 pins up to 0.589 ns. Two input ports drive a repair wire buffer
+  82 um away over 45 fF of routed wire, three port buffers feed eight queue flops each, and a few
+  buffers stand near the south pin strip; their routes detour round the crowded strip. Buffering
+  them in the hold stage on the extracted wires was tried once in route-8 and left router
+  violations.
+TOP_OPEN
+- Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
+  router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
+  The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
+  route-12 left none.
 - Flat timing, boundary skew and the bus plan, which need the top's sign-off output.
 - The top's own logic is 7.8% over its 42,000 bound (45,280 cells).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
@@ -124,6 +106,14 @@ Open, each listed in signoff/pending with its figure or reason:
     the RTL has no scan function.
   - rtl/slc_hub_wq.sv:368, snp_beat_q held at 0 for line 0: a snoop response always claims the
     highest of at least two free lines, so its second beat never lands in line 0.
+
+  In the partitions' own draws (route-12) one survivor each is left, and neither can be seen at a
+  port of the slice: in slc_tag, tracker.sv:367 (above_last[14] stuck at 1) changes only the
+  round-robin order in which tracker entries send their next step, and the specification fixes no
+  order between lines (Ordering) and bounds latency only without other traffic (Performance); in
+  slc_bank, slc_bank_return.sv:97 (g_skid[0].beat stuck at 1) reaches only rsp_beat, which the hub
+  never reads, since it routes return beats by command order. The cases snoop_waiting_lowest_entry
+  and snoop_update_during_writes catch slc_tag's other two survivors of route-7.
 
   The free-line threshold mutant of slc_hub_wq.sv is now caught by the case
   write_queue_release_snoop, which is cycle-exact: moving its memory-ready burst at cycle 109 by one
