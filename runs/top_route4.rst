@@ -1,0 +1,80 @@
+Top on the current RTL and views: the port wires over the banks
+===============================================================
+
+The top was placed again in the main build on the RTL of 6c32b07 and the partitions' route-12
+views (run place-top-m5, flow of commit 447568a), after a trial build (s5) on the route-8 views had
+shown what held it back. Both take the die of 433.94 x 309.96 um.
+
+Cause
+-----
+
+In trial s4 the ports that cross the banks from the north edge missed by up to 210 ps at global
+route, and the paths showed why: no cell can stand over a bank, so every buffer that a repair put
+on those wires was legalized at the bank's south edge, or into the north end of a channel between
+two banks. fab_s_in[157] went through four stacked wire buffers, and snp_rsp_data[243] through two
+wire buffers and a hold buffer that drove 45 fF at 374 ps of slew. Trial s5 found the same in
+placement: the timing-driven global placement keeps its wire buffers (2,792 long wires), and one of
+them sat at the north end of the channel west of u_bank3::
+
+    1   52.1   53.0  281.8  390.4 v wire12218/Y (BUFx16f_ASAP7_75t_SL)
+    1    4.0   45.2  274.7  665.1 v wire26095/Y (BUFx16f_ASAP7_75t_SL)
+              339.3  112.3  811.2 v snp_rsp_ready (out)      slack -341.2 ps
+
+With that fixed, global placement still pulled the AND gate that drives snp_req_cores into the
+same channel end, 200 um from its skid registers (-169.9 ps), and the snoop request skid's count
+and ready registers stood in the hub, 200 um from snp_req_ready (-193.3 ps).
+
+Fix
+---
+
+- The nets of the crossing ports (cpu_*, snp_*, fab_s_in, fab_n_out) are held (dont_touch) through
+  global placement and again after the port buffers go in, so that each wire over a bank stays
+  whole; the port buffers start at the bank's south edge below their pin, and outputs are driven
+  by a BUFx12f (commits 6dab6b5, 0200ee4, c21b38e, 36057df, c920195).
+- The bank channels have no rows and no taps, so no cell stands in them; placement blockages there
+  made global placement diverge (GPL-0307) (commits 36be8c0, 447568a).
+- The snoop request skid and its ready register stand with the snoop port registers below
+  u_bank3 (commit 9469222).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the top
+     - place-top-s4
+     - trial s5 (first)
+     - trial s5 (last)
+     - place-top-m5
+   * - Views
+     - route-5 / route-3
+     - route-8
+     - route-8
+     - route-12
+   * - Worst slack at SS (ps)
+     - -41.2
+     - -312.8
+     - -193.3
+     - -10.0
+   * - TNS (ps)
+     - -1,040
+     - -378
+     - -1,458
+     - -10
+   * - Standard cells
+     - 
+     - 
+     - 
+     - 59,078 (43.7% LVT, 45.8% RVT, 10.6% SLVT)
+
+place-top-m5's only failing endpoint is fab_s_in[296] at -10.0 ps, and the memory write strobes
+that led s4 are no longer among the worst after the hub changes of commit 6c32b07.
+
+Trial s5 after its tree
+-----------------------
+
+Trial s5 took its placement at -193.3 ps through the tree: -253.4 ps after repair (TNS -13.0 ns),
+hold +9.9 ps at SS and -3.6 ps at FF, register skew 71.5 ps at SS. Two causes matter for the main
+build. The link stages' first registers are clocked about 80 ps before the mean arrival that the
+port budgets count from, most of it the 5% early derate on a 470 ps tree, and fab_s_in's port
+still drives about 59 fF down to the link fence below the corridor (-114 ps). Setup repair also
+strung 41 single-load rebuffer cells in series on side paths; taking them out moved its total
+negative slack by 0.14 ns only, so they stay.
