@@ -10,9 +10,9 @@ macros.
 
 ![slc placed](runs/slc_place.png)
 
-The picture is the whole slice after trial placement place-top-s3 (commit 9efe870, 426.33 x
-304.56 um): the four banks along the north edge, u_tag in the south-east corner, the write-buffer
-register files in the south-west, the hub in the spine, and the CPU and snoop port registers in rows
+The picture is the whole slice after placement place-top-m5 (commit 447568a, 433.94 x 309.96 um):
+the four banks along the north edge, u_tag in the south-east corner, the write-buffer register
+files in the south-west, the hub in the spine, and the CPU and snoop port registers in rows
 just below the banks that their pins stand over. The routed partitions are in
 runs/slc_tag_route.png and runs/slc_bank_route.png (both route-12), drawn by flow/image.py.
 
@@ -25,15 +25,16 @@ hold (+3.3 ps) and passed every check except the slew limit, where 35 pins remai
 worst 0.589 ns: nets from the south pin strip whose routes detour round it. Both partitions' global
 route now routes every net afresh after its incremental repairs, repairs the fresh wires and routes
 afresh again (runs/partition_route12.rst). The top has been placed again on the current RTL and
-views (TOP_STATUS). runs/runs.rst gives each run's commit.
+views in the main build (place-top-m5, commit 447568a): -10.0 ps after placement, against -41.2 ps
+in trial s4 (runs/top_route4.rst). Its tree, routing and sign-off are not done yet. runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +8.5 ps, slc_tag +11.1 ps (sign-off, route-12); top TOP_SETUP | met in the partitions | route-12, TOP_RUN |
-| Hold at SS and FF | slack at least 0 | slc_bank +3.3 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-12); top TOP_HOLD | met in the partitions | route-12, TOP_RUN |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +8.5 ps, slc_tag +11.1 ps (sign-off, route-12); top -10.0 ps after placement (place-top-m5) | met in the partitions | route-12, place-top-m5 |
+| Hold at SS and FF | slack at least 0 | slc_bank +3.3 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-12); top not yet timed after its tree on the current RTL | met in the partitions | route-12, place-top-m5 |
 | Slew, capacitance, fanout | 0.32 ns slew | slc_bank 35 pins up to 0.589 ns; slc_tag none (route-12) | missed in slc_bank | route-12 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-12) | met in the partitions | route-12 |
 | SLVT share | at most 35% of cells | 8.7% in slc_bank (route-3), 8.7% at the top after placement (place-top-s3) | met so far | route-3, place-top-s3 |
@@ -42,8 +43,8 @@ views (TOP_STATUS). runs/runs.rst gives each run's commit.
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
 | Placed cells | about 113,000 (estimate) | about 131,000 synthesized: 4 x 12,836 + 24,205 + 55,119, of which 9,839 are the top's buffers and ties | 16% over | synthesis at 6c32b07 |
 | Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 45,280 without buffers and ties | over by 7.8% | top synthesis at 6c32b07 |
-| Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-7 |
-| Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (the top's floorplan script on route-7's abstracts, die 433.94 x 309.96 um; the trials ran with the old bank, 11.57 um) | met | route-7 abstracts |
+| Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-12 |
+| Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (die 433.94 x 309.96 um) | met | place-top-m5 |
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
 synthesizes to 45,280 cells (55,119 with buffers), because the write queue, the port stages,
@@ -84,7 +85,13 @@ Open, each listed in signoff/pending with its figure or reason:
   buffers stand near the south pin strip; their routes detour round the crowded strip. Buffering
   them in the hold stage on the extracted wires was tried once in route-8 and left router
   violations.
-TOP_OPEN
+- The top (runs/top_route4.rst): the ports that cross the banks from the north edge now keep their
+  wires whole, with the port buffers and registers at the banks' south edges, the bank channels hold
+  no cells, and the snoop request skid stands with its ports; place-top-m5 read -10.0 ps (TNS
+  -10 ps) against -41.2 ps in s4. Trial s5 on the route-8 views showed two costs after the tree: the
+  5% early derate on a 470 ps tree puts the link stages about 80 ps before the mean arrival that the
+  port budgets count from, and fab_s_in's port drives about 59 fF down to the link fence. The top
+  has no routed database, GDS or whole sign-off run yet.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
