@@ -59,6 +59,25 @@ global_route -congestion_iterations $iterations -allow_congestion -verbose \
   -congestion_report_file $out_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 
+# Balance the leaves again on the routed clock wires
+# The tree stage balanced the leaves on placement estimates; on the routed clock wires their mean
+# arrivals spread from 537.1 to 679.8 ps at SS (place-top-m5's tree). The tree is released for the
+# delay cells and kept from repair again after them.
+source flow/balance.tcl
+proc open_balance {} {
+  global_route -start_incremental
+}
+proc legalize_balance {} {
+  fence_strays [ord::get_db_block]
+  detailed_placement -max_displacement {60 200}
+  global_route -end_incremental -congestion_iterations $::iterations -allow_congestion
+}
+release_clock_tree $block
+balance_leaves grt -global_routing
+protect_clock_tree $block
+estimate_parasitics -global_routing
+report_corners "grt: balanced"
+
 # Read the constraints again on the routed clock wires
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks when
 # it is read; picked before the wires had parasitics, it stood 13 ps off the mean in a bank.
