@@ -86,3 +86,42 @@ drive a repair wire buffer 82 um away over 45 fF of routed wire (0.589 ns at its
 nets whose buffer feeds eight queue flops each, and a few buffers near the south strip. All of them
 take detours round the crowded pin strip. An ECO that buffers them on the routed database was
 tried in route-8's hold stage and left router violations, so it is not part of the flow yet.
+
+route-13: the slew repair in the hold stage
+-------------------------------------------
+
+route-13 takes route-12's routed databases through the hold stage again with a slew repair ahead of
+the hold cells (commit b587d1b). On the extracted wires it finds the nets with a pin over 290 ps,
+sizes a weak driver up (to BUFx6f or INVx3), and puts a BUFx6f a third of the way from the driver
+to the far loads where the wire, not the driver, makes the slew. Setup through each changed driver
+is judged with the new segments estimated at the old net's extracted capacitance per um, raised by
+a quarter. After routing, the stage extracts its own wires and stops on any pin over 0.32 ns or on
+negative SS setup; on the first version's database, which put the buffer halfway out, it stopped
+with 3 pins over the limit and -77.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slc_bank
+     - route-12
+     - route-13
+   * - Slow nets mended
+     - 
+     - 19 (14 buffers, 16 drivers sized up)
+   * - Pins over 0.32 ns at SS, sign-off
+     - 35, worst 0.589 ns
+     - 0
+   * - Setup / hold, sign-off (ps)
+     - +8.5 / +3.3
+     - +14.8 / +8.8
+   * - Router violations after the hold stage
+     - 0
+     - 0
+   * - Verdict (recorded)
+     - OPEN: electrical
+     - SIGNOFF PASS
+
+The hold stage took 28 minutes, 22 of them in detailed routing. slc_tag has no net over 290 ps, so
+its hold stage is unchanged apart from the check after routing, and its route-13 whole run has
+SIGNOFF PASS as well. Both route-13 runs are recorded in runs/signoff.csv, and the scan shift
+flushed every chain of both netlists (make check-scan-slc_bank, check-scan-slc_tag).

@@ -813,3 +813,51 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - 4,877
      - partition_route12.rst
+   * - slc_bank route-13
+     - b587d1b
+     - slc_bank
+     - whole sign-off run (recorded), SIGNOFF PASS
+     - +14.8
+     - 0
+     - +8.8
+     - 0 (global route)
+     - 0
+     - ``-``
+     - 2,948
+     - partition_route12.rst
+   * - slc_tag route-13
+     - b587d1b
+     - slc_tag
+     - whole sign-off run (recorded), SIGNOFF PASS
+     - +11.1
+     - 0
+     - +8.2
+     - 0 (global route)
+     - 0
+     - ``-``
+     - 4,877
+     - partition_route12.rst
+   * - place-top-m5
+     - 447568a
+     - slc
+     - placement (main build, route-12 views)
+     - -10.0
+     - -10
+     - ``-``
+     - ``-``
+     - ``-``
+     - 59,078
+     - ``-``
+     - top_route4.rst
+   * - cts-top-m5
+     - 447568a
+     - slc
+     - clock tree, repaired (main build, route-12 views)
+     - -93.4
+     - -14,557
+     - +12.9 / +7.9 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route4.rst

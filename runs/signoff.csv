@@ -3,18 +3,18 @@ slc_bank,bench_one_bank_interval_cycles,4.1
 slc_bank,bench_passthrough_cycles,2
 slc_bank,bench_read_hit_cycles,10
 slc_bank,bench_write_interval_cycles,2
-slc_bank,cell_area_um2,2945.06
+slc_bank,cell_area_um2,2948.13
 slc_bank,core_area_um2,18863.8
 slc_bank,die_area_um2,19179.1
 slc_bank,excepted_endpoints,0
 slc_bank,exceptions,2
-slc_bank,hold_slack_ns,0.003315
+slc_bank,hold_slack_ns,0.008838
 slc_bank,period_ns,1
-slc_bank,power_mw,53.8814
-slc_bank,setup_slack_ns,0.008531
+slc_bank,power_mw,53.8738
+slc_bank,setup_slack_ns,0.014814
 slc_bank,synth_cells,12836
 slc_bank,timed_endpoints,17320
-slc_bank,wire_length_um,183170
+slc_bank,wire_length_um,182595
 slc_tag,bench_one_bank_interval_cycles,4.1
 slc_tag,bench_passthrough_cycles,2
 slc_tag,bench_read_hit_cycles,10

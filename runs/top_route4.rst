@@ -78,3 +78,25 @@ port budgets count from, most of it the 5% early derate on a 470 ps tree, and fa
 still drives about 59 fF down to the link fence below the corridor (-114 ps). Setup repair also
 strung 41 single-load rebuffer cells in series on side paths; taking them out moved its total
 negative slack by 0.14 ns only, so they stay.
+
+Tree in the main build
+----------------------
+
+cts-top-m5 built the tree on place-top-m5 at -230.2 ps and, after repair, read::
+
+    cts: repaired: ss setup worst slack -93.4 ps, total negative slack -14557.2 ps
+    cts: repaired: ss hold worst slack 12.9 ps, total negative slack 0.0 ps
+    cts: repaired: ff setup worst slack 22.1 ps, total negative slack 0.0 ps
+    cts: repaired: ff hold worst slack 7.9 ps, total negative slack 0.0 ps
+    cts: repaired: ss registers' clock arrival mean 572.3 ps, 549.0 to 611.4 ps, skew 62.4 ps
+
+Its global route (stage as of commit 45d01f4) read -446.8 ps setup at SS and -98.6 ps hold at FF
+as soon as the nets were routed, before any repair. The tree had been balanced on placement
+estimates: on the routed clock wires the leaves' mean arrivals spread from 537.1 to 679.8 ps. The
+stage now balances the leaves again on the routed wires before repair, as the partitions' stage
+does (commit 480a404). A first try stopped because the tree stage leaves the clock nets dont_touch
+(RSZ-3017); the tree is now released for the delay cells and kept again after them.
+
+The partitions' views changed with route-13 after this tree was built, so the main build will
+place the top again from its floorplan. The global route with the balancing runs in a separate
+build on these route-12 views; its result was not in when this record was written.

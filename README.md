@@ -14,36 +14,37 @@ The picture is the whole slice after placement place-top-m5 (commit 447568a, 433
 the four banks along the north edge, u_tag in the south-east corner, the write-buffer register
 files in the south-west, the hub in the spine, and the CPU and snoop port registers in rows
 just below the banks that their pins stand over. The routed partitions are in
-runs/slc_tag_route.png and runs/slc_bank_route.png (both route-12), drawn by flow/image.py.
+runs/slc_tag_route.png (route-12) and runs/slc_bank_route.png (route-13), drawn by flow/image.py.
 
 ## Targets
 
-The design is **not signed off**. slc_tag has SIGNOFF PASS on its route-12 (the flow of commit
-dfd83fc, recorded in runs/signoff.csv): setup +11.1 ps and hold +8.2 ps at sign-off, no slew over
-the limit, and every check passed. slc_bank's route-12, from the same flow, met setup (+8.5 ps) and
-hold (+3.3 ps) and passed every check except the slew limit, where 35 pins remain (171 in route-7),
-worst 0.589 ns: nets from the south pin strip whose routes detour round it. Both partitions' global
-route now routes every net afresh after its incremental repairs, repairs the fresh wires and routes
-afresh again (runs/partition_route12.rst). The top has been placed again on the current RTL and
-views in the main build (place-top-m5, commit 447568a): -10.0 ps after placement, against -41.2 ps
-in trial s4 (runs/top_route4.rst). Its tree, routing and sign-off are not done yet. runs/runs.rst gives each run's commit.
+The design is **not signed off** as a whole: both partitions are, the top is not. slc_bank and
+slc_tag have SIGNOFF PASS on their route-13 whole runs (recorded in runs/signoff.csv): slc_bank
+setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 ps at sign-off, with no slew
+over the limit and every check passed. route-13 is route-12 (the flow of commit dfd83fc, whose global
+route routes every net afresh after its incremental repairs) with a slew repair in the hold stage
+(commit b587d1b), which took slc_bank's last 35 slow pins to none (runs/partition_route12.rst). The
+top is placed on the current RTL in the main build (place-top-m5, commit 447568a): -10.0 ps after
+placement, against -41.2 ps in trial s4 (runs/top_route4.rst). Its tree stage ended at -93.4 ps
+(TNS -14.6 ns) with hold met; its global route, routing and sign-off are not done. runs/runs.rst
+gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +8.5 ps, slc_tag +11.1 ps (sign-off, route-12); top -10.0 ps after placement (place-top-m5) | met in the partitions | route-12, place-top-m5 |
-| Hold at SS and FF | slack at least 0 | slc_bank +3.3 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-12); top not yet timed after its tree on the current RTL | met in the partitions | route-12, place-top-m5 |
-| Slew, capacitance, fanout | 0.32 ns slew | slc_bank 35 pins up to 0.589 ns; slc_tag none (route-12) | missed in slc_bank | route-12 |
-| Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-12) | met in the partitions | route-12 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -93.4 ps after its tree (cts-top-m5, TNS -14.6 ns) | met in the partitions | route-13, cts-top-m5 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +12.9 / +7.9 ps after its tree (cts-top-m5) | met in the partitions | route-13, cts-top-m5 |
+| Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12) | met in the partitions | route-13 |
+| Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
 | SLVT share | at most 35% of cells | 8.7% in slc_bank (route-3), 8.7% at the top after placement (place-top-s3) | met so far | route-3, place-top-s3 |
-| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-12); top not run | open | route-12 |
+| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); top not run | open | route-13 |
 | Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready; they read the top's sign-off output) | open | |
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
 | Placed cells | about 113,000 (estimate) | about 131,000 synthesized: 4 x 12,836 + 24,205 + 55,119, of which 9,839 are the top's buffers and ties | 16% over | synthesis at 6c32b07 |
 | Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 45,280 without buffers and ties | over by 7.8% | top synthesis at 6c32b07 |
-| Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-12 |
+| Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-13 |
 | Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (die 433.94 x 309.96 um) | met | place-top-m5 |
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
@@ -71,20 +72,15 @@ random seeds, reset, one-bank stride, 28 review and stress cases, 9 protocol-mod
 fails on the specification's bounds and not only prints them, and the reference model; the two
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
 (at 6c32b07: 29 of 30 overall and 17 of 20 in control logic at the top, within their bars) and
-coverage; the four-state reset check; slc_tag signed off (SIGNOFF PASS, route-12); slc_bank routed
-to GDS from make with setup and hold met at every corner, and DRC, LVS, routing, the power grid, IR
-drop, equivalence, gate-level simulation, crossings, clocks, mutants, coverage and the constraint
-checks passing in its whole run (route-12); the scan shift through every chain of both partitions
-(route-12 netlists); abstracts of both partitions (LEF, and Liberty at SS, FF and TT, each from a
-session of its own); the SLVT share; placement of every level.
+coverage; the four-state reset check; both partitions signed off (SIGNOFF PASS, route-13), with
+setup, hold and slew met at every corner and DRC, LVS, routing, the power grid, IR drop,
+equivalence, gate-level simulation, crossings, clocks, mutants, coverage and the constraint checks
+passing; the scan shift through every chain of both partitions (route-13 netlists); abstracts of
+both partitions (LEF, and Liberty at SS, FF and TT, each from a session of its own); the SLVT
+share; placement of every level.
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- Slews in slc_bank (route-12): 35 pins up to 0.589 ns. Two input ports drive a repair wire buffer
-  82 um away over 45 fF of routed wire, three port buffers feed eight queue flops each, and a few
-  buffers stand near the south pin strip; their routes detour round the crowded strip. Buffering
-  them in the hold stage on the extracted wires was tried once in route-8 and left router
-  violations.
 - The top (runs/top_route4.rst): the ports that cross the banks from the north edge now keep their
   wires whole, with the port buffers and registers at the banks' south edges, the bank channels hold
   no cells, and the snoop request skid stands with its ports; place-top-m5 read -10.0 ps (TNS
@@ -95,13 +91,13 @@ Open, each listed in signoff/pending with its figure or reason:
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
-  route-12 left none.
+  route-12 and route-13 left none.
 - Flat timing, boundary skew and the bus plan, which need the top's sign-off output.
 - The top's own logic is 7.8% over its 42,000 bound (45,280 cells).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
   about 32,700 scan flops cannot share 32 chains that way.
 - Partition utilization below the specification's starting point, as explained above.
-- The RTL is not frozen: the top has not yet been through its tree and routing on the current RTL.
+- The RTL is not frozen: the top has been through its tree on the current RTL but not yet routed.
 - Surviving mutants at 6c32b07: four in the top's draw, within its bars. For each, the bench has no
   legal stimulus that shows it at a port within a bound that the specification states:
 
@@ -114,7 +110,7 @@ Open, each listed in signoff/pending with its figure or reason:
   - rtl/slc_hub_wq.sv:368, snp_beat_q held at 0 for line 0: a snoop response always claims the
     highest of at least two free lines, so its second beat never lands in line 0.
 
-  In the partitions' own draws (route-12) one survivor each is left, and neither can be seen at a
+  In the partitions' own draws (route-12 and route-13) one survivor each is left, and neither can be seen at a
   port of the slice: in slc_tag, tracker.sv:367 (above_last[14] stuck at 1) changes only the
   round-robin order in which tracker entries send their next step, and the specification fixes no
   order between lines (Ordering) and bounds latency only without other traffic (Performance); in
