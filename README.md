@@ -84,10 +84,14 @@ Open, each listed in signoff/pending with its figure or reason:
 - The top (runs/top_route4.rst): the ports that cross the banks from the north edge now keep their
   wires whole, with the port buffers and registers at the banks' south edges, the bank channels hold
   no cells, and the snoop request skid stands with its ports; place-top-m5 read -10.0 ps (TNS
-  -10 ps) against -41.2 ps in s4. Trial s5 on the route-8 views showed two costs after the tree: the
-  5% early derate on a 470 ps tree puts the link stages about 80 ps before the mean arrival that the
-  port budgets count from, and fab_s_in's port drives about 59 fF down to the link fence. The top
-  has no routed database, GDS or whole sign-off run yet.
+  -10 ps) against -41.2 ps in s4, and the main build's placement on the route-13 views -2.2 ps. Its
+  tree (cts-top-m5) ended at -93.4 ps (TNS -14.6 ns) with hold met and 62.4 ps of register skew.
+  Once the clock was routed globally its leaves spread from 537.1 to 679.8 ps and the stage read
+  -446.8 ps before repair, so the global route now balances the leaves again on the routed wires
+  (commit 480a404), not yet seen to the end. Trial s5 showed two more costs: the 5% early derate on
+  a tree of about 500 ps puts the link stages about 80 ps before the mean arrival that the port
+  budgets count from, and fab_s_in's port drives about 59 fF down to the link fence. The top has no
+  routed database, GDS or whole sign-off run yet.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
