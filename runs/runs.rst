@@ -861,3 +861,39 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route4.rst
+   * - slc_bank route-13b
+     - 363e7b0
+     - slc_bank
+     - whole sign-off run (not recorded), SIGNOFF PASS; clean build on a new machine
+     - +14.8
+     - 0
+     - +8.8
+     - 0 (global route)
+     - 0
+     - ``-``
+     - 2,948
+     - top_route4.rst
+   * - place-top-m6
+     - 363e7b0
+     - slc
+     - placement (main build, clean, route-13 views)
+     - -2.2
+     - -5
+     - ``-``
+     - ``-``
+     - ``-``
+     - 59,296
+     - 9,813
+     - top_route4.rst
+   * - cts-top-m6
+     - 363e7b0
+     - slc
+     - clock tree, repaired (main build, route-13 views)
+     - -82.8
+     - -15,020
+     - +14.1 / +5.7 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route4.rst

@@ -100,3 +100,29 @@ does (commit 480a404). A first try stopped because the tree stage leaves the clo
 The partitions' views changed with route-13 after this tree was built, so the main build will
 place the top again from its floorplan. The global route with the balancing runs in a separate
 build on these route-12 views; its result was not in when this record was written.
+
+Clean rebuild at commit 363e7b0
+-------------------------------
+
+The build folder was empty on a new machine, so make rebuilt every level from the committed files
+(10 threads for the top, 7 for each partition). Both partitions came back with route-13's figures:
+the final reports read +8.8 ps (slc_bank) and +8.2 ps (slc_tag) of hold at FF, and a whole sign-off
+run of slc_bank (route-13b, not recorded, since route-13 is) gave::
+
+    SIGNOFF PASS slc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    setup_slack_ns=0.014814 hold_slack_ns=0.008838 cell_area_um2=2948.1
+
+The top on the route-13 views, place-top-m6, read -2.2 ps (TNS -4.9 ps) with 59,296 standard cells
+(43.8% LVT, 45.6% RVT, 10.6% SLVT). Its tree, cts-top-m6::
+
+    cts: built: ss setup worst slack -352.7 ps, total negative slack -139125.2 ps
+    cts: built: ss hold worst slack -82.6 ps, total negative slack -96563.3 ps
+    cts: built: ff hold worst slack -59.0 ps, total negative slack -88385.7 ps
+    cts: repaired: ss setup worst slack -82.8 ps, total negative slack -15020.3 ps
+    cts: repaired: ss hold worst slack 14.1 ps, total negative slack 0.0 ps
+    cts: repaired: ff setup worst slack 28.9 ps, total negative slack 0.0 ps
+    cts: repaired: ff hold worst slack 5.7 ps, total negative slack 0.0 ps
+    cts: repaired: ss registers' clock arrival mean 597.8 ps, 579.6 to 638.6 ps, skew 59.1 ps
+    cts: repaired: ff registers' clock arrival mean 372.1 ps, 362.4 to 407.2 ps, skew 44.8 ps
+
+The partitions' clock pins are reached at 197 to 203 ps at FF, their registers at 389 to 395 ps.

@@ -10,7 +10,7 @@ macros.
 
 ![slc placed](runs/slc_place.png)
 
-The picture is the whole slice after placement place-top-m5 (commit 447568a, 433.94 x 309.96 um):
+The picture is the whole slice after placement place-top-m6 (commit 363e7b0, 433.94 x 309.96 um):
 the four banks along the north edge, u_tag in the south-east corner, the write-buffer register
 files in the south-west, the hub in the spine, and the CPU and snoop port registers in rows
 just below the banks that their pins stand over. The routed partitions are in
@@ -24,9 +24,12 @@ setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 ps at sign
 over the limit and every check passed. route-13 is route-12 (the flow of commit dfd83fc, whose global
 route routes every net afresh after its incremental repairs) with a slew repair in the hold stage
 (commit b587d1b), which took slc_bank's last 35 slow pins to none (runs/partition_route12.rst). The
-top is placed on the current RTL in the main build (place-top-m5, commit 447568a): -10.0 ps after
-placement, against -41.2 ps in trial s4 (runs/top_route4.rst). Its tree stage ended at -93.4 ps
-(TNS -14.6 ns) with hold met; its global route, routing and sign-off are not done. runs/runs.rst
+top is placed on the frozen RTL in the main build, rebuilt from a clean build at commit 363e7b0
+(place-top-m6): -2.2 ps after placement, against -41.2 ps in trial s4 (runs/top_route4.rst). Its
+tree stage (cts-top-m6) ended at -82.8 ps (TNS -15.0 ns) with hold met; its global route, which balances the
+leaves again on the routed clock wires, was still running when these figures were written, and
+its detailed routing and sign-off are not done. runs/runs.rst gives each run's commit.
+runs/runs.rst
 gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
@@ -34,18 +37,18 @@ gives each run's commit.
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -93.4 ps after its tree (cts-top-m5, TNS -14.6 ns) | met in the partitions | route-13, cts-top-m5 |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +12.9 / +7.9 ps after its tree (cts-top-m5) | met in the partitions | route-13, cts-top-m5 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -82.8 ps after its tree (cts-top-m6, TNS -15.0 ns) | met in the partitions | route-13, cts-top-m6 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.7 ps after its tree (cts-top-m6) | met in the partitions | route-13, cts-top-m6 |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12) | met in the partitions | route-13 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
-| SLVT share | at most 35% of cells | 8.7% in slc_bank (route-3), 8.7% at the top after placement (place-top-s3) | met so far | route-3, place-top-s3 |
+| SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); top not run | open | route-13 |
 | Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready; they read the top's sign-off output) | open | |
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
 | Placed cells | about 113,000 (estimate) | about 131,000 synthesized: 4 x 12,836 + 24,205 + 55,119, of which 9,839 are the top's buffers and ties | 16% over | synthesis at 6c32b07 |
 | Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 45,280 without buffers and ties | over by 7.8% | top synthesis at 6c32b07 |
 | Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-13 |
-| Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (die 433.94 x 309.96 um) | met | place-top-m5 |
+| Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (die 433.94 x 309.96 um) | met | place-top-m6 |
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
 synthesizes to 45,280 cells (55,119 with buffers), because the write queue, the port stages,
@@ -65,6 +68,32 @@ so the strip is now 18.9 um. The bank grew 5.4 um taller, which widens the top b
 the bank is therefore set at 32.6%, which makes it 98.7 x 194.4 um and keeps the top's bank
 channels at 11.66 um. u_tag stays at 45% (runs/partition_routing.rst, runs/partition_route6.rst).
 
+## RTL freeze
+
+The RTL is frozen at commit 6c32b07, its last change (the hub's write-data head and the memory
+write strobes). The partitions signed off on it (route-13, rebuilt from a clean build at commit
+363e7b0 with the same hold slack, +8.8 ps in slc_bank and +8.2 ps in slc_tag at FF), and the top
+placed on it at -2.2 ps. From here an RTL change needs a reason from a report, a review or a failing
+test, and the README names it.
+
+| Level | Synthesized cells | Synthesized std-cell area | Placed std-cell area | Routed std-cell area | Macros |
+|---|---|---|---|---|---|
+| slc_bank (x4) | 12,844 | 1,852.0 um2 | 2,267 um2 | 3,029 um2 | 8 fakeram_256x128 |
+| slc_tag | 24,208 | 3,378.6 um2 | 3,860 um2 | 4,929 um2 | 3 fakeram_256x128 |
+| slc, own logic | 55,119 | 7,901.5 um2 | 9,813 um2 (59,296 cells, with taps) | not routed | 4 fakeregfile_64x64 |
+
+Synthesized areas are Liberty areas from synthesis without the macros; placed and routed areas are
+the design areas of the placement and final databases less the macros' outlines (1,404.5 um2 for a
+fakeram_256x128, 234.1 um2 for a fakeregfile_64x64), all from the main build at commit 363e7b0.
+
+The outline that the specification's utilizations give, from the floorplan stage run with 53% and
+54% on the frozen netlists: slc_bank 85.81 x 194.40 um (16,681 um2, 52.9%), slc_tag 128.25 x 96.12 um
+(12,327 um2, 53.9%), and the top 433.94 x 309.96 um (134,504 um2, 1.40:1). The top's height is the
+bank's height, the 15 um corridor and the tag's height, and the width follows from 1.4:1, so the
+outline does not depend on the banks' width; but with 85.81 um banks the bank channels would be
+28.79 um wide, over the 12 um limit. The banks are therefore drawn at 32.6% (98.7 x 194.4 um), which
+makes the channels 11.66 um in the same outline, and slc_tag at 45% (143.05 x 96.12 um).
+
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
@@ -77,21 +106,22 @@ setup, hold and slew met at every corner and DRC, LVS, routing, the power grid, 
 equivalence, gate-level simulation, crossings, clocks, mutants, coverage and the constraint checks
 passing; the scan shift through every chain of both partitions (route-13 netlists); abstracts of
 both partitions (LEF, and Liberty at SS, FF and TT, each from a session of its own); the SLVT
-share; placement of every level.
+share; placement of every level; the RTL freeze (commit 6c32b07, above).
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- The top (runs/top_route4.rst): the ports that cross the banks from the north edge now keep their
+- The top (runs/top_route4.rst): the ports that cross the banks from the north edge keep their
   wires whole, with the port buffers and registers at the banks' south edges, the bank channels hold
-  no cells, and the snoop request skid stands with its ports; place-top-m5 read -10.0 ps (TNS
-  -10 ps) against -41.2 ps in s4, and the main build's placement on the route-13 views -2.2 ps. Its
-  tree (cts-top-m5) ended at -93.4 ps (TNS -14.6 ns) with hold met and 62.4 ps of register skew.
-  Once the clock was routed globally its leaves spread from 537.1 to 679.8 ps and the stage read
-  -446.8 ps before repair, so the global route now balances the leaves again on the routed wires
-  (commit 480a404), not yet seen to the end. Trial s5 showed two more costs: the 5% early derate on
-  a tree of about 500 ps puts the link stages about 80 ps before the mean arrival that the port
-  budgets count from, and fab_s_in's port drives about 59 fF down to the link fence. The top has no
-  routed database, GDS or whole sign-off run yet.
+  no cells, and the snoop request skid stands with its ports. Rebuilt from a clean build at commit
+  363e7b0 on the route-13 views, place-top-m6 read -2.2 ps (TNS -4.9 ps) and its tree cts-top-m6
+  -82.8 ps (TNS -15.0 ns) with hold met and 59.1 ps of register skew. In the earlier build
+  (cts-top-m5) the leaves' mean arrivals spread from 537.1 to 679.8 ps once the clock was routed and
+  the global route read -446.8 ps before repair, so the global route now balances the leaves again
+  on the routed wires (commit 480a404); its first run to the end was not in when this was written.
+  Trial s5 showed two more costs: the 5% early derate on a tree of about 500 ps puts the link
+  stages about 80 ps before the mean arrival that the port budgets count from, and fab_s_in's port
+  drives about 59 fF down to the link fence. The top has no routed database, GDS or whole sign-off
+  run yet.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
@@ -101,7 +131,6 @@ Open, each listed in signoff/pending with its figure or reason:
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
   about 32,700 scan flops cannot share 32 chains that way.
 - Partition utilization below the specification's starting point, as explained above.
-- The RTL is not frozen: the top has been through its tree on the current RTL but not yet routed.
 - Surviving mutants at 6c32b07: four in the top's draw, within its bars. For each, the bench has no
   legal stimulus that shows it at a port within a bound that the specification states:
 
