@@ -10,6 +10,18 @@ read_sdc constraints/${level}_func.sdc
 source flow/rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Progress with the time of each step, in a file of its own
+# The stage's log is written in blocks, so a step's progress shows there only when the stage ends.
+set ::progress_start [clock seconds]
+file delete -force $out_dir/5_1_grt.progress
+proc progress {message} {
+  set handle [open $::out_dir/5_1_grt.progress a]
+  puts $handle [format "%s %4d min  %s" [clock format [clock seconds] -format %H:%M:%S] \
+    [expr {([clock seconds] - $::progress_start) / 60}] $message]
+  close $handle
+}
+progress "read the tree stage's database"
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -55,9 +67,11 @@ set iterations [dict get $route congestion_iterations]
 # Route
 file delete -force $out_dir/grt_congestion.rpt $out_dir/grt_congestion_repair.rpt
 pin_access
+progress "pin access"
 global_route -congestion_iterations $iterations -allow_congestion -verbose \
   -congestion_report_file $out_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
+progress "routed"
 
 # Balance the leaves again on the routed clock wires
 # The tree stage balanced the leaves on placement estimates; on the routed clock wires their mean
@@ -71,12 +85,14 @@ proc legalize_balance {} {
   fence_strays [ord::get_db_block]
   detailed_placement -max_displacement {60 200}
   global_route -end_incremental -congestion_iterations $::iterations -allow_congestion
+  progress "balance: placement legalized and rerouted"
 }
 release_clock_tree $block
 balance_leaves grt -global_routing
 protect_clock_tree $block
 estimate_parasitics -global_routing
 report_corners "grt: balanced"
+progress "balanced"
 
 # Read the constraints again on the routed clock wires
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks when
@@ -102,14 +118,18 @@ unset_case_analysis [get_ports scan_en]
 limit_fanout
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+progress "repaired slew, capacitance and fanout"
 route_changes
+progress "rerouted"
 
 # Repair setup and hold at both corners, setup on every violating endpoint as after the clock tree
 # The hold margin is the tree stage's 10 ps: that stage already inserts about 10,000 hold buffers,
 # and each round of hold repair on the top takes half an hour.
 estimate_parasitics -global_routing
 repair_setup_hold {-repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 1000 -verbose} {-hold_margin 10 -max_buffer_percent 40 -verbose}
+progress "repaired setup and hold"
 route_changes
+progress "rerouted"
 
 # Route every net afresh
 # The incremental routes after repair leave detours that a full route avoids: in slc_bank's
@@ -118,6 +138,7 @@ file delete -force $out_dir/grt_congestion_repair.rpt
 grt::clear
 global_route -congestion_iterations $iterations -allow_congestion \
   -congestion_report_file $out_dir/grt_congestion_repair.rpt
+progress "routed afresh"
 
 # Report
 estimate_parasitics -global_routing
@@ -212,4 +233,5 @@ dict for {key count} $crossing {
 set boundary_stage grt
 source flow/boundary_top.tcl
 
+progress "reported"
 write_db $out_dir/5_1_grt.odb
