@@ -77,8 +77,14 @@ progress "routed"
 # The tree stage balanced the leaves on placement estimates; on the routed clock wires their mean
 # arrivals spread from 537.1 to 679.8 ps at SS (place-top-m5's tree). The tree is released for the
 # delay cells and kept from repair again after them.
+# Delay cells go in on placement estimates, and the incremental route takes their nets up once,
+# when the round is legalized: with the global route's parasitics loaded, every insert_buffer
+# rerouted the dirty nets at once (est::IncrementalParasiticsGuard calling
+# GlobalRouter::updateDirtyRoutes), and the first round of about 600 cells had not ended after
+# 25 minutes. The round's arrivals are read before the cells go in, on the routed wires.
 source flow/balance.tcl
 proc open_balance {} {
+  estimate_parasitics -placement
   global_route -start_incremental
 }
 proc legalize_balance {} {

@@ -126,3 +126,65 @@ The top on the route-13 views, place-top-m6, read -2.2 ps (TNS -4.9 ps) with 59,
     cts: repaired: ff registers' clock arrival mean 372.1 ps, 362.4 to 407.2 ps, skew 44.8 ps
 
 The partitions' clock pins are reached at 197 to 203 ps at FF, their registers at 389 to 395 ps.
+
+Second clean rebuild at commit 557715f
+--------------------------------------
+
+The machine was new again and the build folder empty, so make rebuilt every level from the
+committed files, with the same thread counts (7 for each partition, 10 for the top). Every figure
+repeated: the partitions' final reports read setup +14.8 ps and hold +8.8 ps at FF (slc_bank) and
+setup +11.9 ps and hold +8.2 ps at FF (slc_tag); the top's placement read -2.2 ps (place-top-m6b)
+and its tree (cts-top-m6b)::
+
+    cts: repaired: ss setup worst slack -82.8 ps, total negative slack -15018.9 ps
+    cts: repaired: ss hold worst slack 14.1 ps, total negative slack 0.0 ps
+    cts: repaired: ff setup worst slack 28.9 ps, total negative slack 0.0 ps
+    cts: repaired: ff hold worst slack 5.7 ps, total negative slack 0.0 ps
+    cts: repaired: ss registers' clock arrival mean 597.8 ps, 579.6 to 638.6 ps, skew 59.1 ps
+
+The total negative slack differs from cts-top-m6's -15,020.3 ps by 1.4 ps; the worst slacks,
+hold and the arrivals are equal. The scan shift (check-scan-slc_bank 4 of 4 chains, check-scan-slc_tag
+6 of 6), its bad-input check (3 of 4 chains with one link cut) and the four-state reset check
+passed on this build.
+
+Time of each step, from the stamps' times (wall clock, one machine, 15 cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Both partitions, synthesis to their three Liberty views, side by side
+     - 2 h (slc_bank: route 47 min, hold stage 41 min)
+   * - The top's synthesis
+     - 1 min
+   * - The top's floorplan, power grid and scan swap
+     - under 1 min
+   * - The top's global placement
+     - 30 min
+   * - The top's detailed placement and repair
+     - 15 min
+   * - The top's tree stage
+     - 80 min, most of it hold repair (about 10,500 iterations)
+   * - The top's global route: pin access
+     - 8.6 min
+   * - The top's global route: first route of every net
+     - 18.5 min
+   * - The top's global route: leaf buffers split, legalized and rerouted
+     - 12.4 min
+
+A stack sampled three times during the first route stood twice in the router's slack update
+(FastRouteCore::CalculatePartialSlack calling the timer's Sta::slack), so the timing-driven net
+order may take a large share of each route. A separate route of the same tree database with
+-critical_nets_percentage 0 (4 threads, outside the flow) measures that share; its figures are
+below where it finished.
+
+The first balance round had not ended 25 minutes after it began. Two stacks sampled in it stood in
+insert_buffer, whose parasitics guard (est::IncrementalParasiticsGuard) called
+GlobalRouter::updateDirtyRoutes: with the global route's parasitics loaded and the incremental
+route open, every one of the round's delay cells (about 600) rerouted the dirty nets at once, and
+the split of the mixed leaves before it (12.4 min) had the same cost. The stage was stopped there.
+The stage now puts the delay cells in on placement estimates and lets the open incremental route
+take their nets up once, when the round is legalized; the arrivals that decide the cells are still
+read on the routed wires before they go in. The stage was started again from the tree's database
+as grt-top-m6b.
