@@ -897,3 +897,27 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route4.rst
+   * - place-top-m6b
+     - 557715f
+     - slc
+     - placement (second clean rebuild, route-13 views)
+     - -2.2
+     - -5
+     - ``-``
+     - ``-``
+     - ``-``
+     - 59,296
+     - 9,813
+     - top_route4.rst
+   * - cts-top-m6b
+     - 557715f
+     - slc
+     - clock tree, repaired (second clean rebuild)
+     - -82.8
+     - -15,019
+     - +14.1 / +5.7 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route4.rst

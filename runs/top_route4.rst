@@ -183,7 +183,8 @@ The first balance round had not ended 25 minutes after it began. Two stacks samp
 insert_buffer, whose parasitics guard (est::IncrementalParasiticsGuard) called
 GlobalRouter::updateDirtyRoutes: with the global route's parasitics loaded and the incremental
 route open, every one of the round's delay cells (about 600) rerouted the dirty nets at once, and
-the split of the mixed leaves before it (12.4 min) had the same cost. The stage was stopped there.
+the split of the mixed leaves before it (12.4 min with its legalization) put its buffers in the
+same way. The stage was stopped there.
 The stage now puts the delay cells in on placement estimates and lets the open incremental route
 take their nets up once, when the round is legalized; the arrivals that decide the cells are still
 read on the routed wires before they go in. The stage was started again from the tree's database

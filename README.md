@@ -26,11 +26,11 @@ route routes every net afresh after its incremental repairs) with a slew repair 
 (commit b587d1b), which took slc_bank's last 35 slow pins to none (runs/partition_route12.rst). The
 top is placed on the frozen RTL in the main build, rebuilt from a clean build at commit 363e7b0
 (place-top-m6): -2.2 ps after placement, against -41.2 ps in trial s4 (runs/top_route4.rst). Its
-tree stage (cts-top-m6) ended at -82.8 ps (TNS -15.0 ns) with hold met; its global route, which balances the
-leaves again on the routed clock wires, was still running when these figures were written, and
-its detailed routing and sign-off are not done. runs/runs.rst gives each run's commit.
-runs/runs.rst
-gives each run's commit.
+tree stage (cts-top-m6) ended at -82.8 ps (TNS -15.0 ns) with hold met. A second clean rebuild at
+commit 557715f repeated both (place-top-m6b, cts-top-m6b). Its global route, which balances the
+leaves again on the routed clock wires, rerouted the dirty nets once for every delay cell; that is
+fixed, and the stage's run on the fix (grt-top-m6b) was not in when these figures were written.
+The top's detailed routing and sign-off are not done. runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
@@ -80,7 +80,7 @@ test, and the README names it.
 |---|---|---|---|---|---|
 | slc_bank (x4) | 12,844 | 1,852.0 um2 | 2,267 um2 | 3,029 um2 | 8 fakeram_256x128 |
 | slc_tag | 24,208 | 3,378.6 um2 | 3,860 um2 | 4,929 um2 | 3 fakeram_256x128 |
-| slc, own logic | 55,119 | 7,901.5 um2 | 9,813 um2 (59,296 cells, with taps) | not routed | 4 fakeregfile_64x64 |
+| slc, own logic | 55,119 | 7,901.5 um2 | 9,813 um2 (59,296 cells and 3,995 tap cells; the area includes the taps) | not routed | 4 fakeregfile_64x64 |
 
 Synthesized areas are Liberty areas from synthesis without the macros; placed and routed areas are
 the design areas of the placement and final databases less the macros' outlines (1,404.5 um2 for a
@@ -117,7 +117,11 @@ Open, each listed in signoff/pending with its figure or reason:
   -82.8 ps (TNS -15.0 ns) with hold met and 59.1 ps of register skew. In the earlier build
   (cts-top-m5) the leaves' mean arrivals spread from 537.1 to 679.8 ps once the clock was routed and
   the global route read -446.8 ps before repair, so the global route now balances the leaves again
-  on the routed wires (commit 480a404); its first run to the end was not in when this was written.
+  on the routed wires (commit 480a404). In the second clean rebuild (commit 557715f, equal
+  figures through the tree) its first balance round had not ended after 25 minutes, because each
+  delay cell went in with the global route's parasitics loaded and rerouted the dirty nets at once;
+  the cells now go in on placement estimates and their nets are rerouted once a round. The stage's
+  run on that fix (grt-top-m6b) was not in when this was written.
   Trial s5 showed two more costs: the 5% early derate on a tree of about 500 ps puts the link
   stages about 80 ps before the mean arrival that the port budgets count from, and fab_s_in's port
   drives about 59 fF down to the link fence. The top has no routed database, GDS or whole sign-off
