@@ -189,3 +189,47 @@ The stage now puts the delay cells in on placement estimates and lets the open i
 take their nets up once, when the round is legalized; the arrivals that decide the cells are still
 read on the routed wires before they go in. The stage was started again from the tree's database
 as grt-top-m6b.
+
+grt-top-m6b, on the fix (still running at the record)
+-----------------------------------------------------
+
+Progress of the stage (5_1_grt.progress, wall clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes from the stage's start
+   * - Pin access
+     - 8
+   * - First route of every net
+     - 27
+   * - Leaf split (no leaf needed one), legalized and rerouted
+     - 37
+   * - Balance rounds 0 to 4, each legalized and rerouted
+     - 40, 44, 47, 49, 50
+   * - Balanced
+     - 51
+   * - repair_design on the routed wires
+     - 107 (56 minutes)
+
+The balance rounds, each on the routed wires::
+
+    grt: balance round 0, 605 leaves, mean arrivals 572.3 to 715.0 ps, target 715.0 ps
+    grt: balance round 1, 605 leaves, mean arrivals 641.5 to 782.5 ps, target 715.0 ps
+    grt: balance round 2, 605 leaves, mean arrivals 687.3 to 782.5 ps, target 715.0 ps
+    grt: balance round 3, 605 leaves, mean arrivals 697.0 to 782.5 ps, target 715.0 ps
+    grt: balance round 4, 605 leaves, mean arrivals 706.2 to 782.5 ps, target 715.0 ps
+
+The spread of the leaves' mean arrivals fell from 142.7 to 76.3 ps, but round 0 overshot: some
+leaf ended 67.5 ps after the target, and later rounds can only add delay. The balancing therefore
+does not yet meet its aim of leaves within a few picoseconds of the latest. The stage's setup and
+hold repair and its final route had not run when the session ended, so grt-top-m6b has no slack
+figure.
+
+A probe outside the flow repeated round 0 on the same tree database (route with
+-critical_nets_percentage 0, 5 threads) to record each delay cell's planned and real gain and its
+displacement: its round-0 arrivals were 572.1 to 724.8 ps and it placed 603 cells, but the process
+stopped after their legalization without writing its records, and its log gives no cause. Which of
+the delay cells' gain on routed wires, their displacement in legalization, or the rerouting of the
+tree's upper nets made the overshoot is therefore not established.

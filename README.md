@@ -29,7 +29,9 @@ top is placed on the frozen RTL in the main build, rebuilt from a clean build at
 tree stage (cts-top-m6) ended at -82.8 ps (TNS -15.0 ns) with hold met. A second clean rebuild at
 commit 557715f repeated both (place-top-m6b, cts-top-m6b). Its global route, which balances the
 leaves again on the routed clock wires, rerouted the dirty nets once for every delay cell; that is
-fixed, and the stage's run on the fix (grt-top-m6b) was not in when these figures were written.
+fixed. On the fix (grt-top-m6b) the split and balancing took 25 minutes and narrowed the leaves' spread
+from 142.7 to 76.3 ps, but its first round overshot the latest leaf by 67.5 ps; the stage's
+repair had not ended when these figures were written, so it has no slack figure.
 The top's detailed routing and sign-off are not done. runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
@@ -120,8 +122,11 @@ Open, each listed in signoff/pending with its figure or reason:
   on the routed wires (commit 480a404). In the second clean rebuild (commit 557715f, equal
   figures through the tree) its first balance round had not ended after 25 minutes, because each
   delay cell went in with the global route's parasitics loaded and rerouted the dirty nets at once;
-  the cells now go in on placement estimates and their nets are rerouted once a round. The stage's
-  run on that fix (grt-top-m6b) was not in when this was written.
+  the cells now go in on placement estimates and their nets are rerouted once a round. On that fix
+  (grt-top-m6b) the five rounds took 14 minutes and the leaves' mean arrivals spread 76.3 ps
+  (706.2 to 782.5 ps) against 142.7 ps before, but round 0 overshot: a leaf ended 67.5 ps after
+  the target of 715.0 ps, which the later rounds, which only add delay, cannot undo. Its repair
+  on the routed wires (repair_design alone took 56 minutes) had not ended when this was written.
   Trial s5 showed two more costs: the 5% early derate on a tree of about 500 ps puts the link
   stages about 80 ps before the mean arrival that the port budgets count from, and fab_s_in's port
   drives about 59 fF down to the link fence. The top has no routed database, GDS or whole sign-off
