@@ -86,9 +86,58 @@ set_case_analysis 0 [get_ports scan_en]
 # Repair setup on the placed netlist
 repair_timing -setup -skip_pin_swap
 
+# Put each link port's buffer beside the register that it feeds or that feeds it
+# The port buffers of the north link pins start at the bank's south edge, outside the link fence,
+# and legalization dropped 170 of fab_s_in's 300 into the fence's south rows, up to 70 um below
+# their first register: in cts-top-m6b fab_s_in[213]'s wire ran 306 um from its pin to its buffer
+# at y = 4 um and back up to its register at y = 75 um, and on the routed wires it read -445.3 ps
+# at SS. Each buffer now starts at its register, so that legalization puts it beside it.
+proc place_link_buffers {block pairs} {
+  set moved 0
+  foreach {north south} $pairs {
+    foreach port [get_ports [list $north* $south*]] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set net [$bterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set input [expr {[$bterm getIoType] eq "INPUT"}]
+      foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[[$buffer getMaster] isBlock] || [[$buffer getMaster] findMTerm CLK] ne "NULL"} {
+          continue
+        }
+        # The register on the far side of the buffer
+        set register NULL
+        foreach pin [$buffer getITerms] {
+          if {!($input ? [$pin isOutputSignal] : [$pin isInputSignal])} {
+            continue
+          }
+          set other [$pin getNet]
+          if {$other eq "NULL"} {
+            continue
+          }
+          foreach peer [$other getITerms] {
+            if {[$peer getInst] ne $buffer && [[[$peer getInst] getMaster] findMTerm CLK] ne "NULL"} {
+              set register [$peer getInst]
+            }
+          }
+        }
+        if {$register ne "NULL"} {
+          lassign [$register getLocation] x y
+          $buffer setLocation $x $y
+          incr moved
+        }
+      }
+    }
+  }
+  puts "place: $moved link port buffers moved to their registers"
+}
+
 # Legalize, with the new link buffers in their fence
 # Port buffers of the north pins start over the banks, so they may move up to the corridor.
 fence_links $block [dict get $settings pins links pairs]
+place_link_buffers $block [dict get $settings pins links pairs]
 global_connect
 detailed_placement -max_displacement {60 200}
 
@@ -98,6 +147,7 @@ detailed_placement -max_displacement {60 200}
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -max_iterations 1000
 fence_links $block [dict get $settings pins links pairs]
+place_link_buffers $block [dict get $settings pins links pairs]
 global_connect
 detailed_placement -max_displacement {60 200}
 optimize_mirroring
