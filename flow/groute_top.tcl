@@ -64,11 +64,15 @@ dict for {layer share} [dict get $route adjustment] {
 }
 set iterations [dict get $route congestion_iterations]
 
-# Route
+# Route, without the timing-driven net order
+# A stack sampled during the first route stood in the router's slack update twice in three; a
+# route of cts-top-m6b's database with -critical_nets_percentage 0 took 10.5 min on 4 threads
+# against 18.5 min on 10 with the default, and read -445.3 ps at SS, where cts-top-m5's tree routed
+# with the default had read -446.8 ps.
 file delete -force $out_dir/grt_congestion.rpt $out_dir/grt_congestion_repair.rpt
 pin_access
 progress "pin access"
-global_route -congestion_iterations $iterations -allow_congestion -verbose \
+global_route -congestion_iterations $iterations -allow_congestion -verbose -critical_nets_percentage 0 \
   -congestion_report_file $out_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 progress "routed"
@@ -93,8 +97,252 @@ proc legalize_balance {} {
   global_route -end_incremental -congestion_iterations $::iterations -allow_congestion
   progress "balance: placement legalized and rerouted"
 }
+
+# Wire delay from each clock net's driver to each of its sinks, in ps at the slow corner
+proc clock_wire_delays {} {
+  set delays {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set from [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      dict set delays [$net getName] $pin [expr {[get_property [get_pins $pin] arrival_max_rise] - $from}]
+    }
+  }
+  return $delays
+}
+
+# Repeat the clock wires that the route made slow
+# On the routed wires most registers of cts-top-m6b's tree were clocked 10 to 30 ps earlier than on
+# the tree stage's estimates, but about 100 up to 145 ps later. They hang on a few long nets of the
+# tree's upper levels that the router took round the full corridor above u_tag, down over the tag on
+# M6 and M7 (clknet_5_31__leaf_clk_regs: 18.4 ps to its slowest sink on the estimate, 96.8 ps
+# routed), and u_bank3's pin net read 105.2 ps against 39.7 ps. Balancing every other leaf up to
+# them took 1,920 delay cells in grt-top-m6b and left the partitions' pins behind. Each clock net's
+# sinks whose wire reads more than margin_ps over its estimate get a BUFx12f halfway between the
+# driver and their centre, which halves the slow wire.
+proc repeat_slow_clock_wires {stage margin_ps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set estimate [clock_wire_delays]
+  estimate_parasitics -global_routing
+  set routed [clock_wire_delays]
+  open_balance
+  set count 0
+  set worst 0.0
+  dict for {name sinks} $routed {
+    set slow {}
+    set sum_x 0
+    set sum_y 0
+    dict for {pin delay} $sinks {
+      set excess [expr {$delay - [dict get $estimate $name $pin]}]
+      if {$excess > $margin_ps} {
+        lappend slow $pin
+        set worst [expr {max($worst, $excess)}]
+        lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $slow] == 0} {
+      continue
+    }
+    set net [$block findNet $name]
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set x [expr {($x + double($sum_x) / [llength $slow]) / 2 / $dbu}]
+    set y [expr {($y + double($sum_y) / [llength $slow]) / 2 / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $slow] \
+      -buffer_name ${stage}_clkrep_$count -net_name ${stage}_clknet_rep_$count -location [list $x $y]
+    [[sta::sta_to_db_pin [get_pins [lindex $slow 0]]] getNet] setSigType CLOCK
+    puts [format "%s: %d of %d sinks of %s repeated at (%.1f, %.1f) um" $stage [llength $slow] \
+      [dict size $sinks] $name $x $y]
+    incr count
+  }
+  legalize_balance
+  puts [format "%s: %d clock wires repeated, the slowest %.1f ps over its estimate" $stage $count $worst]
+}
+
+# Balance from below, with the gains measured on the routed wires
+# balance_leaves picks each cell by its table delay, up to 6 ps over the deficit, from the first
+# round on. On the top's routed clock wires at SS the cells gained more than their table delays, and
+# round 0 of grt-top-m6b took the latest leaf from 715.0 to 782.5 ps, which no later round can undo,
+# since rounds only add delay. Here the first round fills half of each leaf's deficit, and later
+# rounds pick cells by the mean gain that each cell type gave in the round before, without the
+# 6 ps over: a trial on cts-top-m6b's tree measured HB2xp67 at 45.7 ps on average but 31.5 to
+# 76.9 ps from leaf to leaf, and with the 6 ps its second round still overshot by 23.9 ps.
+# Each round's legalization and reroute also moves the other leaves by up to about 20 ps: in that
+# trial BUFx2 read -7.9 ps on 11 leaves, the table took the floor of 5 ps, and the next round put
+# one ahead of 529 leaves. A measured gain therefore only raises a cell's table delay, leaves
+# within 15 ps of the target are left alone, and the rounds stop after five.
+proc balance_routed_leaves {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set table {HB4xp67_ASAP7_75t_L 75 HB3xp67_ASAP7_75t_L 58 HB2xp67_ASAP7_75t_L 45 HB1xp67_ASAP7_75t_L 32 BUFx2_ASAP7_75t_L 20}
+  set delay_cells $table
+  set count 0
+  set target ""
+  set previous {}
+  open_balance
+  split_mixed_leaves $stage
+  legalize_balance
+  for {set round 0} {$round < 5} {incr round} {
+    estimate_parasitics -global_routing
+    set arrivals [leaf_arrivals]
+    set values [dict values $arrivals]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}$values]
+    }
+    puts [format "%s: balance round %d, %d leaves, mean arrivals %.1f to %.1f ps, target %.1f ps" \
+      $stage $round [dict size $arrivals] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+
+    # Learn the gain of each cell type placed in the round before
+    set gains {}
+    foreach {leaf entry} $previous {
+      lassign $entry cell before
+      dict lappend gains $cell [expr {[dict get $arrivals $leaf] - $before}]
+    }
+    dict for {cell list} $gains {
+      set mean [expr {[::tcl::mathop::+ {*}$list] / double([llength $list])}]
+      puts [format "%s: round %d, %s gained %.1f ps on %d leaves (%.1f to %.1f ps), table %.1f ps" \
+        $stage $round $cell $mean [llength $list] [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] \
+        [dict get $table $cell]]
+      dict set delay_cells $cell [tcl::mathfunc::max [dict get $table $cell] $mean]
+    }
+
+    # Put the longest cell that fits ahead of each early leaf
+    open_balance
+    set previous {}
+    dict for {leaf arrival} $arrivals {
+      set deficit [expr {$target - $arrival}]
+      set room [expr {$round == 0 ? $deficit / 2 : $deficit}]
+      if {$deficit < 15} {
+        continue
+      }
+      set cell ""
+      set best 0
+      dict for {name delay} $delay_cells {
+        if {$delay <= $room && $delay > $best} {
+          set cell $name
+          set best $delay
+        }
+      }
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [$block findInst $leaf]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $leaf/A] \
+        -buffer_name ${stage}_clkbal_$count -net_name ${stage}_clknet_bal_$count \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      [[$inst findITerm A] getNet] setSigType CLOCK
+      dict set previous $leaf [list $cell $arrival]
+      incr count
+    }
+    legalize_balance
+    if {[dict size $previous] == 0} {
+      break
+    }
+  }
+  puts "$stage: $count delay cells ahead of leaf buffers"
+}
+
+# Align the partitions' pins with the top's registers again
+# The tree stage aligned each partition's pin plus its insertion delay with the registers' mean
+# arrival on placement estimates; the balancing above moves the registers on the routed wires, and
+# in grt-top-m6b it moved them by about 100 ps while the pins stayed. A partition that is early
+# gets delay cells ahead of its pin buffer, the first round filling half of its deficit as in the
+# balancing; a partition that is late is only reported, since delaying every register is the
+# balancing's job.
+proc align_partitions {stage} {
+  global settings
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set insertion {}
+  foreach {partition views} [dict get $settings partitions] {
+    set handle [open [dict get $views insertion]]
+    dict set insertion $partition [string trim [read $handle]]
+    close $handle
+  }
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend registers [$inst getName]
+    }
+  }
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $insertion [[$inst getMaster] getName]]} {
+      dict set pins [$inst getName] [dict get $insertion [[$inst getMaster] getName]]
+    }
+  }
+  set table {HB4xp67_ASAP7_75t_L 75 HB3xp67_ASAP7_75t_L 58 HB2xp67_ASAP7_75t_L 45 HB1xp67_ASAP7_75t_L 32}
+  set delay_cells $table
+  set previous {}
+  set count 0
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -global_routing
+    set target [mean_arrival $registers]
+    dict for {name before} $previous {
+      lassign $before cell arrival
+      set gain [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $arrival}]
+      dict set delay_cells $cell [expr {max([dict get $table $cell], $gain)}]
+    }
+    set previous {}
+    open_balance
+    dict for {name delay} $pins {
+      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      set deficit [expr {$target - $arrival - $delay}]
+      puts [format "%s: alignment round %d, registers at %.1f ps, %s's registers at %.1f ps" \
+        $stage $round $target $name [expr {$arrival + $delay}]]
+      set room [expr {$round == 0 ? $deficit / 2 : $deficit}]
+      if {$deficit < 15} {
+        continue
+      }
+      set cell ""
+      set best 0
+      dict for {candidate gain} $delay_cells {
+        if {$gain <= $room && $gain > $best} {
+          set cell $candidate
+          set best $gain
+        }
+      }
+      if {$cell eq ""} {
+        continue
+      }
+      set buffer [$block findInst clkbuf_partition_$name]
+      lassign [$buffer getLocation] x y
+      insert_buffer -buffer_cell $cell -load_pins [get_pins clkbuf_partition_$name/A] \
+        -buffer_name ${stage}_clkalign_$count -net_name ${stage}_clknet_align_$count \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      [[$buffer findITerm A] getNet] setSigType CLOCK
+      dict set previous $name [list $cell $arrival]
+      incr count
+    }
+    legalize_balance
+    if {[dict size $previous] == 0} {
+      break
+    }
+  }
+  puts "$stage: $count delay cells ahead of the partitions' pin buffers"
+}
 release_clock_tree $block
-balance_leaves grt -global_routing
+repeat_slow_clock_wires grt 20.0
+estimate_parasitics -global_routing
+report_corners "grt: repeated"
+progress "slow clock wires repeated"
+balance_routed_leaves grt
+align_partitions grt
 protect_clock_tree $block
 estimate_parasitics -global_routing
 report_corners "grt: balanced"
@@ -119,21 +367,38 @@ proc route_changes {} {
     -congestion_report_file $::out_dir/grt_congestion_repair.rpt
 }
 
-# Repair slew, capacitance and fanout on the routed wires, scan_en's too
+# Repair slew, capacitance and fanout, scan_en's too
+# On the routed wires every repeater that repair_design made rerouted the dirty nets and ran the
+# router's passes over the whole grid: stacks sampled in grt-top-m7 stood in
+# RepairDesign::makeRepeater, Resizer::resizeToTargetSlew, EstimateParasitics::ensureWireParasitic,
+# GlobalRouter::updateDirtyRoutes and FastRouteCore::run, and 435 slew violations took 56 minutes
+# in grt-top-m6b. repair_design therefore works on placement estimates, and the loads that the
+# routed wires still leave over 280 ps are buffered by split_slow_loads, which finds them on the
+# routed wires and inserts on estimates, as the partitions' global route does.
 unset_case_analysis [get_ports scan_en]
 limit_fanout
+estimate_parasitics -placement
 repair_design
+estimate_parasitics -global_routing
+split_slow_loads grt 280
 set_case_analysis 0 [get_ports scan_en]
 progress "repaired slew, capacitance and fanout"
 route_changes
 progress "rerouted"
 
-# Repair setup and hold at both corners, setup on every violating endpoint as after the clock tree
-# The hold margin is the tree stage's 10 ps: that stage already inserts about 10,000 hold buffers,
-# and each round of hold repair on the top takes half an hour.
+# Repair setup and hold at both corners on the routed wires, setup on every violating endpoint as
+# after the clock tree
+# Each move reroutes its nets as above, about 1.5 s an iteration (grt-top-m6b: 400 iterations in
+# 10 minutes), so both repairs stop after a bounded number of iterations, and what they leave is
+# reported below; the top's routed ECO only swaps thresholds. The hold margin is the tree stage's
+# 10 ps.
 estimate_parasitics -global_routing
-repair_setup_hold {-repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 1000 -verbose} {-hold_margin 10 -max_buffer_percent 40 -verbose}
-progress "repaired setup and hold"
+repair_timing -setup -repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 300 -verbose
+progress "repaired setup"
+unset_dont_use $::hold_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_iterations 600 -verbose
+set_dont_use $::hold_cells
+progress "repaired hold"
 route_changes
 progress "rerouted"
 
@@ -142,7 +407,7 @@ progress "rerouted"
 # route-10 a net to flops 64 um away took 56 fF of wire after them, and 15 fF routed afresh.
 file delete -force $out_dir/grt_congestion_repair.rpt
 grt::clear
-global_route -congestion_iterations $iterations -allow_congestion \
+global_route -congestion_iterations $iterations -allow_congestion -critical_nets_percentage 0 \
   -congestion_report_file $out_dir/grt_congestion_repair.rpt
 progress "routed afresh"
 

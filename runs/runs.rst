@@ -921,3 +921,27 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route4.rst
+   * - place-top-m7
+     - 6c74046
+     - slc
+     - placement, link port buffers beside their registers
+     - -0.1
+     - -0.1
+     - ``-``
+     - ``-``
+     - ``-``
+     - 59,297
+     - 9,813
+     - top_route5.rst
+   * - cts-top-m7
+     - 6c74046
+     - slc
+     - clock tree, repaired
+     - -56.2
+     - -5,823
+     - +14.1 / +5.8 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route5.rst
