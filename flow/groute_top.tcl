@@ -260,9 +260,10 @@ proc balance_routed_leaves {stage} {
 # The tree stage aligned each partition's pin plus its insertion delay with the registers' mean
 # arrival on placement estimates; the balancing above moves the registers on the routed wires, and
 # in grt-top-m6b it moved them by about 100 ps while the pins stayed. A partition that is early
-# gets delay cells ahead of its pin buffer, the first round filling half of its deficit as in the
-# balancing; a partition that is late is only reported, since delaying every register is the
-# balancing's job.
+# gets delay cells ahead of its pin buffer, each round up to its deficit by the gains measured in
+# the round before; a partition that is late is only reported, since delaying every register is
+# the balancing's job. (Filling half of each deficit in the first round, as the balancing does,
+# left all five partitions 31.8 to 54.1 ps early in grt-top-m7b, since no cell fits half of that.)
 proc align_partitions {stage} {
   global settings
   set block [ord::get_db_block]
@@ -305,14 +306,13 @@ proc align_partitions {stage} {
       set deficit [expr {$target - $arrival - $delay}]
       puts [format "%s: alignment round %d, registers at %.1f ps, %s's registers at %.1f ps" \
         $stage $round $target $name [expr {$arrival + $delay}]]
-      set room [expr {$round == 0 ? $deficit / 2 : $deficit}]
       if {$deficit < 15} {
         continue
       }
       set cell ""
       set best 0
       dict for {candidate gain} $delay_cells {
-        if {$gain <= $room && $gain > $best} {
+        if {$gain <= $deficit && $gain > $best} {
           set cell $candidate
           set best $gain
         }
@@ -372,15 +372,17 @@ proc route_changes {} {
 # router's passes over the whole grid: stacks sampled in grt-top-m7 stood in
 # RepairDesign::makeRepeater, Resizer::resizeToTargetSlew, EstimateParasitics::ensureWireParasitic,
 # GlobalRouter::updateDirtyRoutes and FastRouteCore::run, and 435 slew violations took 56 minutes
-# in grt-top-m6b. repair_design therefore works on placement estimates, and the loads that the
-# routed wires still leave over 280 ps are buffered by split_slow_loads, which finds them on the
-# routed wires and inserts on estimates, as the partitions' global route does.
+# in grt-top-m6b. repair_design therefore works on placement estimates, with a slew margin and a
+# bound on wire length for the routed wires' detours: in grt-top-m7b repair_design on estimates
+# found 28 violations, while the routed wires left 12,692 pins over 280 ps (10,270 over 320 ps),
+# most of them scan enables behind fanout buffers, the banks' cmd_data pins (up to 1.36 ns) and
+# the held port wires of fab_s_in. split_slow_loads, which the partitions use for what the routed
+# wires leave, stopped there on a bus pin name (u_bank3/cmd_data[255]), which it looks up as a
+# pattern.
 unset_case_analysis [get_ports scan_en]
 limit_fanout
 estimate_parasitics -placement
-repair_design
-estimate_parasitics -global_routing
-split_slow_loads grt 280
+repair_design -slew_margin 20 -max_wire_length 120
 set_case_analysis 0 [get_ports scan_en]
 progress "repaired slew, capacitance and fanout"
 route_changes
