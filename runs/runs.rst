@@ -945,3 +945,15 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route5.rst
+   * - grt-top-m7b
+     - 08359aa
+     - slc
+     - global route, clock repeated and balanced; stopped in its slew repair
+     - -285.0
+     - -115,135
+     - -14.3 / -35.3 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route5.rst

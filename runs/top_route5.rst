@@ -110,3 +110,97 @@ partitions' pins with the registers' new mean arrival afterwards, as the tree st
 
 The stage also routes without the timing-driven net order (-critical_nets_percentage 0): that
 route of cts-top-m6b's tree took 10.5 min on 4 threads against 18.5 min on 10 with the default.
+
+grt-top-m7, the first global route of cts-top-m7
+------------------------------------------------
+
+The stage (commit 08359aa's flow, except for its repair, see below) repeated nine clock wires,
+the slowest 64.2 ps over its estimate, and then read::
+
+    grt: repeated: ss setup worst slack -235.4 ps, total negative slack -109514.5 ps
+    grt: repeated: ss hold worst slack -70.2 ps, total negative slack -15955.9 ps
+    grt: repeated: ff setup worst slack -115.8 ps, total negative slack -593.2 ps
+    grt: repeated: ff hold worst slack -72.9 ps, total negative slack -19355.2 ps
+
+Its balance rounds, each on the routed wires::
+
+    grt: balance round 0, 604 leaves, mean arrivals 572.2 to 668.7 ps, target 668.7 ps
+    grt: balance round 1, 604 leaves, mean arrivals 600.3 to 668.7 ps, target 668.7 ps
+    grt: balance round 2, 604 leaves, mean arrivals 641.1 to 677.2 ps, target 668.7 ps
+    grt: balance round 3, 604 leaves, mean arrivals 647.7 to 680.0 ps, target 668.7 ps
+    grt: balance round 4, 604 leaves, mean arrivals 648.7 to 680.0 ps, target 668.7 ps
+    grt: 1300 delay cells ahead of leaf buffers
+
+The leaves ended within 31.3 ps of each other and 11.3 ps over the target, against 76.3 ps and
+67.5 ps in grt-top-m6b, with 1,300 delay cells against 1,920. The alignment of the partitions
+started from registers at 657.1 ps and the banks' registers at 605.5 to 625.3 ps.
+
+repair_design then ran on the routed wires for over five minutes. Four stacks sampled in it all
+stood in RepairDesign::makeRepeater, Resizer::resizeToTargetSlew,
+EstimateParasitics::ensureWireParasitic, GlobalRouter::updateDirtyRoutes and FastRouteCore::run, in
+the router's passes over the whole grid (check2DEdgesUsage, getOverflow3D,
+updateCongestionHistory): each repeater reran the router, as each delay cell had before commit
+c970ffe. The stage was stopped there and changed: repair_design works on placement estimates and
+split_slow_loads buffers what the routed wires leave over 280 ps; setup repair stops after 300
+iterations and hold repair after 600, on the routed wires. It was started again from the same tree
+database as grt-top-m7b.
+
+grt-top-m7b
+-----------
+
+The restarted stage repeated the same nine clock wires and balanced the leaves exactly as
+grt-top-m7 had (equal figures, 1,300 delay cells). The alignment of the partitions then put in no
+cell::
+
+    grt: alignment round 0, registers at 657.1 ps, u_bank0's registers at 605.5 ps
+    grt: alignment round 0, registers at 657.1 ps, u_bank1's registers at 625.3 ps
+    grt: alignment round 0, registers at 657.1 ps, u_bank2's registers at 619.8 ps
+    grt: alignment round 0, registers at 657.1 ps, u_bank3's registers at 603.0 ps
+    grt: alignment round 0, registers at 657.1 ps, u_tag's registers at 622.4 ps
+    grt: 0 delay cells ahead of the partitions' pin buffers
+
+Its first round filled half of each deficit (15.9 to 27.1 ps), and the shortest cell's table
+delay is 32 ps, so nothing fitted and the rounds ended. After the balancing::
+
+    grt: balanced: ss setup worst slack -285.0 ps, total negative slack -115135.2 ps
+    grt: balanced: ss hold worst slack -14.3 ps, total negative slack -174.6 ps
+    grt: balanced: ff setup worst slack -156.1 ps, total negative slack -867.1 ps
+    grt: balanced: ff hold worst slack -35.3 ps, total negative slack -8249.4 ps
+
+The balancing took the hold misses at SS from -70.2 ps (TNS -16.0 ns) to -14.3 ps (TNS -0.17 ns)
+and at FF from -72.9 ps (TNS -19.4 ns) to -35.3 ps (TNS -8.2 ns), but setup at SS from -235.4 to
+-285.0 ps; which paths moved is not yet read.
+
+repair_design on placement estimates found 28 slew violations and put in 8 buffers in seconds.
+split_slow_loads then read 12,692 pins over 280 ps on the routed wires (10,270 over 320 ps) and the
+stage stopped: it looks each pin up by name as a pattern, and u_bank3/cmd_data[255] matched none.
+The pins over the limit, by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Worst slew (ns)
+   * - Scan enables of the hub's and front end's registers, behind fanout buffers
+     - 10,322
+     - 0.37
+   * - The banks' and u_tag's input pins (u_bank3: 291, u_bank2: 218, u_bank1: 122, u_bank0: 81, u_tag: 78)
+     - 790
+     - 1.36 (u_bank3/cmd_data[255])
+   * - Port buffers' inputs on the held port wires (212 of the 237 port buffers' names that the
+       report lists are on fab_s_in, 13 on cpu_req_data)
+     - 234
+     - 1.36 (input20237/A)
+   * - Other pins (fanout and port-register buffers, gates)
+     - 1,346
+     - 0.84
+
+Both the slow clock wires and these slews come from routes that leave the congested bus corridor.
+The held port wires of fab_s_in now run from the north pin to the register's row in the link fence,
+since the port buffers stand beside their registers; before, 170 of them ran even farther, to the
+fence's south rows.
+
+The stage was changed again (commit 647fb62): the partitions' pins are aligned up to each deficit,
+and repair_design runs on placement estimates with a 20% slew margin and wire lengths up to 120 um
+in place of split_slow_loads. It was started again from cts-top-m7's database as grt-top-m7c.

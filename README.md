@@ -10,7 +10,7 @@ macros.
 
 ![slc placed](runs/slc_place.png)
 
-The picture is the whole slice after placement place-top-m6 (commit 363e7b0, 433.94 x 309.96 um):
+The picture is the whole slice after placement place-top-m7 (commit 6c74046, 433.94 x 309.96 um):
 the four banks along the north edge, u_tag in the south-east corner, the write-buffer register
 files in the south-west, the hub in the spine, and the CPU and snoop port registers in rows
 just below the banks that their pins stand over. The routed partitions are in
@@ -24,14 +24,18 @@ setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 ps at sign
 over the limit and every check passed. route-13 is route-12 (the flow of commit dfd83fc, whose global
 route routes every net afresh after its incremental repairs) with a slew repair in the hold stage
 (commit b587d1b), which took slc_bank's last 35 slow pins to none (runs/partition_route12.rst). The
-top is placed on the frozen RTL in the main build, rebuilt from a clean build at commit 363e7b0
-(place-top-m6): -2.2 ps after placement, against -41.2 ps in trial s4 (runs/top_route4.rst). Its
-tree stage (cts-top-m6) ended at -82.8 ps (TNS -15.0 ns) with hold met. A second clean rebuild at
-commit 557715f repeated both (place-top-m6b, cts-top-m6b). Its global route, which balances the
-leaves again on the routed clock wires, rerouted the dirty nets once for every delay cell; that is
-fixed. On the fix (grt-top-m6b) the split and balancing took 25 minutes and narrowed the leaves' spread
-from 142.7 to 76.3 ps, but its first round overshot the latest leaf by 67.5 ps; the stage's
-repair had not ended when these figures were written, so it has no slack figure.
+top is placed on the frozen RTL in the main build. Since commit 6c74046 each link port buffer
+stands beside its register (place-top-m7: -0.1 ps; its tree cts-top-m7: -56.2 ps, TNS -5.8 ns, hold
+met, against -82.8 ps and -15.0 ns in cts-top-m6 and m6b); before, 170 of fab_s_in's buffers lay in
+the link fence's south rows, and fab_s_in[213] read -445.3 ps on the routed wires. The global route
+(runs/top_route5.rst) now repeats the clock wires that the route makes slow (nine nets along the
+bus corridor, the slowest 64.2 ps over its estimate) and balances the leaves again on the routed
+wires: in grt-top-m7b the leaves ended within 31.3 ps of each other with 1,300 delay cells, and the
+stage read -285.0 ps at SS (TNS -115.1 ns) and -35.3 ps of hold at FF before repair. Its repair
+stopped: the routed wires left 12,692 pins over 280 ps, most of them scan enables, the partitions'
+input pins and the held port wires, while repair_design on placement estimates saw 28 violations.
+The stage was changed (commit 647fb62) and started again as grt-top-m7c; it had not ended when
+these figures were written, so the top has no global-route figure after repair.
 The top's detailed routing and sign-off are not done. runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
@@ -39,8 +43,8 @@ The top's detailed routing and sign-off are not done. runs/runs.rst gives each r
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -82.8 ps after its tree (cts-top-m6, TNS -15.0 ns) | met in the partitions | route-13, cts-top-m6 |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.7 ps after its tree (cts-top-m6) | met in the partitions | route-13, cts-top-m6 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -285.0 ps on its routed wires before repair (grt-top-m7b) | met in the partitions | route-13, cts-top-m7, grt-top-m7b |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -14.3 / -35.3 ps on its routed wires before repair (grt-top-m7b) | met in the partitions | route-13, cts-top-m7, grt-top-m7b |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12) | met in the partitions | route-13 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
@@ -112,25 +116,23 @@ share; placement of every level; the RTL freeze (commit 6c32b07, above).
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- The top (runs/top_route4.rst): the ports that cross the banks from the north edge keep their
-  wires whole, with the port buffers and registers at the banks' south edges, the bank channels hold
-  no cells, and the snoop request skid stands with its ports. Rebuilt from a clean build at commit
-  363e7b0 on the route-13 views, place-top-m6 read -2.2 ps (TNS -4.9 ps) and its tree cts-top-m6
-  -82.8 ps (TNS -15.0 ns) with hold met and 59.1 ps of register skew. In the earlier build
-  (cts-top-m5) the leaves' mean arrivals spread from 537.1 to 679.8 ps once the clock was routed and
-  the global route read -446.8 ps before repair, so the global route now balances the leaves again
-  on the routed wires (commit 480a404). In the second clean rebuild (commit 557715f, equal
-  figures through the tree) its first balance round had not ended after 25 minutes, because each
-  delay cell went in with the global route's parasitics loaded and rerouted the dirty nets at once;
-  the cells now go in on placement estimates and their nets are rerouted once a round. On that fix
-  (grt-top-m6b) the five rounds took 14 minutes and the leaves' mean arrivals spread 76.3 ps
-  (706.2 to 782.5 ps) against 142.7 ps before, but round 0 overshot: a leaf ended 67.5 ps after
-  the target of 715.0 ps, which the later rounds, which only add delay, cannot undo. Its repair
-  on the routed wires (repair_design alone took 56 minutes) had not ended when this was written.
-  Trial s5 showed two more costs: the 5% early derate on a tree of about 500 ps puts the link
-  stages about 80 ps before the mean arrival that the port budgets count from, and fab_s_in's port
-  drives about 59 fF down to the link fence. The top has no routed database, GDS or whole sign-off
-  run yet.
+- The top (runs/top_route4.rst, runs/top_route5.rst): the ports that cross the banks from the north
+  edge keep their wires whole, the bank channels hold no cells, and the snoop request skid stands
+  with its ports. Since commit 6c74046 each link port buffer starts at its register before
+  legalization (place-top-m7 -0.1 ps, cts-top-m7 -56.2 ps with TNS -5.8 ns and hold met). On the
+  routed wires three things cost the most: a few long clock nets of the tree's upper levels that
+  the router takes round the full bus corridor (now repeated halfway by the global route stage; on
+  cts-top-m6b's tree that took the routed total negative slack from -225.3 to -107.0 ns), the
+  balancing of 604 leaves on routed wires whose legalization and reroute move the other leaves by
+  up to about 20 ps a round (grt-top-m7b: leaves within 31.3 ps, 11.3 ps over the target), and
+  12,692 pins over 280 ps of slew that the estimates do not show (grt-top-m7b: 10,322 scan
+  enables, 790 partition input pins up to 1.36 ns, 234 held port wires). The held port wires of
+  fab_s_in run from the north pin to their register in the link fence and cannot be buffered;
+  whether the port buffers should stand at the fence's north edge instead is not yet tried. Every
+  repair move on the routed wires reruns the router (about 1.5 s a move), so the stage repairs
+  slew on estimates with a margin and bounds its setup and hold repair; that version
+  (grt-top-m7c, commit 647fb62) had not ended when this was written. The top has no routed
+  database, GDS or whole sign-off run yet.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
