@@ -39,8 +39,8 @@ The slow clock wires
 
 The second probe timed every clock net's wire from its driver to each sink on the tree stage's
 estimates and on the routed wires. Most registers were clocked 10 to 30 ps earlier on the routed
-wires (mean -11.8 ps over 14,812 clock pins), but 100 were clocked 40 to 166 ps later, all behind
-seven nets:
+wires (mean -11.8 ps over 14,812 clock pins), but 462 were clocked 30 to 166 ps later, 54 of them
+over 110 ps. The wires that gained the most from a driver to one sink were on seven nets:
 
 .. list-table::
    :header-rows: 1
