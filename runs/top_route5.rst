@@ -196,7 +196,8 @@ The pins over the limit, by kind:
      - 1,346
      - 0.84
 
-Both the slow clock wires and these slews come from routes that leave the congested bus corridor.
+The slow clock wires come from routes that leave the congested bus corridor (seen in their
+guides); that the banks' slow input pins do too is likely but was not checked.
 The held port wires of fab_s_in now run from the north pin to the register's row in the link fence,
 since the port buffers stand beside their registers; before, 170 of them ran even farther, to the
 fence's south rows.
