@@ -31,8 +31,11 @@ place-top-m7, against -2.2 ps) and the tree stage -56.2 ps (TNS -5.8 ns, cts-top
 +28.9 to +86.4 ps.
 
 The link bits' two registers stand in order along their way for all but six of the 600 bits
-(counted on place-top-m6b's placement); the fence is full, so many bits have both registers in its
-south rows. That is left as it is.
+(counted on place-top-m6b's placement), but many bits have both registers in the fence's south
+rows, although the fence is far from full: its 2,722 cells take 605 um2 of its 6,241 um2 of rows
+(9.7%, place-top-m7). Every order of a bit's two registers between its pins gives the same wire
+length, so global placement has no reason to put the first register near the north pin; placing
+the first stages at the fence's north edge and the second at its south edge is not yet tried.
 
 The slow clock wires
 --------------------
