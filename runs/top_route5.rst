@@ -208,3 +208,29 @@ fence's south rows.
 The stage was changed again (commit 647fb62): the partitions' pins are aligned up to each deficit,
 and repair_design runs on placement estimates with a 20% slew margin and wire lengths up to 120 um
 in place of split_slow_loads. It was started again from cts-top-m7's database as grt-top-m7c.
+
+grt-top-m7c, on commit 647fb62 (still running at the record)
+-------------------------------------------------------------
+
+The stage repeated the same nine clock wires and balanced the leaves as grt-top-m7b did. The
+alignment now put one delay cell ahead of each partition's pin buffer::
+
+    grt: alignment round 0, registers at 657.1 ps, u_bank0's registers at 605.5 ps
+    grt: alignment round 0, registers at 657.1 ps, u_bank3's registers at 603.0 ps
+    grt: alignment round 0, registers at 657.1 ps, u_tag's registers at 620.2 ps
+    grt: alignment round 1, registers at 657.2 ps, u_bank0's registers at 662.9 ps
+    grt: alignment round 1, registers at 657.2 ps, u_bank1's registers at 652.3 ps
+    grt: alignment round 1, registers at 657.2 ps, u_bank2's registers at 640.9 ps
+    grt: alignment round 1, registers at 657.2 ps, u_bank3's registers at 662.3 ps
+    grt: alignment round 1, registers at 657.2 ps, u_tag's registers at 639.0 ps
+    grt: 5 delay cells ahead of the partitions' pin buffers
+    grt: balanced: ss setup worst slack -285.0 ps, total negative slack -149186.4 ps
+    grt: balanced: ss hold worst slack -14.3 ps, total negative slack -174.6 ps
+    grt: balanced: ff setup worst slack -156.1 ps, total negative slack -867.1 ps
+    grt: balanced: ff hold worst slack -35.3 ps, total negative slack -8260.2 ps
+
+The partitions' registers came within 18.2 ps of the top's, but the total negative slack at SS went
+from -115.1 ns (grt-top-m7b, partitions 31.8 to 54.1 ps early) to -149.2 ns: more of the failing
+paths start in the partitions than end there, so their early clock had helped. Which paths these
+are is not yet read. repair_design on estimates, with its 20% slew margin and 120 um bound, found
+448 violations, resized 299 cells and put in 1,519 buffers on 1,038 nets in two minutes. The stage's repair, reroutes and reports had not ended when this was written.

@@ -34,8 +34,10 @@ wires: in grt-top-m7b the leaves ended within 31.3 ps of each other with 1,300 d
 stage read -285.0 ps at SS (TNS -115.1 ns) and -35.3 ps of hold at FF before repair. Its repair
 stopped: the routed wires left 12,692 pins over 280 ps, most of them scan enables, the partitions'
 input pins and the held port wires, while repair_design on placement estimates saw 28 violations.
-The stage was changed (commit 647fb62) and started again as grt-top-m7c; it had not ended when
-these figures were written, so the top has no global-route figure after repair.
+The stage was changed (commit 647fb62) and started again as grt-top-m7c: its partition alignment
+brought the partitions' registers within 18.2 ps of the top's, which took the TNS before repair to
+-149.2 ns, and its slew repair on estimates put in 1,519 buffers in two minutes. It had not ended
+when these figures were written, so the top has no global-route figure after repair.
 The top's detailed routing and sign-off are not done. runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
