@@ -123,7 +123,7 @@ proc clock_wire_delays {} {
 
 # Repeat the clock wires that the route made slow
 # On the routed wires most registers of cts-top-m6b's tree were clocked 10 to 30 ps earlier than on
-# the tree stage's estimates, but about 100 up to 145 ps later. They hang on a few long nets of the
+# the tree stage's estimates, but 462 registers 30 to 166 ps later. They hang on a few long nets of the
 # tree's upper levels that the router took round the full corridor above u_tag, down over the tag on
 # M6 and M7 (clknet_5_31__leaf_clk_regs: 18.4 ps to its slowest sink on the estimate, 96.8 ps
 # routed), and u_bank3's pin net read 105.2 ps against 39.7 ps. Balancing every other leaf up to
@@ -354,12 +354,14 @@ progress "balanced"
 read_sdc constraints/${level}_func.sdc
 report_corners "grt: routed"
 
-# Reroute the nets that a repair changed
+# Reroute the nets that a repair changed, in the window that global_route -start_incremental opened
+# A repair outside that window leaves the router without its new nets: in grt-top-m7d the
+# legalization after repair_design on estimates stopped with a segmentation fault in
+# GlobalRouter::addDirtyNet, called for a net that repair_design had made.
 proc route_changes {} {
   global block settings
   fence_links $block [dict get $settings pins links pairs]
   fence_strays $block
-  global_route -start_incremental
   set clock_cells [lock_clock_cells $block]
   detailed_placement -max_displacement {60 200}
   unlock_cells $clock_cells
@@ -380,6 +382,7 @@ proc route_changes {} {
 # wires leave, stopped there on a bus pin name (u_bank3/cmd_data[255]), which it looks up as a
 # pattern.
 unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
 limit_fanout
 estimate_parasitics -placement
 repair_design -slew_margin 20 -max_wire_length 120
@@ -393,16 +396,24 @@ progress "rerouted"
 # Each move reroutes its nets as above, about 1.5 s an iteration (grt-top-m6b: 400 iterations in
 # 10 minutes), so both repairs stop after a bounded number of iterations, and what they leave is
 # reported below; the top's routed ECO only swaps thresholds. The hold margin is the tree stage's
-# 10 ps.
+# 10 ps. In grt-top-m7e the setup repair took 24 minutes and the SS total negative slack from
+# -195.1 to -14.6 ns (937 endpoints left), while the hold repair took about 21 s an iteration:
+# 70 of its 1,842 endpoints in 25 minutes (worst -40.3 to -36.4 ps). The hold repair is therefore
+# bounded at 40 iterations, and the hold misses that it leaves are reported below.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 300 -verbose
 progress "repaired setup"
 unset_dont_use $::hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_iterations 600 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_iterations 40 -verbose
 set_dont_use $::hold_cells
 progress "repaired hold"
+global_route -start_incremental
 route_changes
 progress "rerouted"
+
+# Keep the repaired database with its routes, so that a failure in the full route below costs no
+# repair
+write_db $out_dir/5_1_grt_repaired.odb
 
 # Route every net afresh
 # The incremental routes after repair leave detours that a full route avoids: in slc_bank's

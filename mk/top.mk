@@ -70,13 +70,13 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_5_place.odb FORCE
 	  $(top_env) $(OPENROAD) -log $(@D)/5_cts.log flow/cts_top.tcl > /dev/null)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_cts.odb FORCE
-	$(call top_stage,$< $(top_backend) flow/groute_top.tcl flow/boundary_top.tcl flow/clock_report.tcl \
+	$(call top_stage,$< $(top_backend) flow/groute_top.tcl flow/balance.tcl flow/boundary_top.tcl flow/clock_report.tcl \
 	    flow/links_top.tcl flow/fence_top.tcl signoff/slc_bank.toml signoff/slc_tag.toml, \
 	  $(top_env) $(OPENROAD) -log $(@D)/5_1_grt.log flow/groute_top.tcl > /dev/null)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb FORCE
-	$(call top_stage,$< $(top_backend) flow/route.tcl, \
-	  $(top_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route.tcl > /dev/null)
+	$(call top_stage,$< $(top_backend) flow/route_top.tcl, \
+	  $(top_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route_top.tcl > /dev/null)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb FORCE
 	$(call top_stage,$< $(top_backend) flow/extract.tcl flow/eco.tcl, \
