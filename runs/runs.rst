@@ -957,3 +957,27 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route5.rst
+   * - grt-top-m7d
+     - 647fb62
+     - slc
+     - global route; stopped by a segmentation fault after its slew repair
+     - -276.2
+     - -145,633
+     - -14.3 / -40.3 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route6.rst
+   * - grt-top-m7e
+     - 2abba03 (hold bound 600)
+     - slc
+     - global route, setup repaired; stopped by hand in its hold repair
+     - -279.9
+     - -14,643
+     - -40.3 (both corners)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route6.rst

@@ -34,10 +34,15 @@ wires: in grt-top-m7b the leaves ended within 31.3 ps of each other with 1,300 d
 stage read -285.0 ps at SS (TNS -115.1 ns) and -35.3 ps of hold at FF before repair. Its repair
 stopped: the routed wires left 12,692 pins over 280 ps, most of them scan enables, the partitions'
 input pins and the held port wires, while repair_design on placement estimates saw 28 violations.
-The stage was changed (commit 647fb62) and started again as grt-top-m7c: its partition alignment
-brought the partitions' registers within 18.2 ps of the top's, which took the TNS before repair to
--149.2 ns, and its slew repair on estimates put in 1,519 buffers in two minutes. It had not ended
-when these figures were written, so the top has no global-route figure after repair.
+The stage was changed (commit 647fb62): its partition alignment brings the partitions' registers
+within 18.2 ps of the top's, which took the TNS before repair to -149.2 ns, and it repairs slew on
+estimates (1,519 buffers in two minutes). That version stopped with a segmentation fault in the
+router (grt-top-m7d), because repair_design ran outside the router's incremental window; with the
+window opened first (commit 2abba03) the stage's setup repair on the routed wires took the SS TNS
+from -195.1 to -14.6 ns in 24 minutes, leaving 937 endpoints and a worst of -279.9 ps on a held
+link port wire (grt-top-m7e). Its hold repair is slow and ignored its iteration bound: 1,842
+endpoints at -40.3 ps came to -26.7 ps (TNS -56.9 ps) after more than 770 iterations in
+grt-top-m7f, which had not ended when these figures were written (runs/top_route6.rst).
 The top's detailed routing and sign-off are not done. runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
@@ -45,8 +50,8 @@ The top's detailed routing and sign-off are not done. runs/runs.rst gives each r
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -285.0 ps on its routed wires before repair (grt-top-m7b) | met in the partitions | route-13, cts-top-m7, grt-top-m7b |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -14.3 / -35.3 ps on its routed wires before repair (grt-top-m7b) | met in the partitions | route-13, cts-top-m7, grt-top-m7b |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e) | met in the partitions | route-13, cts-top-m7, grt-top-m7e |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -40.3 ps on its routed wires before hold repair (grt-top-m7e), -26.7 ps during it (grt-top-m7f) | met in the partitions | route-13, cts-top-m7, grt-top-m7e, grt-top-m7f |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12) | met in the partitions | route-13 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
@@ -132,9 +137,11 @@ Open, each listed in signoff/pending with its figure or reason:
   fab_s_in run from the north pin to their register in the link fence and cannot be buffered;
   whether the port buffers should stand at the fence's north edge instead is not yet tried. Every
   repair move on the routed wires reruns the router (about 1.5 s a move), so the stage repairs
-  slew on estimates with a margin and bounds its setup and hold repair; that version
-  (grt-top-m7c, commit 647fb62) had not ended when this was written. The top has no routed
-  database, GDS or whole sign-off run yet.
+  slew on estimates with a margin and bounds its setup repair (grt-top-m7e: SS TNS -14.6 ns,
+  worst -279.9 ps on a held link port wire, 937 endpoints). The hold repair on routed wires does
+  not keep to its iteration bound (grt-top-m7f, still running at this writing). A trial detailed
+  route of an unrepaired top took 68 minutes for its first pass (42,686 violations, 11,406 after
+  the second) and 29.4 GB. The top has no routed database, GDS or whole sign-off run yet.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
