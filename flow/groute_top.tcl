@@ -391,22 +391,19 @@ progress "repaired slew, capacitance and fanout"
 route_changes
 progress "rerouted"
 
-# Repair setup and hold at both corners on the routed wires, setup on every violating endpoint as
-# after the clock tree
-# Each move reroutes its nets as above, about 1.5 s an iteration (grt-top-m6b: 400 iterations in
-# 10 minutes), so both repairs stop after a bounded number of iterations, and what they leave is
-# reported below; the top's routed ECO only swaps thresholds. The hold margin is the tree stage's
-# 10 ps. In grt-top-m7e the setup repair took 24 minutes and the SS total negative slack from
-# -195.1 to -14.6 ns (937 endpoints left), while the hold repair took about 21 s an iteration:
-# 70 of its 1,842 endpoints in 25 minutes (worst -40.3 to -36.4 ps). The hold repair is therefore
-# bounded at 40 iterations, and the hold misses that it leaves are reported below.
+# Repair setup at both corners on the routed wires, on every violating endpoint as after the clock
+# tree
+# Each move reroutes its nets as above, so the repair stops after a bounded number of iterations,
+# and what it leaves is reported below; the top's routed ECO only swaps thresholds. In grt-top-m7e
+# the setup repair took 24 minutes and the SS total negative slack from -195.1 to -14.6 ns (937
+# endpoints left).
+# Hold is repaired in a stage of its own after this one (flow/hold_top.tcl). repair_timing -hold
+# keeps neither its -max_iterations nor its -max_passes bound on this build: in grt-top-m7f, bounded
+# at 40 iterations, it went past iteration 1,100 at about 6 s each, and on slc_tag's routed database
+# with -max_passes 3 -max_iterations 20 it went past iteration 890.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_pin_swap -max_buffer_percent 40 -max_iterations 300 -verbose
 progress "repaired setup"
-unset_dont_use $::hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_iterations 40 -verbose
-set_dont_use $::hold_cells
-progress "repaired hold"
 global_route -start_incremental
 route_changes
 progress "rerouted"

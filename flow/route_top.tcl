@@ -1,7 +1,7 @@
 # Detailed routing of the top, antenna check and filler cells
 
 source flow/load_corners.tcl
-read_db $out_dir/5_1_grt.odb
+read_db $out_dir/5_1_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 source flow/rc.tcl
@@ -18,7 +18,7 @@ proc progress {message} {
     [expr {([clock seconds] - $::progress_start) / 60}] $message]
   close $handle
 }
-progress "read the global route's database"
+progress "read the hold stage's database"
 
 # Route along the global guides, on the layers of the global route
 set top_layer [lindex [dict get $settings route layers] 1]

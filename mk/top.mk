@@ -63,7 +63,7 @@ $(TOP_BUILD)/boundary_place.rpt: $(TOP_BUILD)/4_5_place.odb FORCE
 # Back-end stages, with each partition's view of every corner that exists
 TOP_CORNER_VIEWS := $(wildcard $(foreach corner,ff tt,$(subst _ss.lib,_$(corner).lib,$(filter %_ss.lib,$(TOP_VIEWS)))))
 top_backend = flow/load_corners.tcl $(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_CORNER_VIEWS) flow/rc.tcl constraints/slc_func.sdc
-.PRECIOUS: $(addprefix $(TOP_BUILD)/,5_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_eco.odb 6_final.odb 6_final.def)
+.PRECIOUS: $(addprefix $(TOP_BUILD)/,5_cts.odb 5_1_grt.odb 5_1_hold.odb 5_2_route.odb 5_3_eco.odb 6_final.odb 6_final.def)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_5_place.odb FORCE
 	$(call top_stage,$< $(top_backend) flow/cts_top.tcl flow/balance.tcl flow/clock_report.tcl flow/links_top.tcl flow/fence_top.tcl, \
@@ -74,7 +74,11 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_cts.odb FORCE
 	    flow/links_top.tcl flow/fence_top.tcl signoff/slc_bank.toml signoff/slc_tag.toml, \
 	  $(top_env) $(OPENROAD) -log $(@D)/5_1_grt.log flow/groute_top.tcl > /dev/null)
 
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb FORCE
+$(TOP_BUILD)/5_1_hold.odb: $(TOP_BUILD)/5_1_grt.odb FORCE
+	$(call top_stage,$< $(top_backend) flow/hold_top.tcl flow/clock_report.tcl flow/links_top.tcl flow/fence_top.tcl, \
+	  $(top_env) $(OPENROAD) -log $(@D)/5_1_hold.log flow/hold_top.tcl > /dev/null)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_hold.odb FORCE
 	$(call top_stage,$< $(top_backend) flow/route_top.tcl, \
 	  $(top_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route_top.tcl > /dev/null)
 
@@ -95,12 +99,13 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb FORCE
 	  $(PYTHON_EXE) flow/stream.py $(@D)/6_final.def $(TOP_SETTINGS) $@ > $(@D)/6_stream.log 2>&1)
 
 # Stage targets of the top
-.PHONY: flow-floorplan-slc flow-pdn-slc flow-place-slc flow-cts-slc flow-grt-slc flow-route-slc flow-eco-slc flow-final-slc
+.PHONY: flow-floorplan-slc flow-pdn-slc flow-place-slc flow-cts-slc flow-grt-slc flow-hold-slc flow-route-slc flow-eco-slc flow-final-slc
 flow-floorplan-slc: $(TOP_BUILD)/2_floorplan.odb
 flow-pdn-slc: $(TOP_BUILD)/3_pdn.odb
 flow-place-slc: $(TOP_BUILD)/4_5_place.odb $(TOP_BUILD)/boundary_place.rpt $(TOP_BUILD)/place.png
 flow-cts-slc: $(TOP_BUILD)/5_cts.odb
 flow-grt-slc: $(TOP_BUILD)/5_1_grt.odb
+flow-hold-slc: $(TOP_BUILD)/5_1_hold.odb
 flow-route-slc: $(TOP_BUILD)/5_2_route.odb
 flow-eco-slc: $(TOP_BUILD)/5_3_eco.odb
 flow-final-slc: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
