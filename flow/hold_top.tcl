@@ -13,7 +13,12 @@ source flow/load_corners.tcl
 source flow/clock_report.tcl
 source flow/links_top.tcl
 source flow/fence_top.tcl
-read_db $out_dir/5_1_grt.odb
+# Read the global route's repaired database, with the incremental routes of its repairs, and not its
+# final database, which routes every net afresh: in grt-top-m7g that route undid the clock balance
+# (setup skew 504.2 ps at SS from cmd_group[2] to u_bank2) and took the SS setup slack from
+# -277.6 ps (TNS -18.2 ns) on the repaired database to -337.7 ps (TNS -65.9 ns), and the FF hold
+# slack from -43.9 to -71.8 ps.
+read_db $out_dir/5_1_grt_repaired.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 source flow/rc.tcl
