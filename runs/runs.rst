@@ -981,3 +981,39 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route6.rst
+   * - grt-top-m7f
+     - 2abba03
+     - slc
+     - global route, setup repaired; ended with the session in its hold repair (past iteration 1,100)
+     - -279.9
+     - -14,643
+     - -26.7 (FF, during the repair)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route6.rst
+   * - grt-top-m7g
+     - d42ab2d
+     - slc
+     - global route, setup repaired, routed afresh (hold moved to its own stage)
+     - -277.6 repaired / -337.7 afresh
+     - -18,226 / -65,889
+     - -18.1 / -43.9 (FF) repaired; -32.0 / -71.8 afresh
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route7.rst
+   * - hold-top-m7g
+     - 4843a28
+     - slc
+     - hold stage on grt-top-m7g's repaired database: 1,789 delay cells in three rounds
+     - -277.6
+     - -18,230
+     - +3.7 / -17.0 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route7.rst

@@ -40,18 +40,24 @@ estimates (1,519 buffers in two minutes). That version stopped with a segmentati
 router (grt-top-m7d), because repair_design ran outside the router's incremental window; with the
 window opened first (commit 2abba03) the stage's setup repair on the routed wires took the SS TNS
 from -195.1 to -14.6 ns in 24 minutes, leaving 937 endpoints and a worst of -279.9 ps on a held
-link port wire (grt-top-m7e). Its hold repair is slow and ignored its iteration bound: 1,842
-endpoints at -40.3 ps came to -26.7 ps (TNS -56.9 ps) after more than 770 iterations in
-grt-top-m7f, which had not ended when these figures were written (runs/top_route6.rst).
-The top's detailed routing and sign-off are not done. runs/runs.rst gives each run's commit.
+link port wire (grt-top-m7e). Its hold repair ignored its iteration and pass bounds, so hold now has a stage of its own
+(commit d42ab2d): delay cells put in at the endpoints through the database in timed rounds. On
+grt-top-m7g's repaired database (SS -277.6 ps, TNS -18.2 ns) it took FF hold from -43.9 ps (TNS
+-11.6 ns) to -17.0 ps (TNS -63.2 ps) and SS hold from -18.1 to +3.7 ps with 1,789 cells in five
+minutes, for 3.9 ps of SS setup TNS (hold-top-m7g). The global route's last step, which routes
+every net afresh as on the partitions, undid the top's clock balance (setup skew 504.2 ps, SS
+-337.7 ps), so the hold stage reads the repaired database (commit 4843a28). The first detailed
+route of the top (route-top-m7g) left 19,941 violations after its first pass of 47 minutes; its
+second pass was held by a single routing box when these figures were written
+(runs/top_route7.rst). The top's sign-off is not done. runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e) | met in the partitions | route-13, cts-top-m7, grt-top-m7e |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -40.3 ps on its routed wires before hold repair (grt-top-m7e), -26.7 ps during it (grt-top-m7f) | met in the partitions | route-13, cts-top-m7, grt-top-m7e, grt-top-m7f |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g) | met in the partitions | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g) | met in the partitions | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12) | met in the partitions | route-13 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
@@ -138,10 +144,13 @@ Open, each listed in signoff/pending with its figure or reason:
   whether the port buffers should stand at the fence's north edge instead is not yet tried. Every
   repair move on the routed wires reruns the router (about 1.5 s a move), so the stage repairs
   slew on estimates with a margin and bounds its setup repair (grt-top-m7e: SS TNS -14.6 ns,
-  worst -279.9 ps on a held link port wire, 937 endpoints). The hold repair on routed wires does
-  not keep to its iteration bound (grt-top-m7f, still running at this writing). A trial detailed
-  route of an unrepaired top took 68 minutes for its first pass (42,686 violations, 11,406 after
-  the second) and 29.4 GB. The top has no routed database, GDS or whole sign-off run yet.
+  worst -279.9 ps on a held link port wire, 937 endpoints). repair_timing -hold keeps no bound on
+  this build, so hold is repaired by the top's own hold stage (hold-top-m7g: FF -17.0 ps, TNS -63.2
+  ps, with 369 endpoints under the 10 ps margin that its conservative setup check holds back). The
+  global route's final route afresh undoes the clock balance and is to be removed when the stage
+  runs again. The first detailed route (route-top-m7g) left 19,941 violations after its first
+  pass, at up to 32.8 GB, and its second pass was held by one routing box. The top has no
+  routed database, GDS or whole sign-off run yet.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
@@ -196,7 +205,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`,
 | `make model` | The two Murphi models (outside CI) |
 | `make flow-place-slc_bank` | slc_bank from RTL to placement; likewise `slc_tag`, and `slc` for the top |
 | `make flow-grt-slc_bank` | The partition's clock tree and global route; `flow-route-`, `flow-eco-`, `flow-hold-`, `flow-final-` and `flow-abstract-` follow |
-| `make flow-cts-slc` | The top's clock tree; `flow-grt-slc`, `flow-route-slc`, `flow-eco-slc` and `flow-final-slc` follow, once the partitions' abstracts exist |
+| `make flow-cts-slc` | The top's clock tree; `flow-grt-slc`, `flow-hold-slc`, `flow-route-slc`, `flow-eco-slc` and `flow-final-slc` follow, once the partitions' abstracts exist |
 | `make check-scan-slc_bank`, `check-reset`, `check-slvt` | The project's own checks; `flat-timing`, `boundary-skew` and `bus-plan` wait for routed levels |
 | `make signoff` | Every level from RTL to GDS, then the sign-off command and the own checks (hours, outside CI) |
 
