@@ -1017,3 +1017,15 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route7.rst
+   * - route-top-m7g
+     - 4843a28
+     - slc
+     - detailed route of hold-top-m7g's database; still running after five passes at the landing
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 5,085 (router, after pass 4)
+     - ``-``
+     - ``-``
+     - top_route7.rst

@@ -115,54 +115,46 @@ The first detailed route of the top (route-top-m7g)
 ---------------------------------------------------
 
 route-top-m7g runs flow/route_top.tcl of commit 4843a28 on hold-top-m7g's database (14 threads,
-started 14:45). Pin access and the guides took 10 minutes (1,062,129 guides). The first pass took
-46.7 minutes and left 19,941 violations, at up to 32.8 GB:
+started 14:45). Pin access took 6 minutes (38,471 access groups) and the guides one more
+(1,062,129 guides). The router's passes (the log gives each pass's elapsed time, not the clock):
 
 .. list-table::
    :header-rows: 1
 
-   * - Violation (first pass)
-     - M1
-     - M2
-     - M3
-     - M4
-     - M5
-     - M6
-     - M7
-   * - Short
-     - 0
-     - 2,005
-     - 1,229
-     - 1,451
-     - 97
-     - 252
-     - 8
-   * - End-of-line keep-out
-     - 0
-     - 4,275
-     - 1,236
-     - 2,388
-     - 387
-     - 148
-     - 14
-   * - Metal spacing
-     - 159
-     - 447
-     - 932
-     - 609
-     - 66
-     - 295
-     - 4
-   * - End of line
-     - 0
-     - 947
-     - 375
-     - 465
-     - 80
-     - 36
-     - 3
+   * - Pass
+     - Minutes
+     - Violations after it
+     - Peak memory (GB)
+   * - 0
+     - 36.3
+     - 53,004
+     - 31.8
+   * - 1
+     - 46.7
+     - 19,941
+     - 33.6
+   * - 2
+     - 25.8
+     - 18,154
+     - 33.6
+   * - 3
+     - 33.5
+     - 6,612
+     - 33.6
+   * - 4
+     - 19.0
+     - 5,085
+     - 33.6
 
-(The vias add 1,126 more, most of them cut spacing on V3 and V4.) In the second pass, at 16:47, the
-stage ran on one thread: a stack of the one running worker stood in
-drt::FlexGCWorker::Impl::checkMetalEndOfLine under FlexDRWorker::route_queue, so one routing box
-holds the pass.
+After pass 0 the violations were mostly on M2 to M4: end-of-line keep-out 11,979 on M2, 2,939 on
+M3 and 3,971 on M4; shorts 5,257 on M2, 2,378 on M3 and 2,883 on M4; metal spacing 1,259, 1,719
+and 1,359. Early in pass 3, at 16:47, the stage ran on one thread for about a quarter of an hour:
+a stack of the one running worker stood in drt::FlexGCWorker::Impl::checkMetalEndOfLine under
+FlexDRWorker::route_queue, so one routing box held the pass.
+
+At this pace the route does not end inside one working session together with the extraction,
+the ECO, the final stage and a sign-off run, and a stop ends the run without a database, since
+the router writes nothing until its last pass. The route stage is therefore to be split: a first
+call bounded by -droute_end_iter that writes its database, and calls after it that go on from the
+routed wires. Whether the router goes on from a database's wires or starts afresh was tried on
+slc_tag (below).

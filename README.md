@@ -47,9 +47,9 @@ grt-top-m7g's repaired database (SS -277.6 ps, TNS -18.2 ns) it took FF hold fro
 minutes, for 3.9 ps of SS setup TNS (hold-top-m7g). The global route's last step, which routes
 every net afresh as on the partitions, undid the top's clock balance (setup skew 504.2 ps, SS
 -337.7 ps), so the hold stage reads the repaired database (commit 4843a28). The first detailed
-route of the top (route-top-m7g) left 19,941 violations after its first pass of 47 minutes; its
-second pass was held by a single routing box when these figures were written
-(runs/top_route7.rst). The top's sign-off is not done. runs/runs.rst gives each run's commit.
+route of the top (route-top-m7g) left 53,004 violations after its first pass (36 minutes) and
+5,085 after its fifth, about three hours after it started, and was still running when these
+figures were written (runs/top_route7.rst). The top's sign-off is not done. runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
@@ -148,8 +148,9 @@ Open, each listed in signoff/pending with its figure or reason:
   this build, so hold is repaired by the top's own hold stage (hold-top-m7g: FF -17.0 ps, TNS -63.2
   ps, with 369 endpoints under the 10 ps margin that its conservative setup check holds back). The
   global route's final route afresh undoes the clock balance and is to be removed when the stage
-  runs again. The first detailed route (route-top-m7g) left 19,941 violations after its first
-  pass, at up to 32.8 GB, and its second pass was held by one routing box. The top has no
+  runs again. The first detailed route (route-top-m7g) left 53,004 violations after its first
+  pass and 5,085 after its fifth, at up to 33.6 GB, and writes nothing until its last pass, so
+  the route stage is to be split into calls that each write their database. The top has no
   routed database, GDS or whole sign-off run yet.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
