@@ -23,8 +23,15 @@ progress "read the hold stage's database"
 # Route along the global guides, on the layers of the global route
 set top_layer [lindex [dict get $settings route layers] 1]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-progress "routed"
+# The router's passes are bounded, so that the top's route, extraction, final stage and sign-off run
+# fit in one working session: unbounded, the first route of the top took over four hours and still
+# left 4,247 violations after its seventh pass, falling by under a tenth a pass (route-top-m7g in
+# runs/runs.rst). Passes 0 to 3 took 142 minutes and left 6,612 there. What is left is counted below
+# and goes to sign-off's drc and lvs as a listed miss.
+set end_iteration 3
+detailed_route -output_drc $out_dir/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  -droute_end_iter $end_iteration
+progress "routed (end iteration $end_iteration)"
 
 # Keep the routed database at once, so that no later failure costs the routing
 write_db $out_dir/5_2_routed.odb

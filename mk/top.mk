@@ -83,9 +83,10 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_hold.odb FORCE
 	  $(top_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route_top.tcl > /dev/null)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb FORCE
-	$(call top_stage,$< $(top_backend) flow/extract.tcl flow/eco.tcl, \
+	$(call top_stage,$< $(top_backend) flow/extract.tcl flow/eco_top.tcl flow/eco_swap.py, \
 	  $(top_env) $(eco_3) $(OPENROAD) -log $(@D)/5_3_extract.log flow/extract.tcl > /dev/null && \
-	  $(top_env) $(eco_3) CORNERS="ss ff" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco.tcl > /dev/null)
+	  $(top_env) $(eco_3) CORNERS="ss ff" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco_top.tcl > /dev/null && \
+	  openroad -python -exit flow/eco_swap.py $< $(@D)/5_3_eco_swaps.txt $@ > $(@D)/5_3_swap.log 2>&1)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb FORCE
 	$(call top_stage,$< $(top_backend) flow/finish_top.tcl flow/finish.tcl flow/clock_report.tcl \
