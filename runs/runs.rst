@@ -1020,12 +1020,48 @@ area after the stage. A dash marks a figure that the stage does not produce.
    * - route-top-m7g
      - 4843a28
      - slc
-     - detailed route of hold-top-m7g's database; still running after five passes at the landing
+     - detailed route of hold-top-m7g's database, unbounded; ended with the session after its seventh pass, without a database
      - ``-``
      - ``-``
      - ``-``
      - ``-``
-     - 5,085 (router, after pass 4)
+     - 4,247 (router, after pass 6)
      - ``-``
      - ``-``
      - top_route7.rst
+   * - route-top-m7h
+     - f95082a
+     - slc
+     - detailed route bounded to passes 0 to 3, fill (148 minutes)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 6,612 (router)
+     - ``-``
+     - ``-``
+     - top_route8.rst
+   * - eco-top-m7h
+     - f95082a
+     - slc
+     - threshold-swap ECO (2,943 swaps) and final stage, GDS
+     - -311.9
+     - -110,882
+     - -7.3 / -11.0 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route8.rst
+   * - signoff-top-1
+     - f95082a
+     - slc
+     - first whole sign-off run of the top: SIGNOFF FAIL (13 checks open)
+     - -313.4
+     - -106,700
+     - -8.7 / -11.0 (FF)
+     - ``-``
+     - 6,612 (router); 168 LVS shorts
+     - ``-``
+     - 12,105
+     - top_route8.rst, runs/signoff.csv

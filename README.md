@@ -49,7 +49,16 @@ every net afresh as on the partitions, undid the top's clock balance (setup skew
 -337.7 ps), so the hold stage reads the repaired database (commit 4843a28). The first detailed
 route of the top (route-top-m7g) left 53,004 violations after its first pass (36 minutes) and
 5,085 after its fifth, about three hours after it started, and was still running when these
-figures were written (runs/top_route7.rst). The top's sign-off is not done. runs/runs.rst gives each run's commit.
+figures were written (runs/top_route7.rst); it ended with the session after its seventh pass
+(4,247 violations) without a database. The route stage is now bounded to the router's passes 0 to
+3 (commit f95082a): route-top-m7h left 6,612 violations in 148 minutes, 6,080 of them in the
+channel between the link fence and u_tag and the banks, below u_bank2's and u_bank3's pins. The
+top's own ECO (flow/eco_top.tcl, flow/eco_swap.py) took SS TNS from -279.1 to -110.9 ns, and the
+final stage wrote the top's first routed database and GDS. The top's first whole sign-off run
+(signoff-top-1, commit f95082a) is SIGNOFF FAIL with 13 checks open: setup -313.4 ps at SS, hold
+-11.0 ps at FF, the route's leftovers in routing, DRC and LVS (168 shorts), 6,520 supply pins of
+dont_touch clock cells on no net (grid, ir), size, rtl, structure, crossings, clocks, electrical
+and constrained (runs/top_route8.rst, signoff/pending). runs/runs.rst gives each run's commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
@@ -148,15 +157,22 @@ Open, each listed in signoff/pending with its figure or reason:
   this build, so hold is repaired by the top's own hold stage (hold-top-m7g: FF -17.0 ps, TNS -63.2
   ps, with 369 endpoints under the 10 ps margin that its conservative setup check holds back). The
   global route's final route afresh undoes the clock balance and is to be removed when the stage
-  runs again. The first detailed route (route-top-m7g) left 53,004 violations after its first
-  pass and 5,085 after its fifth, at up to 33.6 GB, and writes nothing until its last pass, so
-  the route stage is to be split into calls that each write their database. The top has no
-  routed database, GDS or whole sign-off run yet.
+  runs again. The route is bounded to the router's passes 0 to 3 (route-top-m7h, 6,612
+  violations, nearly all in the channel below u_bank2's and u_bank3's pins, where the wiring into
+  the banks' pins crowds a 15 um channel; the cells there fill under a fifth of it). A later
+  detailed_route goes on from a stored database's wires (a trial on slc_tag), so the route can be
+  continued across sessions. The top's first whole sign-off run (signoff-top-1, commit f95082a)
+  failed with 13 checks open, each in signoff/pending with its figure (runs/top_route8.rst). Since
+  that run, and not yet run: the top's ECO ties the clock cells' supply pins, and signoff/slc.toml
+  lists the interface's constant outputs and unread inputs and u_tag's two tied entry pins. The
+  rtl check could not read the top's RTL (u_hub.out_q and u_hub.spare_q stay memories in its read);
+  whether the RTL's coding or the check's reading is at fault is not settled.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
   route-12 and route-13 left none.
-- Flat timing, boundary skew and the bus plan, which need the top's sign-off output.
+- Flat timing, boundary skew and the bus plan: the top's sign-off output now exists (signoff-top-1), but the
+  scripts were not run on it. The top's scan shift passes on its final database (32 chains, runs/top_route8.rst).
 - The top's own logic is 7.8% over its 42,000 bound (45,280 cells).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
   about 32,700 scan flops cannot share 32 chains that way.
