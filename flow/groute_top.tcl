@@ -4,6 +4,7 @@ source flow/load_corners.tcl
 source flow/clock_report.tcl
 source flow/links_top.tcl
 source flow/fence_top.tcl
+source flow/corridor_top.tcl
 read_db $out_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
@@ -62,6 +63,7 @@ set_routing_layers -signal M2-$top -clock M4-$top
 dict for {layer share} [dict get $route adjustment] {
   set_global_routing_layer_adjustment $layer $share
 }
+adjust_corridor $block $settings
 set iterations [dict get $route congestion_iterations]
 
 # Route, without the timing-driven net order
@@ -408,18 +410,10 @@ global_route -start_incremental
 route_changes
 progress "rerouted"
 
-# Keep the repaired database with its routes, so that a failure in the full route below costs no
-# repair
+# The repaired database with its incremental routes is what the hold stage reads
+# A route of every net afresh here undid the clock balance in grt-top-m7g (see flow/hold_top.tcl),
+# so the stage no longer makes one; its reports below read the incremental routes.
 write_db $out_dir/5_1_grt_repaired.odb
-
-# Route every net afresh
-# The incremental routes after repair leave detours that a full route avoids: in slc_bank's
-# route-10 a net to flops 64 um away took 56 fF of wire after them, and 15 fF routed afresh.
-file delete -force $out_dir/grt_congestion_repair.rpt
-grt::clear
-global_route -congestion_iterations $iterations -allow_congestion -critical_nets_percentage 0 \
-  -congestion_report_file $out_dir/grt_congestion_repair.rpt
-progress "routed afresh"
 
 # Report
 estimate_parasitics -global_routing

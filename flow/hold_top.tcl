@@ -13,6 +13,7 @@ source flow/load_corners.tcl
 source flow/clock_report.tcl
 source flow/links_top.tcl
 source flow/fence_top.tcl
+source flow/corridor_top.tcl
 # Read the global route's repaired database, with the incremental routes of its repairs, and not its
 # final database, which routes every net afresh: in grt-top-m7g that route undid the clock balance
 # (setup skew 504.2 ps at SS from cmd_group[2] to u_bank2) and took the SS setup slack from
@@ -46,6 +47,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 dict for {layer share} [dict get $route adjustment] {
   set_global_routing_layer_adjustment $layer $share
 }
+adjust_corridor $block $settings
 set iterations [dict get $route congestion_iterations]
 
 # Margins (ps): hold as at the tree and global-route stages; setup that a cell must leave

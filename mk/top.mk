@@ -70,12 +70,12 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_5_place.odb FORCE
 	  $(top_env) $(OPENROAD) -log $(@D)/5_cts.log flow/cts_top.tcl > /dev/null)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_cts.odb FORCE
-	$(call top_stage,$< $(top_backend) flow/groute_top.tcl flow/balance.tcl flow/boundary_top.tcl flow/clock_report.tcl \
+	$(call top_stage,$< $(top_backend) flow/groute_top.tcl flow/corridor_top.tcl flow/balance.tcl flow/boundary_top.tcl flow/clock_report.tcl \
 	    flow/links_top.tcl flow/fence_top.tcl signoff/slc_bank.toml signoff/slc_tag.toml, \
 	  $(top_env) $(OPENROAD) -log $(@D)/5_1_grt.log flow/groute_top.tcl > /dev/null)
 
 $(TOP_BUILD)/5_1_hold.odb: $(TOP_BUILD)/5_1_grt.odb FORCE
-	$(call top_stage,$(@D)/5_1_grt_repaired.odb $(top_backend) flow/hold_top.tcl flow/clock_report.tcl flow/links_top.tcl flow/fence_top.tcl, \
+	$(call top_stage,$(@D)/5_1_grt_repaired.odb $(top_backend) flow/hold_top.tcl flow/corridor_top.tcl flow/clock_report.tcl flow/links_top.tcl flow/fence_top.tcl, \
 	  $(top_env) $(OPENROAD) -log $(@D)/5_1_hold.log flow/hold_top.tcl > /dev/null)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_hold.odb FORCE

@@ -463,9 +463,9 @@ module slc_hub import slc_pkg::*; (
   logic                   bus_send;
   logic [3:0]             accept;
   logic [3:0]             out_valid_q;
-  station_t               out_q [4];
+  station_t [3:0]         out_q;
   logic [3:0]             spare_valid_q;
-  station_t               spare_q [4];
+  station_t [3:0]         spare_q;
   logic [3:0]             room_q;
   logic [1:0]             data_count_q;
   logic [1:0]             data_owner_q;
