@@ -9,6 +9,13 @@
 # wires. Each layer there keeps the settings' corridor share free of the tracks that its own share
 # leaves (the router applies a region's adjustment after the layer's), so that the global route takes the horizontal runs over u_tag on M6 and its
 # guides in the corridor stay within what the detailed route can finish.
+#
+# Tried at the global route of cts-top-9's tree (runs/top_route9.rst) and not used: with shares of
+# 0.5, 0.3 and 0.4 on M2, M3 and M4 the first route left an overflow of 451 (M6 323, at u_tag's
+# west edge), with 0.25, 0.15 and 0.2 it left 308, and without a share 104. The settings therefore
+# name no corridor share, and the procedure then does nothing. With a share on M3 the router's
+# report gave M3 a resource of about 17.5 million against 1.4 million without, so its region
+# adjustment of a vertical layer is not to be trusted either.
 proc adjust_corridor {block settings} {
   set route [dict get $settings route]
   if {![dict exists $route corridor_adjustment]} {

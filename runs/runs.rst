@@ -1065,3 +1065,87 @@ area after the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - 12,105
      - top_route8.rst, runs/signoff.csv
+   * - slc_bank route-13c
+     - f4ccec0
+     - slc_bank
+     - whole sign-off run (not recorded), SIGNOFF PASS; clean build on a new machine
+     - +14.8
+     - 0
+     - +8.8
+     - ``-``
+     - 0
+     - ``-``
+     - 2,948
+     - top_route9.rst
+   * - slc_tag route-13c
+     - f4ccec0
+     - slc_tag
+     - whole sign-off run (not recorded), SIGNOFF PASS; clean build on a new machine
+     - +11.1
+     - 0
+     - +8.2
+     - ``-``
+     - 0
+     - ``-``
+     - 4,877
+     - top_route9.rst
+   * - place-top-9
+     - 89962fc
+     - slc
+     - placement (main build, clean, route-13c views)
+     - -1.3
+     - -3
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route9.rst
+   * - cts-top-9
+     - 89962fc
+     - slc
+     - clock tree, repaired
+     - -29.3
+     - -2,219
+     - +18.4 / +7.6 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route9.rst
+   * - grt-top-9
+     - 89962fc
+     - slc
+     - global route with the corridor share 0.5 / 0.3 / 0.4, stopped after its slew repair
+     - -354.2
+     - -277,269
+     - -22.2 / -58.6 (FF)
+     - 451 (first route)
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route9.rst
+   * - grt-ab-none
+     - 89962fc
+     - slc
+     - first global route of cts-top-9's tree, no corridor share (trial)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 104
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route9.rst
+   * - grt-ab-mild
+     - 89962fc
+     - slc
+     - first global route of cts-top-9's tree, corridor share 0.25 / 0.15 / 0.2 (trial)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 308
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route9.rst

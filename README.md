@@ -60,6 +60,19 @@ final stage wrote the top's first routed database and GDS. The top's first whole
 dont_touch clock cells on no net (grid, ir), size, rtl, structure, crossings, clocks, electrical
 and constrained (runs/top_route8.rst, signoff/pending). runs/runs.rst gives each run's commit.
 
+Since then (runs/top_route9.rst): on a new machine with an empty build folder, `make` rebuilt both
+partitions from the committed files (commit f4ccec0), and their whole sign-off runs passed again
+with route-13's figures to the last digit (SIGNOFF PASS; slc_bank +14.8 / +8.8 ps, slc_tag +11.1 /
++8.2 ps). The hub's stations are packed arrays (commit 89962fc), so that the read that the rtl
+check makes leaves no memory cell; the top's bench passes unchanged. The top was rebuilt on that
+commit up to its clock tree: placement -1.3 ps (place-top-9), clock tree -29.3 ps with TNS -2.2 ns
+and hold met at both corners (cts-top-9). A share of M2 to M4 kept free in the corridor's east end
+at the global route (flow/corridor_top.tcl), meant for the corridor where route-top-m7h left most
+of its violations, raised the first route's overflow from 104 to 308 or 451 (M6 at u_tag's west
+edge), so it is not used; the global route also no longer routes every net afresh after its
+repairs. The top's stages restart from the floorplan without the share; the top has not been
+routed on these commits.
+
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
@@ -103,6 +116,15 @@ write strobes). The partitions signed off on it (route-13, rebuilt from a clean 
 363e7b0 with the same hold slack, +8.8 ps in slc_bank and +8.2 ps in slc_tag at FF), and the top
 placed on it at -2.2 ps. From here an RTL change needs a reason from a report, a review or a failing
 test, and the README names it.
+
+RTL changes since the freeze, each with its reason:
+
+- Commit 89962fc, rtl/slc_hub.sv: the hub's bank stations out_q and spare_q are packed arrays of
+  station_t instead of unpacked ones. Reason: the rtl check of the top's first whole sign-off run
+  (signoff-top-1) could not read the top's RTL. Read without --no-implicit-memories, each array
+  became a memory with four write ports on four gated clocks, which Yosys's memory pass leaves as
+  $mem_v2; read packed, Yosys (read_slang, proc, memory) leaves no memory cell of them. The
+  logic is the same; the top's bench passes unchanged (lock, design, bench).
 
 | Level | Synthesized cells | Synthesized std-cell area | Placed std-cell area | Routed std-cell area | Macros |
 |---|---|---|---|---|---|
@@ -156,8 +178,7 @@ Open, each listed in signoff/pending with its figure or reason:
   worst -279.9 ps on a held link port wire, 937 endpoints). repair_timing -hold keeps no bound on
   this build, so hold is repaired by the top's own hold stage (hold-top-m7g: FF -17.0 ps, TNS -63.2
   ps, with 369 endpoints under the 10 ps margin that its conservative setup check holds back). The
-  global route's final route afresh undoes the clock balance and is to be removed when the stage
-  runs again. The route is bounded to the router's passes 0 to 3 (route-top-m7h, 6,612
+  global route's final route afresh, which undid the clock balance, is removed (commit 89962fc). The route is bounded to the router's passes 0 to 3 (route-top-m7h, 6,612
   violations, nearly all in the channel below u_bank2's and u_bank3's pins, where the wiring into
   the banks' pins crowds a 15 um channel; the cells there fill under a fifth of it). A later
   detailed_route goes on from a stored database's wires (a trial on slc_tag), so the route can be
@@ -165,8 +186,10 @@ Open, each listed in signoff/pending with its figure or reason:
   failed with 13 checks open, each in signoff/pending with its figure (runs/top_route8.rst). Since
   that run, and not yet run: the top's ECO ties the clock cells' supply pins, and signoff/slc.toml
   lists the interface's constant outputs and unread inputs and u_tag's two tied entry pins. The
-  rtl check could not read the top's RTL (u_hub.out_q and u_hub.spare_q stay memories in its read);
-  whether the RTL's coding or the check's reading is at fault is not settled.
+  rtl check could not read the top's RTL (u_hub.out_q and u_hub.spare_q stayed memories in its
+  read, each with four write ports on four gated clocks); commit 89962fc packs both arrays, after
+  which Yosys's read_slang, proc and memory leave no memory cell, but the rtl check needs the top's
+  final database and has not run on that commit.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
