@@ -3,8 +3,10 @@ Leda-SLC runs
 =================
 
 Each row is one run of the flow or the bench that decided something. Slack is in ps at the SS
-corner with the func constraints, 5% OCV and 30 ps setup uncertainty. Area is the standard-cell
-area after the stage. A dash marks a figure that the stage does not produce.
+corner with the func constraints, 5% OCV and 30 ps setup uncertainty. Slack on paths that start or
+end at an SRAM macro is an estimate, because the macros have only a typical view, timed with a
+chosen 10% derate (Leda-SLC plan, Clocks, modes and reset). Area is the standard-cell area after
+the stage. A dash marks a figure that the stage does not produce.
 
 .. list-table::
    :header-rows: 1

@@ -78,8 +78,8 @@ routed on these commits.
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g) | met in the partitions | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g) | met in the partitions | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12) | met in the partitions | route-13 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
@@ -90,6 +90,16 @@ routed on these commits.
 | Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 45,280 without buffers and ties | over by 7.8% | top synthesis at 6c32b07 |
 | Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-13 |
 | Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (die 433.94 x 309.96 um) | met | place-top-m6 |
+| Scan chain length | at most about 800 flops | 964 in slc_tag, 1,358 at the top | missed | signoff-top-1 |
+| Hand-off views, pin orders, integration notes | built by make | not built | open | |
+
+Setup and hold on every path that starts or ends at an SRAM macro are estimates.
+fakeram_256x128 and fakeregfile_64x64 have only a typical Liberty view (0.7 V, 25 C), and their
+cell delays are timed at every corner with a 10% derate in place of the 5% OCV. That margin is
+chosen, not measured. The kit's standard cells are about 1.4 times slower at SS than at TT (BUFx4
+RVT: 33.5 ps against 23.8 ps at the smallest slew and load of the kit's Liberty), and the same
+factor on fakeram_256x128's 218 ps read arc would come to about 67 ps beyond the 240 ps that is
+timed, which is more than either partition's worst setup slack.
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
 synthesizes to 45,280 cells (55,119 with buffers), because the write queue, the port stages,
