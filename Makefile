@@ -10,6 +10,7 @@ THREADS ?= 8
 -include mk/checks.mk
 -include mk/flat.mk
 -include mk/model.mk
+-include mk/handoff.mk
 
 .PHONY: help test bench signoff-function
 
