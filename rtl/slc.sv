@@ -427,6 +427,7 @@ module slc import slc_pkg::*; (
     .snp_rsp_valid  (snp_rsp_valid),
     .snp_rsp_ready  (snp_rsp_ready),
     .snp_rsp_id     (snp_rsp_id),
+    .snp_rsp_last   (snp_rsp_last),
     .snp_rsp_data   (snp_rsp_data),
     .snp_rsp_strb   (snp_rsp_strb),
     .mem_rd_valid   (mem_rd_valid),

@@ -103,6 +103,7 @@ module slc_hub import slc_pkg::*; (
   input  logic                          snp_rsp_valid,
   output logic                          snp_rsp_ready,
   input  logic [SNOOP_ID_W-1:0]         snp_rsp_id,
+  input  logic                          snp_rsp_last,
   input  logic [BEAT_W-1:0]             snp_rsp_data,
   input  logic [BEAT_DWORDS-1:0]        snp_rsp_strb,
 
@@ -766,14 +767,15 @@ module slc_hub import slc_pkg::*; (
   end
 
   // Read write-buffer beats for bank writes and memory writes
-  // The register file output holds its word until the next read, so a beat that its consumer refuses waits there.
+  // The register file output is valid only in the cycle after a read, so a beat that its consumer refuses
+  // is read again in every cycle that it waits.
   assign eng_head = head[eng_bank_q];
   assign eng_deliver = eng_valid_q && (eng_wq_q ? eng_wq_grant : (head_may[eng_bank_q] && room_q[eng_bank_q] && data_ok[eng_bank_q] && !wq_read_valid));
   assign eng_done = eng_deliver && eng_beat_q;
   assign engine_free = !eng_valid_q || eng_done;
 
-  assign wb_read_valid = eng_start || (eng_deliver && !eng_beat_q);
-  assign wb_read_addr = (eng_valid_q && !eng_beat_q) ? {eng_head.slot, 1'b1} : {head[write_bank].slot, 1'b0};
+  assign wb_read_valid = eng_start || (eng_valid_q && !eng_done);
+  assign wb_read_addr = (eng_valid_q && !eng_done) ? {eng_head.slot, eng_beat_q || eng_deliver} : {head[write_bank].slot, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1610,6 +1612,7 @@ module slc_hub import slc_pkg::*; (
     .snp_rsp_valid (snp_rsp_valid),
     .snp_rsp_ready (snp_rsp_ready),
     .snp_rsp_id    (snp_rsp_id),
+    .snp_rsp_last  (snp_rsp_last),
     .snp_rsp_data  (snp_rsp_data),
     .snp_rsp_strb  (snp_rsp_strb),
     .hs_valid      (hs_valid),

@@ -9,6 +9,7 @@ module slc_hub_wq import slc_pkg::*; (
   input  logic                                 snp_rsp_valid,
   output logic                                 snp_rsp_ready,
   input  logic [SNOOP_ID_W-1:0]                snp_rsp_id,
+  input  logic                                 snp_rsp_last,
   input  logic [BEAT_W-1:0]                    snp_rsp_data,
   input  logic [BEAT_DWORDS-1:0]               snp_rsp_strb,
 
@@ -67,6 +68,7 @@ module slc_hub_wq import slc_pkg::*; (
   logic                   rsp_valid_d;
   logic                   rsp_clk;
   logic [SNOOP_ID_W-1:0]  rsp_id_q;
+  logic                   rsp_last_q;
   logic [BEAT_W-1:0]      rsp_data_q;
   logic [BEAT_DWORDS-1:0] rsp_strb_q;
 
@@ -74,9 +76,11 @@ module slc_hub_wq import slc_pkg::*; (
   logic                   snp_ready_q;
   logic                   snp_ready_d;
   logic                   snp_take;
-  logic                   snp_beat_q;
-  logic [WQ_W-1:0]        snp_line_q;
-  logic [WQ_W-1:0]        snp_line;
+  logic                   snp_claim;
+  logic                   snp_close;
+  logic                   snp_next_last;
+  logic [WQ_W-1:0]        close_line;
+  logic [BEAT_DWORDS-1:0] close_strb;
 
   // Line state
   logic [WQ_LINES-1:0]                  free_q;
@@ -92,10 +96,13 @@ module slc_hub_wq import slc_pkg::*; (
   logic [WQ_LINES-1:0]                  alloc_taken;
   logic [WQ_LINES-1:0]                  freed;
   logic [WQ_W-1:0]                      lowest;
-  logic [WQ_W-1:0]                      highest;
   logic [WQ_LINES-1:0]                  highest_next;
   logic [WQ_LINES-1:0]                  highest_q;
-  logic [WQ_LINES-1:0]                  snp_line_hit;
+  logic [WQ_LINES-1:0]                  open_q;
+  logic [WQ_LINES-1:0][SNOOP_ID_W-1:0]  owner_q;
+  logic [WQ_LINES-1:0]                  open_hit;
+  logic [WQ_LINES-1:0]                  claim_line;
+  logic [WQ_LINES-1:0]                  free_kept;
   logic [WQ_LINES-1:0]                  free_released;
   logic                                 two_free_kept;
   logic                                 two_free_done;
@@ -142,18 +149,12 @@ module slc_hub_wq import slc_pkg::*; (
   logic [WQ_W-1:0]        hs_line_n_q;
   logic [LINE_DWORDS-1:0] hs_strb_n_q;
 
-  // Find the lowest and highest free lines
+  // Find the lowest free line
   always_comb begin
     lowest = '0;
-    highest = '0;
     for (int l = WQ_LINES - 1; l >= 0; l--) begin
       if (free_q[l]) begin
         lowest = WQ_W'(l);
-      end
-    end
-    for (int l = 0; l < WQ_LINES; l++) begin
-      if (free_q[l]) begin
-        highest = WQ_W'(l);
       end
     end
   end
@@ -162,7 +163,7 @@ module slc_hub_wq import slc_pkg::*; (
   assign alloc_line = lowest;
 
   // Keep a one-hot copy of the highest free line, worked out from the next free set
-  // The landing's word gates take their line from this register instead of the priority encoder.
+  // The landing's word gates take their line from this register instead of a priority encoder.
   always_comb begin
     highest_next = '0;
     for (int l = 0; l < WQ_LINES; l++) begin
@@ -210,28 +211,37 @@ module slc_hub_wq import slc_pkg::*; (
 
   always_ff @(posedge rsp_clk) begin
     rsp_id_q <= snp_rsp_id;
+    rsp_last_q <= snp_rsp_last;
     rsp_data_q <= snp_rsp_data;
     rsp_strb_q <= snp_rsp_strb;
   end
 
-  // Land snoop beats from the port register, keeping one line for requests
-  // While ready is high the target line is free or already claimed by this response, so its words load on
-  // ready alone and the beat valid reaches only the line state.
+  // Land snoop beats from the port register by their own id and last flag
+  // Beat 0 claims the highest free line and beat 1 goes to the open line that its id claimed, so
+  // responses may interleave. While ready is high the target line is free or open for this response,
+  // so its words load on ready alone and the beat valid reaches only the line state.
   assign snp_take = rsp_valid_q && snp_ready_q;
-  assign snp_line = snp_beat_q ? snp_line_q : highest;
+  assign snp_claim = snp_take && !rsp_last_q;
+  assign snp_close = snp_take && rsp_last_q;
 
   always_comb begin
+    close_line = '0;
+    close_strb = '0;
     for (int l = 0; l < WQ_LINES; l++) begin
-      snp_line_hit[l] = snp_beat_q ? snp_line_q == WQ_W'(l) : highest_q[l];
+      open_hit[l] = open_q[l] && owner_q[l] == rsp_id_q;
+      claim_line[l] = snp_claim && highest_q[l];
+      close_line = close_line | ({WQ_W{open_hit[l]}} & WQ_W'(l));
+      close_strb = close_strb | ({BEAT_DWORDS{open_hit[l]}} & snoop_mask_q[l][BEAT_DWORDS-1:0]);
     end
   end
 
   // Count next cycle's free lines with and without the memory write port's release
   // Only the choice between the two counts waits for mem_wr_ready, which arrives late from the south edge.
   // The count is conservative so that it starts from registers. Lines that the banks release are counted
-  // a cycle later, and a line that may be allocated is counted as taken (alloc_may covers every
-  // alloc_take). The snoop claim is left out, because the ready register never needs it.
-  assign free_released = free_q | mw_line_q;
+  // a cycle later, a line that may be allocated is counted as taken (alloc_may covers every alloc_take),
+  // and so is the line that a beat 0 claims in this cycle.
+  assign free_kept = free_q & ~claim_line;
+  assign free_released = free_kept | mw_line_q;
 
   always_comb begin
     int kept;
@@ -239,7 +249,7 @@ module slc_hub_wq import slc_pkg::*; (
     kept = 0;
     done = 0;
     for (int l = 0; l < WQ_LINES; l++) begin
-      kept = kept + int'(free_q[l]);
+      kept = kept + int'(free_kept[l]);
       done = done + int'(free_released[l]);
     end
     two_free_kept = alloc_may ? kept >= 3 : kept >= 2;
@@ -248,30 +258,35 @@ module slc_hub_wq import slc_pkg::*; (
 
   assign two_free = (mem_own_q && mw_last_q && mem_wr_ready) ? two_free_done : two_free_kept;
 
-  assign snp_ready_d = init_done && ((snp_beat_q != snp_take) || two_free);
+  // Take a beat 0 only while two lines stay free, one for it and one for requests
+  // A beat 1 needs no line, so it is taken as soon as it is in the register. Only the offered beat's last
+  // flag is read for this, so snp_rsp_valid still reaches only the valid flop. A beat 0 that comes while
+  // WQ_LINES - 1 responses are open holds the port for good, because their beat 1s cannot pass it.
+  assign snp_next_last = rsp_ready_q ? snp_rsp_last : (rsp_valid_q && rsp_last_q);
+  assign snp_ready_d = init_done && (snp_next_last || two_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_ready_q <= 1'b0;
-      snp_beat_q <= 1'b0;
+      open_q <= '0;
       hs_valid_n_q <= 1'b1;
     end else begin
-      if (snp_take) begin
-        snp_beat_q <= !snp_beat_q;
-      end
       snp_ready_q <= snp_ready_d;
-      hs_valid_n_q <= !(snp_take && snp_beat_q);
+      open_q <= (open_q | claim_line) & ~(snp_close ? open_hit : '0);
+      hs_valid_n_q <= !snp_close;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snp_take && !snp_beat_q) begin
-      snp_line_q <= highest;
+    for (int l = 0; l < WQ_LINES; l++) begin
+      if (claim_line[l]) begin
+        owner_q[l] <= rsp_id_q;
+      end
     end
-    if (snp_take && snp_beat_q) begin
+    if (snp_close) begin
       hs_entry_n_q <= ~ENTRY_W'(rsp_id_q);
-      hs_line_n_q <= ~snp_line_q;
-      hs_strb_n_q <= ~{rsp_strb_q, snoop_mask_q[snp_line_q][BEAT_DWORDS-1:0]};
+      hs_line_n_q <= ~close_line;
+      hs_strb_n_q <= ~{rsp_strb_q, close_strb};
     end
   end
 
@@ -286,7 +301,7 @@ module slc_hub_wq import slc_pkg::*; (
 
   always_comb begin
     for (int l = 0; l < WQ_LINES; l++) begin
-      snoop_taken[l] = snp_take && !snp_beat_q && highest == WQ_W'(l);
+      snoop_taken[l] = claim_line[l];
       alloc_taken[l] = alloc_take && lowest == WQ_W'(l);
     end
   end
@@ -309,12 +324,11 @@ module slc_hub_wq import slc_pkg::*; (
         end else begin
           // Use fixed ranges for the two beats. Yosys turns a variable part-select here into a
           // select with a negative base, and Verilator leaves that select unshifted and drops beat 1.
-          if (snp_take && snp_line == WQ_W'(l)) begin
-            if (snp_beat_q) begin
-              snoop_mask_q[l][LINE_DWORDS-1:BEAT_DWORDS] <= rsp_strb_q;
-            end else begin
-              snoop_mask_q[l][BEAT_DWORDS-1:0] <= rsp_strb_q;
-            end
+          if (snp_close && open_hit[l]) begin
+            snoop_mask_q[l][LINE_DWORDS-1:BEAT_DWORDS] <= rsp_strb_q;
+          end
+          if (claim_line[l]) begin
+            snoop_mask_q[l][BEAT_DWORDS-1:0] <= rsp_strb_q;
           end
           if (mark_valid && mark_line == WQ_W'(l)) begin
             mem_q[l] <= 1'b1;
@@ -365,7 +379,7 @@ module slc_hub_wq import slc_pkg::*; (
       logic snoop_hit;
       logic write_hit;
 
-      assign snoop_hit = snp_ready_q && snp_line_hit[l] && snp_beat_q == 1'(b);
+      assign snoop_hit = snp_ready_q && (b == 0 ? !rsp_last_q && highest_q[l] : rsp_last_q && open_hit[l]);
       assign write_hit = write_load && write_line == WQ_W'(l) && write_beat == 1'(b);
 
       for (genvar d = 0; d < BEAT_DWORDS; d++) begin : g_dword
