@@ -127,6 +127,7 @@ module slc_tb;
     logic hit;
     logic [63:0] accept_edge;
     logic [31:0] after_snoop;
+    logic wb_kept;
   } expect_t;
 
   typedef struct packed {
@@ -141,19 +142,26 @@ module slc_tb;
     logic [33:0] line;
     logic [3:0] cores;
     logic [3:0] optional;
+    logic [3:0] acks_owed;
+    logic [3:0][5:0] ack_ids;
     logic [15:0] strb;
     logic [511:0] data;
+    logic [15:0] either;
+    logic [511:0] either_data;
   } snoop_t;
 
   typedef struct packed {
     logic [31:0] serial;
     logic reduced;
+    logic started;
     logic [4:0] id;
     logic [63:0] due;
     logic [33:0] line;
     logic [3:0] cores;
     logic [15:0] strb;
     logic [511:0] data;
+    logic [15:0] either;
+    logic [511:0] either_data;
   } snoop_answer_t;
 
   typedef struct packed {
@@ -178,7 +186,7 @@ module slc_tb;
   logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
   int errors = 0;
   bit in_reset = 1'b1;
-  longint reset_first_edge = 0;
+  int reset_edges = 0;
   longint reset_release_edge = 0;
   int responses_seen = 0;
   int requests_accepted = 0;
@@ -195,11 +203,15 @@ module slc_tb;
   int mem_latency_min = 10;
   int mem_latency_max = 10;
   int beat_gap = 0;
+  int snoop_mix = 0;
+  int snoop_gap = 0;
   bit force_io_rsp_low = 1'b0;
   bit force_cpu_rsp_low = 1'b0;
   bit force_mem_wr_low = 1'b0;
   bit force_snp_req_low = 1'b0;
   bit force_mem_rd_low = 1'b0;
+  int io_rsp_stop_id = -1;
+  int cpu_rsp_stop_id = -1;
 
   // Slice model
   way_t tag_model [256][8];
@@ -246,10 +258,19 @@ module slc_tb;
   bit snoop_done [int];
   snoop_answer_t snoop_pending [$];
   bit snoop_id_busy [32];
-  bit snp_sending = 1'b0;
-  int snp_send_beat = 0;
-  snoop_answer_t snp_current;
+  bit snp_holding = 1'b0;
+  logic [31:0] snp_held_serial;
+  logic snp_held_beat;
+  logic [4:0] snp_held_id;
+  logic [7:0] snp_held_strb;
+  logic [255:0] snp_held_data;
   int snoops_seen = 0;
+
+  // Snoop beat order given by a case, idle cycles as beat -1
+  logic [33:0] order_line [$];
+  int order_beat [$];
+  int order_pos = 0;
+  bit order_running = 1'b0;
 
   memop_t mem_expected [$];
   mem_read_t mem_reads [$];
@@ -471,8 +492,43 @@ module slc_tb;
     return answer;
   endfunction
 
+  function automatic int taken_writeback(int core, logic [33:0] line);
+    for (int id = 0; id < id_count; id++) begin
+      if (cpu_expect[id].valid && cpu_expect[id].req_op == CPU_WRITEBACK && cpu_expect[id].core == 2'(core) && cpu_expect[id].line == line) return id;
+    end
+    return -1;
+  endfunction
+
+  // A write-back buffer answers only the snoops of requests taken before the write-back. A later
+  // snoop must wait for the write-back's ack, except that a merged write-back with keep set leaves
+  // the same dwords in the line either way.
   function automatic snoop_t model_snoop(logic [33:0] line, logic [3:0] cores);
-    snoop_t answer = cluster_answer(line, cores);
+    snoop_t answer = '0;
+    answer.line = line;
+    answer.cores = cores;
+    for (int c = 0; c < 4; c++) begin
+      logic [35:0] key = {2'(c), line};
+      int owed;
+      if (!cores[c]) continue;
+      owed = taken_writeback(c, line);
+      if (wb_mod.exists(key)) begin
+        if (owed < 0) begin
+          answer.data = merge_dwords(answer.data, wb_data[key], wb_mod[key]);
+          answer.strb |= wb_mod[key];
+        end else if (cpu_expect[owed].wb_kept) begin
+          answer.either_data = merge_dwords(answer.either_data, wb_data[key], wb_mod[key]);
+          answer.either |= wb_mod[key];
+        end else begin
+          answer.acks_owed[c] = 1'b1;
+          answer.ack_ids[c] = 6'(owed);
+        end
+      end
+      if (core_data.exists(key)) begin
+        answer.data = merge_dwords(answer.data, core_data[key], core_mod[key]);
+        answer.strb |= core_mod[key];
+      end
+    end
+    answer.either &= ~answer.strb;
     snoop_serial++;
     answer.serial = 32'(snoop_serial);
     snoop_expected.push_back(answer);
@@ -657,6 +713,7 @@ module slc_tb;
             data_model[set][way] = merge_dwords(data_model[set][way], r.data, r.strb);
             tag_model[set][way].dirty |= r.strb;
             if (!r.keep) tag_model[set][way].pres[r.core] = 1'b0;
+            e.wb_kept = r.keep;
           end
         end
         CPU_EVICT: begin
@@ -713,7 +770,8 @@ module slc_tb;
     snoop_expected.delete();
     snoop_pending.delete();
     snoop_done.delete();
-    snp_sending = 1'b0;
+    snp_holding = 1'b0;
+    end_order();
     mem_expected.delete();
     mem_reads.delete();
     mem_sending = 1'b0;
@@ -863,6 +921,108 @@ module slc_tb;
     return r.strb[7:0];
   endfunction
 
+  // Snoop answers in flight
+  function automatic int answer_of_line(logic [33:0] line);
+    foreach (snoop_pending[i]) if (snoop_pending[i].line == line) return i;
+    return -1;
+  endfunction
+
+  function automatic bit ordered_line(logic [33:0] line);
+    foreach (order_line[i]) if (order_beat[i] >= 0 && order_line[i] == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void end_order();
+    order_line.delete();
+    order_beat.delete();
+    order_pos = 0;
+    order_running = 1'b0;
+  endfunction
+
+  // Follow a case's beat order once every answer that it names is due
+  function automatic int pick_ordered_beat(output logic beat);
+    int pick;
+    beat = 1'b0;
+    if (!order_running) begin
+      bit ready = 1'b1;
+      foreach (order_line[i]) begin
+        if (order_beat[i] != 0) continue;
+        pick = answer_of_line(order_line[i]);
+        if (pick < 0 || snoop_pending[pick].started || snoop_pending[pick].due > 64'(edge_no)) ready = 1'b0;
+      end
+      order_running = ready;
+      if (!ready) return -1;
+      $display("[tb] edge %0d: snoop beats in the case's order", edge_no);
+    end
+    if (order_beat[order_pos] < 0) begin
+      order_pos++;
+      if (order_pos == order_line.size()) end_order();
+      return -1;
+    end
+    pick = answer_of_line(order_line[order_pos]);
+    beat = order_beat[order_pos] == 1;
+    if (pick < 0 || snoop_pending[pick].started != beat) begin
+      bench_fail($sformatf("snoop order names beat %0d of line %h, which is not next", beat, order_line[order_pos]));
+    end
+    return pick;
+  endfunction
+
+  // Choose the next snoop beat: beat 1 of an open answer, else the oldest due answer, or with
+  // snoop_mix any due beat, so that the beats of different answers interleave
+  function automatic int pick_snoop_beat(output logic beat);
+    int pick = -1;
+    int count = 0;
+    beat = 1'b0;
+    if (order_running) return pick_ordered_beat(beat);
+    if (order_line.size() != 0) begin
+      pick = pick_ordered_beat(beat);
+      if (order_running) return pick;
+      pick = -1;
+    end
+    for (int i = 0; i < snoop_pending.size(); i++) begin
+      if (snoop_pending[i].due > 64'(edge_no) || (order_line.size() != 0 && ordered_line(snoop_pending[i].line))) continue;
+      if (pick < 0 || (snoop_pending[i].started && !snoop_pending[pick].started) ||
+          (snoop_pending[i].started == snoop_pending[pick].started && snoop_pending[i].due < snoop_pending[pick].due)) pick = i;
+      count++;
+    end
+    if (count > 1 && snoop_mix > 0 && chance(snoop_mix)) begin
+      int skip = rnd_below(count);
+      for (int i = 0; i < snoop_pending.size(); i++) begin
+        if (snoop_pending[i].due > 64'(edge_no) || (order_line.size() != 0 && ordered_line(snoop_pending[i].line))) continue;
+        if (skip == 0) pick = i;
+        skip--;
+      end
+    end
+    if (pick >= 0) beat = snoop_pending[pick].started;
+    return pick;
+  endfunction
+
+  function automatic bit answer_matches(snoop_t answer, snoop_answer_t expected);
+    logic [15:0] fixed = ~expected.either;
+    logic [15:0] loose = answer.strb & expected.either;
+    if ((answer.strb & fixed) != (expected.strb & fixed)) return 1'b0;
+    if (merge_dwords('0, answer.data, answer.strb & fixed) != merge_dwords('0, expected.data, expected.strb & fixed)) return 1'b0;
+    return merge_dwords('0, answer.data, loose) == merge_dwords('0, expected.either_data, loose);
+  endfunction
+
+  // Cores answer from their state when beat 0 leaves, and drop their copies
+  function automatic void start_answer(int pick);
+    snoop_answer_t expected = snoop_pending[pick];
+    snoop_t answer = cluster_answer(expected.line, expected.cores);
+    if (!expected.reduced && !answer_matches(answer, expected)) begin
+      bench_fail($sformatf("cluster state of line %h changed while its snoop was pending", expected.line));
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (expected.cores[c]) begin
+        core_data.delete({2'(c), expected.line});
+        core_mod.delete({2'(c), expected.line});
+      end
+    end
+    snoop_pending[pick].started = 1'b1;
+    snoop_pending[pick].strb = answer.strb;
+    snoop_pending[pick].data = answer.data;
+  endfunction
+
   // Drive every bench output for the coming edge
   task automatic drive_inputs();
     fab_s_in = rnd_link();
@@ -957,39 +1117,26 @@ module slc_tb;
     mem_wr_ready = !force_mem_wr_low && chance(ready_mem_wr);
 
     // Snoop answers
-    if (!snp_sending) begin
-      int pick = -1;
-      for (int i = 0; i < snoop_pending.size(); i++) begin
-        if (snoop_pending[i].due <= 64'(edge_no) && (pick < 0 || snoop_pending[i].due < snoop_pending[pick].due)) pick = i;
-      end
+    if (!snp_holding) begin
+      logic beat;
+      int pick = pick_snoop_beat(beat);
       if (pick >= 0) begin
-        snoop_t answer;
-        snp_current = snoop_pending[pick];
-        snoop_pending.delete(pick);
-        answer = cluster_answer(snp_current.line, snp_current.cores);
-        if (!snp_current.reduced && (answer.strb != snp_current.strb ||
-            merge_dwords('0, answer.data, answer.strb) != merge_dwords('0, snp_current.data, snp_current.strb))) begin
-          bench_fail($sformatf("cluster state of line %h changed while its snoop was pending", snp_current.line));
-        end
-        for (int c = 0; c < 4; c++) begin
-          if (snp_current.cores[c]) begin
-            core_data.delete({2'(c), snp_current.line});
-            core_mod.delete({2'(c), snp_current.line});
-          end
-        end
-        snp_current.strb = answer.strb;
-        snp_current.data = answer.data;
-        snp_sending = 1'b1;
-        snp_send_beat = 0;
+        if (!beat) start_answer(pick);
+        snp_holding = 1'b1;
+        snp_held_serial = snoop_pending[pick].serial;
+        snp_held_beat = beat;
+        snp_held_id = snoop_pending[pick].id;
+        snp_held_strb = snoop_pending[pick].strb[8*beat +: 8];
+        snp_held_data = snoop_pending[pick].data[256*beat +: 256];
+        for (int d = 0; d < beat_dwords; d++) if (!snp_held_strb[d]) snp_held_data[32*d +: 32] = rnd();
       end
     end
-    snp_rsp_valid = snp_sending;
-    if (snp_sending) begin
-      snp_rsp_id = snp_current.id;
-      snp_rsp_last = (snp_send_beat == 1);
-      snp_rsp_strb = snp_current.strb[8*snp_send_beat +: 8];
-      snp_rsp_data = snp_current.data[256*snp_send_beat +: 256];
-      for (int d = 0; d < beat_dwords; d++) if (!snp_rsp_strb[d]) snp_rsp_data[32*d +: 32] = rnd();
+    snp_rsp_valid = snp_holding;
+    if (snp_holding) begin
+      snp_rsp_id = snp_held_id;
+      snp_rsp_last = snp_held_beat;
+      snp_rsp_strb = snp_held_strb;
+      snp_rsp_data = snp_held_data;
     end else begin
       snp_rsp_id = 5'(rnd());
       snp_rsp_last = rnd() % 2 == 1;
@@ -1027,20 +1174,25 @@ module slc_tb;
     end
   endtask
 
+  // Count the rising edges that have sampled rst_n low in a row
+  always @(posedge clk) reset_edges = rst_n ? 0 : reset_edges + 1;
+
   // Output checks and transfers at the coming edge
+  // Outputs come from registers, so they must be low once an edge has sampled rst_n low, and
+  // they stay low through the init walk
   function automatic void check_quiet();
     longint shown = edge_no - 1;
-    bit must_be_low;
-    must_be_low = (in_reset && shown >= reset_first_edge + RESET_STAGES) ||
-                  (!in_reset && shown < reset_release_edge + INIT_CYCLES);
-    if (!must_be_low) return;
+    string phase;
+    if (reset_edges != 0) phase = $sformatf("at rising edge %0d with rst_n low", reset_edges + 1);
+    else if (!in_reset && shown < reset_release_edge + INIT_CYCLES) phase = "in the init walk";
+    else return;
     if (io_req_ready !== 1'b0 || cpu_req_ready !== 1'b0 || snp_rsp_ready !== 1'b0 || mem_rsp_ready !== 1'b0) begin
-      bench_fail($sformatf("a ready output is not low in reset or init (io %b cpu %b snp_rsp %b mem_rsp %b)",
-                           io_req_ready, cpu_req_ready, snp_rsp_ready, mem_rsp_ready));
+      bench_fail($sformatf("a ready output is not low %s (io %b cpu %b snp_rsp %b mem_rsp %b)",
+                           phase, io_req_ready, cpu_req_ready, snp_rsp_ready, mem_rsp_ready));
     end
     if (io_rsp_valid !== 1'b0 || cpu_rsp_valid !== 1'b0 || snp_req_valid !== 1'b0 || mem_rd_valid !== 1'b0 || mem_wr_valid !== 1'b0) begin
-      bench_fail($sformatf("a valid output is not low in reset or init (io_rsp %b cpu_rsp %b snp_req %b mem_rd %b mem_wr %b)",
-                           io_rsp_valid, cpu_rsp_valid, snp_req_valid, mem_rd_valid, mem_wr_valid));
+      bench_fail($sformatf("a valid output is not low %s (io_rsp %b cpu_rsp %b snp_req %b mem_rd %b mem_wr %b)",
+                           phase, io_rsp_valid, cpu_rsp_valid, snp_req_valid, mem_rd_valid, mem_wr_valid));
     end
   endfunction
 
@@ -1121,6 +1273,14 @@ module slc_tb;
       io_rsp_beat = last ? 0 : beat + 1;
     end
     if (!last) return;
+    if (cpu && int'(id) == cpu_rsp_stop_id) begin
+      force_cpu_rsp_low = 1'b1;
+      cpu_rsp_stop_id = -1;
+    end
+    if (!cpu && int'(id) == io_rsp_stop_id) begin
+      force_io_rsp_low = 1'b1;
+      io_rsp_stop_id = -1;
+    end
     responses_seen++;
     if (cpu ? e.req_op == CPU_WRITEBACK : e.req_op == IO_WRITE) writes_open--;
     last_progress_edge = edge_no;
@@ -1173,7 +1333,17 @@ module slc_tb;
         end
       end
     end
+
+    // Cluster takes the snoop after the ack of a write-back that the slice took before the snoop's request
+    for (int c = 0; c < 4; c++) begin
+      int id = int'(snoop_expected[match].ack_ids[c]);
+      if (!snp_req_cores[c] || !snoop_expected[match].acks_owed[c]) continue;
+      if (cpu_expect[id].valid && cpu_expect[id].req_op == CPU_WRITEBACK && cpu_expect[id].core == 2'(c) && cpu_expect[id].line == line) begin
+        bench_fail($sformatf("snoop of line %h to core %0d overtakes the ack of its write-back id %0d", line, c, id));
+      end
+    end
     snoop_id_busy[snp_req_id] = 1'b1;
+    pending = '0;
     pending.serial = snoop_expected[match].serial;
     pending.id = snp_req_id;
     pending.due = 64'(edge_no + snoop_latency_min + rnd_below(snoop_latency_max - snoop_latency_min + 1));
@@ -1182,6 +1352,8 @@ module slc_tb;
     pending.reduced = snp_req_cores != snoop_expected[match].cores;
     pending.strb = snoop_expected[match].strb;
     pending.data = snoop_expected[match].data;
+    pending.either = snoop_expected[match].either;
+    pending.either_data = snoop_expected[match].either_data;
     snoop_pending.push_back(pending);
     snoop_expected.delete(match);
     snoops_seen++;
@@ -1189,16 +1361,24 @@ module slc_tb;
   endfunction
 
   function automatic void check_snoop_response_transfer();
+    int pick;
     if (!(snp_rsp_valid && snp_rsp_ready)) return;
     last_progress_edge = edge_no;
-    if (snp_send_beat == 0) begin
-      snp_send_beat = 1;
+    snp_holding = 1'b0;
+    if (order_running) begin
+      order_pos++;
+      if (order_pos == order_line.size()) end_order();
+    end
+    pick = -1;
+    foreach (snoop_pending[i]) if (snoop_pending[i].serial == snp_held_serial) pick = i;
+    if (!snp_held_beat) begin
+      snoop_pending[pick].due = 64'(edge_no + 1 + (snoop_gap > 0 ? rnd_below(snoop_gap + 1) : 0));
       return;
     end
-    snp_sending = 1'b0;
-    snoop_id_busy[snp_current.id] = 1'b0;
-    snoop_done[int'(snp_current.serial)] = 1'b1;
-    busy_snoop[set_of(snp_current.line)]--;
+    snoop_id_busy[snp_held_id] = 1'b0;
+    snoop_done[int'(snp_held_serial)] = 1'b1;
+    busy_snoop[set_of(snoop_pending[pick].line)]--;
+    snoop_pending.delete(pick);
   endfunction
 
   // Memory read monitor
@@ -1268,6 +1448,13 @@ module slc_tb;
       if (match < 0 && mem_expected[i].line == line && mem_expected[i].wr) match = i;
     end
     if (match < 0) bench_fail($sformatf("unexpected memory write of line %h strobes %h", line, bytes));
+
+    // A write may only reach memory once every earlier read of its line has been taken
+    for (int i = 0; i < match; i++) begin
+      if (!mem_expected[i].wr && mem_expected[i].line == line && bytes != 0) begin
+        bench_fail($sformatf("memory write of line %h overtakes an earlier read of that line that memory has not taken", line));
+      end
+    end
     if (bytes != mem_expected[match].bytes) begin
       bench_fail($sformatf("memory write of line %h strobes %h, expected %h", line, bytes, mem_expected[match].bytes));
     end
@@ -1380,6 +1567,7 @@ module slc_tb;
     end
     foreach (snoop_expected[i]) text = {text, $sformatf("; snoop of line %h to cores %b expected", snoop_expected[i].line, snoop_expected[i].cores)};
     foreach (mem_expected[i]) text = {text, $sformatf("; memory %s of line %h expected", mem_expected[i].wr ? "write" : "read", mem_expected[i].line)};
+    if (order_line.size() != 0) text = {text, $sformatf("; snoop order at token %0d of %0d", order_pos, order_line.size())};
     if (io_busy) text = {text, $sformatf("; io request id %0d waiting at the port", io_current.id)};
     if (cpu_busy) text = {text, $sformatf("; cpu request id %0d waiting at the port", cpu_current.id)};
     return text;
@@ -1388,7 +1576,7 @@ module slc_tb;
   function automatic bit idle();
     if (io_queue.size() != 0 || cpu_queue.size() != 0 || io_busy || cpu_busy) return 1'b0;
     if (io_outstanding != 0 || cpu_outstanding != 0 || mem_reads.size() != 0 || mem_sending || mem_wr_half) return 1'b0;
-    if (snoop_pending.size() != 0 || snp_sending || mem_expected.size() != 0) return 1'b0;
+    if (snoop_pending.size() != 0 || snp_holding || order_line.size() != 0 || mem_expected.size() != 0) return 1'b0;
     foreach (snoop_expected[i]) if ((snoop_expected[i].cores & ~snoop_expected[i].optional) != 0) return 1'b0;
     return 1'b1;
   endfunction
@@ -1413,7 +1601,6 @@ module slc_tb;
   task automatic apply_reset(int cycles);
     in_reset = 1'b1;
     rst_n = 1'b0;
-    reset_first_edge = edge_no + 1;
     clear_state();
     repeat (cycles) begin
       rst_n = 1'b0;
@@ -1619,23 +1806,30 @@ module slc_tb;
         mem_latency_min = 4; mem_latency_max = 20;
         ready_io_rsp = 90; ready_cpu_rsp = 90; ready_snp_req = 90; ready_mem_rd = 90; ready_mem_wr = 90;
         beat_gap = 0;
+        snoop_mix = 40; snoop_gap = 3;
       end
       2: begin
         snoop_latency_min = 1; snoop_latency_max = 30;
         mem_latency_min = 10; mem_latency_max = 40;
         ready_io_rsp = 55; ready_cpu_rsp = 60; ready_snp_req = 50; ready_mem_rd = 60; ready_mem_wr = 50;
         beat_gap = 25;
+        snoop_mix = 60; snoop_gap = 8;
       end
       default: begin
         snoop_latency_min = 20; snoop_latency_max = 60;
         mem_latency_min = 30; mem_latency_max = 80;
         ready_io_rsp = 80; ready_cpu_rsp = 75; ready_snp_req = 85; ready_mem_rd = 70; ready_mem_wr = 75;
         beat_gap = 10;
+        snoop_mix = 25; snoop_gap = 20;
       end
     endcase
     $display("[tb] random seed %0d: snoop latency %0d..%0d, memory latency %0d..%0d, readies %0d/%0d/%0d/%0d/%0d",
              seed, snoop_latency_min, snoop_latency_max, mem_latency_min, mem_latency_max,
              ready_io_rsp, ready_cpu_rsp, ready_snp_req, ready_mem_rd, ready_mem_wr);
+    void'($value$plusargs("snoop_mix=%d", snoop_mix));
+    void'($value$plusargs("snoop_gap=%d", snoop_gap));
+    $display("[tb] random seed %0d: snoop beats interleaved at %0d%% of picks, beat 1 up to %0d cycles after beat 0",
+             seed, snoop_mix, snoop_gap);
     apply_reset(10);
     wait_ready();
     build_pool(10, 11);
@@ -1833,6 +2027,64 @@ module slc_tb;
     return line;
   endfunction
 
+  function automatic void split_words(string text, ref string words [$]);
+    string word = "";
+    words.delete();
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text[i];
+      if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (word.len() != 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(c)};
+      end
+    end
+    if (word.len() != 0) words.push_back(word);
+  endfunction
+
+  function automatic bit all_digits(string word, bit hex);
+    if (word.len() == 0) return 1'b0;
+    for (int i = 0; i < word.len(); i++) begin
+      byte c = word[i];
+      if (!(c >= "0" && c <= "9") && !(hex && ((c >= "a" && c <= "f") || (c >= "A" && c <= "F")))) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Take beat tokens LINE:BEAT, or - for a cycle without a beat
+  function automatic void case_snoop_order(string text, string path);
+    string words [$];
+    int seen [logic [33:0]];
+    split_words(text, words);
+    if (order_line.size() != 0) bench_fail($sformatf("%s: a snoop order is still open at '%s'", path, text));
+    if (words.size() < 4) bench_fail($sformatf("%s: snoop order without beats in '%s'", path, text));
+    for (int i = 3; i < words.size(); i++) begin
+      logic [39:0] addr;
+      int beat;
+      int colon = -1;
+      byte digit = "x";
+      for (int k = 0; k < words[i].len(); k++) if (words[i][k] == ":") colon = k;
+      if (colon >= 0 && colon == words[i].len() - 2) digit = words[i][colon + 1];
+      if (words[i] == "-") begin
+        order_line.push_back('0);
+        order_beat.push_back(-1);
+        continue;
+      end
+      if (colon < 1 || (digit != "0" && digit != "1") || !all_digits(words[i].substr(0, colon - 1), 1'b1) ||
+          $sscanf(words[i].substr(0, colon - 1), "%h", addr) != 1) begin
+        bench_fail($sformatf("%s: cannot read snoop beat '%s' in '%s'", path, words[i], text));
+      end
+      beat = digit == "1";
+      if (!seen.exists(addr[39:6])) seen[addr[39:6]] = 0;
+      if (seen[addr[39:6]] != beat) bench_fail($sformatf("%s: beat %0d of line %h out of turn in '%s'", path, beat, addr[39:6], text));
+      seen[addr[39:6]]++;
+      order_line.push_back(addr[39:6]);
+      order_beat.push_back(beat);
+    end
+    foreach (seen[line]) if (seen[line] != 2) bench_fail($sformatf("%s: line %h lacks beat 1 in '%s'", path, line, text));
+    $display("[tb] edge %0d: snoop beats held for an order of %0d tokens", edge_no, order_line.size());
+  endfunction
+
   task automatic case_command(string text, string path);
     int cycle;
     int id;
@@ -1897,7 +2149,17 @@ module slc_tb;
         core_modify(core, addr[39:6], mask, counting_line(value));
       end
       "ready": begin
+        string words [$];
+        split_words(text, words);
         void'($sscanf(text, "%d %s %s %d", cycle, kind, action, flag));
+        if (words.size() == 6 && words[4] == "after" && words[3] == "0" && all_digits(words[5], 1'b0) &&
+            (action == "io_rsp" || action == "cpu_rsp")) begin
+          id = words[5].atoi();
+          if (action == "io_rsp") io_rsp_stop_id = id;
+          else cpu_rsp_stop_id = id;
+          return;
+        end
+        if (words.size() != 4) bench_fail($sformatf("%s: cannot read '%s'", path, text));
         case (action)
           "io_rsp": force_io_rsp_low = (flag == 0);
           "cpu_rsp": force_cpu_rsp_low = (flag == 0);
@@ -1924,6 +2186,11 @@ module slc_tb;
           end
           default: bench_fail($sformatf("%s: unknown latency in '%s'", path, text));
         endcase
+      end
+      "snoop": begin
+        void'($sscanf(text, "%d %s %s", cycle, kind, action));
+        if (action != "order") bench_fail($sformatf("%s: unknown snoop setting in '%s'", path, text));
+        case_snoop_order(text, path);
       end
       "drain": drain(path);
       "check": begin
@@ -2008,9 +2275,11 @@ module slc_tb;
         if (setting == "snoop") begin
           snoop_latency_min = number;
           snoop_latency_max = number;
-        end else begin
+        end else if (setting == "memory") begin
           mem_latency_min = number;
           mem_latency_max = number;
+        end else begin
+          bench_fail($sformatf("%s: unknown latency in '%s'", path, text));
         end
       end else if (first == "expect") begin
         expects.push_back(text);
@@ -2050,6 +2319,8 @@ module slc_tb;
     force_mem_wr_low = 1'b0;
     force_mem_rd_low = 1'b0;
     force_snp_req_low = 1'b0;
+    io_rsp_stop_id = -1;
+    cpu_rsp_stop_id = -1;
     foreach (expects[i]) case_expect(expects[i], path);
     check_memory_image();
     $display("[tb] case %s passed (%0d snoops, %0d memory reads, %0d memory writes)", path,

@@ -13,6 +13,8 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] words [0:63];
+  logic [63:0] read_word;
+  logic        read_q;
 
   // Write the masked bits
   always_ff @(posedge wclk) begin
@@ -23,9 +25,15 @@ module fakeregfile_64x64 (
 
   // Read the old word when both ports meet on one address
   always_ff @(posedge rclk) begin
+    read_q <= ren_in;
     if (ren_in) begin
-      rdata_out <= words[raddr_in];
+      read_word <= words[raddr_in];
     end
   end
+
+  // Hold the word for the cycle after a read only
+  // The kit's model drives unknown in every other cycle. The bench is two-state, so a fixed pattern
+  // stands in for unknown and shows wherever the slice uses the output late.
+  assign rdata_out = read_q ? read_word : 64'hDEADBEEF0BADF00D;
 
 endmodule

@@ -147,7 +147,7 @@ makes the channels 11.66 um in the same outline, and slc_tag at 45% (143.05 x 96
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
-random seeds, reset, one-bank stride, 28 review and stress cases, 9 protocol-model cases), which
+random seeds, reset, one-bank stride, 36 review and stress cases, 9 protocol-model cases), which
 fails on the specification's bounds and not only prints them, and the reference model; the two
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
 (at 6c32b07: 29 of 30 overall and 17 of 20 in control logic at the top, within their bars) and
