@@ -14,6 +14,7 @@ module slc_tb;
   localparam int READ_HIT_EDGES = 10;
   localparam real WRITE_INTERVAL_CYCLES = 2.0;
   localparam int LINK_EDGES = 2;
+  localparam int OPEN_ANSWERS = 7;
 
   // Clock
   real period_ns = 1.0;
@@ -968,11 +969,14 @@ module slc_tb;
   endfunction
 
   // Choose the next snoop beat: beat 1 of an open answer, else the oldest due answer, or with
-  // snoop_mix any due beat, so that the beats of different answers interleave
+  // snoop_mix any due beat, so that the beats of different answers interleave. No answer begins
+  // while OPEN_ANSWERS are begun and not finished (Leda-SLC interface, cluster rule 1).
   function automatic int pick_snoop_beat(output logic beat);
     int pick = -1;
     int count = 0;
+    int open = 0;
     beat = 1'b0;
+    foreach (snoop_pending[i]) if (snoop_pending[i].started) open++;
     if (order_running) return pick_ordered_beat(beat);
     if (order_line.size() != 0) begin
       pick = pick_ordered_beat(beat);
@@ -986,13 +990,22 @@ module slc_tb;
       count++;
     end
     if (count > 1 && snoop_mix > 0 && chance(snoop_mix)) begin
-      int skip = rnd_below(count);
+      int skip;
+      count = 0;
       for (int i = 0; i < snoop_pending.size(); i++) begin
         if (snoop_pending[i].due > 64'(edge_no) || (order_line.size() != 0 && ordered_line(snoop_pending[i].line))) continue;
+        if (!snoop_pending[i].started && open >= OPEN_ANSWERS) continue;
+        count++;
+      end
+      skip = count > 0 ? rnd_below(count) : -1;
+      for (int i = 0; i < snoop_pending.size(); i++) begin
+        if (snoop_pending[i].due > 64'(edge_no) || (order_line.size() != 0 && ordered_line(snoop_pending[i].line))) continue;
+        if (!snoop_pending[i].started && open >= OPEN_ANSWERS) continue;
         if (skip == 0) pick = i;
         skip--;
       end
     end
+    if (pick >= 0 && !snoop_pending[pick].started && open >= OPEN_ANSWERS) pick = -1;
     if (pick >= 0) beat = snoop_pending[pick].started;
     return pick;
   endfunction
