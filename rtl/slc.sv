@@ -82,6 +82,7 @@ module slc import slc_pkg::*; (
 
   logic                          rst_n_q;
   logic                          rst_n_sync;
+  logic                          rst_n_port;
   logic                          init_done;
 
   // Lookups
@@ -181,6 +182,8 @@ module slc import slc_pkg::*; (
   logic                          ack_cpu_valid;
   logic [ID_W-1:0]               ack_cpu_id;
   logic                          ack_cpu_grant;
+  logic [1:0]                    ack_cpu_bank;
+  logic                          ack_cpu_done;
   logic                          cpu_done;
   logic [2:0]                    cpu_done_index;
 
@@ -202,9 +205,15 @@ module slc import slc_pkg::*; (
     .rst_n_sync (rst_n_sync)
   );
 
+  // Reset the registers behind the valid and ready ports from the port as well
+  // They then enter reset on the first edge that samples rst_n low and leave it with every other register.
+  // rst_n reaches them unregistered from the north edge, so no other register takes this copy.
+  assign rst_n_port = rst_n && rst_n_sync;
+
   slc_front u_front (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .rst_n_port     (rst_n_port),
     .scan_en        (scan_en),
     .init_done      (init_done),
     .io_req_valid   (io_req_valid),
@@ -277,6 +286,8 @@ module slc import slc_pkg::*; (
     .ack_cpu_valid  (ack_cpu_valid),
     .ack_cpu_id     (ack_cpu_id),
     .ack_cpu_grant  (ack_cpu_grant),
+    .ack_cpu_bank   (ack_cpu_bank),
+    .ack_cpu_done   (ack_cpu_done),
     .cpu_done       (cpu_done),
     .cpu_done_index (cpu_done_index)
   );
@@ -339,6 +350,7 @@ module slc import slc_pkg::*; (
   slc_hub u_hub (
     .clk            (clk),
     .rst_n          (rst_n_sync),
+    .rst_n_port     (rst_n_port),
     .scan_en        (scan_en),
     .init_done      (init_done),
     .tc_valid       (tc_valid),
@@ -417,6 +429,8 @@ module slc import slc_pkg::*; (
     .ack_cpu_valid  (ack_cpu_valid),
     .ack_cpu_id     (ack_cpu_id),
     .ack_cpu_grant  (ack_cpu_grant),
+    .ack_cpu_bank   (ack_cpu_bank),
+    .ack_cpu_done   (ack_cpu_done),
     .cpu_done       (cpu_done),
     .cpu_done_index (cpu_done_index),
     .snp_req_valid  (snp_req_valid),

@@ -3,6 +3,7 @@
 module slc_front import slc_pkg::*; (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       rst_n_port,
   input  logic                       scan_en,
   input  logic                       init_done,
 
@@ -83,7 +84,9 @@ module slc_front import slc_pkg::*; (
   output logic                       ack_io_grant,
   input  logic                       ack_cpu_valid,
   input  logic [ID_W-1:0]            ack_cpu_id,
+  input  logic [1:0]                 ack_cpu_bank,
   output logic                       ack_cpu_grant,
+  output logic                       ack_cpu_done,
 
   output logic                       cpu_done,
   output logic [2:0]                 cpu_done_index
@@ -212,7 +215,7 @@ module slc_front import slc_pkg::*; (
     .WIDTH (IO_W)
   ) u_io_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_port),
     .scan_en   (scan_en),
     .enable    (init_done),
     .in_valid  (io_req_valid),
@@ -227,7 +230,7 @@ module slc_front import slc_pkg::*; (
     .WIDTH (CPU_W)
   ) u_cpu_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_port),
     .scan_en   (scan_en),
     .enable    (init_done),
     .in_valid  (cpu_req_valid),
@@ -499,13 +502,13 @@ module slc_front import slc_pkg::*; (
 
   assign cpu_src_valid = {cpu_ack_valid_q, ack_cpu_valid, mem_cpu_valid, bank_cpu_valid};
   assign cpu_src_last = {2'b11, mem_last, bank_last};
-  assign cpu_src_track = 4'b0001;
+  assign cpu_src_track = 4'b0101;
   assign cpu_src_id = {cpu_ack_id_q, ack_cpu_id, mem_id, bank_id};
-  assign cpu_src_index = {9'd0, bank_index};
+  assign cpu_src_index = {3'd0, {1'b0, ack_cpu_bank}, 3'd0, bank_index};
 
   slc_front_rsp u_io_rsp (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_port),
     .scan_en    (scan_en),
     .bank_slot  (bank_io_slot),
     .src_valid  (io_src_valid),
@@ -523,6 +526,7 @@ module slc_front import slc_pkg::*; (
     .rsp_last   (io_rsp_last),
     .rsp_data   (io_rsp_data),
     .done_valid (),
+    .done_ack   (),
     .done_index ()
   );
 
@@ -531,7 +535,7 @@ module slc_front import slc_pkg::*; (
     .PLACES (3)
   ) u_cpu_rsp (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_port),
     .scan_en    (scan_en),
     .bank_slot  (bank_cpu_slot),
     .src_valid  (cpu_src_valid),
@@ -549,6 +553,7 @@ module slc_front import slc_pkg::*; (
     .rsp_last   (cpu_rsp_last),
     .rsp_data   (cpu_rsp_data),
     .done_valid (cpu_done),
+    .done_ack   (ack_cpu_done),
     .done_index (cpu_done_index)
   );
 

@@ -27,6 +27,7 @@ module slc_front_rsp import slc_pkg::*; #(
   output logic [BEAT_W-1:0]                   rsp_data,
 
   output logic                                done_valid,
+  output logic                                done_ack,
   output logic [2:0]                          done_index
 );
 
@@ -50,6 +51,7 @@ module slc_front_rsp import slc_pkg::*; #(
   logic [INFO_W-3:0]      info_q;
   logic [BEAT_W-1:0]      data_q;
   logic                   done_valid_q;
+  logic                   done_ack_q;
   logic [2:0]             done_index_q;
   logic                   lock_q;
   logic [SEL_W-1:0]       lock_source_q;
@@ -247,12 +249,14 @@ module slc_front_rsp import slc_pkg::*; #(
   assign rsp_data = data_q;
   assign {track, rsp_id, index} = info_q;
 
-  // Report a tracked read response that has left, a cycle later so the port ready stays local
+  // Report a tracked response or ack that has left, a cycle later so the port ready stays local
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid_q <= 1'b0;
+      done_ack_q <= 1'b0;
     end else begin
-      done_valid_q <= pop && last_q && track;
+      done_valid_q <= pop && last_q && track && op_q == RSP_DATA;
+      done_ack_q <= pop && last_q && track && op_q == RSP_ACK;
     end
   end
 
@@ -261,6 +265,7 @@ module slc_front_rsp import slc_pkg::*; #(
   end
 
   assign done_valid = done_valid_q;
+  assign done_ack = done_ack_q;
   assign done_index = done_index_q;
 
 endmodule

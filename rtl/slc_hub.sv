@@ -3,6 +3,7 @@
 module slc_hub import slc_pkg::*; (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          rst_n_port,
   input  logic                          scan_en,
   input  logic                          init_done,
 
@@ -89,7 +90,9 @@ module slc_hub import slc_pkg::*; (
   input  logic                          ack_io_grant,
   output logic                          ack_cpu_valid,
   output logic [ID_W-1:0]               ack_cpu_id,
+  output logic [1:0]                    ack_cpu_bank,
   input  logic                          ack_cpu_grant,
+  input  logic                          ack_cpu_done,
 
   input  logic                          cpu_done,
   input  logic [2:0]                    cpu_done_index,
@@ -299,6 +302,13 @@ module slc_hub import slc_pkg::*; (
   logic [CPU_READS-1:0][1:0]             cpu_core_q;
   logic [2:0]                            cpu_free;
   logic                                  hc_cpu_done_n_q;
+
+  // CPU acks inside the slice, per bank
+  logic [3:0][3:0]                       cpu_ack_count_q;
+  logic [3:0]                            cpu_ack_take;
+  logic [3:0]                            cpu_ack_left;
+  logic [1:0]                            snp_bank;
+  logic                                  snp_ack_wait;
 
   // Bank port ownership
   logic [3:0]             fill_want;
@@ -667,6 +677,26 @@ module slc_hub import slc_pkg::*; (
     assign cpu_core_q[i] = core_q;
   end
 
+  // Count the CPU acks of each bank from the command's intake until the ack leaves the CPU port
+  // Exactly the commands counted here set an ack when they retire: a TC_ACK and every engine job.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      cpu_ack_take[b] = tc_take && tc_bank == 2'(b) && tc_dest == DEST_CPU && tc_respond
+                     && (tc_kind == TC_ACK || tc_kind == TC_WRITE || tc_kind == TC_MEMWR || (tc_kind == TC_EVICT && tc_write));
+      cpu_ack_left[b] = ack_cpu_done && cpu_done_index[1:0] == 2'(b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpu_ack_count_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        cpu_ack_count_q[b] <= cpu_ack_count_q[b] + 4'(cpu_ack_take[b]) - 4'(cpu_ack_left[b]);
+      end
+    end
+  end
+
   // Keep the registers at the tag's input pins inverted, so that no inverter follows the flop output
   assign hc_cpu_done = !hc_cpu_done_n_q;
 
@@ -880,16 +910,20 @@ module slc_hub import slc_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_port) begin
       mrd_valid_q <= 1'b0;
+    end else if (mrd_fire) begin
+      mrd_valid_q <= 1'b1;
+    end else if (mem_rd_ready) begin
+      mrd_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       mrd_pointer_q <= '0;
       read_valid_q <= '0;
     end else begin
-      if (mrd_fire) begin
-        mrd_valid_q <= 1'b1;
-      end else if (mem_rd_ready) begin
-        mrd_valid_q <= 1'b0;
-      end
       if (mrd_found) begin
         mrd_pointer_q <= {1'b0, mrd_bank} + 3'd1;
       end
@@ -937,7 +971,7 @@ module slc_hub import slc_pkg::*; (
     .WIDTH (MRSP_W)
   ) u_mrsp_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_port),
     .scan_en   (scan_en),
     .enable    (init_done),
     .in_valid  (mem_rsp_valid),
@@ -1246,6 +1280,9 @@ module slc_hub import slc_pkg::*; (
   // Check the head that stays against the next table a cycle ahead, so that the snoop port registers load
   // from a short path. A head that moves up after a pop is checked in its first cycle and waits for it.
   // The late cpu_done only chooses whether the read it retires still counts
+  // A snoop also waits while a CPU ack of its bank is inside. A core answers a snoop of a line in its
+  // write-back buffer with the buffer's dwords until the ack arrives, and a core that kept the line or
+  // read it again can be snooped before then.
   always_comb begin
     for (int i = 0; i < CPU_READS; i++) begin
       snp_read_match[i] = cpu_valid_q[i] && cpu_addr_q[i] == snq_stay.addr && snq_stay.cores[cpu_core_q[i]];
@@ -1253,8 +1290,12 @@ module slc_hub import slc_pkg::*; (
   end
 
   assign snp_read_left = snp_read_match & ~(CPU_READS'(1) << cpu_done_index);
+  assign snp_bank = snq_stay.addr[3:2];
+  assign snp_ack_wait = cpu_ack_take[snp_bank]
+                     || (cpu_ack_left[snp_bank] ? cpu_ack_count_q[snp_bank] > 4'd1 : cpu_ack_count_q[snp_bank] != 4'd0);
   assign snp_conflict_d = (tc_take && tc_tracked && tc_addr == snq_stay.addr && snq_stay.cores[tc_core])
-                       || (cpu_done ? snp_read_left != '0 : snp_read_match != '0);
+                       || (cpu_done ? snp_read_left != '0 : snp_read_match != '0)
+                       || snp_ack_wait;
 
   // Register whether the head may be sent, a valid head without a conflict
   // A popped head always waits a cycle, so the flop clears on every send.
@@ -1274,7 +1315,7 @@ module slc_hub import slc_pkg::*; (
     .WIDTH (ADDR_W + CORES + SNOOP_ID_W)
   ) u_snp_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_port),
     .scan_en   (scan_en),
     .enable    (init_done),
     .in_valid  (snq_send_q),
@@ -1343,6 +1384,7 @@ module slc_hub import slc_pkg::*; (
   assign ack_io_id = ack_id_q[ack_io_pick[1:0]];
   assign ack_cpu_valid = ack_cpu_pick[3];
   assign ack_cpu_id = ack_id_q[ack_cpu_pick[1:0]];
+  assign ack_cpu_bank = ack_cpu_pick[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1605,6 +1647,7 @@ module slc_hub import slc_pkg::*; (
   slc_hub_wq u_wq (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_n_port    (rst_n_port),
     .scan_en       (scan_en),
     .init_done     (init_done),
     .snp_rsp_valid (snp_rsp_valid),
@@ -1642,6 +1685,8 @@ module slc_hub import slc_pkg::*; (
     .read_data     (wq_read_data),
     .check_addr    (head_addr),
     .check_hit     (mrd_check_hit),
+    .mem_rd_held   (mrd_valid_q),
+    .mem_rd_line   (mrd_addr_q[ADDR_W-1:6]),
     .mem_wr_valid  (mem_wr_valid),
     .mem_wr_ready  (mem_wr_ready),
     .mem_wr_addr   (mem_wr_addr),

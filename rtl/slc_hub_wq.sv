@@ -3,6 +3,7 @@
 module slc_hub_wq import slc_pkg::*; (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 rst_n_port,
   input  logic                                 scan_en,
   input  logic                                 init_done,
 
@@ -48,6 +49,9 @@ module slc_hub_wq import slc_pkg::*; (
 
   input  logic [3:0][LINE_ADDR_W-1:0]          check_addr,
   output logic [3:0]                           check_hit,
+
+  input  logic                                 mem_rd_held,
+  input  logic [LINE_ADDR_W-1:0]               mem_rd_line,
 
   output logic                                 mem_wr_valid,
   input  logic                                 mem_wr_ready,
@@ -191,7 +195,7 @@ module slc_hub_wq import slc_pkg::*; (
   assign rsp_ready_block = !snp_ready_d && (rsp_ready_q || rsp_valid_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_port) begin
       rsp_ready_q <= 1'b0;
       rsp_valid_q <= 1'b0;
     end else begin
@@ -432,7 +436,11 @@ module slc_hub_wq import slc_pkg::*; (
     end
   end
 
-  assign head_ready = order_count_q != '0 && (order_head & complete) != '0;
+  // Hold the head while a read of its line waits at mem_rd
+  // Memory keeps a later write out of a read's data only once it has accepted the read. No read of a line
+  // is issued while a write of that line is queued, so the waiting read is always the older of the two.
+  assign head_ready = order_count_q != '0 && (order_head & complete) != '0
+                   && !(mem_rd_held && head_addr == mem_rd_line);
 
   // Load the read select: a second memory beat first, then snoop data, then a new memory line
   assign port_free = !(mem_own_q || snoop_own_q) || (mem_own_q && mem_wr_ready) || (snoop_own_q && read_take);
@@ -484,13 +492,19 @@ module slc_hub_wq import slc_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= '0;
-      mem_own_q <= 1'b0;
-      snoop_own_q <= 1'b0;
     end else if (port_free) begin
       for (int l = 0; l < WQ_LINES; l++) begin
         select_q[2*l] <= (load_second || load_read || load_first) && port_line[l] && !port_beat;
         select_q[2*l + 1] <= (load_second || load_read || load_first) && port_line[l] && port_beat;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_port) begin
+      mem_own_q <= 1'b0;
+      snoop_own_q <= 1'b0;
+    end else if (port_free) begin
       mem_own_q <= load_second || load_first;
       snoop_own_q <= load_read;
     end
