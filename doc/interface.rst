@@ -335,7 +335,8 @@ each beat.
      - Ignored. A CPU read is a line read whatever the size says.
    * - CPU write-back
      - 2
-     - The dirty dwords of the core, marked by the strobes of each beat.
+     - The dirty dwords of the core, marked by the strobes of each beat, in any pattern. Zero is
+       allowed.
    * - CPU clean eviction
      - 1
      - Ignored.
@@ -401,7 +402,9 @@ a core can hold only a line that the slice holds with that core's presence bit s
      - Miss, allocating
      - A victim is chosen and replaced, described below. The new line is read from memory unless
        the request writes all 16 dwords, and the fill writes only the dwords that the request does
-       not write. Then the response. A CPU read leaves the line with only its core present.
+       not write. A read's response follows the fill. A write's ack can come before its fill is
+       read or written, and later requests still see the written data (Ordering). A CPU read
+       leaves the line with only its core present.
    * - I/O read
      - Miss, not allocating
      - One memory read of the line and the data response. The slice does not keep the line.
@@ -433,9 +436,9 @@ a core can hold only a line that the slice holds with that core's presence bit s
      - Any
      - The ack, with no other effect.
 
-A CPU read always allocates. An I/O read or write of size 2 or 3 allocates when allocate enable is
-1 and the way mask is not zero, and then only into a way that the mask allows. Writes of size 0 and
-1 do not allocate.
+A CPU read always allocates. An I/O read of any size, or an I/O write of size 2 or 3, allocates
+when allocate enable is 1 and the way mask is not zero, and then only into a way that the mask
+allows. Writes of size 0 and 1 do not allocate.
 
 Replacing a victim
 ------------------
@@ -515,8 +518,9 @@ Read after write to memory
    slice made them. An eviction followed by a sub-dword write of the same line therefore reaches
    memory in that order, and an uncached read after either returns the written data. An uncached
    read has no tracker entry, so its line can be allocated, changed by a core, evicted and written
-   back while the read is still outstanding. Memory rule 3 below keeps the later write out of the
-   read's data.
+   back while the read is still outstanding. The slice presents no memory write of a line while a
+   read of that line that it made earlier waits at mem_rd, and once memory has accepted the read,
+   memory rule 3 below keeps the later write out of the read's data.
 
 Two reads of a missing line
    When the line is allocated, the second read waits until the fill of the first is in the line,
@@ -536,10 +540,15 @@ The CPU cluster must keep these rules.
 
 1. Answer each snoop once, with two beats (beat 0, then beat 1 with last), the same id, and data
    and strobes giving the dwords that a core held modified. Zero strobes mean clean. Each core in
-   snp_req_cores drops its copy.
+   snp_req_cores drops its copy. The beats of different snoop responses may interleave, and beat 1
+   may follow beat 0 after any gap. At most seven responses may be begun and not finished at a
+   time, since each one holds a line of the slice's eight-line write queue until its beat 1.
 2. Process a snoop after every CPU response beat that you accepted before the snoop request.
 3. A core that has the line in its write-back buffer answers the snoop with those dirty dwords.
-   The write-back that is still in flight is then acknowledged and dropped by the slice.
+   The write-back that is still in flight is then acknowledged and dropped by the slice. The slice
+   presents no snoop of a line while the ack of a CPU write-back of that line is inside it, so a
+   core meets a snoop of a line in its write-back buffer only while the write-back is in flight
+   ahead of the snoop.
 4. Accept and answer snoops without waiting for cpu_req_ready or for any response channel.
 5. Keep the cores coherent with each other. The slice does not snoop for a CPU read, and it returns
    its copy of the line.
@@ -553,7 +562,8 @@ The memory must keep these rules.
 3. Answer a read with the line as you held it when you accepted the read. A write of that line
    that you accept later must not show in the answer.
 4. Write only the bytes whose strobes are set. A beat without strobes writes nothing.
-5. Do not make mem_wr_ready or mem_rsp_ready depend on mem_rd.
+5. Do not make mem_wr_ready or mem_rsp_valid depend on mem_rd, and do not make mem_rd_ready
+   depend on mem_wr.
 
 The I/O device must raise io_rsp_ready eventually, whatever the slice does on its other channels.
 Both requesters must keep the beat counts listed under Requests and must not reuse an id before its
@@ -567,8 +577,8 @@ transactions inside the slice, and requests accepted before it get no response. 
 its neighbours to reset with it. After reset all lines are invalid, and the configuration is back
 at its reset values.
 
-While rst_n is low, and after it rises until the slice has cleared all 256 sets, all valid and
-ready outputs of the slice are low. This lasts at least 256 cycles after rst_n rises. A request
+From the second rising edge that samples rst_n low, and after rst_n rises until the slice has
+cleared all 256 sets, all valid and ready outputs of the slice are low. This lasts at least 256 cycles after rst_n rises. A request
 that you present in the first cycle after reset simply waits with valid high until the ready rises,
 and is then served from an empty cache.
 
@@ -590,9 +600,9 @@ Performance
    * - Figure
      - Limit and condition
    * - Read hit latency
-     - At most 10 rising edges from the edge that accepts a read hit to the edge that presents its
-       first response beat, on either port and for each bank, without other traffic. The plan
-       gives 9.
+     - At most 10 rising edges from the edge that accepts a read hit to the edge that loads the
+       port's response register with its first beat, after which the beat's valid is high. This
+       holds on either port and for each bank, without other traffic.
    * - Write interval
      - At most 2 cycles between accepted 64-byte I/O writes, averaged over at least 512 writes
        after the first 64. The workload writes full

@@ -111,8 +111,9 @@ memory. The memory interface ordered a read after a write that it had accepted, 
 a read that it had accepted, so the read could return data from a store that was ordered after it.
 The interface now also requires memory to answer a read with the line as it held it when it accepted
 the read (Leda-SLC interface, Rules for the neighbours), and the message model's memory takes the
-read's data when it accepts it. Holding the slice's memory writes while a read of the line is
-outstanding would also close the hazard, at the cost of a check on every write queue line.
+read's data when it accepts it. That rule covers a read only once memory has accepted it, so the
+slice also holds a memory write of a line while a read of that line that it made earlier waits at
+mem_rd (Leda-SLC interface, Ordering).
 
 Each rule below was removed in turn during development, and the model named in the table found the
 counterexample. Each one is a case file in ``tests/cases/``.
@@ -173,7 +174,8 @@ These rules were decided while the models were written, and the RTL must follow 
   the bank's command queue.
 * A core answers every snoop of a line in its write-back buffer with the buffer's dirty dwords until
   the write-back is acknowledged. No second snoop of that line can reach the core before then,
-  because the presence bit stays clear until a later CPU read.
+  because the slice holds a snoop of a line while the ack of a CPU write-back of that line is
+  inside it, even when the core has read the line again.
 * A lookup is launched only if a tracker entry is free for it and for every lookup in stages 3 to 5,
   because a lookup learns in cycle 4 whether it needs one.
 * A tracker entry is taken at the edge that loads the decision register and freed at the edge after

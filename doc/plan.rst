@@ -55,7 +55,9 @@ per dword, 16 bits in all, with bits 7 to 0 belonging to beat 0.
      - One line per row, spread over four macros.
    * - Write buffer
      - 4 x fakeregfile_64x64 in the front end
-     - 64 beats of 256 bits, which is 32 slots of two beats. The beat address is {slot, beat}.
+     - 64 beats of 256 bits, which is 32 slots of two beats. The beat address is {slot, beat}. The
+       register file's output is used only in the cycle after a read, because the macro promises
+       nothing of it later.
 
 The SRAMs are single-ported and have no bit-write mask. A partial update of a word is therefore a
 read, a merge and a write of the whole word. The pseudo-LRU state is a 7-bit tree per set, kept in
@@ -600,6 +602,13 @@ There is one clock, clk, shared with the fabric, and nothing is asynchronous. It
 in the functional mode and at 100 MHz in scan shift. The clock uncertainty is 30 ps for setup and
 8 ps for hold. The modes are func (scan_en low) and shift (scan_en high), set by case analysis.
 
+Every level is timed with 5% OCV. fakeram_256x128 and fakeregfile_64x64 have only a typical Liberty
+view (0.7 V, 25 C), so their cell delays take a 10% derate at every corner instead, in every SDC that
+loads them, the top's included for flat timing. The 10% is a chosen margin, not a measured one, and
+every setup and hold figure on a path that starts or ends at a macro is an estimate. The kit's
+standard cells are about 1.4 times slower at SS than at TT (BUFx4 RVT, 33.5 ps against 23.8 ps), and
+that factor on fakeram_256x128's 218 ps read arc would be about 67 ps beyond the 240 ps that is timed.
+
 .. list-table::
    :header-rows: 1
    :widths: 38 20 42
@@ -630,7 +639,11 @@ register tree.
 rst_n is synchronous and active low, and it is held low for at least 8 cycles. The top registers
 it once and feeds that copy to its own reset pipeline and to the rst_n pin of each partition. Every
 level then registers it through RESET_STAGES - 1 (1) further flops in slc_reset_pipe, so all
-registers of the slice leave reset on the same edge, RESET_STAGES (2) edges after the port. The raw
+registers of the slice leave reset on the same edge, RESET_STAGES (2) edges after the port. The
+registers behind the slice's valid and ready outputs (the port skids and response registers, the
+snoop response register and the memory read register) also take the raw port, ANDed with the
+pipeline's output, so they enter reset at the first edge that samples rst_n low and their outputs
+are low from the second. The raw
 port went to the partitions at first, and crossing the die took 715 to 808 ps against a budget of
 700. Only control state is reset. The fabric link stages have no reset.
 
