@@ -66,8 +66,7 @@ module slc_hub_wq import slc_pkg::*; (
 
   // Snoop response port register
   logic                   rsp_ready_q;
-  logic                   rsp_ready_idle;
-  logic                   rsp_ready_block;
+  logic                   rsp_ready_d;
   logic                   rsp_valid_q;
   logic                   rsp_valid_d;
   logic                   rsp_clk;
@@ -82,7 +81,8 @@ module slc_hub_wq import slc_pkg::*; (
   logic                   snp_take;
   logic                   snp_claim;
   logic                   snp_close;
-  logic                   snp_next_last;
+  logic                   snp_ready_first;
+  logic                   snp_ready_held;
   logic [WQ_W-1:0]        close_line;
   logic [BEAT_DWORDS-1:0] close_strb;
 
@@ -186,21 +186,20 @@ module slc_hub_wq import slc_pkg::*; (
   end
 
   // Register the snoop response port before the beat fans out to the lines
-  // The register holds a beat that the landing cannot take. Ready is worked out from registers alone, as if
-  // a beat came in every ready cycle, so the port valid reaches only the valid flop.
+  // The register holds a beat that the landing cannot take. Ready is worked out as if a beat came in every
+  // ready cycle, so the port valid reaches only the valid flop.
   assign snp_rsp_ready = rsp_ready_q;
   assign rsp_valid_d = rsp_ready_q ? snp_rsp_valid : rsp_valid_q;
 
   // Keep ready while the landing takes the register next cycle, or while the register stays empty
-  assign rsp_ready_idle = init_done && (snp_ready_d || rsp_ready_q || !rsp_valid_q);
-  assign rsp_ready_block = !snp_ready_d && (rsp_ready_q || rsp_valid_q);
+  assign rsp_ready_d = rsp_ready_q ? snp_ready_d : snp_ready_held || (init_done && !rsp_valid_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n_port) begin
       rsp_ready_q <= 1'b0;
       rsp_valid_q <= 1'b0;
     end else begin
-      rsp_ready_q <= rsp_ready_idle && !rsp_ready_block;
+      rsp_ready_q <= rsp_ready_d;
       rsp_valid_q <= rsp_valid_d;
     end
   end
@@ -264,10 +263,12 @@ module slc_hub_wq import slc_pkg::*; (
 
   // Take a beat 0 only while two lines stay free, one for it and one for requests
   // A beat 1 needs no line, so it is taken as soon as it is in the register. Only the offered beat's last
-  // flag is read for this, so snp_rsp_valid still reaches only the valid flop. A beat 0 that comes while
-  // WQ_LINES - 1 responses are open holds the port for good, because their beat 1s cannot pass it.
-  assign snp_next_last = rsp_ready_q ? snp_rsp_last : (rsp_valid_q && rsp_last_q);
-  assign snp_ready_d = init_done && (snp_next_last || two_free);
+  // flag is read for this, and it selects between two ready values at the end, since it arrives late from
+  // the north edge. A beat 0 that came while WQ_LINES - 1 responses are open would hold the port for good,
+  // because their beat 1s cannot pass it, so the interface allows no more open responses than that.
+  assign snp_ready_first = init_done && two_free;
+  assign snp_ready_held = init_done && ((rsp_valid_q && rsp_last_q) || two_free);
+  assign snp_ready_d = rsp_ready_q ? (snp_rsp_last ? init_done : snp_ready_first) : snp_ready_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
