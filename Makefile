@@ -33,7 +33,7 @@ bench:
 .PHONY: signoff
 signoff:
 	$(MAKE) flow-final-slc_bank flow-abstract-slc_bank flow-final-slc_tag flow-abstract-slc_tag
-	$(MAKE) flow-final-slc
+	$(MAKE) flow-final-slc flow-handoff-slc
 	status=0; \
 	for level in slc_bank slc_tag slc; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff_full/$$level || status=1; \

@@ -135,6 +135,20 @@ RTL changes since the freeze, each with its reason:
   became a memory with four write ports on four gated clocks, which Yosys's memory pass leaves as
   $mem_v2; read packed, Yosys (read_slang, proc, memory) leaves no memory cell of them. The
   logic is the same; the top's bench passes unchanged (lock, design, bench).
+- Commits a3545c9 and 52fca70, rtl/slc.sv, slc_front.sv, slc_front_rsp.sv, slc_hub.sv and
+  slc_hub_wq.sv. Reason: five faults seen at the slice's ports, each now shown by a bench case
+  that fails on the earlier RTL (listed in parentheses):
+  - Snoop response beats land by their own id and last flag, so interleaved responses keep their
+    own write-queue lines (snoop_beats_interleaved, snoop_beats_alternate, snoop_beats_victim).
+  - A memory write of a line waits while an older read of that line waits at mem_rd
+    (uncached_read_before_write, uncached_read_before_byte).
+  - A snoop waits while a CPU ack of its bank is inside the slice, so no snoop of a line meets a
+    core's write-back buffer after the write-back's ack is owed (writeback_ack_before_snoop).
+  - A write-buffer beat that waits reads its register-file word again every cycle, since the
+    macro's output is used only in the cycle after a read (write_buffer_bank_full, and the
+    random runs with the register-file model that drives a pattern in every other cycle).
+  - The registers behind the valid and ready outputs enter reset at the first edge that samples
+    rst_n low (reset_entry).
 
 | Level | Synthesized cells | Synthesized std-cell area | Placed std-cell area | Routed std-cell area | Macros |
 |---|---|---|---|---|---|
