@@ -157,10 +157,11 @@ makes the channels 11.66 um in the same outline, and slc_tag at 45% (143.05 x 96
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
-random seeds, reset, one-bank stride, 36 review and stress cases, 9 protocol-model cases), which
+random seeds, reset, one-bank stride, 37 review and stress cases, 9 protocol-model cases), which
 fails on the specification's bounds and not only prints them, and the reference model; the two
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
-(at 6c32b07: 29 of 30 overall and 17 of 20 in control logic at the top, within their bars) and
+(at 6c32b07: 29 of 30 overall and 17 of 20 in control logic at the top; on the RTL of commit
+352230b: 29 of 30 and 19 of 20, within their bars) and
 coverage; the four-state reset check; both partitions signed off (SIGNOFF PASS, route-13), with
 setup, hold and slew met at every corner and DRC, LVS, routing, the power grid, IR drop,
 equivalence, gate-level simulation, crossings, clocks, mutants, coverage and the constraint checks
@@ -221,6 +222,19 @@ Open, each listed in signoff/pending with its figure or reason:
     the RTL has no scan function.
   - rtl/slc_hub_wq.sv:368, snp_beat_q held at 0 for line 0: a snoop response always claims the
     highest of at least two free lines, so its second beat never lands in line 0.
+
+  On the RTL of commit 352230b the top's draw left three survivors. The case
+  tracker_snoop_hit_entry14 catches rtl/slc_tag_tracker.sv:511, where tracker entry 14 drops its
+  snoop write once its snoop step is sent: the I/O read of the snooped line then returns without the
+  dwords that the core modified. The slot check above (now rtl/slc_front.sv:273) still survives, and
+  so does one mutant in the hub's count of CPU acks per bank:
+
+  - rtl/slc_hub.sv:685, tc_respond stuck at 1 where cpu_ack_take counts a command: the count takes
+    only acks, writes, memory writes and evictions that carry their write, and all of these have
+    respond set. Only an eviction without its write and a fill under a write have it clear, and the
+    count leaves both out, so the term never changes the count. An induction proof over the tag's
+    command queue, with the tracker's rule for respond as its assumption, found no queued command
+    of the counted kinds with respond clear.
 
   In the partitions' own draws (route-12 and route-13) one survivor each is left, and neither can be seen at a
   port of the slice: in slc_tag, tracker.sv:367 (above_last[14] stuck at 1) changes only the
