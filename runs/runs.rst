@@ -1151,3 +1151,75 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route9.rst
+   * - slc_bank route-13d
+     - 125c2ea
+     - slc_bank
+     - whole sign-off run (not recorded), SIGNOFF PASS; clean build on a new machine
+     - +14.8
+     - 0
+     - +8.8
+     - ``-``
+     - 0
+     - ``-``
+     - 2,948
+     - top_route10.rst
+   * - slc_tag route-13d
+     - 125c2ea
+     - slc_tag
+     - whole sign-off run (not recorded), SIGNOFF PASS; clean build on a new machine
+     - +11.1
+     - 0
+     - +8.2
+     - ``-``
+     - 0
+     - ``-``
+     - 4,877
+     - top_route10.rst
+   * - place-top-10
+     - f166fb5
+     - slc
+     - placement of the repaired RTL (55,457 cells synthesized)
+     - -197.4
+     - -338
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route10.rst
+   * - place-top-10b
+     - 9ce1945
+     - slc
+     - placement, snoop ready selected by the last flag at the end
+     - -112.7
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route10.rst
+   * - cts-top-10b
+     - 9ce1945
+     - slc
+     - clock tree, stopped in its hold repair; setup repaired
+     - -106.9
+     - -11,254
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route10.rst
+   * - place-top-10c
+     - 905e87c
+     - slc
+     - placement, snp_ready_q with the snoop port registers (worktree, 3 threads)
+     - -10.2
+     - -56
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route10.rst

@@ -18,60 +18,24 @@ runs/slc_tag_route.png (route-12) and runs/slc_bank_route.png (route-13), drawn 
 
 ## Targets
 
-The design is **not signed off** as a whole: both partitions are, the top is not. slc_bank and
-slc_tag have SIGNOFF PASS on their route-13 whole runs (recorded in runs/signoff.csv): slc_bank
-setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 ps at sign-off, with no slew
-over the limit and every check passed. route-13 is route-12 (the flow of commit dfd83fc, whose global
-route routes every net afresh after its incremental repairs) with a slew repair in the hold stage
-(commit b587d1b), which took slc_bank's last 35 slow pins to none (runs/partition_route12.rst). The
-top is placed on the frozen RTL in the main build. Since commit 6c74046 each link port buffer
-stands beside its register (place-top-m7: -0.1 ps; its tree cts-top-m7: -56.2 ps, TNS -5.8 ns, hold
-met, against -82.8 ps and -15.0 ns in cts-top-m6 and m6b); before, 170 of fab_s_in's buffers lay in
-the link fence's south rows, and fab_s_in[213] read -445.3 ps on the routed wires. The global route
-(runs/top_route5.rst) now repeats the clock wires that the route makes slow (nine nets along the
-bus corridor, the slowest 64.2 ps over its estimate) and balances the leaves again on the routed
-wires: in grt-top-m7b the leaves ended within 31.3 ps of each other with 1,300 delay cells, and the
-stage read -285.0 ps at SS (TNS -115.1 ns) and -35.3 ps of hold at FF before repair. Its repair
-stopped: the routed wires left 12,692 pins over 280 ps, most of them scan enables, the partitions'
-input pins and the held port wires, while repair_design on placement estimates saw 28 violations.
-The stage was changed (commit 647fb62): its partition alignment brings the partitions' registers
-within 18.2 ps of the top's, which took the TNS before repair to -149.2 ns, and it repairs slew on
-estimates (1,519 buffers in two minutes). That version stopped with a segmentation fault in the
-router (grt-top-m7d), because repair_design ran outside the router's incremental window; with the
-window opened first (commit 2abba03) the stage's setup repair on the routed wires took the SS TNS
-from -195.1 to -14.6 ns in 24 minutes, leaving 937 endpoints and a worst of -279.9 ps on a held
-link port wire (grt-top-m7e). Its hold repair ignored its iteration and pass bounds, so hold now has a stage of its own
-(commit d42ab2d): delay cells put in at the endpoints through the database in timed rounds. On
-grt-top-m7g's repaired database (SS -277.6 ps, TNS -18.2 ns) it took FF hold from -43.9 ps (TNS
--11.6 ns) to -17.0 ps (TNS -63.2 ps) and SS hold from -18.1 to +3.7 ps with 1,789 cells in five
-minutes, for 3.9 ps of SS setup TNS (hold-top-m7g). The global route's last step, which routes
-every net afresh as on the partitions, undid the top's clock balance (setup skew 504.2 ps, SS
--337.7 ps), so the hold stage reads the repaired database (commit 4843a28). The first detailed
-route of the top (route-top-m7g) left 53,004 violations after its first pass (36 minutes) and
-5,085 after its fifth, about three hours after it started, and was still running when these
-figures were written (runs/top_route7.rst); it ended with the session after its seventh pass
-(4,247 violations) without a database. The route stage is now bounded to the router's passes 0 to
-3 (commit f95082a): route-top-m7h left 6,612 violations in 148 minutes, 6,080 of them in the
-channel between the link fence and u_tag and the banks, below u_bank2's and u_bank3's pins. The
-top's own ECO (flow/eco_top.tcl, flow/eco_swap.py) took SS TNS from -279.1 to -110.9 ns, and the
-final stage wrote the top's first routed database and GDS. The top's first whole sign-off run
-(signoff-top-1, commit f95082a) is SIGNOFF FAIL with 13 checks open: setup -313.4 ps at SS, hold
--11.0 ps at FF, the route's leftovers in routing, DRC and LVS (168 shorts), 6,520 supply pins of
-dont_touch clock cells on no net (grid, ir), size, rtl, structure, crossings, clocks, electrical
-and constrained (runs/top_route8.rst, signoff/pending). runs/runs.rst gives each run's commit.
+The design is **not signed off** as a whole: both partitions are, the top is not. Figures name
+their runs, and runs/runs.rst gives each run's commit.
 
-Since then (runs/top_route9.rst): on a new machine with an empty build folder, `make` rebuilt both
-partitions from the committed files (commit f4ccec0), and their whole sign-off runs passed again
-with route-13's figures to the last digit (SIGNOFF PASS; slc_bank +14.8 / +8.8 ps, slc_tag +11.1 /
-+8.2 ps). The hub's stations are packed arrays (commit 89962fc), so that the read that the rtl
-check makes leaves no memory cell; the top's bench passes unchanged. The top was rebuilt on that
-commit up to its clock tree: placement -1.3 ps (place-top-9), clock tree -29.3 ps with TNS -2.2 ns
-and hold met at both corners (cts-top-9). A share of M2 to M4 kept free in the corridor's east end
-at the global route (flow/corridor_top.tcl), meant for the corridor where route-top-m7h left most
-of its violations, raised the first route's overflow from 104 to 308 or 451 (M6 at u_tag's west
-edge), so it is not used; the global route also no longer routes every net afresh after its
-repairs. The top's stages restart from the floorplan without the share; the top has not been
-routed on these commits.
+slc_bank and slc_tag have SIGNOFF PASS on their whole runs route-13d (commit 125c2ea, rebuilt from
+the committed files on a new machine; the same figures as route-13, whose runs are recorded in
+runs/signoff.csv):
+slc_bank setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 ps, with every check
+passed. Their RTL is the frozen RTL; the top's testbench, which their benches share, changed after
+those runs and passes on both in CI.
+
+The top's RTL changed after the freeze (RTL freeze, below), so the top is laid out again on the
+current commit. Its last whole sign-off run is signoff-top-1 (commit f95082a, an earlier RTL):
+SIGNOFF FAIL with 13 checks open, each in signoff/pending. The top's route is what keeps it from
+sign-off. route-top-m7h left 6,612 violations after the router's passes 0 to 3, 6,080 of them in
+the 15 um corridor between the link fence and u_tag and the banks, below u_bank2's and u_bank3's
+pins (runs/top_route8.rst). A lower global-route capacity there moved the overflow to M6 at u_tag's
+west edge and is not used (runs/top_route9.rst). The state of the current layout run is in
+runs/top_route10.rst.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
@@ -86,8 +50,8 @@ routed on these commits.
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); top not run | open | route-13 |
 | Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready; they read the top's sign-off output) | open | |
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
-| Placed cells | about 113,000 (estimate) | about 131,000 synthesized: 4 x 12,836 + 24,205 + 55,119, of which 9,839 are the top's buffers and ties | 16% over | synthesis at 6c32b07 |
-| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 45,280 without buffers and ties | over by 7.8% | top synthesis at 6c32b07 |
+| Placed cells | about 113,000 (estimate) | about 131,300 synthesized: 4 x 12,836 + 24,205 + 55,722, of which 10,055 are the top's buffers and ties | 16% over | synthesis at 9ce1945 |
+| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 45,667 without buffers and ties | over by 8.7% | top synthesis at 9ce1945 |
 | Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-13 |
 | Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (die 433.94 x 309.96 um) | met | place-top-m6 |
 | Scan chain length | at most about 800 flops | 964 in slc_tag, 1,358 at the top | missed | signoff-top-1 |
@@ -102,7 +66,7 @@ factor on fakeram_256x128's 218 ps read arc would come to about 67 ps beyond the
 timed, which is more than either partition's worst setup slack.
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
-synthesizes to 45,280 cells (55,119 with buffers), because the write queue, the port stages,
+synthesizes to 45,667 cells (55,722 with buffers and ties, commit 9ce1945), because the write queue, the port stages,
 the hub's queues and the link stages hold about 13,600 flip-flops. Changes for timing after the
 clock tree added about 3,750 cells: registered queue heads and a per-bank line compare in the hub
 (2,290), head registers at both response ports (854, and about 700 more for the multiplexers that
@@ -176,7 +140,7 @@ fails on the specification's bounds and not only prints them, and the reference 
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
 (at 6c32b07: 29 of 30 overall and 17 of 20 in control logic at the top; on the RTL of commit
 352230b: 29 of 30 and 19 of 20, within their bars) and
-coverage; the four-state reset check; both partitions signed off (SIGNOFF PASS, route-13), with
+coverage; the four-state reset check; both partitions signed off (SIGNOFF PASS, route-13 and route-13d), with
 setup, hold and slew met at every corner and DRC, LVS, routing, the power grid, IR drop,
 equivalence, gate-level simulation, crossings, clocks, mutants, coverage and the constraint checks
 passing; the scan shift through every chain of both partitions (route-13 netlists); abstracts of
@@ -185,43 +149,36 @@ share; placement of every level; the RTL freeze (commit 6c32b07, above).
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- The top (runs/top_route4.rst, runs/top_route5.rst): the ports that cross the banks from the north
-  edge keep their wires whole, the bank channels hold no cells, and the snoop request skid stands
-  with its ports. Since commit 6c74046 each link port buffer starts at its register before
-  legalization (place-top-m7 -0.1 ps, cts-top-m7 -56.2 ps with TNS -5.8 ns and hold met). On the
-  routed wires three things cost the most: a few long clock nets of the tree's upper levels that
-  the router takes round the full bus corridor (now repeated halfway by the global route stage; on
-  cts-top-m6b's tree that took the routed total negative slack from -225.3 to -107.0 ns), the
-  balancing of 604 leaves on routed wires whose legalization and reroute move the other leaves by
-  up to about 20 ps a round (grt-top-m7b: leaves within 31.3 ps, 11.3 ps over the target), and
-  12,692 pins over 280 ps of slew that the estimates do not show (grt-top-m7b: 10,322 scan
-  enables, 790 partition input pins up to 1.36 ns, 234 held port wires). The held port wires of
-  fab_s_in run from the north pin to their register in the link fence and cannot be buffered;
-  whether the port buffers should stand at the fence's north edge instead is not yet tried. Every
-  repair move on the routed wires reruns the router (about 1.5 s a move), so the stage repairs
-  slew on estimates with a margin and bounds its setup repair (grt-top-m7e: SS TNS -14.6 ns,
-  worst -279.9 ps on a held link port wire, 937 endpoints). repair_timing -hold keeps no bound on
-  this build, so hold is repaired by the top's own hold stage (hold-top-m7g: FF -17.0 ps, TNS -63.2
-  ps, with 369 endpoints under the 10 ps margin that its conservative setup check holds back). The
-  global route's final route afresh, which undid the clock balance, is removed (commit 89962fc). The route is bounded to the router's passes 0 to 3 (route-top-m7h, 6,612
-  violations, nearly all in the channel below u_bank2's and u_bank3's pins, where the wiring into
-  the banks' pins crowds a 15 um channel; the cells there fill under a fifth of it). A later
-  detailed_route goes on from a stored database's wires (a trial on slc_tag), so the route can be
-  continued across sessions. The top's first whole sign-off run (signoff-top-1, commit f95082a)
-  failed with 13 checks open, each in signoff/pending with its figure (runs/top_route8.rst). Since
-  that run, and not yet run: the top's ECO ties the clock cells' supply pins, and signoff/slc.toml
-  lists the interface's constant outputs and unread inputs and u_tag's two tied entry pins. The
-  rtl check could not read the top's RTL (u_hub.out_q and u_hub.spare_q stayed memories in its
-  read, each with four write ports on four gated clocks); commit 89962fc packs both arrays, after
-  which Yosys's read_slang, proc and memory leave no memory cell, but the rtl check needs the top's
-  final database and has not run on that commit.
+- The top: no routed layout of the current RTL yet, and no sign-off run of it. The layout run of
+  this commit and its figures are in runs/top_route10.rst. The route of the earlier RTL
+  (route-top-m7h) left 6,612 violations, 6,080 of them in the corridor below u_bank2's and
+  u_bank3's pins, where the wiring into the banks' pins crowds a 15 um channel whose cells fill
+  under a fifth of it (runs/top_route8.rst). Untried remedies: runs to u_bank3 on M6 over the
+  banks, the banks' pins spread along their south edges (a partition rebuild), or a wider corridor.
+  The held fab_s_in wires run from their north pins over u_bank2 to their buffers at the link
+  registers in the fence, 222 to 297 um, with up to 638 ps of slew on the placement estimate
+  (runs/top_route9.rst); putting the first link stage in the fence's north rows is not tried. The
+  top's last whole sign-off run (signoff-top-1, commit f95082a) failed with 13 checks open, each in
+  signoff/pending. Since that run, and not yet run through sign-off: the top's ECO ties the clock
+  cells' supply pins, signoff/slc.toml lists the interface's constant outputs and unread inputs and
+  u_tag's two tied entry pins, and the hub's stations are packed arrays, which the rtl check's read
+  needs.
+- The hand-off: `make flow-handoff-slc` writes the views, the edge pin orders and their table, and
+  doc/integration.rst describes them, but the top's views have not been written, since the top has
+  no final database of the current commit; the targets ran on both partitions.
+- Setup and hold on every path that starts or ends at an SRAM macro are estimates (Targets).
+- Snoop responses: the interface allows at most seven responses begun and not finished, because each
+  holds one of the write queue's eight lines until its beat 1 and snoop ids run to 15. That the
+  snoop response port cannot deadlock with up to seven open is argued from the free-line rule and
+  exercised by the random runs, which interleave answers up to that bound; it is not proven.
 - Sign-off's DRC runs on 40 of the die's 200 windows. It and LVS passed both route-8 layouts, whose
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
   route-12 and route-13 left none.
-- Flat timing, boundary skew and the bus plan: the top's sign-off output now exists (signoff-top-1), but the
-  scripts were not run on it. The top's scan shift passes on its final database (32 chains, runs/top_route8.rst).
-- The top's own logic is 7.8% over its 42,000 bound (45,280 cells).
+- Flat timing, boundary skew and the bus plan: not run on routed levels, since the current top has
+  not been routed and signed off. The top's scan shift passed on the earlier RTL's final database
+  (32 chains, runs/top_route8.rst) and has not run on the current one.
+- The top's own logic is 8.7% over its 42,000 bound (45,667 cells in synthesis at 9ce1945).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
   about 32,700 scan flops cannot share 32 chains that way.
 - Partition utilization below the specification's starting point, as explained above.
