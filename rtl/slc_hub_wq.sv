@@ -106,8 +106,7 @@ module slc_hub_wq import slc_pkg::*; (
   logic [WQ_LINES-1:0][SNOOP_ID_W-1:0]  owner_q;
   logic [WQ_LINES-1:0]                  open_hit;
   logic [WQ_LINES-1:0]                  claim_line;
-  logic [WQ_LINES-1:0]                  free_kept;
-  logic [WQ_LINES-1:0]                  free_released;
+  logic [4:1]                           free_at_least;
   logic                                 two_free_kept;
   logic                                 two_free_done;
   logic                                 two_free;
@@ -242,21 +241,28 @@ module slc_hub_wq import slc_pkg::*; (
   // Only the choice between the two counts waits for mem_wr_ready, which arrives late from the south edge.
   // The count is conservative so that it starts from registers. Lines that the banks release are counted
   // a cycle later, a line that may be allocated is counted as taken (alloc_may covers every alloc_take),
-  // and so is the line that a beat 0 claims in this cycle.
-  assign free_kept = free_q & ~claim_line;
-  assign free_released = free_kept | mw_line_q;
+  // and so is the line that a beat 0 claims in this cycle. The free lines are counted from free_q alone,
+  // and the late terms only pick a threshold: the claimed line is always free, and the line that the
+  // memory write port releases never is.
+  always_comb begin
+    int count;
+    count = 0;
+    for (int l = 0; l < WQ_LINES; l++) begin
+      count = count + int'(free_q[l]);
+    end
+    for (int k = 1; k <= 4; k++) begin
+      free_at_least[k] = count >= k;
+    end
+  end
 
   always_comb begin
-    int kept;
-    int done;
-    kept = 0;
-    done = 0;
-    for (int l = 0; l < WQ_LINES; l++) begin
-      kept = kept + int'(free_kept[l]);
-      done = done + int'(free_released[l]);
+    if (alloc_may) begin
+      two_free_kept = snp_claim ? free_at_least[4] : free_at_least[3];
+      two_free_done = snp_claim ? free_at_least[3] : free_at_least[2];
+    end else begin
+      two_free_kept = snp_claim ? free_at_least[3] : free_at_least[2];
+      two_free_done = snp_claim ? free_at_least[2] : free_at_least[1];
     end
-    two_free_kept = alloc_may ? kept >= 3 : kept >= 2;
-    two_free_done = alloc_may ? done >= 3 : done >= 2;
   end
 
   assign two_free = (mem_own_q && mw_last_q && mem_wr_ready) ? two_free_done : two_free_kept;
