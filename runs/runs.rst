@@ -1223,3 +1223,15 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route10.rst
+   * - cts-top-10c
+     - 905e87c
+     - slc
+     - clock tree, repaired (main build, from place-top-10c)
+     - -79.1
+     - -10,627
+     - +16.5 / +0.9 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route10.rst

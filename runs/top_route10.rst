@@ -77,3 +77,37 @@ That placement was run beside the main build in a worktree of its own with three
 (place-top-10c) and read -10.2 ps (mem_wr_ready to snp_rsp_ready, TNS -55.5 ps); no path from
 snp_rsp_last is among the worst. Its databases were copied into the main build, whose stamps then
 found them current, and the main build went on from there with 14 threads.
+
+The clock tree (cts-top-10c)
+----------------------------
+
+The tree stage (14 threads) took 61 minutes, most of it in the hold repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SS setup WNS (ps)
+     - SS setup TNS (ps)
+     - Hold WNS (ps), SS / FF
+   * - tree built
+     - -341.0
+     - -118,495.3
+     - -84.7 / -61.5
+   * - repaired
+     - -79.1
+     - -10,627.3
+     - +16.5 / +0.9
+
+cts-top-9 had ended at -29.3 ps (TNS -2.2 ns) on the RTL before the repairs. The worst endpoint
+after repair is snp_rsp_ready. A timing session on the tree's database with placement estimates
+(not the stage's own port-budget setup, so only its register-to-register paths are comparable)
+shows the path: rsp_last_q, a port register below u_bank3, through the claim of a beat 0
+(claim_line) into the count of free lines, a chain of XOR cells, then two_free and the last-flag
+select to snp_rsp_ready, -38.8 ps. The ready flop's clock comes 85 ps before the launching
+register's. The repaired landing counted the lines that stay free after this cycle's claim, so the
+claim, which depends on the port register and the ready of the same cycle, fed the whole count.
+The claimed line is always free and the line that the memory write port releases never is, so
+commit e11f947 counts free_q alone and lets the claim, alloc_may and the release pick among the
+count's thresholds. The bench passes with it. This run goes on with the RTL of commit 905e87c;
+the next layout of the top starts from synthesis on e11f947.

@@ -113,6 +113,11 @@ RTL changes since the freeze, each with its reason:
     random runs with the register-file model that drives a pattern in every other cycle).
   - The registers behind the valid and ready outputs enter reset at the first edge that samples
     rst_n low (reset_entry).
+- Commits 9ce1945 and e11f947, rtl/slc_hub_wq.sv: the snoop response ready takes the offered last
+  flag, the memory write port's release, alloc_may and a beat 0's claim only in its last selects,
+  and counts free lines from registers. Reason: the top's placement (place-top-10, -197.4 ps from
+  snp_rsp_last) and clock tree (cts-top-10c, -79.1 ps, with the claim through the count among the
+  worst paths, runs/top_route10.rst). The function is the same; the bench passes.
 
 | Level | Synthesized cells | Synthesized std-cell area | Placed std-cell area | Routed std-cell area | Macros |
 |---|---|---|---|---|---|
