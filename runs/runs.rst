@@ -1235,3 +1235,15 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route10.rst
+   * - grt-top-10c
+     - 905e87c
+     - slc
+     - global route with setup repair on the routed wires
+     - -333.4
+     - -35,300
+     - -14.8 / -47.6 (FF)
+     - 110 (first route)
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route10.rst

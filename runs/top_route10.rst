@@ -111,3 +111,36 @@ The claimed line is always free and the line that the memory write port releases
 commit e11f947 counts free_q alone and lets the claim, alloc_may and the release pick among the
 count's thresholds. The bench passes with it. This run goes on with the RTL of commit 905e87c;
 the next layout of the top starts from synthesis on e11f947.
+
+The global route (grt-top-10c)
+------------------------------
+
+The global route stage on cts-top-10c's tree (14 threads, 67 minutes) left an overflow of 110
+after its first route (M6 57, M4 24, M2 21), against 104 in grt-ab-none on the earlier RTL. The
+stage's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SS setup WNS (ps)
+     - SS setup TNS (ns)
+     - FF setup WNS (ps)
+     - Hold WNS (ps), SS / FF
+   * - balanced on the routed wires
+     - -308.9
+     - -349.3
+     - -193.0
+     - -22.9 / -48.6
+   * - setup repaired, rerouted
+     - -333.4
+     - -35.3
+     - -208.7
+     - -14.8 / -47.6
+
+The setup repair took the SS total from -349.9 to -35.3 ns in 29 minutes. Its worst endpoint is a
+south link register (u_link_s.stage[220]), on a held fab_s_in wire, as in grt-top-m7e (-279.9 ps).
+A negative setup slack at FF (-208.7 ps) is new in this run and was not traced. The hold stage,
+route, ECO and final stage did not run on this RTL: the global route's database was replaced by the
+next run of the top, from synthesis on commit e11f947, which had reached its synthesis when this
+record was written.
