@@ -124,8 +124,26 @@ proc in_channel {box boxes} {
   }
   return 0
 }
+
+# Keep the rows at the north end of the channel east of the links' bank for a link island
+# The settings name an island only for a trial. With one buffer there for each incoming link bit,
+# the global route still read 1.79 ns of slew at the first stage (runs/top_route11.rst), since one
+# island leaves about 300 um of wire to the fence.
+set link_plan [dict get $settings pins links]
+set island_box {}
+if {[dict exists $link_plan island]} {
+  set island [dict get $link_plan island]
+  set island_left [lindex [dict get $spans [dict get $link_plan over]] 1]
+  set island_box [list [expr {round($island_left * $dbu)}] \
+    [expr {round(($margin + $core_y - [dict get $island height_um]) * $dbu)}] \
+    [expr {round(($island_left + $channel) * $dbu)}] [expr {round(($margin + $core_y) * $dbu)}]]
+}
+
 set removed_rows 0
 foreach row [$block getRows] {
+  if {$island_box ne "" && [in_channel [$row getBBox] [list $island_box]]} {
+    continue
+  }
   if {[in_channel [$row getBBox] $channel_boxes]} {
     odb::dbRow_destroy $row
     incr removed_rows
@@ -133,16 +151,80 @@ foreach row [$block getRows] {
 }
 set removed_taps 0
 foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]] && [in_channel [$inst getBBox] $channel_boxes]} {
+  if {[string match TAPCELL* [[$inst getMaster] getName]] && [in_channel [$inst getBBox] $channel_boxes] &&
+      !($island_box ne "" && [in_channel [$inst getBBox] [list $island_box]])} {
     odb::dbInst_destroy $inst
     incr removed_taps
   }
 }
 puts "floorplan: $removed_rows rows and $removed_taps taps taken out of the bank channels"
 
-# Fence the link stages in the spine under their crossing, west of the tag
 source flow/links_top.tcl
-set link_plan [dict get $settings pins links]
+if {$island_box ne ""} {
+  # Put a buffer for each incoming link bit in the island, fixed, and keep other cells out
+  # Each row of the island takes a few buffers spread along it, so that every pin has room for its
+  # wires. The island is no fence, since check_placement stopped on a vector range error with a region
+  # there, and a hard blockage fails check_placement on every cell in it. The buffers are placed here,
+  # and fixed fillers take the island's other sites, so that no other cell can be placed there.
+  set driver [[ord::get_db] findMaster [dict get $island driver]]
+  set island_rows {}
+  foreach row [$block getRows] {
+    if {[in_channel [$row getBBox] [list $island_box]]} {
+      lappend island_rows $row
+    }
+  }
+  set island_ports [get_ports [dict get $island ports]]
+  set per_row [expr {int(ceil(double([llength $island_ports]) / [llength $island_rows]))}]
+  set site [[[lindex $island_rows 0] getSite] getWidth]
+  set count 0
+  foreach port $island_ports {
+    set row [lindex $island_rows [expr {$count / $per_row}]]
+    set row_box [$row getBBox]
+    set slots [expr {([$row_box dx] - 2 * [$driver getWidth]) / $site}]
+    set x [expr {[$row_box xMin] + [$driver getWidth] + $site * (($count % $per_row) * $slots / $per_row)}]
+    set loads [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"]
+    insert_buffer -buffer_cell [dict get $island driver] -load_pins $loads \
+      -buffer_name link_island_$count -net_name link_island_net_$count
+    set buffer [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+    set buffer [$buffer getInst]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [$row_box yMin]
+    $buffer setPlacementStatus LOCKED
+    incr count
+  }
+
+  # Fill the island's other sites with fixed fillers
+  set fillers 0
+  foreach row $island_rows {
+    set row_box [$row getBBox]
+    set taken {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box yMin] == [$row_box yMin] && [$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax]} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+    set x [$row_box xMin]
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list [$row_box xMax] [$row_box xMax]]]] {
+      lassign $span from to
+      while {$x < $from} {
+        set master [expr {$from - $x >= 2 * $site ? "FILLER_ASAP7_75t_R" : "FILLERxp5_ASAP7_75t_R"}]
+        set filler [odb::dbInst_create $block [[ord::get_db] findMaster $master] link_island_fill_$fillers]
+        $filler setOrient [$row getOrient]
+        $filler setLocation $x [$row_box yMin]
+        $filler setPlacementStatus LOCKED
+        set x [expr {$x + [[$filler getMaster] getWidth]}]
+        incr fillers
+      }
+      set x [expr {max($x, $to)}]
+    }
+  }
+  puts [format "floorplan: %d link buffers and %d fillers in the island %.2f-%.2f x %.2f-%.2f um, %d a row" $count $fillers \
+    [expr {[lindex $island_box 0] / double($dbu)}] [expr {[lindex $island_box 2] / double($dbu)}] \
+    [expr {[lindex $island_box 1] / double($dbu)}] [expr {[lindex $island_box 3] / double($dbu)}] $per_row]
+}
+
+# Fence the link stages in the spine under their crossing, west of the tag
 lassign [dict get $spans [dict get $link_plan over]] link_from link_to
 set link_right [expr {min($link_to, $tag_left - $halo_x)}]
 set region [odb::dbRegion_create $block link_stages]

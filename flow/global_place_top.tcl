@@ -25,12 +25,15 @@ foreach group [dict get $settings place port_registers] {
 # where trial s5 found one of snp_rsp_ready's at -341.2 ps after placement.
 set held [hold_crossing_wires [ord::get_db_block] [dict get $settings place crossing ports] 1]
 puts "global: $held port wires over the banks held from repair"
+set held [hold_island_wires [ord::get_db_block] 1]
+puts "global: $held wires at the link island held from repair"
 
 # Place driven by timing; the chains are stitched afterwards along this placement
 global_placement -timing_driven -density [dict get $settings place density]
 
 # Free them for the scan stitch, which hangs the next flop's scan input on an output register
 hold_crossing_wires [ord::get_db_block] [dict get $settings place crossing ports] 0
+hold_island_wires [ord::get_db_block] 0
 global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

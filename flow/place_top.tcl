@@ -22,6 +22,8 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 unset_case_analysis [get_ports scan_en]
 hold_crossing_wires $block [dict get $settings place crossing ports] 0
 buffer_ports
+set held [hold_island_wires $block 1]
+puts "place: $held wires at the link island held from repair"
 
 # Keep repair off the port wires that cross the banks
 # No cell can stand over a bank, so every buffer that repair put on these wires was legalized into
@@ -104,7 +106,7 @@ proc place_link_buffers {block pairs} {
       set input [expr {[$bterm getIoType] eq "INPUT"}]
       foreach iterm [$net getITerms] {
         set buffer [$iterm getInst]
-        if {[[$buffer getMaster] isBlock] || [[$buffer getMaster] findMTerm CLK] ne "NULL"} {
+        if {[[$buffer getMaster] isBlock] || [[$buffer getMaster] findMTerm CLK] ne "NULL" || [$buffer isFixed]} {
           continue
         }
         # The register on the far side of the buffer
