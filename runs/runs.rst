@@ -1247,3 +1247,63 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route10.rst
+   * - place-top-11
+     - e11f947
+     - slc
+     - placement (14 threads)
+     - -33.9
+     - -184
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route11.rst
+   * - cts-top-11
+     - e11f947
+     - slc
+     - clock tree, repaired (14 threads)
+     - -71.1
+     - -26,257
+     - +11.4 / +5.6 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route11.rst
+   * - grt-top-11
+     - e11f947
+     - slc
+     - global route with setup repair on the routed wires (10 threads)
+     - -304.2
+     - -76,516
+     - -18.2 / -60.1 (FF)
+     - 139 (first route)
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route11.rst
+   * - place-top-12
+     - dad65ac, island settings
+     - slc
+     - placement with one link island (8 threads)
+     - -58.9
+     - -225
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route11.rst
+   * - grt-check-12
+     - dad65ac, island settings
+     - slc
+     - global route of place-top-12 without a clock tree, ideal clocks; fab_s_in[103] -473.8, 208 first-stage registers over 320 ps of slew
+     - -473.8
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route11.rst

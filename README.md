@@ -34,16 +34,17 @@ SIGNOFF FAIL with 13 checks open, each in signoff/pending. The top's route is wh
 sign-off. route-top-m7h left 6,612 violations after the router's passes 0 to 3, 6,080 of them in
 the 15 um corridor between the link fence and u_tag and the banks, below u_bank2's and u_bank3's
 pins (runs/top_route8.rst). A lower global-route capacity there moved the overflow to M6 at u_tag's
-west edge and is not used (runs/top_route9.rst). The state of the current layout run is in
-runs/top_route10.rst.
+west edge and is not used (runs/top_route9.rst). The current RTL reached its global route in
+grt-top-11 (commit e11f947, -304.2 ps after setup repair, worst on the incoming fab_s_in wires);
+a trial of one repeater island for those wires did not cure them (runs/top_route11.rst).
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g); on the current RTL -71.1 ps after its tree (cts-top-11) and -304.2 ps (TNS -76.5 ns) on its routed wires after setup repair (grt-top-11) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g, cts-top-11, grt-top-11 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g); on the current RTL +11.4 / +5.6 ps after its tree (cts-top-11) and -18.2 / -60.1 ps on its routed wires before a hold stage (grt-top-11) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g, cts-top-11, grt-top-11 |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12) | met in the partitions | route-13 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
@@ -160,9 +161,14 @@ Open, each listed in signoff/pending with its figure or reason:
   u_bank3's pins, where the wiring into the banks' pins crowds a 15 um channel whose cells fill
   under a fifth of it (runs/top_route8.rst). Untried remedies: runs to u_bank3 on M6 over the
   banks, the banks' pins spread along their south edges (a partition rebuild), or a wider corridor.
-  The held fab_s_in wires run from their north pins over u_bank2 to their buffers at the link
-  registers in the fence, 222 to 297 um, with up to 638 ps of slew on the placement estimate
-  (runs/top_route9.rst); putting the first link stage in the fence's north rows is not tried. The
+  The fab_s_in wires across u_bank2 were the worst paths of grt-top-11 (-304.2 ps at SS, -179.9 ps
+  at FF, driven by the port's BUFx4 over 220 to 300 um). A trial gave each bit a locked BUFx12f in
+  an island of rows at the north end of the channel east of u_bank2 (the settings' links island,
+  which the committed settings leave out); its global route still read 1.79 ns of slew and
+  -473.8 ps at the first stage, since one island leaves about 300 um of wire to the fence. Further
+  islands down the channel, about 100 um apart, are the next step (runs/top_route11.rst). Two further paths of grt-top-11 are not addressed: rst_n to the snoop
+  port registers below u_bank3 (-233.0 ps) and u_bank3's rsp_last to the hub's return select
+  (-157.8 ps). The
   top's last whole sign-off run (signoff-top-1, commit f95082a) failed with 13 checks open, each in
   signoff/pending. Since that run, and not yet run through sign-off: the top's ECO ties the clock
   cells' supply pins, signoff/slc.toml lists the interface's constant outputs and unread inputs and
