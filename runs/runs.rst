@@ -503,6 +503,18 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - hold_eco.rst
+   * - hold-top-11
+     - e11f947
+     - slc
+     - hold stage on grt-top-11's database: 1,860 delay cells in three rounds (14 threads)
+     - -306.2
+     - -74,323
+     - -17.4 / -12.2 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route11.rst
    * - place-top-12
      - cf4b6bc flow and the second repair, ce62e83 RTL
      - slc

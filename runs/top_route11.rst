@@ -70,8 +70,14 @@ After the global route the worst paths are, in order:
 The FF setup misses (-179.9 ps) are the same fab_s_in wires, whose delay is mostly wire and so
 hardly faster at FF: fab_s_in[220] read 485.2 ps at FF against 518.3 ps at SS in grt-top-10c, with
 1.47 ns of slew at its buffer's input at SS. This explains grt-top-10c's FF setup slack, which that
-record left untraced. The hold stage, route and sign-off did not run on this layout, since the
-incoming link wires needed a change of the floorplan first.
+record left untraced.
+
+The hold stage (hold-top-11, 14 threads, 3 minutes) put in 1,860 delay cells in three rounds and
+took the hold slack from -18.2 / -56.9 ps to -17.4 / -12.2 ps (SS / FF, TNS -171.6 / -403.1 ps),
+with the SS setup slack at -306.2 ps (TNS -74.3 ns). 353 endpoints stay under its 10 ps hold
+margin, the worst on io_rsp_data registers whose setup slack is negative. The detailed route of
+this database (route-top-11, passes 0 to 3, 14 threads) started at 06:33 and had not ended when
+this record was written, so sign-off has not run on it.
 
 A link island, tried
 --------------------

@@ -36,7 +36,9 @@ the 15 um corridor between the link fence and u_tag and the banks, below u_bank2
 pins (runs/top_route8.rst). A lower global-route capacity there moved the overflow to M6 at u_tag's
 west edge and is not used (runs/top_route9.rst). The current RTL reached its global route in
 grt-top-11 (commit e11f947, -304.2 ps after setup repair, worst on the incoming fab_s_in wires);
-a trial of one repeater island for those wires did not cure them (runs/top_route11.rst).
+a trial of one repeater island for those wires did not cure them. Its hold stage (hold-top-11)
+left -17.4 / -12.2 ps of hold (SS / FF), and its detailed route had not ended at this commit
+(runs/top_route11.rst).
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
@@ -44,7 +46,7 @@ a trial of one repeater island for those wires did not cure them (runs/top_route
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
 | Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g); on the current RTL -71.1 ps after its tree (cts-top-11) and -304.2 ps (TNS -76.5 ns) on its routed wires after setup repair (grt-top-11) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g, cts-top-11, grt-top-11 |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g); on the current RTL +11.4 / +5.6 ps after its tree (cts-top-11) and -18.2 / -60.1 ps on its routed wires before a hold stage (grt-top-11) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g, cts-top-11, grt-top-11 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g); on the current RTL +11.4 / +5.6 ps after its tree (cts-top-11) and -18.2 / -60.1 ps on its routed wires before a hold stage (grt-top-11) and -17.4 / -12.2 ps after it (hold-top-11) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g, cts-top-11, grt-top-11, hold-top-11 |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12) | met in the partitions | route-13 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
