@@ -174,8 +174,9 @@ These rules were decided while the models were written, and the RTL must follow 
   the bank's command queue.
 * A core answers every snoop of a line in its write-back buffer with the buffer's dirty dwords until
   the write-back is acknowledged. No second snoop of that line can reach the core before then,
-  because the slice holds a snoop of a line while the ack of a CPU write-back of that line is
-  inside it, even when the core has read the line again.
+  because the slice holds a snoop of a line while an ack of a CPU write-back or eviction of that
+  line by one of the snooped cores is inside it, even when the core kept the line or read it
+  again. Acks of other lines or of other cores do not hold a snoop.
 * A lookup is launched only if a tracker entry is free for it and for every lookup in stages 3 to 5,
   because a lookup learns in cycle 4 whether it needs one.
 * A tracker entry is taken at the edge that loads the decision register and freed at the edge after

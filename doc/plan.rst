@@ -372,8 +372,10 @@ command output queue. The hub has therefore taken any earlier TC_READ or TC_FILL
 it sees the snoop. The hub enters a CPU read in its CPU read table when it takes a TC_READ to the
 CPU or a TC_FILL that responds to the CPU, and a snoop taken in the same cycle already sees that
 entry. A snoop goes out on snp_req only when no CPU read response of its line to one of its cores
-is inside the slice. The cluster's rule 2 relies on that order (Leda-SLC interface, section Rules
-for the neighbours).
+is inside the slice, and no CPU ack of its line to one of its cores: the hub keeps the line and core
+of each CPU ack from its command's intake until the ack has left the CPU port, in eight places per
+bank. The cluster's rules 2 and 3 rely on that order (Leda-SLC interface, section Rules for the
+neighbours).
 
 Events, hub to slc_tag
 ----------------------

@@ -304,12 +304,23 @@ module slc_hub import slc_pkg::*; (
   logic [2:0]                            cpu_free;
   logic                                  hc_cpu_done_n_q;
 
-  // CPU acks inside the slice, per bank
-  logic [3:0][3:0]                       cpu_ack_count_q;
-  logic [3:0]                            cpu_ack_take;
-  logic [3:0]                            cpu_ack_left;
-  logic [1:0]                            snp_bank;
-  logic                                  snp_ack_wait;
+  // CPU acks inside the slice, per bank in the order that they leave, with the line and core of each
+  // A bank's acks are counted from the command's intake to the report that the ack has left the CPU
+  // port: at most three in the bank queue, one held ack, three in the port's places and one in the
+  // report's cycle, so eight places never overflow.
+  localparam int ACK_PLACES = 8;
+  localparam int ACK_W = $clog2(ACK_PLACES);
+
+  logic [3:0][ACK_PLACES-1:0]                  cpu_ack_live_q;
+  logic [3:0][ACK_PLACES-1:0][LINE_ADDR_W-1:0] cpu_ack_addr_q;
+  logic [3:0][ACK_PLACES-1:0][1:0]             cpu_ack_core_q;
+  logic [3:0][ACK_W-1:0]                       cpu_ack_write_q;
+  logic [3:0][ACK_W-1:0]                       cpu_ack_read_q;
+  logic                                        cpu_ack_kind;
+  logic [3:0]                                  cpu_ack_take;
+  logic [3:0]                                  cpu_ack_left;
+  logic [3:0][ACK_PLACES-1:0]                  snp_ack_match;
+  logic                                        snp_ack_wait;
 
   // Bank port ownership
   logic [3:0]             fill_want;
@@ -678,23 +689,61 @@ module slc_hub import slc_pkg::*; (
     assign cpu_core_q[i] = core_q;
   end
 
-  // Count the CPU acks of each bank from the command's intake until the ack leaves the CPU port
-  // Exactly the commands counted here set an ack when they retire: a TC_ACK and every engine job.
+  // Keep the line and core of each CPU ack from the command's intake until the ack leaves the CPU port
+  // Exactly the commands kept here set an ack when they retire: a TC_ACK and every engine job. A bank
+  // retires its commands in order and the port sends its acks in order, so a bank's acks leave in the
+  // order of their intake and each report frees the bank's oldest place.
+  assign cpu_ack_kind = tc_dest == DEST_CPU && tc_respond
+                     && (tc_kind == TC_ACK || tc_kind == TC_WRITE || tc_kind == TC_MEMWR || (tc_kind == TC_EVICT && tc_write));
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      cpu_ack_take[b] = tc_take && tc_bank == 2'(b) && tc_dest == DEST_CPU && tc_respond
-                     && (tc_kind == TC_ACK || tc_kind == TC_WRITE || tc_kind == TC_MEMWR || (tc_kind == TC_EVICT && tc_write));
+      cpu_ack_take[b] = tc_take && tc_bank == 2'(b) && cpu_ack_kind;
       cpu_ack_left[b] = ack_cpu_done && cpu_done_index[1:0] == 2'(b);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cpu_ack_count_q <= '0;
+      cpu_ack_live_q <= '0;
+      cpu_ack_write_q <= '0;
+      cpu_ack_read_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        cpu_ack_count_q[b] <= cpu_ack_count_q[b] + 4'(cpu_ack_take[b]) - 4'(cpu_ack_left[b]);
+        if (cpu_ack_left[b]) begin
+          cpu_ack_live_q[b][cpu_ack_read_q[b]] <= 1'b0;
+          cpu_ack_read_q[b] <= cpu_ack_read_q[b] + 1'b1;
+        end
+        if (cpu_ack_take[b]) begin
+          cpu_ack_live_q[b][cpu_ack_write_q[b]] <= 1'b1;
+          cpu_ack_write_q[b] <= cpu_ack_write_q[b] + 1'b1;
+        end
       end
+    end
+  end
+
+  // Load the place at a bank's write pointer on every cycle while it is free, so the command valid
+  // reaches only the live bits
+  for (genvar b = 0; b < 4; b++) begin : g_cpu_ack
+    for (genvar e = 0; e < ACK_PLACES; e++) begin : g_place
+      logic                   place_clk;
+      logic [LINE_ADDR_W-1:0] addr_q;
+      logic [1:0]             core_q;
+
+      slc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (!cpu_ack_live_q[b][e] && cpu_ack_write_q[b] == ACK_W'(e)),
+        .scan_en   (scan_en),
+        .gated_clk (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        addr_q <= tc_addr;
+        core_q <= tc_core;
+      end
+
+      assign cpu_ack_addr_q[b][e] = addr_q;
+      assign cpu_ack_core_q[b][e] = core_q;
     end
   end
 
@@ -1282,9 +1331,10 @@ module slc_hub import slc_pkg::*; (
   // Check the head that stays against the next table a cycle ahead, so that the snoop port registers load
   // from a short path. A head that moves up after a pop is checked in its first cycle and waits for it.
   // The late cpu_done only chooses whether the read it retires still counts
-  // A snoop also waits while a CPU ack of its bank is inside. A core answers a snoop of a line in its
-  // write-back buffer with the buffer's dwords until the ack arrives, and a core that kept the line or
-  // read it again can be snooped before then.
+  // A snoop also waits while a CPU ack of its line to one of its cores is inside. A core answers a snoop
+  // of a line in its write-back buffer with the buffer's dwords until the ack arrives, and a core that
+  // kept the line or read it again could otherwise be snooped before then. Lookups of the line wait
+  // while its snoop is pending, so no new ack of the line follows and the wait ends.
   always_comb begin
     for (int i = 0; i < CPU_READS; i++) begin
       snp_read_match[i] = cpu_valid_q[i] && cpu_addr_q[i] == snq_stay.addr && snq_stay.cores[cpu_core_q[i]];
@@ -1292,9 +1342,17 @@ module slc_hub import slc_pkg::*; (
   end
 
   assign snp_read_left = snp_read_match & ~(CPU_READS'(1) << cpu_done_index);
-  assign snp_bank = snq_stay.addr[3:2];
-  assign snp_ack_wait = cpu_ack_take[snp_bank]
-                     || (cpu_ack_left[snp_bank] ? cpu_ack_count_q[snp_bank] > 4'd1 : cpu_ack_count_q[snp_bank] != 4'd0);
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < ACK_PLACES; e++) begin
+        snp_ack_match[b][e] = cpu_ack_live_q[b][e] && cpu_ack_addr_q[b][e] == snq_stay.addr
+                           && snq_stay.cores[cpu_ack_core_q[b][e]];
+      end
+    end
+  end
+
+  assign snp_ack_wait = (tc_take && cpu_ack_kind && tc_addr == snq_stay.addr && snq_stay.cores[tc_core])
+                     || snp_ack_match != '0;
   assign snp_conflict_d = (tc_take && tc_tracked && tc_addr == snq_stay.addr && snq_stay.cores[tc_core])
                        || (cpu_done ? snp_read_left != '0 : snp_read_match != '0)
                        || snp_ack_wait;

@@ -192,6 +192,7 @@ module slc_tb;
   int responses_seen = 0;
   int requests_accepted = 0;
   int writes_open = 0;
+  int io_writes_open = 0;
 
   // Channel behaviour
   int ready_io_rsp = 100;
@@ -756,6 +757,7 @@ module slc_tb;
     for (int i = 0; i < 32; i++) snoop_id_busy[i] = 1'b0;
     io_outstanding = 0;
     writes_open = 0;
+    io_writes_open = 0;
     cpu_outstanding = 0;
     cfg_way_mask = 8'hFF;
     cfg_alloc = 1'b1;
@@ -1296,6 +1298,7 @@ module slc_tb;
     end
     responses_seen++;
     if (cpu ? e.req_op == CPU_WRITEBACK : e.req_op == IO_WRITE) writes_open--;
+    if (!cpu && e.req_op == IO_WRITE) io_writes_open--;
     last_progress_edge = edge_no;
     if (cpu) begin
       logic [35:0] key = {e.core, e.line};
@@ -1486,6 +1489,7 @@ module slc_tb;
     int beat = cpu ? cpu_beat : io_beat;
     last_progress_edge = edge_no;
     if (beat == 0 && (r.cpu ? r.op == CPU_WRITEBACK : r.op == IO_WRITE)) writes_open++;
+    if (beat == 0 && !r.cpu && r.op == IO_WRITE) io_writes_open++;
     if (beat < int'(r.beats) - 1) begin
       if (cpu) begin
         cpu_beat++;
@@ -2208,9 +2212,15 @@ module slc_tb;
       "drain": drain(path);
       "check": begin
         void'($sscanf(text, "%d %s %s %d", cycle, kind, action, count));
-        if (action != "writes") bench_fail($sformatf("%s: unknown check in '%s'", path, text));
-        if (writes_open != count) bench_fail($sformatf("%s: %0d writes taken and not answered, expected %0d", path, writes_open, count));
-        $display("[tb] edge %0d: %0d writes taken and not answered", edge_no, writes_open);
+        if (action == "writes") begin
+          if (writes_open != count) bench_fail($sformatf("%s: %0d writes taken and not answered, expected %0d", path, writes_open, count));
+          $display("[tb] edge %0d: %0d writes taken and not answered", edge_no, writes_open);
+        end else if (action == "io_writes") begin
+          if (io_writes_open != count) bench_fail($sformatf("%s: %0d I/O writes taken and not answered, expected %0d", path, io_writes_open, count));
+          $display("[tb] edge %0d: %0d I/O writes taken and not answered", edge_no, io_writes_open);
+        end else begin
+          bench_fail($sformatf("%s: unknown check in '%s'", path, text));
+        end
       end
       default: bench_fail($sformatf("%s: unknown command '%s'", path, text));
     endcase

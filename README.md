@@ -109,8 +109,9 @@ RTL changes since the freeze, each with its reason:
     own write-queue lines (snoop_beats_interleaved, snoop_beats_alternate, snoop_beats_victim).
   - A memory write of a line waits while an older read of that line waits at mem_rd
     (uncached_read_before_write, uncached_read_before_byte).
-  - A snoop waits while a CPU ack of its bank is inside the slice, so no snoop of a line meets a
-    core's write-back buffer after the write-back's ack is owed (writeback_ack_before_snoop).
+  - A snoop waits while a CPU ack of its bank was inside the slice, so that no snoop of a line met
+    a core's write-back buffer after the write-back's ack was owed (writeback_ack_before_snoop);
+    the next entry narrows that wait to the snoop's own line and cores.
   - A write-buffer beat that waits reads its register-file word again every cycle, since the
     macro's output is used only in the cycle after a read (write_buffer_bank_full, and the
     random runs with the register-file model that drives a pattern in every other cycle).
@@ -121,6 +122,13 @@ RTL changes since the freeze, each with its reason:
   and counts free lines from registers. Reason: the top's placement (place-top-10, -197.4 ps from
   snp_rsp_last) and clock tree (cts-top-10c, -79.1 ps, with the claim through the count among the
   worst paths, runs/top_route10.rst). The function is the same; the bench passes.
+- The commit after ab8a1d3, rtl/slc_hub.sv: a snoop waits only while a CPU ack of its own line to
+  one of its cores is inside the slice, not while any CPU ack of its bank is. The hub keeps the line
+  and core of each CPU ack in eight places per bank until the ack has left the CPU port. Reason: a
+  steady stream of CPU write-backs to one bank held every snoop of the slice, and with it every I/O
+  request to a core-held line, for as long as the stream lasted (snoop_during_writeback_stream and
+  victim_snoop_during_writeback_stream, which fail on the earlier RTL); writeback_ack_before_snoop
+  still passes.
 
 | Level | Synthesized cells | Synthesized std-cell area | Placed std-cell area | Routed std-cell area | Macros |
 |---|---|---|---|---|---|
@@ -143,7 +151,7 @@ makes the channels 11.66 um in the same outline, and slc_tag at 45% (143.05 x 96
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
-random seeds, reset, one-bank stride, 37 review and stress cases, 9 protocol-model cases), which
+random seeds, reset, one-bank stride, 39 review and stress cases, 9 protocol-model cases), which
 fails on the specification's bounds and not only prints them, and the reference model; the two
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
 (at 6c32b07: 29 of 30 overall and 17 of 20 in control logic at the top; on the RTL of commit
