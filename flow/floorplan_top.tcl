@@ -276,11 +276,16 @@ proc group_span {spans over} {
 }
 
 # Place the links over their bank in bit order, each outgoing bit straight below its incoming bit
+# The links follow each other from west to east in the settings' order, so that the incoming link
+# (fab_s_in) stands over the link fence, which ends at u_tag's west edge. In dictionary order
+# fab_s_in stood east of fab_n_out, over the fence's east end and u_tag, and its wires from the
+# port's BUFx4 ran 220 to 300 um to their registers (-304.2 ps at SS in grt-top-11); an outgoing
+# link's wire is driven by a buffer that repair sizes, and fab_n_out had 190 ps to spare on
+# cts-top-11's database with placement parasitics.
 set names {}
 foreach {north south} [dict get $link_plan pairs] {
   lappend names {*}[port_names [list $north*]]
 }
-set names [lsort -dictionary $names]
 lassign [place_row $names top {*}[dict get $spans [dict get $link_plan over]] M7] first last pitch
 foreach {north south} [dict get $link_plan pairs] {
   foreach name [port_names [list $north*]] {

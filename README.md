@@ -122,7 +122,7 @@ RTL changes since the freeze, each with its reason:
   and counts free lines from registers. Reason: the top's placement (place-top-10, -197.4 ps from
   snp_rsp_last) and clock tree (cts-top-10c, -79.1 ps, with the claim through the count among the
   worst paths, runs/top_route10.rst). The function is the same; the bench passes.
-- The commit after ab8a1d3, rtl/slc_hub.sv: a snoop waits only while a CPU ack of its own line to
+- Commit 8a40363, rtl/slc_hub.sv: a snoop waits only while a CPU ack of its own line to
   one of its cores is inside the slice, not while any CPU ack of its bank is. The hub keeps the line
   and core of each CPU ack in eight places per bank until the ack has left the CPU port. Reason: a
   steady stream of CPU write-backs to one bank held every snoop of the slice, and with it every I/O
