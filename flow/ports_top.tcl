@@ -112,7 +112,8 @@ proc named_registers {block patterns} {
 # Place the port registers in rows just below the partitions that the pins stand over
 # The registers keep the pins' order from west to east, in as few rows as the partition's width
 # allows, and stay fixed through global placement, so that the port paths are short wires and the
-# long leg to their loads gets a whole cycle.
+# long leg to their loads gets a whole cycle. Where "under" names a fence instead, the rows are the
+# fence's top rows, inside it.
 proc place_port_registers {block patterns under {extra {}} {except {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set registers {}
@@ -131,7 +132,12 @@ proc place_port_registers {block patterns under {extra {}} {except {}}} {
       lappend registers $inst
     }
   }
-  set boxes [lmap name $under {[$block findInst $name] getBBox}]
+  set fence [expr {[llength $under] == 1 ? [$block findRegion [lindex $under 0]] : "NULL"}]
+  if {$fence ne "NULL"} {
+    set boxes [$fence getBoundaries]
+  } else {
+    set boxes [lmap name $under {[$block findInst $name] getBBox}]
+  }
   set box [odb::Rect]
   $box init [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] \
     [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]
@@ -160,7 +166,11 @@ proc place_port_registers {block patterns under {extra {}} {except {}}} {
   set site_width [[$row0 getSite] getWidth]
   set row_height [[$row0 getSite] getHeight]
   set origin [lindex [$row0 getOrigin] 1]
-  set top [expr {$origin + (([$box yMin] - $origin) / $row_height - 2) * $row_height}]
+  if {$fence ne "NULL"} {
+    set top [expr {$origin + (([$box yMax] - $origin) / $row_height - 1) * $row_height}]
+  } else {
+    set top [expr {$origin + (([$box yMin] - $origin) / $row_height - 2) * $row_height}]
+  }
   set rows 12
   set low [expr {[$box xMin] + $dbu}]
   set high [expr {[$box xMax] - $dbu}]
