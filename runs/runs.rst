@@ -1319,3 +1319,63 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route11.rst
+   * - bench-3
+     - ab8a1d3 RTL, 8a40363 bench
+     - slc
+     - RTL bench with the write-back stream cases: FAIL, 2 I/O writes open at cycle 700
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst
+   * - bench-4
+     - 8a40363
+     - slc
+     - RTL bench, 12 of 12 items pass
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst
+   * - top-mut-1
+     - 8a40363
+     - slc
+     - mutants: 30 of 30 overall, 18 of 20 in control logic
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst
+   * - place-top-13
+     - 4ebd5b8
+     - slc
+     - placement (8 threads), fab_s_in over the fence, its first registers in the fence's top rows
+     - -50.5
+     - -245
+     - ``-``
+     - ``-``
+     - ``-``
+     - 61,857
+     - 10,644 (with taps)
+     - top_route13.rst
+   * - grt-check-13
+     - 4ebd5b8
+     - slc
+     - global route of place-top-13 without a clock tree, ideal clocks; fab_s_in +272.7, fab_n_out -56.8, rst_n -70.0
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst

@@ -10,10 +10,11 @@ macros.
 
 ![slc placed](runs/slc_place.png)
 
-The picture is the whole slice after placement place-top-m7 (commit 6c74046, 433.94 x 309.96 um):
-the four banks along the north edge, u_tag in the south-east corner, the write-buffer register
-files in the south-west, the hub in the spine, and the CPU and snoop port registers in rows
-just below the banks that their pins stand over. The routed partitions are in
+The picture is the whole slice after placement place-top-13 (commit 4ebd5b8, 433.94 x 309.96 um),
+drawn by flow/image.py: the four banks along the north edge, u_tag in the south-east corner, the
+write-buffer register files in the south-west, the hub in the spine, the CPU and snoop port
+registers in rows just below the banks that their pins stand over, and the incoming link's first
+registers in the top rows of the link fence below u_bank2. The routed partitions are in
 runs/slc_tag_route.png (route-12) and runs/slc_bank_route.png (route-13), drawn by flow/image.py.
 
 ## Targets
@@ -53,8 +54,8 @@ left -17.4 / -12.2 ps of hold (SS / FF), and its detailed route had not ended at
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); top not run | open | route-13 |
 | Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready; they read the top's sign-off output) | open | |
 | Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
-| Placed cells | about 113,000 (estimate) | about 131,300 synthesized: 4 x 12,836 + 24,205 + 55,722, of which 10,055 are the top's buffers and ties | 16% over | synthesis at 9ce1945 |
-| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 45,667 without buffers and ties | over by 8.7% | top synthesis at 9ce1945 |
+| Placed cells | about 113,000 (estimate) | about 134,400 synthesized: 4 x 12,836 + 24,205 + 58,869, of which 9,988 are the top's buffers and ties | 19% over | top synthesis at 8a40363 |
+| Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 48,881 without buffers and ties | over by 16.4% | top synthesis at 8a40363 |
 | Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-13 |
 | Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (die 433.94 x 309.96 um) | met | place-top-m6 |
 | Scan chain length | at most about 800 flops | 964 in slc_tag, 1,358 at the top | missed | signoff-top-1 |
@@ -69,8 +70,9 @@ factor on fakeram_256x128's 218 ps read arc would come to about 67 ps beyond the
 timed, which is more than either partition's worst setup slack.
 
 The top's planned size was 14,000 cells in the specification and 17,000 in the plan; its own logic
-synthesizes to 45,667 cells (55,722 with buffers and ties, commit 9ce1945), because the write queue, the port stages,
-the hub's queues and the link stages hold about 13,600 flip-flops. Changes for timing after the
+synthesizes to 48,881 cells (58,869 with buffers and ties, commit 8a40363), because the write queue, the port stages,
+the hub's queues and the link stages hold about 13,600 flip-flops, and the hub keeps the line and
+core of each CPU ack in 32 places (about 3,090 cells, commit 8a40363). Changes for timing after the
 clock tree added about 3,750 cells: registered queue heads and a per-bank line compare in the hub
 (2,290), head registers at both response ports (854, and about 700 more for the multiplexers that
 hold them in place of a clock gate), and the multiplexer that holds the hub's write-data register
@@ -154,8 +156,8 @@ Closed: the full-size RTL of every unit; the testbench with nine runs (workload,
 random seeds, reset, one-bank stride, 39 review and stress cases, 9 protocol-model cases), which
 fails on the specification's bounds and not only prints them, and the reference model; the two
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
-(at 6c32b07: 29 of 30 overall and 17 of 20 in control logic at the top; on the RTL of commit
-352230b: 29 of 30 and 19 of 20, within their bars) and
+(at the top on the RTL of commit 8a40363: 30 of 30 overall and 18 of 20 in control logic, within
+their bars) and
 coverage; the four-state reset check; both partitions signed off (SIGNOFF PASS, route-13 and route-13d), with
 setup, hold and slew met at every corner and DRC, LVS, routing, the power grid, IR drop,
 equivalence, gate-level simulation, crossings, clocks, mutants, coverage and the constraint checks
@@ -199,7 +201,7 @@ Open, each listed in signoff/pending with its figure or reason:
 - Flat timing, boundary skew and the bus plan: not run on routed levels, since the current top has
   not been routed and signed off. The top's scan shift passed on the earlier RTL's final database
   (32 chains, runs/top_route8.rst) and has not run on the current one.
-- The top's own logic is 8.7% over its 42,000 bound (45,667 cells in synthesis at 9ce1945).
+- The top's own logic is 16.4% over its 42,000 bound (48,881 cells in synthesis at 8a40363).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
   about 32,700 scan flops cannot share 32 chains that way.
 - Partition utilization below the specification's starting point, as explained above.
@@ -215,18 +217,12 @@ Open, each listed in signoff/pending with its figure or reason:
   - rtl/slc_hub_wq.sv:368, snp_beat_q held at 0 for line 0: a snoop response always claims the
     highest of at least two free lines, so its second beat never lands in line 0.
 
-  On the RTL of commit 352230b the top's draw left three survivors. The case
-  tracker_snoop_hit_entry14 catches rtl/slc_tag_tracker.sv:511, where tracker entry 14 drops its
-  snoop write once its snoop step is sent: the I/O read of the snooped line then returns without the
-  dwords that the core modified. The slot check above (now rtl/slc_front.sv:273) still survives, and
-  so does one mutant in the hub's count of CPU acks per bank:
-
-  - rtl/slc_hub.sv:685, tc_respond stuck at 1 where cpu_ack_take counts a command: the count takes
-    only acks, writes, memory writes and evictions that carry their write, and all of these have
-    respond set. Only an eviction without its write and a fill under a write have it clear, and the
-    count leaves both out, so the term never changes the count. An induction proof over the tag's
-    command queue, with the tracker's rule for respond as its assumption, found no queued command
-    of the counted kinds with respond clear.
+  On the RTL of commit 8a40363 the top's draw (signoff run --only design,bench,coverage,mutants,
+  6 threads) caught 30 of 30 overall and 18 of 20 in control logic, within its bars. Its two
+  survivors are listed above: the slot check (now rtl/slc_front.sv:273) and land_group
+  (rtl/slc_bank.sv:137). In the draw of commit 352230b the case tracker_snoop_hit_entry14 caught
+  rtl/slc_tag_tracker.sv:511, where tracker entry 14 drops its snoop write once its snoop step is
+  sent: the I/O read of the snooped line then returns without the dwords that the core modified.
 
   In the partitions' own draws (route-12 and route-13) one survivor each is left, and neither can be seen at a
   port of the slice: in slc_tag, tracker.sv:367 (above_last[14] stuck at 1) changes only the
