@@ -1379,3 +1379,39 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route13.rst
+   * - cts-top-13
+     - 4ebd5b8
+     - slc
+     - clock tree, repaired (8 threads, 30 minutes)
+     - -116.4
+     - -18,384
+     - +17.3 / -12.7 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 12,594 (with taps)
+     - top_route13.rst
+   * - grt-top-13
+     - 4ebd5b8
+     - slc
+     - global route with setup repair on the routed wires (14 threads, 90 minutes)
+     - -267.5
+     - -114,784
+     - -18.5 / -55.1 (FF)
+     - 0 after repair (12 congested edges in the first route)
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst
+   * - hold-top-13
+     - 4ebd5b8
+     - slc
+     - hold stage on grt-top-13's database: 1,701 delay cells in four rounds (14 threads)
+     - -267.5
+     - -114,373
+     - -8.6 / -16.7 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst

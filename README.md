@@ -35,20 +35,25 @@ SIGNOFF FAIL with 13 checks open, each in signoff/pending. The top's route is wh
 sign-off. route-top-m7h left 6,612 violations after the router's passes 0 to 3, 6,080 of them in
 the 15 um corridor between the link fence and u_tag and the banks, below u_bank2's and u_bank3's
 pins (runs/top_route8.rst). A lower global-route capacity there moved the overflow to M6 at u_tag's
-west edge and is not used (runs/top_route9.rst). The current RTL reached its global route in
-grt-top-11 (commit e11f947, -304.2 ps after setup repair, worst on the incoming fab_s_in wires);
-a trial of one repeater island for those wires did not cure them. Its hold stage (hold-top-11)
-left -17.4 / -12.2 ps of hold (SS / FF), and its detailed route had not ended at this commit
-(runs/top_route11.rst).
+west edge and is not used (runs/top_route9.rst). The current RTL (commit 8a40363, the snoop hold
+per line) is laid out with the incoming link over the link fence and its first registers in the
+fence's top rows: place-top-13 -50.5 ps with ideal clocks, and cts-top-13 -116.4 ps (TNS -18.4 ns)
+after repair, worst from mem_wr_ready through the write queue's free-line select to the snoop port
+registers; the fab_s_in wires, the worst paths of the earlier layout, read +272.7 ps on a global
+route of that placement with ideal clocks (runs/top_route13.rst). Its global route (grt-top-13)
+has no overflow and reads -267.5 ps at SS (TNS -114.8 ns) and -31.3 ps at FF after setup repair,
+worst from u_bank3's outputs to the hub's return select; its hold stage (hold-top-13) left -8.6 /
+-16.7 ps of hold. The fab_s_in wires meet setup but still read up to 770.9 ps of slew at their
+port buffers. The detailed route of hold-top-13's database had not ended at this commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g); on the current RTL -71.1 ps after its tree (cts-top-11) and -304.2 ps (TNS -76.5 ns) on its routed wires after setup repair (grt-top-11) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g, cts-top-11, grt-top-11 |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g); on the current RTL +11.4 / +5.6 ps after its tree (cts-top-11) and -18.2 / -60.1 ps on its routed wires before a hold stage (grt-top-11) and -17.4 / -12.2 ps after it (hold-top-11) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g, cts-top-11, grt-top-11, hold-top-11 |
-| Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12) | met in the partitions | route-13 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g); on the RTL of commit e11f947 -71.1 ps after its tree (cts-top-11) and -304.2 ps (TNS -76.5 ns) on its routed wires after setup repair (grt-top-11); on the current RTL (8a40363) -116.4 ps after its tree (cts-top-13), -267.5 ps (TNS -114.8 ns) on its routed wires after setup repair (grt-top-13) and after the hold stage (hold-top-13) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g, cts-top-11, grt-top-11, cts-top-13, grt-top-13, hold-top-13 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g); on the RTL of commit e11f947 -17.4 / -12.2 ps after the hold stage (hold-top-11); on the current RTL (8a40363) +17.3 / -12.7 ps after its tree (cts-top-13), -18.5 / -55.1 ps on its routed wires before the hold stage (grt-top-13) and -8.6 / -16.7 ps after it (hold-top-13) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g, hold-top-11, cts-top-13, grt-top-13, hold-top-13 |
+| Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12); the top 774 pins over the slew limit on its routed wires (grt-top-13), the worst the fab_s_in port buffers at up to 770.9 ps, and one fanout and one capacitance miss | met in the partitions, open at the top | route-13, grt-top-13 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); top not run | open | route-13 |
@@ -167,20 +172,21 @@ share; placement of every level; the RTL freeze (commit 6c32b07, above).
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- The top: no routed layout of the current RTL yet, and no sign-off run of it. The layout run of
-  this commit and its figures are in runs/top_route10.rst. The route of the earlier RTL
-  (route-top-m7h) left 6,612 violations, 6,080 of them in the corridor below u_bank2's and
-  u_bank3's pins, where the wiring into the banks' pins crowds a 15 um channel whose cells fill
-  under a fifth of it (runs/top_route8.rst). Untried remedies: runs to u_bank3 on M6 over the
-  banks, the banks' pins spread along their south edges (a partition rebuild), or a wider corridor.
-  The fab_s_in wires across u_bank2 were the worst paths of grt-top-11 (-304.2 ps at SS, -179.9 ps
-  at FF, driven by the port's BUFx4 over 220 to 300 um). A trial gave each bit a locked BUFx12f in
-  an island of rows at the north end of the channel east of u_bank2 (the settings' links island,
-  which the committed settings leave out); its global route still read 1.79 ns of slew and
-  -473.8 ps at the first stage, since one island leaves about 300 um of wire to the fence. Further
-  islands down the channel, about 100 um apart, are the next step (runs/top_route11.rst). Two further paths of grt-top-11 are not addressed: rst_n to the snoop
-  port registers below u_bank3 (-233.0 ps) and u_bank3's rsp_last to the hub's return select
-  (-157.8 ps). The
+- The top: no routed layout of the current RTL yet, and no sign-off run of it. Its layout run is in
+  runs/top_route13.rst, up to the hold stage (hold-top-13, -267.5 ps at SS). The route of the
+  earlier RTL (route-top-m7h) left 6,612 violations, 6,080 of them in the corridor below u_bank2's
+  and u_bank3's pins, where the wiring into the banks' pins crowds a 15 um channel whose cells fill
+  under a fifth of it (runs/top_route8.rst); grt-top-13 has no overflow there, and its detailed
+  route will show whether that is enough. Untried remedies: runs to u_bank3 on M6 over the banks,
+  the banks' pins spread along their south edges (a partition rebuild), or a wider corridor.
+  The fab_s_in wires now meet setup (their pins stand over the link fence and their first
+  registers in its top rows), but from the port's BUFx4 over the whole bank they still read up to
+  770.9 ps of slew at their port buffers; repeating them needs islands of rows down the bank
+  channel about 100 um apart (one island at the north end alone did not serve, runs/top_route11.rst).
+  Not addressed: u_bank3's outputs to the hub's return select (-267.5 ps in grt-top-13), mem_wr_ready
+  through the write queue's free-line select to the snoop port registers (-116.4 ps after the tree),
+  rst_n to the port registers (-99.7 ps after the tree), and 396 scan-enable pins over the slew
+  limit in the link fence. The
   top's last whole sign-off run (signoff-top-1, commit f95082a) failed with 13 checks open, each in
   signoff/pending. Since that run, and not yet run through sign-off: the top's ECO ties the clock
   cells' supply pins, signoff/slc.toml lists the interface's constant outputs and unread inputs and
