@@ -1415,3 +1415,27 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route13.rst
+   * - place-top-14
+     - ab24883
+     - slc
+     - placement (7 threads), fab_n_out's second stages in the fence's north-east rows
+     - -45.7
+     - -109
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst
+   * - cts-top-14
+     - ab24883
+     - slc
+     - clock tree, repaired (7 threads, 35 minutes)
+     - -100.4
+     - -19,022
+     - +11.4 / -10.6 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst
