@@ -171,11 +171,25 @@ proc place_port_registers {block patterns under {extra {}} {except {}}} {
   } else {
     set top [expr {$origin + (([$box yMin] - $origin) / $row_height - 2) * $row_height}]
   }
-  set rows 12
+  set rows [expr {$fence ne "NULL" ? 30 : 12}]
   set low [expr {[$box xMin] + $dbu}]
   set high [expr {[$box xMax] - $dbu}]
   for {set row 0} {$row < $rows} {incr row} {
     set cursor($row) $low
+  }
+
+  # In a fence, start each row after the registers that an earlier group holds there
+  if {$fence ne "NULL"} {
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set row [expr {($top - $y) / $row_height}]
+      if {($top - $y) % $row_height == 0 && $row >= 0 && $row < $rows && $x >= [$box xMin] && $x < [$box xMax]} {
+        set cursor($row) [expr {max($cursor($row), $x + [[$inst getMaster] getWidth])}]
+      }
+    }
   }
   set used 0
   foreach pair $keyed {
