@@ -815,7 +815,9 @@ Pins and layers
 Each link keeps its bit order along both edges and runs straight down on M7 over u_bank2. Its two
 register stages sit in the spine under the crossing. fab_s_in lies over the west half of the
 crossing, above the link stages, and fab_n_out over the east half, since only the incoming wire is
-driven from outside the block. The 600 link wires take about 40% of the
+driven from outside the block. fab_s_in's first stages stand in the link fence's top rows below
+their pins, and fab_n_out's second stages east of them, so that each link's wires keep M7 columns
+of their own over u_bank2. The 600 link wires take about 40% of the
 1,470 M7 tracks over u_bank2.
 
 The partitions route on M1 to M5 and the top routes signals up to M7. M8 and M9 carry power. Over

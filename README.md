@@ -44,7 +44,11 @@ route of that placement with ideal clocks (runs/top_route13.rst). Its global rou
 has no overflow and reads -267.5 ps at SS (TNS -114.8 ns) and -31.3 ps at FF after setup repair,
 worst from u_bank3's outputs to the hub's return select; its hold stage (hold-top-13) left -8.6 /
 -16.7 ps of hold. The fab_s_in wires meet setup but still read up to 770.9 ps of slew at their
-port buffers. The detailed route of hold-top-13's database had not ended at this commit.
+port buffers. The detailed route of hold-top-13's database had not ended at this commit. In
+grt-top-13 the two links shared M7 columns over u_bank2, and 91 of fab_s_in's wires detoured onto
+M3 and M5. The committed flow (commit ab24883) therefore also puts fab_n_out's second stages in the
+link fence's north-east rows; that layout read -45.7 ps at placement (place-top-14) and -100.4 ps
+after its tree (cts-top-14), and its global route had not ended at this commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
@@ -181,8 +185,11 @@ Open, each listed in signoff/pending with its figure or reason:
   the banks' pins spread along their south edges (a partition rebuild), or a wider corridor.
   The fab_s_in wires now meet setup (their pins stand over the link fence and their first
   registers in its top rows), but from the port's BUFx4 over the whole bank they still read up to
-  770.9 ps of slew at their port buffers; repeating them needs islands of rows down the bank
-  channel about 100 um apart (one island at the north end alone did not serve, runs/top_route11.rst).
+  770.9 ps of slew at 78 port buffers in grt-top-13, whose wires the global route took off M7 (down
+  the channel between u_bank1 and u_bank2 on M3) where the two links crossed; the second layout
+  (cts-top-14) keeps each link in its own columns, and its global route will show whether that
+  serves. Repeating the wires needs islands of rows down the bank channel about 100 um apart (one
+  island at the north end alone did not serve, runs/top_route11.rst).
   Not addressed: u_bank3's outputs to the hub's return select (-267.5 ps in grt-top-13), mem_wr_ready
   through the write queue's free-line select to the snoop port registers (-116.4 ps after the tree),
   rst_n to the port registers (-99.7 ps after the tree), and 396 scan-enable pins over the slew
