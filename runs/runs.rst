@@ -1439,3 +1439,27 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route13.rst
+   * - grt-top-14
+     - ab24883
+     - slc
+     - global route with setup repair (7 threads, 72 minutes)
+     - -150.9
+     - -73,305
+     - -36.4 / -28.8 (FF)
+     - 0 after repair (82 congested edges in the first route)
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst
+   * - hold-top-14
+     - ab24883
+     - slc
+     - hold stage on grt-top-14's database: 2,512 delay cells (7 threads)
+     - -139.3
+     - -62,429
+     - -8.2 / -11.5 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route13.rst

@@ -47,16 +47,19 @@ worst from u_bank3's outputs to the hub's return select; its hold stage (hold-to
 port buffers. The detailed route of hold-top-13's database had not ended at this commit. In
 grt-top-13 the two links shared M7 columns over u_bank2, and 91 of fab_s_in's wires detoured onto
 M3 and M5. The committed flow (commit ab24883) therefore also puts fab_n_out's second stages in the
-link fence's north-east rows; that layout read -45.7 ps at placement (place-top-14) and -100.4 ps
-after its tree (cts-top-14), and its global route had not ended at this commit.
+link fence's north-east rows; that layout read -45.7 ps at placement (place-top-14), -100.4 ps
+after its tree (cts-top-14), -150.9 ps at SS and +73.7 ps at FF on its routed wires after setup
+repair (grt-top-14, no overflow) and -139.3 ps (TNS -62.4 ns) with hold -8.2 / -11.5 ps after its
+hold stage (hold-top-14). Its link wires still left M7 as often (100 of fab_s_in's), so the cause of
+the detours is still open. Neither layout had been routed in detail at this commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g); on the RTL of commit e11f947 -71.1 ps after its tree (cts-top-11) and -304.2 ps (TNS -76.5 ns) on its routed wires after setup repair (grt-top-11); on the current RTL (8a40363) -116.4 ps after its tree (cts-top-13), -267.5 ps (TNS -114.8 ns) on its routed wires after setup repair (grt-top-13) and after the hold stage (hold-top-13) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g, cts-top-11, grt-top-11, cts-top-13, grt-top-13, hold-top-13 |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g); on the RTL of commit e11f947 -17.4 / -12.2 ps after the hold stage (hold-top-11); on the current RTL (8a40363) +17.3 / -12.7 ps after its tree (cts-top-13), -18.5 / -55.1 ps on its routed wires before the hold stage (grt-top-13) and -8.6 / -16.7 ps after it (hold-top-13) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g, hold-top-11, cts-top-13, grt-top-13, hold-top-13 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g); on the RTL of commit e11f947 -71.1 ps after its tree (cts-top-11) and -304.2 ps (TNS -76.5 ns) on its routed wires after setup repair (grt-top-11); on the current RTL (8a40363) -116.4 ps after its tree (cts-top-13), -267.5 ps (TNS -114.8 ns) on its routed wires after setup repair (grt-top-13) and after the hold stage (hold-top-13); with the committed flow (commit ab24883) -150.9 ps on its routed wires (grt-top-14) and -139.3 ps (TNS -62.4 ns) after the hold stage (hold-top-14) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g, cts-top-11, grt-top-11, cts-top-13, grt-top-13, hold-top-13, grt-top-14, hold-top-14 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g); on the RTL of commit e11f947 -17.4 / -12.2 ps after the hold stage (hold-top-11); on the current RTL (8a40363) +17.3 / -12.7 ps after its tree (cts-top-13), -18.5 / -55.1 ps on its routed wires before the hold stage (grt-top-13) and -8.6 / -16.7 ps after it (hold-top-13); with the committed flow -8.2 / -11.5 ps after the hold stage (hold-top-14) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g, hold-top-11, cts-top-13, grt-top-13, hold-top-13, hold-top-14 |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12); the top 774 pins over the slew limit on its routed wires (grt-top-13), the worst the fab_s_in port buffers at up to 770.9 ps, and one fanout and one capacitance miss | met in the partitions, open at the top | route-13, grt-top-13 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
@@ -177,7 +180,7 @@ share; placement of every level; the RTL freeze (commit 6c32b07, above).
 Open, each listed in signoff/pending with its figure or reason:
 
 - The top: no routed layout of the current RTL yet, and no sign-off run of it. Its layout run is in
-  runs/top_route13.rst, up to the hold stage (hold-top-13, -267.5 ps at SS). The route of the
+  runs/top_route13.rst, up to the hold stage (hold-top-14, -139.3 ps at SS). The route of the
   earlier RTL (route-top-m7h) left 6,612 violations, 6,080 of them in the corridor below u_bank2's
   and u_bank3's pins, where the wiring into the banks' pins crowds a 15 um channel whose cells fill
   under a fifth of it (runs/top_route8.rst); grt-top-13 has no overflow there, and its detailed
@@ -186,9 +189,9 @@ Open, each listed in signoff/pending with its figure or reason:
   The fab_s_in wires now meet setup (their pins stand over the link fence and their first
   registers in its top rows), but from the port's BUFx4 over the whole bank they still read up to
   770.9 ps of slew at 78 port buffers in grt-top-13, whose wires the global route took off M7 (down
-  the channel between u_bank1 and u_bank2 on M3) where the two links crossed; the second layout
-  (cts-top-14) keeps each link in its own columns, and its global route will show whether that
-  serves. Repeating the wires needs islands of rows down the bank channel about 100 um apart (one
+  the channel between u_bank1 and u_bank2 on M3); the second layout, which keeps each link in its
+  own columns, still has 100 such wires and 74 port buffers over the limit (grt-top-14), so what
+  closes M7 over the banks to them is still to be read. Repeating the wires needs islands of rows down the bank channel about 100 um apart (one
   island at the north end alone did not serve, runs/top_route11.rst).
   Not addressed: u_bank3's outputs to the hub's return select (-267.5 ps in grt-top-13), mem_wr_ready
   through the write queue's free-line select to the snoop port registers (-116.4 ps after the tree),
