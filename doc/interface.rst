@@ -547,7 +547,7 @@ The CPU cluster must keep these rules.
 3. A core that has the line in its write-back buffer answers the snoop with those dirty dwords.
    The write-back that is still in flight is then acknowledged and dropped by the slice. The slice
    presents no snoop of a line while an ack of a CPU write-back or eviction of that line by one of
-   the snooped cores is inside it; acks of other lines or of other cores do not hold the snoop. A
+   the snooped cores is inside it. A snoop that waits also holds the snoops queued behind it. A
    core therefore meets a snoop of a line in its write-back buffer only while the write-back is in
    flight ahead of the snoop, even when it kept the line or read it again.
 4. Accept and answer snoops without waiting for cpu_req_ready or for any response channel.

@@ -176,7 +176,7 @@ These rules were decided while the models were written, and the RTL must follow 
   the write-back is acknowledged. No second snoop of that line can reach the core before then,
   because the slice holds a snoop of a line while an ack of a CPU write-back or eviction of that
   line by one of the snooped cores is inside it, even when the core kept the line or read it
-  again. Acks of other lines or of other cores do not hold a snoop.
+  again. A snoop that waits also holds the snoops queued behind it.
 * A lookup is launched only if a tracker entry is free for it and for every lookup in stages 3 to 5,
   because a lookup learns in cycle 4 whether it needs one.
 * A tracker entry is taken at the edge that loads the decision register and freed at the edge after
