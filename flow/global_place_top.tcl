@@ -17,7 +17,7 @@ fence_links [ord::get_db_block] [dict get $settings pins links pairs]
 # Hold the north port registers below their pins
 foreach group [dict get $settings place port_registers] {
   place_port_registers [ord::get_db_block] [dict get $group ports] [dict get $group under] \
-    [dict get $group with] [dict get $group except]
+    [dict get $group with] [dict get $group except] [dict get $settings place port_register_fill]
 }
 
 # Hold the port wires that cross the banks from the placer's timing repair

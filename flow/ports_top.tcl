@@ -114,7 +114,10 @@ proc named_registers {block patterns} {
 # allows, and stay fixed through global placement, so that the port paths are short wires and the
 # long leg to their loads gets a whole cycle. Where "under" names a fence instead, the rows are the
 # fence's top rows, inside it.
-proc place_port_registers {block patterns under {extra {}} {except {}}} {
+# Each register takes its width divided by the fill from its row, so that a row of port registers
+# is filled to that fraction and not packed: abutting registers left the router thousands of
+# violations over them (route-top-13).
+proc place_port_registers {block patterns under {extra {}} {except {}} {fill 1.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set registers {}
   set candidates [dict create]
@@ -171,7 +174,7 @@ proc place_port_registers {block patterns under {extra {}} {except {}}} {
   } else {
     set top [expr {$origin + (([$box yMin] - $origin) / $row_height - 2) * $row_height}]
   }
-  set rows [expr {$fence ne "NULL" ? 30 : 12}]
+  set rows [expr {int(ceil(($fence ne "NULL" ? 30 : 12) / $fill))}]
   set low [expr {[$box xMin] + $dbu}]
   set high [expr {[$box xMax] - $dbu}]
   for {set row 0} {$row < $rows} {incr row} {
@@ -187,7 +190,8 @@ proc place_port_registers {block patterns under {extra {}} {except {}}} {
       lassign [$inst getLocation] x y
       set row [expr {($top - $y) / $row_height}]
       if {($top - $y) % $row_height == 0 && $row >= 0 && $row < $rows && $x >= [$box xMin] && $x < [$box xMax]} {
-        set cursor($row) [expr {max($cursor($row), $x + [[$inst getMaster] getWidth])}]
+        set step [expr {int(ceil([[$inst getMaster] getWidth] / $fill / $site_width)) * $site_width}]
+        set cursor($row) [expr {max($cursor($row), $x + $step)}]
       }
     }
   }
@@ -195,11 +199,12 @@ proc place_port_registers {block patterns under {extra {}} {except {}}} {
   foreach pair $keyed {
     lassign $pair target inst
     set width [[$inst getMaster] getWidth]
+    set step [expr {int(ceil($width / $fill / $site_width)) * $site_width}]
     set want [expr {min(max($target - $width / 2, $low), $high - $width)}]
     set best -1
     foreach row [lsort -integer [array names cursor]] {
       set x [expr {max($cursor($row), $want)}]
-      if {$x + $width > $high} {
+      if {$x + $step > $high} {
         continue
       }
       if {$best < 0 || $x - $want < $best_gap} {
@@ -213,7 +218,7 @@ proc place_port_registers {block patterns under {extra {}} {except {}}} {
     set x [expr {((max($cursor($best), $want) + $site_width - 1) / $site_width) * $site_width}]
     $inst setLocation $x [expr {$top - $best * $row_height}]
     $inst setPlacementStatus FIRM
-    set cursor($best) [expr {$x + $width}]
+    set cursor($best) [expr {$x + $step}]
     set used [expr {max($used, $best + 1)}]
   }
   set rows $used
