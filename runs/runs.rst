@@ -1463,3 +1463,135 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route13.rst
+   * - route-top-13
+     - 4ebd5b8
+     - slc
+     - detailed route of hold-top-13's database, passes 0 to 3, fill (8 threads, 149 minutes)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 11,199 (router)
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - route-top-14
+     - ab24883
+     - slc
+     - detailed route of hold-top-14's database, passes 0 to 3, fill (8 threads, 122 minutes)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 9,388 (router)
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - final-top-14
+     - ab24883
+     - slc
+     - threshold-swap ECO (2,430 swaps, 5,978 supply pins tied), final stage and GDS of route-top-14's database
+     - -183.8
+     - -183,796
+     - -15.2 (SS) / -10.2 (FF)
+     - ``-``
+     - 9,388 (router)
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - signoff-top-2
+     - 0913123
+     - slc
+     - sign-off run of final-top-14 with drc left out: SIGNOFF FAIL, no sign-off (15 passed; rtl, structure, crossings, grid, levels, record failed; 8 open; drc not run)
+     - -183.5
+     - -177,000
+     - -14.8 (SS) / -10.2 (FF)
+     - ``-``
+     - 341 LVS shorts; drc not run
+     - 58,869 (synthesis)
+     - 12,949
+     - top_route14.rst
+   * - place-top-15
+     - e950411
+     - slc
+     - placement with the port registers' rows half filled; stopped in its tree stage
+     - -37.0
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - place-top-16
+     - 724c30b
+     - slc
+     - placement at a density of 0.45, port registers' rows half filled (7 threads)
+     - -84.6
+     - -1,117
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - cts-top-16
+     - 724c30b
+     - slc
+     - clock tree, repaired (7 threads, 25 minutes)
+     - -115.1
+     - -51,636
+     - +19.5 / +5.1 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - grt-top-16
+     - 724c30b
+     - slc
+     - global route with setup repair (7 threads, 62 minutes)
+     - -207.6
+     - -114,090
+     - -37.6 / -30.3 (FF)
+     - 0 after repair (102 congested edges in the first route)
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - hold-top-16
+     - 724c30b
+     - slc
+     - hold stage on grt-top-16's database: 3,128 delay cells (7 threads)
+     - -207.6
+     - -115,508
+     - -4.5 / -18.8 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - signoff-bank-14
+     - bfc114b
+     - slc_bank
+     - whole sign-off run of route-13d's layout after the top's RTL changed: SIGNOFF PASS (7 threads)
+     - +14.8
+     - ``-``
+     - +8.8
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - signoff-tag-14
+     - bfc114b
+     - slc_tag
+     - whole sign-off run of route-13d's layout after the top's RTL changed: SIGNOFF PASS (7 threads)
+     - +11.1
+     - ``-``
+     - +8.2
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - top_route14.rst

@@ -8,13 +8,14 @@ the slow corner (SS, 0.63 V, 100 C) as a top level, slc, with two partition type
 (tags, snoop filter and victim tracker, once) and slc_bank (data, four times). It holds 39 SRAM
 macros.
 
-![slc placed](runs/slc_place.png)
+![slc routed](runs/slc_route.png)
 
-The picture is the whole slice after placement place-top-13 (commit 4ebd5b8, 433.94 x 309.96 um),
-drawn by flow/image.py: the four banks along the north edge, u_tag in the south-east corner, the
-write-buffer register files in the south-west, the hub in the spine, the CPU and snoop port
-registers in rows just below the banks that their pins stand over, and the incoming link's first
-registers in the top rows of the link fence below u_bank2. The routed partitions are in
+The picture is the whole slice after its detailed route, ECO and final stage, final-top-14 (commit
+0913123, 433.94 x 309.96 um), drawn by flow/image_shapes.py and flow/image.py; it shows cells, not
+wires: the four banks along the north edge, u_tag in the south-east corner, the write-buffer
+register files in the south-west, the hub in the spine, the CPU and snoop port registers in rows
+just below the banks that their pins stand over, and the link stages in the fence below u_bank2.
+runs/slc_place.png is the placement place-top-13 (commit 4ebd5b8). The routed partitions are in
 runs/slc_tag_route.png (route-12) and runs/slc_bank_route.png (route-13), drawn by flow/image.py.
 
 ## Targets
@@ -24,54 +25,48 @@ their runs, and runs/runs.rst gives each run's commit.
 
 slc_bank and slc_tag have SIGNOFF PASS on their whole runs route-13d (commit 125c2ea, rebuilt from
 the committed files on a new machine; the same figures as route-13, whose runs are recorded in
-runs/signoff.csv):
-slc_bank setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 ps, with every check
-passed. Their RTL is the frozen RTL; the top's testbench, which their benches share, changed after
-those runs and passes on both in CI.
+runs/signoff.csv), and again on the same layouts at commit bfc114b, after the top's RTL changed
+(signoff-bank-14 and signoff-tag-14, every check passed, the same figures):
+slc_bank setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 ps. Their RTL is the
+frozen RTL.
 
-The top's RTL changed after the freeze (RTL freeze, below), so the top is laid out again on the
-current commit. Its last whole sign-off run is signoff-top-1 (commit f95082a, an earlier RTL):
-SIGNOFF FAIL with 13 checks open, each in signoff/pending. The top's route is what keeps it from
-sign-off. route-top-m7h left 6,612 violations after the router's passes 0 to 3, 6,080 of them in
-the 15 um corridor between the link fence and u_tag and the banks, below u_bank2's and u_bank3's
-pins (runs/top_route8.rst). A lower global-route capacity there moved the overflow to M6 at u_tag's
-west edge and is not used (runs/top_route9.rst). The current RTL (commit 8a40363, the snoop hold
-per line) is laid out with the incoming link over the link fence and its first registers in the
-fence's top rows: place-top-13 -50.5 ps with ideal clocks, and cts-top-13 -116.4 ps (TNS -18.4 ns)
-after repair, worst from mem_wr_ready through the write queue's free-line select to the snoop port
-registers; the fab_s_in wires, the worst paths of the earlier layout, read +272.7 ps on a global
-route of that placement with ideal clocks (runs/top_route13.rst). Its global route (grt-top-13)
-has no overflow and reads -267.5 ps at SS (TNS -114.8 ns) and -31.3 ps at FF after setup repair,
-worst from u_bank3's outputs to the hub's return select; its hold stage (hold-top-13) left -8.6 /
--16.7 ps of hold. The fab_s_in wires meet setup but still read up to 770.9 ps of slew at their
-port buffers. The detailed route of hold-top-13's database had not ended at this commit. In
-grt-top-13 the two links shared M7 columns over u_bank2, and 91 of fab_s_in's wires detoured onto
-M3 and M5. The committed flow (commit ab24883) therefore also puts fab_n_out's second stages in the
-link fence's north-east rows; that layout read -45.7 ps at placement (place-top-14), -100.4 ps
-after its tree (cts-top-14), -150.9 ps at SS and +73.7 ps at FF on its routed wires after setup
-repair (grt-top-14, no overflow) and -139.3 ps (TNS -62.4 ns) with hold -8.2 / -11.5 ps after its
-hold stage (hold-top-14). Its link wires still left M7 as often (100 of fab_s_in's), so the cause of
-the detours is still open. Neither layout had been routed in detail at this commit.
+The top's RTL changed after the freeze (RTL freeze, below), so the top was laid out again on the
+current RTL (commit 8a40363). Its layout of commit 0913123's flow (the flow of commit ab24883) was
+routed, taken through its ECO and final stage, and run through sign-off with drc left out
+(signoff-top-2, runs/top_route14.rst): SIGNOFF FAIL, not a sign-off. Fifteen checks passed; rtl,
+structure, crossings and grid failed only on pending rows that no longer hold, and those rows are
+gone; levels failed because the top's RTL changed after the partitions' runs, which were therefore
+repeated on the current commit and passed (above); record failed because runs/signoff.csv holds
+signoff-top-1's figures; size, routing, lvs, slack, electrical, clocks, constrained and ir are open
+in signoff/pending; drc was not run. The route is what keeps the top from sign-off: the router's
+passes 0 to 3 left 9,388 violations (route-top-14), and over a third of them lie in the 13 windows of
+10 x 5 um whose cells fill 0.9 or more of their area, in the corridor below u_bank0 and u_bank1 and
+in the link fence's north-east rows, where the port registers stand packed and the repairs after
+placement add their cells. Setup is -183.5 ps at SS (mem_wr_ready to the snoop port's ready
+register), hold -14.8 ps at SS and -10.2 ps at FF. The committed flow (commit 724c30b) places the
+top at a density of 0.45 in place of 0.6, with the port registers' rows half filled: after its hold
+stage it has 18 windows at 0.7 or more against 136, but reads -207.6 ps at SS against -139.3 ps
+(hold-top-16 against hold-top-14); it has not been routed at this commit.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); top -56.2 ps after its tree (cts-top-m7, TNS -5.8 ns), -279.9 ps (TNS -14.6 ns) on its routed wires after setup repair (grt-top-m7e, repeated in grt-top-m7g), -277.6 ps (TNS -18.2 ns) after the hold stage (hold-top-m7g); on the RTL of commit e11f947 -71.1 ps after its tree (cts-top-11) and -304.2 ps (TNS -76.5 ns) on its routed wires after setup repair (grt-top-11); on the current RTL (8a40363) -116.4 ps after its tree (cts-top-13), -267.5 ps (TNS -114.8 ns) on its routed wires after setup repair (grt-top-13) and after the hold stage (hold-top-13); with the committed flow (commit ab24883) -150.9 ps on its routed wires (grt-top-14) and -139.3 ps (TNS -62.4 ns) after the hold stage (hold-top-14) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7e, hold-top-m7g, cts-top-11, grt-top-11, cts-top-13, grt-top-13, hold-top-13, grt-top-14, hold-top-14 |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); top +14.1 / +5.8 ps after its tree (cts-top-m7), -43.9 ps at FF on its routed wires before the hold stage (grt-top-m7g), +3.7 ps at SS and -17.0 ps at FF (TNS -63.2 ps) after it (hold-top-m7g); on the RTL of commit e11f947 -17.4 / -12.2 ps after the hold stage (hold-top-11); on the current RTL (8a40363) +17.3 / -12.7 ps after its tree (cts-top-13), -18.5 / -55.1 ps on its routed wires before the hold stage (grt-top-13) and -8.6 / -16.7 ps after it (hold-top-13); with the committed flow -8.2 / -11.5 ps after the hold stage (hold-top-14) | met in the partitions, an estimate on SRAM paths (see below) | route-13, cts-top-m7, grt-top-m7g, hold-top-m7g, hold-top-11, cts-top-13, grt-top-13, hold-top-13, hold-top-14 |
-| Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13; slc_bank had 171 pins in route-7 and 35 in route-12); the top 774 pins over the slew limit on its routed wires (grt-top-13), the worst the fab_s_in port buffers at up to 770.9 ps, and one fanout and one capacitance miss | met in the partitions, open at the top | route-13, grt-top-13 |
-| Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13) | met in the partitions | route-13 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); the top -183.5 ps (signoff-top-2, 4,606 of 32,633 endpoints, 177 ns in all), -201.0 ps in the flat timing of the whole slice; the committed flow's layout -207.6 ps after its hold stage (hold-top-16) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-2, hold-top-16 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); the top -14.8 ps at SS and -10.2 ps at FF (signoff-top-2), -10.2 ps at FF in the flat timing; the committed flow's layout -4.5 / -18.8 ps after its hold stage (hold-top-16) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-2, hold-top-16 |
+| Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13); the top 614 pins over the slew limit at SS, the worst fab_s_in's port buffers at up to 946.1 ps, and one capacitance miss (signoff-top-2) | met in the partitions, open at the top | route-13, signoff-top-2 |
+| Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13); the top's clock slew 93.8 ps at TT (43 of 14,834 pins over), its port skew within the bound (signoff-top-2); skew at the partitions' boundaries 50.3 to 103.1 ps (`make boundary-skew` on signoff-top-2) | met in the partitions, open at the top | route-13, signoff-top-2 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
-| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); top not run | open | route-13 |
-| Partition budgets in context, flat timing | slack at least 0 flat | not run (scripts ready; they read the top's sign-off output) | open | |
-| Bus plan | each bus with its worst flat slack | not generated (script ready) | open | |
+| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); the top 11.71% on VDD and 11.57% on VSS (signoff-top-2) | open | route-13, signoff-top-2 |
+| Partition budgets in context, flat timing | slack at least 0 flat | setup -201.0 ps at SS, hold -10.2 ps at FF; at the partitions' ports -149.3 ps setup and -9.4 ps hold (`make flat-timing` on signoff-top-2) | missed | signoff-top-2 |
+| Bus plan | each bus with its worst flat slack | doc/bus_plan.rst, generated by scripts/bus_plan.py from signoff-top-2's database: 15 of 17 buses fail in the flat timing, the memory port worst at -201 ps | written, buses missed | signoff-top-2 |
 | Placed cells | about 113,000 (estimate) | about 134,400 synthesized: 4 x 12,836 + 24,205 + 58,869, of which 9,988 are the top's buffers and ties | 19% over | top synthesis at 8a40363 |
 | Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 48,881 without buffers and ties | over by 16.4% | top synthesis at 8a40363 |
 | Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-13 |
 | Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (die 433.94 x 309.96 um) | met | place-top-m6 |
-| Scan chain length | at most about 800 flops | 964 in slc_tag, 1,358 at the top | missed | signoff-top-1 |
-| Hand-off views, pin orders, integration notes | built by make | not built | open | |
+| Scan chain length | at most about 800 flops | 964 in slc_tag, 1,483 or 1,484 at the top; all 32 chains flush (`make check-scan-slc`) | missed | signoff-top-2 |
+| Hand-off views, pin orders, integration notes | built by make | built from signoff-top-2's database (`make flow-handoff-slc`), whose layout fails sign-off | built, not of a signed-off top | signoff-top-2 |
 
 Setup and hold on every path that starts or ends at an SRAM macro are estimates.
 fakeram_256x128 and fakeregfile_64x64 have only a typical Liberty view (0.7 V, 25 C), and their
@@ -179,32 +174,28 @@ share; placement of every level; the RTL freeze (commit 6c32b07, above).
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- The top: no routed layout of the current RTL yet, and no sign-off run of it. Its layout run is in
-  runs/top_route13.rst, up to the hold stage (hold-top-14, -139.3 ps at SS). The route of the
-  earlier RTL (route-top-m7h) left 6,612 violations, 6,080 of them in the corridor below u_bank2's
-  and u_bank3's pins, where the wiring into the banks' pins crowds a 15 um channel whose cells fill
-  under a fifth of it (runs/top_route8.rst); grt-top-13 has no overflow there, and its detailed
-  route will show whether that is enough. Untried remedies: runs to u_bank3 on M6 over the banks,
-  the banks' pins spread along their south edges (a partition rebuild), or a wider corridor.
-  The fab_s_in wires now meet setup (their pins stand over the link fence and their first
-  registers in its top rows), but from the port's BUFx4 over the whole bank they still read up to
-  770.9 ps of slew at 78 port buffers in grt-top-13, whose wires the global route took off M7 (down
-  the channel between u_bank1 and u_bank2 on M3); the second layout, which keeps each link in its
-  own columns, still has 100 such wires and 74 port buffers over the limit (grt-top-14), so what
-  closes M7 over the banks to them is still to be read. Repeating the wires needs islands of rows down the bank channel about 100 um apart (one
-  island at the north end alone did not serve, runs/top_route11.rst).
-  Not addressed: u_bank3's outputs to the hub's return select (-267.5 ps in grt-top-13), mem_wr_ready
-  through the write queue's free-line select to the snoop port registers (-116.4 ps after the tree),
-  rst_n to the port registers (-99.7 ps after the tree), and 396 scan-enable pins over the slew
-  limit in the link fence. The
-  top's last whole sign-off run (signoff-top-1, commit f95082a) failed with 13 checks open, each in
-  signoff/pending. Since that run, and not yet run through sign-off: the top's ECO ties the clock
-  cells' supply pins, signoff/slc.toml lists the interface's constant outputs and unread inputs and
-  u_tag's two tied entry pins, and the hub's stations are packed arrays, which the rtl check's read
-  needs.
-- The hand-off: `make flow-handoff-slc` writes the views, the edge pin orders and their table, and
-  doc/integration.rst describes them, but the top's views have not been written, since the top has
-  no final database of the current commit; the targets ran on both partitions.
+- The top: signoff-top-2 (commit 0913123, drc left out) fails on size, routing, lvs, slack,
+  electrical, clocks, constrained, ir, levels and record, each in signoff/pending or above; drc was
+  not run on this layout. The router's leftovers (9,388 after its passes 0 to 3, route-top-14) gather
+  where cells fill 0.8 or more of a 10 x 5 um window: the CPU port's registers in the corridor below
+  u_bank0 and u_bank1, fab_n_out's second stages in the link fence's north-east rows, and the cells
+  that the repairs after placement legalize beside them (runs/top_route14.rst). The committed flow
+  (commit 724c30b) places at a density of 0.45 with the port registers' rows half filled; its
+  hold-stage database (hold-top-16) has 18 windows at 0.7 or more against 136, and its route has
+  not been judged. Its densest windows are still fab_n_out's second stages, which their pins east of
+  the fence pull against the fence's east edge, and the CPU port's registers below u_bank1.
+  The fab_s_in wires meet setup but still read up to 946.1 ps of slew at their port buffers
+  (signoff-top-2), because the global route takes about a third of them off M7 over u_bank2 and
+  down the channel between u_bank1 and u_bank2 (runs/top_route13.rst); what closes M7 to them is
+  still to be read. Repeating the wires needs islands of rows down the bank channel about 100 um
+  apart (one island at the north end alone did not serve, runs/top_route11.rst).
+  Not addressed: mem_wr_ready through the write queue's free-line select to the snoop port's
+  registers (-183.5 ps, signoff-top-2), the partitions' outputs to the hub (u_bank0's to the write
+  queue's words, -207.6 ps in hold-top-16), 614 slew pins at SS, the
+  static drop of 11.7% (not yet read), and the clock slew at lk_addr.
+- The hand-off: `make flow-handoff-slc` wrote the top's views, edge pin orders and table from
+  signoff-top-2's database, and doc/integration.rst describes them; they are not the views of a
+  signed-off top.
 - Setup and hold on every path that starts or ends at an SRAM macro are estimates (Targets).
 - Snoop responses: the interface allows at most seven responses begun and not finished, because each
   holds one of the write queue's eight lines until its beat 1 and snoop ids run to 15. That the
@@ -214,9 +205,8 @@ Open, each listed in signoff/pending with its figure or reason:
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
   route-12 and route-13 left none.
-- Flat timing, boundary skew and the bus plan: not run on routed levels, since the current top has
-  not been routed and signed off. The top's scan shift passed on the earlier RTL's final database
-  (32 chains, runs/top_route8.rst) and has not run on the current one.
+- Flat timing, boundary skew and the bus plan ran on signoff-top-2's output and fail (Targets
+  table); the top's scan shift passes on the same database (32 chains).
 - The top's own logic is 16.4% over its 42,000 bound (48,881 cells in synthesis at 8a40363).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
   about 32,700 scan flops cannot share 32 chains that way.
