@@ -1595,3 +1595,39 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route14.rst
+   * - place-top-17
+     - not landed
+     - slc
+     - placement with the clamp mended, targets shifted inside the fence, fills of a third (CPU port) and a quarter (fab_n_out); stopped in its placement stage
+     - -3,863.7 (repair's start)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - route-top-16
+     - 724c30b
+     - slc
+     - detailed route of hold-top-16's database, passes 0 to 3, fill (6 threads, 127 minutes)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 5,671 (router)
+     - ``-``
+     - ``-``
+     - top_route14.rst
+   * - final-top-16
+     - 724c30b
+     - slc
+     - threshold-swap ECO (2,331 swaps, 5,932 supply pins tied), final stage of route-top-16's database
+     - -241.1
+     - -189,953
+     - -19.2 (SS) / -19.5 (FF)
+     - ``-``
+     - 5,671 (router)
+     - ``-``
+     - ``-``
+     - top_route14.rst

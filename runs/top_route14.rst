@@ -170,6 +170,13 @@ The project's own checks on this output (same build, 17:20 to 17:37):
 
 runs/slc_route.png now shows final-top-14's database, in place of signoff-top-1's.
 
+Where the static drop lies: in the ir check's voltage file for VDD (signoff-top-2), the lowest
+nodes are the partitions' single nodes at their centres (u_bank0 0.618 V at (50.8, 210.6) um,
+u_bank3 0.622 V, u_bank1 0.627 V, u_bank2 0.627 V, u_tag 0.662 V) and the write-buffer macros
+(0.662 to 0.669 V); the top's own cells reach about 0.676 V (3.5%) at the die's south edge. How
+the partitions' current enters the top's grid in that analysis, and why their nodes sit on M1,
+is not yet read.
+
 The partitions again (signoff-bank-14, signoff-tag-14)
 -----------------------------------------------------
 
@@ -259,7 +266,62 @@ Weighted by route-top-14's violations per window of each class, hold-top-16's wi
 about 5,200 violations against 9,388: an estimate, not a route. Its densest windows are the link
 fence's north-east rows (1.03 and 0.93, fab_n_out's second stages, which their pins east of the
 fence pull against its east edge) and the corridor below u_bank1 (0.86 to 0.91, the CPU port's
-registers). hold-top-16's database is the committed flow's; its detailed route (route-top-16, 6
-threads) started at 17:40 and had not ended when this record was written. Spreading fab_n_out's second stages
+registers). hold-top-16's database is the committed flow's. Its detailed route (route-top-16, 6 threads,
+17:40 to 19:47) left 58,042, 20,293, 17,889 and 5,671 violations after passes 0 to 3, against
+route-top-14's 9,388: 2,165 in the corridor (6,138 in route-top-14), 3,176 in the link fence (2,631)
+and 322 in the spine west of it (607). The fence is now the worst: 735 in the window at x = 270 um,
+y = 85 um and 333, 286, 203 and 156 around it, where fab_n_out's second stages stand, and 452, 272,
+172, 155 and 149 at x = 220 to 240 um, y = 85 to 100 um, where fab_s_in's first stages do. Below
+u_bank3 (x = 340 to 360 um) 579, 253 and 121 remain, among its pins. By type: end-of-line
+keep-out 2,353, shorts 1,609, metal spacing 625, end-of-line spacing 495, cut spacing 450, recheck
+77, cut shorts 62.
+
+`make flow-eco-slc flow-final-slc` on route-top-16's database (12 threads, from 19:47): before the
+swaps SS setup -303.1 ps (TNS -321.7 ns), SS hold -32.7 ps, FF setup -31.6 ps, FF hold -19.5 ps; the
+ECO put 2,120 cells to SLVT (56 kept for hold) and 211 one threshold slower and tied 5,932 supply
+pins; the final stage (final-top-16) read SS setup -241.1 ps (TNS -190.0 ns), SS hold -19.2 ps, FF
+setup -23.6 ps and FF hold -19.5 ps (TNS -698.1 ps), against final-top-14's -183.8, -15.2, +13.5
+and -10.2 ps. The lower density costs about 57 ps of setup at SS and 9 ps of hold at FF here;
+no sign-off run was made of it. Spreading fab_n_out's second stages
 over the fence's width, and the CPU port's registers over more of the corridor, are the next
 steps for the windows left.
+
+A weakness of the committed flow's port-register placement: where a group's targets lie beyond
+the box's edge, as fab_n_out's do (its pins run 23 um east of the link fence), the target is
+clamped to leave room for a register's width, but a row takes a register only if its step (the
+width divided by the fill) fits, so with a fill under 1 no row takes one there, and the fallback
+row places it at or past the edge. In place-top-16's global-placement database 134 of fab_n_out's
+300 registers are held east of the fence (x = 287.7 to 295 um, over u_tag's west edge) until they
+are released to the legalizer.
+
+A third placement (place-top-17, on a branch of its own, not in the committed flow) mended that
+(the clamp leaves room for the step, and a group's targets beyond the edge are shifted inside as a
+whole, keeping their order) and gave the CPU port's registers rows filled to a third and
+fab_n_out's second stages to a quarter: all 300 of fab_n_out's registers then stood inside the
+fence, in 80 rows. But its placement stage's timing repair started at -3,863.7 ps with 10,555
+failing endpoints (bank_cpu_slot the worst), against -553.3 ps and 2,757 in place-top-16, after a
+slew repair that had added 6.5% of area; the cause was not read, and the run was stopped in that
+stage. The committed flow stays at place-top-16's.
+
+The global placement does not converge
+--------------------------------------
+
+Every global placement of the top in these runs stopped on the placer's divergence check and
+reverted to its snapshot of least wire length at an overflow of 0.15 to 0.21, where the placer's
+own end is 0.1: place-top-13 at 0.148 (iteration 352), place-top-14 at 0.151 (368), place-top-16 at
+0.194 (381). The detailed placer then legalizes cells that still overlap, and the dense windows
+above are partly that. Three trials on place-top-16's input in scratch sessions (4 to 8 threads,
+outside the flow), each judged by the placer's log:
+
+- without -timing_driven: the same divergence, reverted at 0.205 (iteration 371); the main
+  region's overflow fell smoothly to 0.192 at iteration 370 and rose to 0.229 with 10% more wire
+  length by 380;
+- with -max_phi_coef 1.03 (the step's growth, 1.05 by default): it ran longer and diverged at
+  0.193 (iteration 690), worst slack -138.0 ps against -146.2 ps;
+- with -disable_revert_if_diverge: the placer stopped with GPL-0307 (overflow low and rising, wire
+  length much worse) and wrote no database.
+
+So the divergence is not the timing-driven mode's, and neither a gentler step nor going on past the
+check cures it. What makes the main region's overflow turn at about 0.19 (the fixed port registers,
+the fence's region, the partitions' halos) is the next thing to read.
+

@@ -45,16 +45,18 @@ in the link fence's north-east rows, where the port registers stand packed and t
 placement add their cells. Setup is -183.5 ps at SS (mem_wr_ready to the snoop port's ready
 register), hold -14.8 ps at SS and -10.2 ps at FF. The committed flow (commit 724c30b) places the
 top at a density of 0.45 in place of 0.6, with the port registers' rows half filled: after its hold
-stage it has 18 windows at 0.7 or more against 136, but reads -207.6 ps at SS against -139.3 ps
-(hold-top-16 against hold-top-14); it has not been routed at this commit.
+stage it has 18 windows at 0.7 or more against 136, and its route left 5,671 violations against
+9,388 (route-top-16), 2,165 of them in the corridor against 6,138, but 3,176 in the link fence,
+where fab_n_out's second stages and fab_s_in's first stages stand; its final stage reads -241.1 ps
+at SS and -19.5 ps of hold at FF (final-top-16, no sign-off run).
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); the top -183.5 ps (signoff-top-2, 4,606 of 32,633 endpoints, 177 ns in all), -201.0 ps in the flat timing of the whole slice; the committed flow's layout -207.6 ps after its hold stage (hold-top-16) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-2, hold-top-16 |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); the top -14.8 ps at SS and -10.2 ps at FF (signoff-top-2), -10.2 ps at FF in the flat timing; the committed flow's layout -4.5 / -18.8 ps after its hold stage (hold-top-16) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-2, hold-top-16 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); the top -183.5 ps (signoff-top-2, 4,606 of 32,633 endpoints, 177 ns in all), -201.0 ps in the flat timing of the whole slice; the committed flow's layout -241.1 ps after its final stage (final-top-16) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-2, final-top-16 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); the top -14.8 ps at SS and -10.2 ps at FF (signoff-top-2), -10.2 ps at FF in the flat timing; the committed flow's layout -19.2 / -19.5 ps after its final stage (final-top-16) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-2, final-top-16 |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13); the top 614 pins over the slew limit at SS, the worst fab_s_in's port buffers at up to 946.1 ps, and one capacitance miss (signoff-top-2) | met in the partitions, open at the top | route-13, signoff-top-2 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13); the top's clock slew 93.8 ps at TT (43 of 14,834 pins over), its port skew within the bound (signoff-top-2); skew at the partitions' boundaries 50.3 to 103.1 ps (`make boundary-skew` on signoff-top-2) | met in the partitions, open at the top | route-13, signoff-top-2 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
@@ -181,9 +183,16 @@ Open, each listed in signoff/pending with its figure or reason:
   u_bank0 and u_bank1, fab_n_out's second stages in the link fence's north-east rows, and the cells
   that the repairs after placement legalize beside them (runs/top_route14.rst). The committed flow
   (commit 724c30b) places at a density of 0.45 with the port registers' rows half filled; its
-  hold-stage database (hold-top-16) has 18 windows at 0.7 or more against 136, and its route has
-  not been judged. Its densest windows are still fab_n_out's second stages, which their pins east of
-  the fence pull against the fence's east edge, and the CPU port's registers below u_bank1.
+  hold-stage database (hold-top-16) has 18 windows at 0.7 or more against 136, and its route left
+  5,671 violations (route-top-16), most of them now in the link fence, at fab_n_out's second
+  stages, which their pins east of the fence pull against its east edge, and at fab_s_in's first
+  stages, with 579 among u_bank3's pins; setup is 57 ps worse than the denser layout's after the
+  final stage (final-top-16). The top's global placement never converges: each run stops on the
+  placer's divergence check at an overflow of 0.15 to 0.21, and a gentler step, no timing-driven
+  mode or going on past the check did not cure it (runs/top_route14.rst). A known
+  fault of that placement: its clamp of a register's target leaves room for the register's width
+  and not for its step, so 134 of fab_n_out's 300 registers are held past the fence's east edge
+  during global placement, until the legalizer takes them in (runs/top_route14.rst).
   The fab_s_in wires meet setup but still read up to 946.1 ps of slew at their port buffers
   (signoff-top-2), because the global route takes about a third of them off M7 over u_bank2 and
   down the channel between u_bank1 and u_bank2 (runs/top_route13.rst); what closes M7 to them is
