@@ -90,3 +90,22 @@ bus-plan-bad:
 	  $(FLAT_PYTHON) scripts/bus_plan.py --database $(FLAT_DATABASE) \
 	  --setup $(FLAT_BUILD)/bad/boundary_func.tsv --hold $(FLAT_BUILD)/bad/boundary_func.tsv \
 	  --output $(FLAT_BUILD)/bad/bus_plan.rst)
+
+# Static drop of the top with each partition's current spread over its pins, from the sign-off run's
+# database and power (scripts/ir_top.py), and the same on a grid without vias from M8 to M9 over
+# u_bank2, which must fail at u_bank2's pins
+IR_SIGNOFF ?= $(firstword $(wildcard build/signoff_full/slc build/signoff/slc))
+IR_PARTITION_SIGNOFF = $(firstword $(wildcard build/signoff_full/$(1) build/signoff/$(1)))
+ir_top = python3 scripts/ir_top.py --database $(IR_SIGNOFF)/layout/final.odb \
+  --power $(IR_SIGNOFF)/power/instances.tsv --sources build/slc/ir_sources.toml \
+  --partition slc_bank=$(call IR_PARTITION_SIGNOFF,slc_bank) --partition slc_tag=$(call IR_PARTITION_SIGNOFF,slc_tag)
+IR_BAD_MESSAGE := ^ir_top: VDD u_bank2 pins ([2-9]|[1-9][0-9])\.[0-9]+%
+
+.PHONY: ir-top ir-top-bad
+ir-top:
+	@$(ir_top) --out $(FLAT_BUILD)/ir_top
+
+ir-top-bad:
+	@mkdir -p $(FLAT_BUILD)
+	$(call expect_failure,ir-top-bad,$(FLAT_BUILD)/ir_top_bad.log,$(IR_BAD_MESSAGE), \
+	  $(ir_top) --out $(FLAT_BUILD)/ir_top_bad --cut-m9 u_bank2)

@@ -1631,3 +1631,15 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route14.rst
+   * - signoff-top-3
+     - 99fa786
+     - slc
+     - whole sign-off run of final-top-16 (flow of 724c30b), drc included, with --record: SIGNOFF FAIL, no sign-off (20 passed; record failed on its stale pending row; size, routing, ir, drc, lvs, slack, clocks, electrical, constrained open)
+     - -241.1
+     - -185,900
+     - -20.8 (SS) / -19.5 (FF)
+     - ``-``
+     - 5,588 (router); 955 DRC; 253 LVS shorts
+     - 58,869 (synthesis)
+     - 13,171
+     - top_signoff3.rst

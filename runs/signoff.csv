@@ -3,18 +3,18 @@ slc,bench_one_bank_interval_cycles,4.1
 slc,bench_passthrough_cycles,2
 slc,bench_read_hit_cycles,10
 slc,bench_write_interval_cycles,2
-slc,cell_area_um2,12105.2
+slc,cell_area_um2,13171.2
 slc,core_area_um2,131310
 slc,die_area_um2,134505
 slc,excepted_endpoints,0
 slc,exceptions,2
-slc,hold_slack_ns,-0.011026
+slc,hold_slack_ns,-0.020838
 slc,period_ns,1
-slc,power_mw,321.178
-slc,setup_slack_ns,-0.313375
-slc,synth_cells,55110
-slc,timed_endpoints,63138
-slc,wire_length_um,1.55073e+06
+slc,power_mw,324.346
+slc,setup_slack_ns,-0.241147
+slc,synth_cells,58869
+slc,timed_endpoints,68410
+slc,wire_length_um,1.75053e+06
 slc_bank,bench_one_bank_interval_cycles,4.1
 slc_bank,bench_passthrough_cycles,2
 slc_bank,bench_read_hit_cycles,10

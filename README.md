@@ -10,11 +10,12 @@ macros.
 
 ![slc routed](runs/slc_route.png)
 
-The picture is the whole slice after its detailed route, ECO and final stage, final-top-14 (commit
-0913123, 433.94 x 309.96 um), drawn by flow/image_shapes.py and flow/image.py; it shows cells, not
-wires: the four banks along the north edge, u_tag in the south-east corner, the write-buffer
-register files in the south-west, the hub in the spine, the CPU and snoop port registers in rows
-just below the banks that their pins stand over, and the link stages in the fence below u_bank2.
+The picture is the whole slice after its detailed route, ECO and final stage, final-top-16 (the flow
+of commit 724c30b, 433.94 x 309.96 um), drawn by flow/image_shapes.py and flow/image.py; it shows
+cells, not wires: the four banks along the north edge, u_tag in the south-east corner, the
+write-buffer register files in the south-west, the hub in the spine, the CPU and snoop port
+registers in rows just below the banks that their pins stand over, and the link stages in the fence
+below u_bank2.
 runs/slc_place.png is the placement place-top-13 (commit 4ebd5b8). The routed partitions are in
 runs/slc_tag_route.png (route-12) and runs/slc_bank_route.png (route-13), drawn by flow/image.py.
 
@@ -31,43 +32,40 @@ slc_bank setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 p
 frozen RTL.
 
 The top's RTL changed after the freeze (RTL freeze, below), so the top was laid out again on the
-current RTL (commit 8a40363). Its layout of commit 0913123's flow (the flow of commit ab24883) was
-routed, taken through its ECO and final stage, and run through sign-off with drc left out
-(signoff-top-2, runs/top_route14.rst): SIGNOFF FAIL, not a sign-off. Fifteen checks passed; rtl,
-structure, crossings and grid failed only on pending rows that no longer hold, and those rows are
-gone; levels failed because the top's RTL changed after the partitions' runs, which were therefore
-repeated on the current commit and passed (above); record failed because runs/signoff.csv holds
-signoff-top-1's figures; size, routing, lvs, slack, electrical, clocks, constrained and ir are open
-in signoff/pending; drc was not run. The route is what keeps the top from sign-off: the router's
-passes 0 to 3 left 9,388 violations (route-top-14), and over a third of them lie in the 13 windows of
-10 x 5 um whose cells fill 0.9 or more of their area, in the corridor below u_bank0 and u_bank1 and
-in the link fence's north-east rows, where the port registers stand packed and the repairs after
-placement add their cells. Setup is -183.5 ps at SS (mem_wr_ready to the snoop port's ready
-register), hold -14.8 ps at SS and -10.2 ps at FF. The committed flow (commit 724c30b) places the
-top at a density of 0.45 in place of 0.6, with the port registers' rows half filled: after its hold
-stage it has 18 windows at 0.7 or more against 136, and its route left 5,671 violations against
-9,388 (route-top-16), 2,165 of them in the corridor against 6,138, but 3,176 in the link fence,
-where fab_n_out's second stages and fab_s_in's first stages stand; its final stage reads -241.1 ps
-at SS and -19.5 ps of hold at FF (final-top-16, no sign-off run).
+current RTL (commit 8a40363). The layout of the committed flow (commit 724c30b: placement density
+0.45, port registers' rows half filled) was routed, taken through its ECO and final stage
+(final-top-16) and run through a whole sign-off run, drc included (signoff-top-3 at commit 99fa786,
+runs/top_signoff3.rst): SIGNOFF FAIL, not a sign-off. Twenty checks passed, levels among them;
+record failed only on its pending row, which --record made stale and which is now gone; size,
+routing, ir, drc, lvs, slack, clocks, electrical and constrained are open in signoff/pending. The
+route keeps the top from sign-off: the router's passes 0 to 3 left 5,588 violations, 3,156 of them in
+the link fence, where fab_n_out's second stages pile against the fence's east edge below their pins,
+and 2,149 in the corridor; drc finds 955 markers beyond the stock rules and lvs 253 shorts at them.
+Setup is -241.1 ps at SS (u_bank0's return data to the write queue's words), hold -20.8 ps at SS and
+-19.5 ps at FF. The earlier layout of commit 0913123's flow, at a density of 0.6, read -183.5 ps but
+left 9,388 router violations (signoff-top-2, runs/top_route14.rst). The drop analysis fails at
+11.7%, of which the check's model of a partition and the limit's macro power make most: the
+project's own `make ir-top` measures the top's share as the plan defines it and reads 3.64%, still
+over its 2.0% (Static IR drop, below).
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); the top -183.5 ps (signoff-top-2, 4,606 of 32,633 endpoints, 177 ns in all), -201.0 ps in the flat timing of the whole slice; the committed flow's layout -241.1 ps after its final stage (final-top-16) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-2, final-top-16 |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); the top -14.8 ps at SS and -10.2 ps at FF (signoff-top-2), -10.2 ps at FF in the flat timing; the committed flow's layout -19.2 / -19.5 ps after its final stage (final-top-16) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-2, final-top-16 |
-| Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13); the top 614 pins over the slew limit at SS, the worst fab_s_in's port buffers at up to 946.1 ps, and one capacitance miss (signoff-top-2) | met in the partitions, open at the top | route-13, signoff-top-2 |
-| Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13); the top's clock slew 93.8 ps at TT (43 of 14,834 pins over), its port skew within the bound (signoff-top-2); skew at the partitions' boundaries 50.3 to 103.1 ps (`make boundary-skew` on signoff-top-2) | met in the partitions, open at the top | route-13, signoff-top-2 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); the top -241.1 ps (signoff-top-3, 4,322 of 32,633 endpoints, 185.9 ns in all), -226.9 ps in the flat timing of the whole slice; the layout at density 0.6 read -183.5 ps (signoff-top-2) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); the top -20.8 ps at SS and -19.5 ps at FF (signoff-top-3), -19.5 ps at FF in the flat timing | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3 |
+| Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13); the top 854 pins over the slew limit at SS, the worst fab_s_in's port buffers at up to 1.033 ns (signoff-top-3) | met in the partitions, open at the top | route-13, signoff-top-3 |
+| Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13); the top's clock slew 143.4 ps at TT and port skew 69.8 ps, both at u_link_n's registers (signoff-top-3); skew at the partitions' boundaries 42.2 to 111.1 ps against 30 ps (`make boundary-skew` on signoff-top-3) | met in the partitions, open at the top | route-13, signoff-top-3 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
-| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); the top 11.71% on VDD and 11.57% on VSS (signoff-top-2) | open | route-13, signoff-top-2 |
-| Partition budgets in context, flat timing | slack at least 0 flat | setup -201.0 ps at SS, hold -10.2 ps at FF; at the partitions' ports -149.3 ps setup and -9.4 ps hold (`make flat-timing` on signoff-top-2) | missed | signoff-top-2 |
-| Bus plan | each bus with its worst flat slack | doc/bus_plan.rst, generated by scripts/bus_plan.py from signoff-top-2's database: 15 of 17 buses fail in the flat timing, the memory port worst at -201 ps | written, buses missed | signoff-top-2 |
+| Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); the top 11.71% on VDD and 11.57% on VSS in sign-off's analysis, which puts each partition's power at the middle of its pin straps and counts the macros above the specification's figures; the top's share as the plan defines it 3.64% on VDD and 2.57% on VSS (`make ir-top`, signoff-top-3) | open | route-13, signoff-top-3 |
+| Partition budgets in context, flat timing | slack at least 0 flat | setup -226.9 ps at SS, also at the partitions' boundaries; hold -19.5 ps at FF, -9.3 ps at SS (`make flat-timing` on signoff-top-3) | missed | signoff-top-3 |
+| Bus plan | each bus with its worst flat slack | doc/bus_plan.rst, generated by scripts/bus_plan.py from signoff-top-3's database: 12 of 17 buses fail in the flat timing, u_bank0's return worst at -227 ps | written, buses missed | signoff-top-3 |
 | Placed cells | about 113,000 (estimate) | about 134,400 synthesized: 4 x 12,836 + 24,205 + 58,869, of which 9,988 are the top's buffers and ties | 19% over | top synthesis at 8a40363 |
 | Synthesized size, top's own logic | at most 42,000 (1.5 x 28,000) | 48,881 without buffers and ties | over by 16.4% | top synthesis at 8a40363 |
 | Utilization, partitions | 53% banks, 54% slc_tag | 32.6% and 45.0% at floorplan | missed on purpose, see below | route-13 |
 | Channels between partitions | at most 12 um | 11.66 um with the 98.7 x 194.4 um bank (die 433.94 x 309.96 um) | met | place-top-m6 |
-| Scan chain length | at most about 800 flops | 964 in slc_tag, 1,483 or 1,484 at the top; all 32 chains flush (`make check-scan-slc`) | missed | signoff-top-2 |
+| Scan chain length | at most about 800 flops | 964 in slc_tag, 1,483 or 1,484 at the top; all 32 chains flush (`make check-scan-slc`) | missed | signoff-top-3 |
 | Hand-off views, pin orders, integration notes | built by make | built from signoff-top-2's database (`make flow-handoff-slc`), whose layout fails sign-off | built, not of a signed-off top | signoff-top-2 |
 
 Setup and hold on every path that starts or ends at an SRAM macro are estimates.
@@ -176,32 +174,40 @@ share; placement of every level; the RTL freeze (commit 6c32b07, above).
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- The top: signoff-top-2 (commit 0913123, drc left out) fails on size, routing, lvs, slack,
-  electrical, clocks, constrained, ir, levels and record, each in signoff/pending or above; drc was
-  not run on this layout. The router's leftovers (9,388 after its passes 0 to 3, route-top-14) gather
-  where cells fill 0.8 or more of a 10 x 5 um window: the CPU port's registers in the corridor below
-  u_bank0 and u_bank1, fab_n_out's second stages in the link fence's north-east rows, and the cells
-  that the repairs after placement legalize beside them (runs/top_route14.rst). The committed flow
-  (commit 724c30b) places at a density of 0.45 with the port registers' rows half filled; its
-  hold-stage database (hold-top-16) has 18 windows at 0.7 or more against 136, and its route left
-  5,671 violations (route-top-16), most of them now in the link fence, at fab_n_out's second
-  stages, which their pins east of the fence pull against its east edge, and at fab_s_in's first
-  stages, with 579 among u_bank3's pins; setup is 57 ps worse than the denser layout's after the
-  final stage (final-top-16). The top's global placement never converges: each run stops on the
-  placer's divergence check at an overflow of 0.15 to 0.21, and a gentler step, no timing-driven
-  mode or going on past the check did not cure it (runs/top_route14.rst). A known
-  fault of that placement: its clamp of a register's target leaves room for the register's width
-  and not for its step, so 134 of fab_n_out's 300 registers are held past the fence's east edge
-  during global placement, until the legalizer takes them in (runs/top_route14.rst).
-  The fab_s_in wires meet setup but still read up to 946.1 ps of slew at their port buffers
-  (signoff-top-2), because the global route takes about a third of them off M7 over u_bank2 and
+- The top: signoff-top-3 (the layout of commit 724c30b, whole run) fails on size, routing, ir, drc,
+  lvs, slack, clocks, electrical and constrained, each in signoff/pending (runs/top_signoff3.rst).
+  The router's leftovers (5,588 after its passes 0 to 3) lie in the link fence (3,156), where
+  fab_n_out's second stages pile against the fence's east edge below their pins and fab_s_in's first
+  stages stand at its west corner, and in the corridor (2,149), where the CPU port's registers and
+  the repairs after placement stand densest. At the density of 0.6 the corridor held most of them
+  (9,388 in all, route-top-14); lowering the density to 0.45 cost 57 ps of setup (final-top-16
+  against final-top-14, runs/top_route14.rst). The top's global placement never converges: each run
+  stops on the placer's divergence check at an overflow of 0.15 to 0.22, and a gentler step, no
+  timing-driven mode or going on past the check did not cure it. A known fault of the committed
+  placement: its clamp of a register's target leaves room for the register's width and not for its
+  step, so 134 of fab_n_out's 300 registers are held past the fence's east edge during global
+  placement, until the legalizer takes them in (runs/top_route14.rst).
+  The fab_s_in wires meet setup at SS but read up to 1.033 ns of slew at their port buffers
+  (signoff-top-3), because the global route takes about a third of them off M7 over u_bank2 and
   down the channel between u_bank1 and u_bank2 (runs/top_route13.rst); what closes M7 to them is
   still to be read. Repeating the wires needs islands of rows down the bank channel about 100 um
   apart (one island at the north end alone did not serve, runs/top_route11.rst).
-  Not addressed: mem_wr_ready through the write queue's free-line select to the snoop port's
-  registers (-183.5 ps, signoff-top-2), the partitions' outputs to the hub (u_bank0's to the write
-  queue's words, -207.6 ps in hold-top-16), 614 slew pins at SS, the
-  static drop of 11.7% (not yet read), and the clock slew at lk_addr.
+  Not addressed: u_bank0's return data to the write queue's words (-241.1 ps), mem_wr_ready through
+  the write queue's free-line select to the snoop port's registers (-183.5 ps in signoff-top-2), the
+  clock slew and port skew at u_link_n's registers, and the 12 unconstrained entry_q[24] registers.
+- Static IR drop: sign-off's analysis reads 11.71% (signoff-top-3), and two parts of that figure are
+  not the design's (runs/top_signoff3.rst). It sets a partition's whole power on one node at the
+  middle of each of its 0.12 um M5 pin straps, so a bank's 77 mA gathers at its centre row and up to
+  66 mV falls in the last 5.6 um of the bank's own strap, which the partition's own run measures with
+  its cells' current spread along it (and passes). And it counts each macro at its Liberty power plus
+  the limit's macro_mw, 5.82 mW for a fakeram_256x128 and 6.57 mW for a fakeregfile_64x64, where the
+  specification counts 3 mW and 1 mW: the limit misstates the specification there (230 mW of macros
+  against 109 mW). `make ir-top` (scripts/ir_top.py) stands in for the top's share as the plan
+  defines it: it spreads each partition's power over sink cells on its straps where the top's via
+  stacks land and counts the macros at the specification's figures. On signoff-top-3's database it
+  reads 3.64% on VDD at the top's own cells (fab_n_out's pile in the link fence) and 2.57% on VSS,
+  with the partition pins at up to 2.15%, against 2.0%: the top's grid is too weak as well. `make
+  ir-top-bad` shows the check failing on a grid without the vias from M8 to M9 over u_bank2.
 - The hand-off: `make flow-handoff-slc` wrote the top's views, edge pin orders and table from
   signoff-top-2's database, and doc/integration.rst describes them; they are not the views of a
   signed-off top.
@@ -214,7 +220,7 @@ Open, each listed in signoff/pending with its figure or reason:
   router reports listed 304 (slc_bank) and 53 (slc_tag) violations, 13 of slc_tag's being shorts.
   The flow's route and hold stages fail on any violation left by the router (commit 4db02f2), and
   route-12 and route-13 left none.
-- Flat timing, boundary skew and the bus plan ran on signoff-top-2's output and fail (Targets
+- Flat timing, boundary skew and the bus plan ran on signoff-top-3's output and fail (Targets
   table); the top's scan shift passes on the same database (32 chains).
 - The top's own logic is 16.4% over its 42,000 bound (48,881 cells in synthesis at 8a40363).
 - Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
@@ -274,7 +280,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`,
 | `make flow-grt-slc_bank` | The partition's clock tree and global route; `flow-route-`, `flow-eco-`, `flow-hold-`, `flow-final-` and `flow-abstract-` follow |
 | `make flow-cts-slc` | The top's clock tree; `flow-grt-slc`, `flow-hold-slc`, `flow-route-slc`, `flow-eco-slc` and `flow-final-slc` follow, once the partitions' abstracts exist |
 | `make flow-handoff-slc` | The slice's hand-off views in build/slc/handoff/ (Leda-SLC integration): GDS, LEF, Liberty and insertion delay at SS, FF and TT, the netlist with and without supply pins, SPEF, both SDC modes and the pin order of each edge; `flow-handoff-slc_bank` and `flow-handoff-slc_tag` do the same for the partitions, `flow-abstract-slc` writes the top's abstracts alone, and `check-pins-bad` runs the pin order on bad inputs |
-| `make check-scan-slc_bank`, `check-reset`, `check-slvt` | The project's own checks; `flat-timing`, `boundary-skew` and `bus-plan` wait for routed levels |
+| `make check-scan-slc_bank`, `check-reset`, `check-slvt` | The project's own checks; `flat-timing`, `boundary-skew`, `bus-plan` and `ir-top` (the top's share of the static drop; `ir-top-bad` runs it on a bad grid) wait for a sign-off run of the routed top |
 | `make signoff` | Every level from RTL to GDS, then the sign-off command and the own checks (hours, outside CI) |
 
 Every stage keeps its database in build/ and reruns when the content of its inputs changes.
