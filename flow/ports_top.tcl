@@ -116,7 +116,7 @@ proc named_registers {block patterns} {
 # fence's top rows, inside it.
 # Each register takes its width divided by the fill from its row, so that a row of port registers
 # is filled to that fraction and not packed: abutting registers left the router thousands of
-# violations over them (route-top-13).
+# violations over them (route-top-13). A group's own fill in the settings replaces the default.
 proc place_port_registers {block patterns under {extra {}} {except {}} {fill 1.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set registers {}
@@ -181,6 +181,20 @@ proc place_port_registers {block patterns under {extra {}} {except {}} {fill 1.0
     set cursor($row) $low
   }
 
+  # Shift targets that lie beyond the east or west edge inside it as a whole, keeping their order,
+  # so that registers whose pins stand beyond a fence's edge spread from that edge instead of
+  # piling against it: fab_n_out's pins run 23 um east of the link fence.
+  if {[llength $keyed] > 0} {
+    set shift 0
+    if {[lindex $keyed end 0] > $high} {
+      set shift [expr {$high - [lindex $keyed end 0]}]
+    }
+    if {[lindex $keyed 0 0] + $shift < $low} {
+      set shift [expr {$low - [lindex $keyed 0 0]}]
+    }
+    set keyed [lmap pair $keyed {list [expr {[lindex $pair 0] + $shift}] [lindex $pair 1]}]
+  }
+
   # In a fence, start each row after the registers that an earlier group holds there
   if {$fence ne "NULL"} {
     foreach inst [$block getInsts] {
@@ -200,7 +214,7 @@ proc place_port_registers {block patterns under {extra {}} {except {}} {fill 1.0
     lassign $pair target inst
     set width [[$inst getMaster] getWidth]
     set step [expr {int(ceil($width / $fill / $site_width)) * $site_width}]
-    set want [expr {min(max($target - $width / 2, $low), $high - $width)}]
+    set want [expr {min(max($target - $width / 2, $low), $high - $step)}]
     set best -1
     foreach row [lsort -integer [array names cursor]] {
       set x [expr {max($cursor($row), $want)}]
