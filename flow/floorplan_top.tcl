@@ -226,14 +226,21 @@ if {$island_box ne ""} {
 
 # Fence the link stages in the spine under their crossing, west of the tag
 lassign [dict get $spans [dict get $link_plan over]] link_from link_to
+# The fence takes only the rows that the settings give it below the corridor: as tall as the tag
+# (96 um), it held about 200 um2 of link cells in 6,240 um2 that the rest of the top's logic could
+# not use, while that logic stood packed west of it (place-top-18).
 set link_right [expr {min($link_to, $tag_left - $halo_x)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set link_rows [expr {int(floor([dict get $link_plan fence_height_um] * $dbu / $row_height))}]
+set link_bottom [expr {max(round($margin * $dbu), round($tag_top * $dbu) - $link_rows * $row_height)}]
 set region [odb::dbRegion_create $block link_stages]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($link_from * $dbu)}] [expr {round($margin * $dbu)}] \
+odb::dbBox_create $region [expr {round($link_from * $dbu)}] $link_bottom \
   [expr {round($link_right * $dbu)}] [expr {round($tag_top * $dbu)}]
 odb::dbGroup_create $region link_stages
 fence_links $block [dict get $link_plan pairs]
-puts [format "floorplan: link stages fenced in %.2f-%.2f x %.2f-%.2f um" $link_from $link_right $margin $tag_top]
+puts [format "floorplan: link stages fenced in %.2f-%.2f x %.2f-%.2f um" $link_from $link_right \
+  [expr {$link_bottom / double($dbu)}] $tag_top]
 
 # Names of the ports that match a list of patterns, in bit order
 proc port_names {patterns} {
