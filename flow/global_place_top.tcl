@@ -29,7 +29,10 @@ set held [hold_island_wires [ord::get_db_block] 1]
 puts "global: $held wires at the link island held from repair"
 
 # Place driven by timing; the chains are stitched afterwards along this placement
-global_placement -timing_driven -density [dict get $settings place density]
+# A gentler step than the placer's default (1.05): with the 40 um link fence the default step
+# stopped on GPL-0307 at an overflow of 0.33 (place-top-19).
+global_placement -timing_driven -density [dict get $settings place density] \
+  -max_phi_coef [dict get $settings place max_phi_coef]
 
 # Free them for the scan stitch, which hangs the next flop's scan input on an output register
 hold_crossing_wires [ord::get_db_block] [dict get $settings place crossing ports] 0
