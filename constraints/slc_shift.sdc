@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Hold scan_en high so that every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# slc_tag drives tc_entry[4] from a tie-low cell (its final netlist): its sixteen tracker entries are
+# numbered 0 to 15 in the five-bit entry field, so its timing view has no arc to that pin.
+set_case_analysis 0 [get_pins u_tag/tc_entry[4]]
+
 # Variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
