@@ -813,12 +813,12 @@ Pins and layers
      - M4 and M6
 
 Each link keeps its bit order along both edges and runs straight down on M7 over u_bank2. Its two
-register stages sit in the spine under the crossing. fab_s_in lies over the west half of the
-crossing, above the link stages, and fab_n_out over the east half, since only the incoming wire is
-driven from outside the block. fab_s_in's first stages stand in the link fence's top rows below
-their pins, and fab_n_out's second stages east of them, so that each link's wires keep M7 columns
-of their own over u_bank2. The 600 link wires take about 40% of the
-1,470 M7 tracks over u_bank2.
+register stages sit in the spine under the crossing, in a fence of the 40 um of rows below the
+corridor; the rows below the fence take the top's other logic. fab_s_in lies over the west half of
+the crossing, above the link stages, and fab_n_out over the east half, since only the incoming wire
+is driven from outside the block. fab_s_in's first stages stand in the link fence's top rows below
+their pins, and fab_n_out's second stages east of them, so that each link's wires keep M7 columns of
+their own over u_bank2. The 600 link wires take about 40% of the 1,470 M7 tracks over u_bank2.
 
 The partitions route on M1 to M5 and the top routes signals up to M7. M8 and M9 carry power. Over
 the banks M6 carries only the via stacks of the grid, and M7 carries the vertical port buses and the
@@ -897,9 +897,10 @@ its M5 straps are its supply pins. The partitions have no M4 straps. M4 runs par
 so pdngen would need M4 over every rail, and M4 in the channels would block the macro pins. The
 rails therefore connect straight to the M5 straps, and each macro is joined from its M4 rails to the
 M5 straps that cross it by vias. The top reaches the partition pins with M6 and M7 via stacks under
-each M8 strap. The feed points stand for the bump grid of the SoC. Each rail has one point on its M9
-straps under each 16 um pad on a 50 um pitch, and the VDD and VSS pads are offset by 25 um. This
-gives about 45 feed points on each rail.
+each M8 strap. M8 straps are 2 um wide, the deck's largest width, in pairs of VDD and VSS every
+10 um. Each bump column holds three 1.6 um M9 straps of its net, 4 um apart. The feed points stand
+for the bump grid of the SoC: 16 um pads on a 50 um pitch for each rail, VDD and VSS offset by
+25 um, each pad feeding the three straps under it at points 2 um apart along the pad.
 
 The specification allows a static IR drop of 3% per rail (about 19 mV at 0.63 V). Because the drops
 of the two levels add, 2.0% is given to the top, from the feed points to the partition pins and the

@@ -1643,3 +1643,159 @@ the stage. A dash marks a figure that the stage does not produce.
      - 58,869 (synthesis)
      - 13,171
      - top_signoff3.rst
+   * - place-top-18
+     - 5a86fcd
+     - slc
+     - placement with three M9 straps a bump column, 2 um M8 straps and the port registers' clamp mended; global placement reverted at an overflow of 0.217 (8 threads)
+     - -154.7
+     - -78,667
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - cts-top-18
+     - 5a86fcd
+     - slc
+     - clock tree of place-top-18
+     - -126.5
+     - -95,048
+     - -18.0 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - grt-top-18
+     - 5a86fcd
+     - slc
+     - global route of cts-top-18, stopped during its setup repair (place-top-19b had reached the same point with a fifth of its total negative slack)
+     - -283.5 (before repair)
+     - -582,831 (before repair)
+     - -39.9 (FF, before repair)
+     - 47 congested gcells
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - place-top-19
+     - e59fbac
+     - slc
+     - placement with a link fence of 40 um: the global placement stopped on GPL-0307 at iteration 305, overflow 0.334 (6 threads)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - place-top-19b
+     - 0eb95dd
+     - slc
+     - placement with the 40 um link fence and a placer step of 1.03; global placement reverted at an overflow of 0.202 after 620 iterations (6 threads)
+     - -128.8
+     - -1,995
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - cts-top-19b
+     - 0eb95dd
+     - slc
+     - clock tree of place-top-19b
+     - -140.0
+     - -9,236
+     - -11.9 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - grt-top-19b
+     - 0eb95dd
+     - slc
+     - global route and repair of cts-top-19b
+     - -194.6
+     - -10,993
+     - -23.1 (SS) / -23.6 (FF)
+     - 24 congested gcells
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - hold-top-19b
+     - 0eb95dd
+     - slc
+     - hold repair of grt-top-19b
+     - -202.4
+     - -10,142
+     - -13.1 (SS) / -19.3 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - route-top-19b
+     - 0eb95dd
+     - slc
+     - detailed route of hold-top-19b's database, passes 0 to 3, fill (8 threads, 94 minutes)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 3,260 (router)
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - final-top-19b
+     - 0eb95dd
+     - slc
+     - threshold-swap ECO and final stage of route-top-19b's database; no sign-off run
+     - -202.9
+     - -74,423
+     - -7.2 (SS) / -8.4 (FF)
+     - ``-``
+     - 3,260 (router)
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - place-top-20
+     - 5a27403 (not landed)
+     - slc
+     - placement with the link registers' rows filled to a third; the global placement converged (overflow 0.0998, iteration 724)
+     - -143.5
+     - -2,313
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - cts-top-20
+     - 5a27403 (not landed)
+     - slc
+     - clock tree of place-top-20
+     - -157.1
+     - -23,303
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst
+   * - grt-top-20
+     - 5a27403 (not landed)
+     - slc
+     - global route of cts-top-20 (figures before its repair)
+     - -360.2
+     - -340,524
+     - -93.6 (FF)
+     - 33 congested gcells
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst

@@ -10,12 +10,12 @@ macros.
 
 ![slc routed](runs/slc_route.png)
 
-The picture is the whole slice after its detailed route, ECO and final stage, final-top-16 (the flow
-of commit 724c30b, 433.94 x 309.96 um), drawn by flow/image_shapes.py and flow/image.py; it shows
-cells, not wires: the four banks along the north edge, u_tag in the south-east corner, the
+The picture is the whole slice after its detailed route, ECO and final stage, final-top-19b (the
+flow of commit 0eb95dd, 433.94 x 309.96 um), drawn by flow/image_shapes.py and flow/image.py; it
+shows cells, not wires: the four banks along the north edge, u_tag in the south-east corner, the
 write-buffer register files in the south-west, the hub in the spine, the CPU and snoop port
-registers in rows just below the banks that their pins stand over, and the link stages in the fence
-below u_bank2.
+registers in rows just below the banks that their pins stand over, and the link stages in the 40 um
+fence below u_bank2, with the top's other logic in the rows below the fence.
 runs/slc_place.png is the placement place-top-13 (commit 4ebd5b8). The routed partitions are in
 runs/slc_tag_route.png (route-12) and runs/slc_bank_route.png (route-13), drawn by flow/image.py.
 
@@ -48,13 +48,24 @@ left 9,388 router violations (signoff-top-2, runs/top_route14.rst). The drop ana
 project's own `make ir-top` measures the top's share as the plan defines it and reads 3.64%, still
 over its 2.0% (Static IR drop, below).
 
+The committed flow (commit a0a0abd) changes four things since then (runs/top_route19.rst): three M9
+straps of a net under each bump column and 2 um M8 straps; the port registers' clamp mended, so that
+none is held past the link fence's edge; a link fence of the 40 um of rows below the corridor in
+place of the tag's full height, which gives 3,640 um2 of rows to the top's other logic; and a
+gentler placer step. Its layout (place-top-19b, flow of commit 0eb95dd) routed with 3,260 violations
+after the router's passes 0 to 3 (route-top-19b, against 5,671 in route-top-16), and its final stage
+reads -202.9 ps of setup and -7.2 ps of hold at SS, -116.2 ps of setup and -8.4 ps of hold at FF
+(final-top-19b); its worst paths are now the snoop port's outputs. No sign-off run has been made of
+it. The last commit, a0a0abd, only sets u_tag's constant tc_entry[4] by case analysis in the top's
+constraints, after that layout was made.
+
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); the top -241.1 ps (signoff-top-3, 4,322 of 32,633 endpoints, 185.9 ns in all), -226.9 ps in the flat timing of the whole slice; the layout at density 0.6 read -183.5 ps (signoff-top-2) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3 |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); the top -20.8 ps at SS and -19.5 ps at FF (signoff-top-3), -19.5 ps at FF in the flat timing | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); the top -241.1 ps (signoff-top-3, 4,322 of 32,633 endpoints, 185.9 ns in all), -226.9 ps in the flat timing of the whole slice; the committed flow's layout -202.9 ps after its final stage, 74.4 ns in all (final-top-19b, no sign-off run) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3, final-top-19b |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); the top -20.8 ps at SS and -19.5 ps at FF (signoff-top-3), -19.5 ps at FF in the flat timing; the committed flow's layout -7.2 ps at SS and -8.4 ps at FF after its final stage (final-top-19b) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3, final-top-19b |
 | Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13); the top 854 pins over the slew limit at SS, the worst fab_s_in's port buffers at up to 1.033 ns (signoff-top-3) | met in the partitions, open at the top | route-13, signoff-top-3 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13); the top's clock slew 143.4 ps at TT and port skew 69.8 ps, both at u_link_n's registers (signoff-top-3); skew at the partitions' boundaries 42.2 to 111.1 ps against 30 ps (`make boundary-skew` on signoff-top-3) | met in the partitions, open at the top | route-13, signoff-top-3 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
@@ -183,16 +194,22 @@ Open, each listed in signoff/pending with its figure or reason:
   (9,388 in all, route-top-14); lowering the density to 0.45 cost 57 ps of setup (final-top-16
   against final-top-14, runs/top_route14.rst). The top's global placement never converges: each run
   stops on the placer's divergence check at an overflow of 0.15 to 0.22, and a gentler step, no
-  timing-driven mode or going on past the check did not cure it. A known fault of the committed
-  placement: its clamp of a register's target leaves room for the register's width and not for its
-  step, so 134 of fab_n_out's 300 registers are held past the fence's east edge during global
-  placement, until the legalizer takes them in (runs/top_route14.rst).
+  timing-driven mode or going on past the check did not cure it. signoff-top-3's placement clamped
+  a register's target to leave room for the register's width and not for its step, so 134 of
+  fab_n_out's 300 registers were held past the fence's east edge during global placement; the
+  committed flow mends that (commit 5a86fcd). Its layout with the 40 um fence (route-top-19b) left
+  3,260 violations, 1,983 of them in the corridor and 1,024 in the fence's top rows, where the link
+  registers and their port buffers stand densest (runs/top_route19.rst). With those rows filled to
+  a third (place-top-20, not landed) the global placement converged for the first time, but its
+  timing at the global route was worse.
   The fab_s_in wires meet setup at SS but read up to 1.033 ns of slew at their port buffers
   (signoff-top-3), because the global route takes about a third of them off M7 over u_bank2 and
   down the channel between u_bank1 and u_bank2 (runs/top_route13.rst); what closes M7 to them is
   still to be read. Repeating the wires needs islands of rows down the bank channel about 100 um
   apart (one island at the north end alone did not serve, runs/top_route11.rst).
-  Not addressed: u_bank0's return data to the write queue's words (-241.1 ps), mem_wr_ready through
+  Not addressed: the snoop port's outputs (-202.9 ps in final-top-19b, whose port buffers drive
+  about 200 um of wire over u_bank3), u_bank0's return data to the write queue's words (-241.1 ps in
+  signoff-top-3), mem_wr_ready through
   the write queue's free-line select to the snoop port's registers (-183.5 ps in signoff-top-2), the
   clock slew and port skew at u_link_n's registers, and the 12 unconstrained entry_q[24] registers.
 - Static IR drop: sign-off's analysis reads 11.71% (signoff-top-3), and two parts of that figure are
@@ -207,7 +224,9 @@ Open, each listed in signoff/pending with its figure or reason:
   stacks land and counts the macros at the specification's figures. On signoff-top-3's database it
   reads 3.64% on VDD at the top's own cells (fab_n_out's pile in the link fence) and 2.57% on VSS,
   with the partition pins at up to 2.15%, against 2.0%: the top's grid is too weak as well. `make
-  ir-top-bad` shows the check failing on a grid without the vias from M8 to M9 over u_bank2.
+  ir-top-bad` shows the check failing on a grid without the vias from M8 to M9 over u_bank2. The
+  committed flow's grid has three times the M9 and a quarter more M8 (runs/top_route19.rst); neither
+  drop analysis has run on its layout, which has had no sign-off run.
 - The hand-off: `make flow-handoff-slc` wrote the top's views, edge pin orders and table from
   signoff-top-2's database, and doc/integration.rst describes them; they are not the views of a
   signed-off top.
