@@ -1799,3 +1799,15 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route19.rst
+   * - signoff-top-4
+     - 407de5f
+     - slc
+     - sign-off run of final-top-19b with --only parasitics, slack, electrical, constrained and clocks (partial: parasitics passed, slack and electrical open; clocks and constrained not finished when recorded)
+     - -201.8 (outputs) / -122.6 (registers)
+     - -74,650
+     - -8.4 (SS) / -8.4 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route19.rst

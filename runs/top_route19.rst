@@ -135,3 +135,22 @@ Its timing was not better: -143.5 ps and -2.3 ns after the placement stage, -157
 after the clock tree, and -360.2 ps and -340.5 ns at the global route before repair, with 33
 congested gcells (place-top-19b: -128.8 ps and -2.0 ns, -140.0 ps and -9.2 ns, -231.7 ps and
 -120.9 ns, 24). It was taken to the global route on 6 threads beside route-top-19b and not routed.
+
+Sign-off's timing of final-top-19b (signoff-top-4, partial)
+-----------------------------------------------------------
+
+``signoff run signoff/slc.toml -j 8 --only parasitics,slack,electrical,constrained,clocks`` at commit
+407de5f (whose constraints add the case analysis of commit a0a0abd) on final-top-19b's database,
+started at 01:14. parasitics passed; slack and electrical are open:
+
+- setup at SS -122.6 ps on the registers (rst_n to u_hub.snp_out_ready; 2,419 of 32,633 endpoints,
+  71.7 ns in all) and -201.8 ps at the outputs (u_hub.u_snp_skid to snp_req_addr[17]; 128 of 1,572
+  outputs, 2.9 ns in all); output setup -145.6 ps at TT and -115.5 ps at FF on the same path; setup
+  -11.4 ps at TT (fab_s_in[113]).
+- hold -8.4 ps at SS (6 endpoints, cpu_req_data[230] to the CPU skid), -3.2 ps at TT and -8.4 ps at
+  FF (32 endpoints, the I/O skid to a write-buffer register file's data).
+- 471 pins over 0.32 ns of slew at SS (854 in signoff-top-3), the worst fab_s_in's port buffer
+  input19860 at 0.939 ns; one capacitance miss, place16951 at 97.6 fF against 92.2 fF.
+
+Its clocks and constrained checks were still running when this record was written; they are not
+reported here.

@@ -55,18 +55,21 @@ place of the tag's full height, which gives 3,640 um2 of rows to the top's other
 gentler placer step. Its layout (place-top-19b, flow of commit 0eb95dd) routed with 3,260 violations
 after the router's passes 0 to 3 (route-top-19b, against 5,671 in route-top-16), and its final stage
 reads -202.9 ps of setup and -7.2 ps of hold at SS, -116.2 ps of setup and -8.4 ps of hold at FF
-(final-top-19b); its worst paths are now the snoop port's outputs. No sign-off run has been made of
-it. The last commit, a0a0abd, only sets u_tag's constant tc_entry[4] by case analysis in the top's
-constraints, after that layout was made.
+(final-top-19b); its worst paths are now the snoop port's outputs. A partial sign-off run of it
+(signoff-top-4: slack and electrical) reads -122.6 ps of setup on the registers and -201.8 ps at the
+snoop port's outputs at SS, -8.4 ps of hold at SS and FF, and 471 pins over the slew limit against
+854; its clocks and constrained checks had not finished at this writing, and its other checks were
+not run. The last commit, a0a0abd, only sets u_tag's constant tc_entry[4] by case analysis in the
+top's constraints, after that layout was made.
 
 | Target (specification) | Bound | Measured | Status | Run |
 |---|---|---|---|---|
 | Write interval, 64-byte I/O writes | at most 2.0 cycles | 2.00 | met | bench at 9efe870, route-5 sign-off run of slc_tag |
 | Read-hit latency, farthest bank | at most 10 cycles | 10 | met | as above |
 | Fabric link pass-through | exactly 2 cycles | 2, both links, bit order kept | met | as above |
-| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); the top -241.1 ps (signoff-top-3, 4,322 of 32,633 endpoints, 185.9 ns in all), -226.9 ps in the flat timing of the whole slice; the committed flow's layout -202.9 ps after its final stage, 74.4 ns in all (final-top-19b, no sign-off run) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3, final-top-19b |
-| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); the top -20.8 ps at SS and -19.5 ps at FF (signoff-top-3), -19.5 ps at FF in the flat timing; the committed flow's layout -7.2 ps at SS and -8.4 ps at FF after its final stage (final-top-19b) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3, final-top-19b |
-| Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13); the top 854 pins over the slew limit at SS, the worst fab_s_in's port buffers at up to 1.033 ns (signoff-top-3) | met in the partitions, open at the top | route-13, signoff-top-3 |
+| Setup at SS, 1.0 GHz | slack at least 0 | slc_bank +14.8 ps, slc_tag +11.1 ps (sign-off, route-13); the top -241.1 ps (signoff-top-3, 4,322 of 32,633 endpoints, 185.9 ns in all), -226.9 ps in the flat timing of the whole slice; the committed flow's layout -122.6 ps on the registers and -201.8 ps at the snoop port's outputs in sign-off's timing (signoff-top-4, partial; -202.9 ps after its final stage, final-top-19b) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3, signoff-top-4 |
+| Hold at SS and FF | slack at least 0 | slc_bank +8.8 ps, slc_tag +8.2 ps (sign-off, worst of all corners, route-13); the top -20.8 ps at SS and -19.5 ps at FF (signoff-top-3), -19.5 ps at FF in the flat timing; the committed flow's layout -8.4 ps at SS and at FF (signoff-top-4, partial) | met in the partitions, missed at the top; an estimate on SRAM paths (see below) | route-13, signoff-top-3, signoff-top-4 |
+| Slew, capacitance, fanout | 0.32 ns slew | none over the limit in either partition (route-13); the top 854 pins over the slew limit at SS, the worst fab_s_in's port buffers at up to 1.033 ns (signoff-top-3); the committed flow's layout 471 pins, up to 0.939 ns, and one capacitance miss (signoff-top-4, partial) | met in the partitions, open at the top | route-13, signoff-top-3, signoff-top-4 |
 | Clock slew and port-register skew | 60 ps at TT; 50 ps from the mean | both partitions pass (route-13); the top's clock slew 143.4 ps at TT and port skew 69.8 ps, both at u_link_n's registers (signoff-top-3); skew at the partitions' boundaries 42.2 to 111.1 ps against 30 ps (`make boundary-skew` on signoff-top-3) | met in the partitions, open at the top | route-13, signoff-top-3 |
 | SLVT share | at most 35% of cells | 8.2% of the slice's 182,013 cells (`make check-slvt`: the top 9.5% after its tree cts-top-m6, slc_bank 7.4% and slc_tag 7.0% on their final databases) | met so far | route-13, cts-top-m6 |
 | Static IR drop | at most 3% per rail (2.0% top, 1.0% partition) | partitions pass sign-off's ir check (route-13); the top 11.71% on VDD and 11.57% on VSS in sign-off's analysis, which puts each partition's power at the middle of its pin straps and counts the macros above the specification's figures; the top's share as the plan defines it 3.64% on VDD and 2.57% on VSS (`make ir-top`, signoff-top-3) | open | route-13, signoff-top-3 |
