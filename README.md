@@ -174,7 +174,7 @@ makes the channels 11.66 um in the same outline, and slc_tag at 45% (143.05 x 96
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit; the testbench with nine runs (workload, latency, three
-random seeds, reset, one-bank stride, 39 review and stress cases, 9 protocol-model cases), which
+random seeds, reset, one-bank stride, 40 review and stress cases, 9 protocol-model cases), which
 fails on the specification's bounds and not only prints them, and the reference model; the two
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
 (at the top on the RTL of commit 8a40363: 30 of 30 overall and 18 of 20 in control logic, within
@@ -274,6 +274,14 @@ Open, each listed in signoff/pending with its figure or reason:
   slc_bank, slc_bank_return.sv:97 (g_skid[0].beat stuck at 1) reaches only rsp_beat, which the hub
   never reads, since it routes return beats by command order. The cases snoop_waiting_lowest_entry
   and snoop_update_during_writes catch slc_tag's other two survivors of route-7.
+
+  The case fill_read_behind_full_station catches the inverted load condition of the hub's fill
+  read registers (rtl/slc_hub.sv:1078, `if (!(fill_write_fire[b] && mrsp_beat_q))`), which loads
+  them from the memory response at the head on every cycle but a fill's last beat: the read that
+  answers a fill then waits a cycle for room in the bank station while the next read's response is
+  at the head, and answers with that read's tag (the bench fails with a CPU response that has no
+  outstanding request). It catches the mutant for a release of io_rsp_ready at any cycle from 40 to
+  150; the bench and the top's mutant draw pass with it on the committed RTL.
 
   The free-line threshold mutant of slc_hub_wq.sv is now caught by the case
   write_queue_release_snoop, which is cycle-exact: moving its memory-ready burst at cycle 109 by one
