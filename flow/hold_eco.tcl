@@ -366,28 +366,50 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 # Route the changes
-# The router can stop on a pin without an access point (DRT-1231) far from any change, and its
-# error names no pin. slc_tag's route-5 stopped so twice, once with the wires of the new cells'
-# neighbours removed, so every signal wire is then removed and the design is routed again on its
-# guides.
+# The router can stop on a pin without an access point (DRT-1231), far from any change. Its log
+# names each such pin: the wires of their nets are removed and the router runs again, so that it
+# connects those pins afresh, for at most four rounds.
 set drc_report $out_dir/5_4_hold_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]} {
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   if {![string match *DRT-1231* $message]} {
     error $message
   }
-  puts "hold: router stopped on a pin without access ($message), routing every signal net again"
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    lappend pins $pin
+  }
+  set pins [lsort -unique $pins]
+  if {$pins eq {}} {
+    error "hold: router stopped with DRT-1231 and its log names no pin"
+  }
+  if {$round == 4} {
+    error "hold: router still stopped on pins without access after $round rounds: [join $pins {, }]"
+  }
+  set nets {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "hold: no instance for pin $pin"
     }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "hold: no net on pin $pin"
+    }
+    set net [$iterm getNet]
     if {[set wire [$net getWire]] ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr cleared
     }
+    lappend nets [$net getName]
   }
-  puts "hold: $cleared wires removed"
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  puts "hold: router stopped in round $round on [llength $pins] pins without access\
+    ([join $pins {, }]); the wires of nets [join [lsort -unique $nets] {, }] removed"
 }
 
 # Stop when the router leaves violations, so that no later stage builds on them
