@@ -1,6 +1,12 @@
 # Global routing and repair on its parasitics
 
 source flow/load_corners.tcl
+
+# Run the stage on one thread, so that it repeats exactly
+# With several threads, two runs of slc_tag from one clock-tree database (7 threads each) parted
+# before the first setup repair (-209.917 against -209.918 ps) and ended on different databases
+# (-21.2 and -22.9 ps after repair). Two runs on one thread gave the same database.
+set_thread_count 1
 source flow/clock_report.tcl
 read_db $out_dir/5_cts.odb
 set ::clock_tree_built 1

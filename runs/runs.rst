@@ -1811,3 +1811,111 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - top_route19.rst
+   * - route-14
+     - d55de24
+     - slc_bank
+     - GDS and abstracts from an empty build folder (7 threads)
+     - +14.8
+     - 0
+     - +8.8 (FF)
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst
+   * - signoff-bank-15
+     - d55de24
+     - slc_bank
+     - whole sign-off run of route-14: SIGNOFF PASS, route-13's figures (7 threads)
+     - +14.8
+     - ``-``
+     - +8.8
+     - ``-``
+     - 0
+     - ``-``
+     - 2,948.1
+     - partition_rebuild14.rst
+   * - route-14
+     - d55de24
+     - slc_tag
+     - hold stage: stopped, DRT-1231 at two tracker pins, 39 router violations after routing every signal net again (7 threads)
+     - +8.2 (before the stage)
+     - 0
+     - ``-``
+     - ``-``
+     - 39
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst
+   * - hold-tag-14b
+     - a0059a4
+     - slc_tag
+     - hold stage on route-14's database with the retry on the named pins' nets: stopped, the same 39 violations (7 threads)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 39
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst
+   * - route-14t4
+     - d55de24
+     - slc_tag
+     - GDS and abstracts in a folder of its own (4 threads, the make default); hold stage run twice, the same figures
+     - +11.9
+     - 0
+     - +8.2 (FF)
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst
+   * - signoff-tag-15
+     - d55de24
+     - slc_tag
+     - whole sign-off run of route-14t4: SIGNOFF PASS, route-13's figures (6 threads)
+     - +11.1
+     - ``-``
+     - +8.2
+     - ``-``
+     - 0
+     - ``-``
+     - 4,877
+     - partition_rebuild14.rst
+   * - grt-tag-14r
+     - d55de24
+     - slc_tag
+     - global route stage again from route-14's clock tree (7 threads): a different database (-21.2 ps in route-14)
+     - -22.9
+     - -370
+     - +13.9 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst
+   * - grt-tag-s1a
+     - d55de24
+     - slc_tag
+     - global route stage from route-14's clock tree on one thread (48 minutes)
+     - -6.3
+     - -7
+     - +8.6 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst
+   * - grt-tag-s1b
+     - d55de24
+     - slc_tag
+     - the same again: the same log, timing report, DEF and guides as grt-tag-s1a
+     - -6.3
+     - -7
+     - +8.6 (FF)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst

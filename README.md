@@ -31,6 +31,16 @@ runs/signoff.csv), and again on the same layouts at commit bfc114b, after the to
 slc_bank setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 ps. Their RTL is the
 frozen RTL.
 
+On a new machine, `make signoff` at commit af3eb57 stopped in slc_tag's hold stage, before any
+sign-off run (runs/partition_rebuild14.rst). The global route stage gave a different database on
+each run with several threads, so a partition's layout, and whether its later stages pass, depended
+on the run: the same flow rebuilt slc_bank on 7 threads and slc_tag on 4 to route-13's figures
+(signoff-bank-15 and signoff-tag-15, SIGNOFF PASS), while slc_tag on 7 threads stopped in its hold
+stage with 39 router violations (route-14). The global route stage now runs on one thread and
+repeats (grt-tag-s1a and grt-tag-s1b). The partitions' layouts of the committed flow (route-15) had
+not finished at this commit: the signed-off partition layouts are route-13's, made by the flow
+before that change, and the committed flow's have no sign-off run yet.
+
 The top's RTL changed after the freeze (RTL freeze, below), so the top was laid out again on the
 current RTL (commit 8a40363). The layout of the committed flow (commit 724c30b: placement density
 0.45, port registers' rows half filled) was routed, taken through its ECO and final stage
@@ -188,6 +198,12 @@ share; placement of every level; the RTL freeze (commit 6c32b07, above).
 
 Open, each listed in signoff/pending with its figure or reason:
 
+- The partitions on the committed flow: since the global route stage runs on one thread (commit of
+  runs/partition_rebuild14.rst), the flow makes new partition layouts (route-15), which had not
+  finished at this commit and have had no sign-off run. The top's global route stage still runs on
+  TOP_THREADS; whether it repeats has not been tested. (No pending row: no sign-off run of these
+  layouts has failed; none has run.)
+
 - The top: signoff-top-3 (the layout of commit 724c30b, whole run) fails on size, routing, ir, drc,
   lvs, slack, clocks, electrical and constrained, each in signoff/pending (runs/top_signoff3.rst).
   The router's leftovers (5,588 after its passes 0 to 3) lie in the link fence (3,156), where
@@ -311,7 +327,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`,
 | `make flow-cts-slc` | The top's clock tree; `flow-grt-slc`, `flow-hold-slc`, `flow-route-slc`, `flow-eco-slc` and `flow-final-slc` follow, once the partitions' abstracts exist |
 | `make flow-handoff-slc` | The slice's hand-off views in build/slc/handoff/ (Leda-SLC integration): GDS, LEF, Liberty and insertion delay at SS, FF and TT, the netlist with and without supply pins, SPEF, both SDC modes and the pin order of each edge; `flow-handoff-slc_bank` and `flow-handoff-slc_tag` do the same for the partitions, `flow-abstract-slc` writes the top's abstracts alone, and `check-pins-bad` runs the pin order on bad inputs |
 | `make check-scan-slc_bank`, `check-reset`, `check-slvt` | The project's own checks; `flat-timing`, `boundary-skew`, `bus-plan` and `ir-top` (the top's share of the static drop; `ir-top-bad` runs it on a bad grid) wait for a sign-off run of the routed top |
-| `make signoff` | Every level from RTL to GDS, then the sign-off command and the own checks (hours, outside CI) |
+| `make signoff` | Every level from RTL to GDS, then the sign-off command and the own checks (hours, outside CI). The partitions are built on 7 threads and the top on 8 (SIGNOFF_FLOW_THREADS, SIGNOFF_TOP_THREADS), the counts of the recorded layouts; each level whose flow ends gets its sign-off run, each level whose flow fails is named and gets none, and the target fails at the end if anything failed |
 
 Every stage keeps its database in build/ and reruns when the content of its inputs changes.
 
