@@ -14,34 +14,35 @@ eco_5 = ECO_SOURCE=5_4_hold ECO_SPEF=5_5_before ECO_TARGET=5_5_swap
 
 $(call backend_targets,5_cts.odb): $(FLOW_BUILD)/%/5_cts.odb: $(FLOW_BUILD)/%/4_5_place.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/cts.tcl flow/clock_report.tcl, \
-	  $(flow_env) $(OPENROAD) -log $(@D)/5_cts.log flow/cts.tcl > /dev/null)
+	  $(flow_env) $(OPENROAD) -log $(@D)/5_cts.log flow/cts.tcl $(stage_out))
 
+# The global route stage runs on one thread from its start, since it does not repeat on several
 $(call backend_targets,5_1_grt.odb): $(FLOW_BUILD)/%/5_1_grt.odb: $(FLOW_BUILD)/%/5_cts.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/global_route.tcl flow/clock_report.tcl, \
-	  $(flow_env) $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl > /dev/null)
+	  $(flow_env) THREADS=1 $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl $(stage_out))
 
 $(call backend_targets,5_2_route.odb): $(FLOW_BUILD)/%/5_2_route.odb: $(FLOW_BUILD)/%/5_1_grt.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/route.tcl, \
-	  $(flow_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route.tcl > /dev/null)
+	  $(flow_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route.tcl $(stage_out))
 
 $(call backend_targets,5_3_eco.odb): $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/5_2_route.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/extract.tcl flow/eco.tcl, \
-	  $(flow_env) $(eco_3) $(OPENROAD) -log $(@D)/5_3_extract.log flow/extract.tcl > /dev/null && \
-	  $(flow_env) $(eco_3) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco.tcl > /dev/null)
+	  $(flow_env) $(eco_3) $(OPENROAD) -log $(@D)/5_3_extract.log flow/extract.tcl $(stage_out) && \
+	  $(flow_env) $(eco_3) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco.tcl $(stage_out))
 
 $(call backend_targets,5_4_hold.odb): $(FLOW_BUILD)/%/5_4_hold.odb: $(FLOW_BUILD)/%/5_3_eco.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/hold_eco.tcl, \
-	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_4_hold.log flow/hold_eco.tcl > /dev/null)
+	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_4_hold.log flow/hold_eco.tcl $(stage_out))
 
 # Swap thresholds again on the hold stage's routing, whose new wires can cost a few ps of setup
 $(call backend_targets,5_5_swap.odb): $(FLOW_BUILD)/%/5_5_swap.odb: $(FLOW_BUILD)/%/5_4_hold.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/extract.tcl flow/eco.tcl, \
-	  $(flow_env) $(eco_5) $(OPENROAD) -log $(@D)/5_5_extract.log flow/extract.tcl > /dev/null && \
-	  $(flow_env) $(eco_5) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_5_swap.log flow/eco.tcl > /dev/null)
+	  $(flow_env) $(eco_5) $(OPENROAD) -log $(@D)/5_5_extract.log flow/extract.tcl $(stage_out) && \
+	  $(flow_env) $(eco_5) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_5_swap.log flow/eco.tcl $(stage_out))
 
 $(call backend_targets,6_final.odb): $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/5_5_swap.odb FORCE
 	$(call flow_stage,$< $(backend_common) flow/finish.tcl flow/clock_report.tcl, \
-	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/6_final.log flow/finish.tcl > /dev/null)
+	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/6_final.log flow/finish.tcl $(stage_out))
 
 $(call backend_targets,6_final.gds): $(FLOW_BUILD)/%/6_final.gds: $(FLOW_BUILD)/%/6_final.odb FORCE
 	$(call flow_stage,$(@D)/6_final.def flow/stream.py flow/settings/$*.json, \
@@ -54,7 +55,7 @@ define backend_abstract
 $(FLOW_BUILD)/$(1)/$(1)$(2): $(FLOW_BUILD)/$(1)/6_final.odb FORCE
 	$$(call flow_stage,$$< $(call abstract_inputs,$(1)), \
 	  LEVEL=$(1) OUT_DIR=$$(@D) THREADS=$$(FLOW_THREADS) CORNERS=$(3) VIEW=$(4) \
-	  $$(OPENROAD) -log $$(@D)/abstract_$(4)_$(3).log flow/abstract.tcl > /dev/null)
+	  $$(OPENROAD) -log $$(@D)/abstract_$(4)_$(3).log flow/abstract.tcl $(stage_out))
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_abstract,$(level),.lef,ss,lef)))
 $(foreach level,$(BACKEND_LEVELS),$(foreach corner,$(BACKEND_CORNERS), \

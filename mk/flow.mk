@@ -11,12 +11,19 @@ flow_env = LEVEL=$* OUT_DIR=$(@D) THREADS=$(FLOW_THREADS)
 flow_common = flow/load.tcl flow/settings/$*.json
 flow_script = flow/$(1)$(if $(filter slc,$*),_top).tcl
 
+# A stage's console output, which holds a Tcl error that OpenROAD's log does not
+stage_file = $(@D)/$(notdir $@).out
+stage_out = >> $(stage_file)
+
 # Run a stage unless the stamp of its inputs is current: $(call flow_stage,inputs,command)
+# A stage that fails prints the end of its console output, where its error stands.
 define flow_stage
 	@mkdir -p $(@D)
 	@$(FLOW_PYTHON) flow/stamp.py check $@ $(1) || { \
-	  echo "flow: $* $(notdir $@)"; \
-	  $(2) && $(FLOW_PYTHON) flow/stamp.py write $@ $(1); }
+	  echo "flow: $* $(notdir $@)"; rm -f $(stage_file); \
+	  { $(2) && $(FLOW_PYTHON) flow/stamp.py write $@ $(1); } || { status=$$?; \
+	    echo "flow: $* $(notdir $@) failed (exit $$status); the end of $(stage_file):"; \
+	    tail -n 15 $(stage_file) 2>/dev/null; exit $$status; }; }
 endef
 
 .PHONY: FORCE
@@ -30,11 +37,11 @@ $(FLOW_BUILD)/%/1_synth.v: FORCE
 
 $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v FORCE
 	$(call flow_stage,$< $(flow_common) $(call flow_script,floorplan) constraints/$*_func.sdc, \
-	  $(flow_env) $(OPENROAD) -log $(@D)/2_floorplan.log $(call flow_script,floorplan) > /dev/null)
+	  $(flow_env) $(OPENROAD) -log $(@D)/2_floorplan.log $(call flow_script,floorplan) $(stage_out))
 
 $(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_BUILD)/%/2_floorplan.odb FORCE
 	$(call flow_stage,$< $(flow_common) $(call flow_script,pdn) flow/macro_vias.tcl, \
-	  $(flow_env) $(OPENROAD) -log $(@D)/3_pdn.log $(call flow_script,pdn) > /dev/null)
+	  $(flow_env) $(OPENROAD) -log $(@D)/3_pdn.log $(call flow_script,pdn) $(stage_out))
 
 $(FLOW_BUILD)/%/4_1_scan.odb: $(FLOW_BUILD)/%/3_pdn.odb FORCE
 	$(call flow_stage,$< flow/settings/$*.json flow/scan.py, \
@@ -42,7 +49,7 @@ $(FLOW_BUILD)/%/4_1_scan.odb: $(FLOW_BUILD)/%/3_pdn.odb FORCE
 
 $(FLOW_BUILD)/%/4_2_global.odb: $(FLOW_BUILD)/%/4_1_scan.odb FORCE
 	$(call flow_stage,$< $(flow_common) flow/global_place.tcl flow/rc.tcl constraints/$*_func.sdc, \
-	  $(flow_env) $(OPENROAD) -log $(@D)/4_2_global.log flow/global_place.tcl > /dev/null)
+	  $(flow_env) $(OPENROAD) -log $(@D)/4_2_global.log flow/global_place.tcl $(stage_out))
 
 $(FLOW_BUILD)/%/4_3_chains.odb: $(FLOW_BUILD)/%/4_2_global.odb FORCE
 	$(call flow_stage,$< flow/settings/$*.json flow/scan.py, \
@@ -50,7 +57,7 @@ $(FLOW_BUILD)/%/4_3_chains.odb: $(FLOW_BUILD)/%/4_2_global.odb FORCE
 
 $(FLOW_BUILD)/%/4_5_place.odb: $(FLOW_BUILD)/%/4_3_chains.odb FORCE
 	$(call flow_stage,$< $(flow_common) flow/place.tcl flow/rc.tcl constraints/$*_func.sdc, \
-	  $(flow_env) $(OPENROAD) -log $(@D)/4_5_place.log flow/place.tcl > /dev/null)
+	  $(flow_env) $(OPENROAD) -log $(@D)/4_5_place.log flow/place.tcl $(stage_out))
 
 $(FLOW_BUILD)/%/place.png: $(FLOW_BUILD)/%/4_5_place.odb FORCE
 	$(call flow_stage,$< flow/image_shapes.py flow/image.py, \

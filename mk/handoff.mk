@@ -12,7 +12,7 @@ handoff_files = $(addprefix $(FLOW_BUILD)/$(1)/handoff/$(1),.gds .lef \
 define top_abstract
 $(TOP_BUILD)/slc$(1): $(TOP_BUILD)/6_final.odb FORCE
 	$$(call top_stage,$$< $(call abstract_inputs,slc) $(TOP_VIEWS) $(TOP_CORNER_VIEWS), \
-	  $$(top_env) CORNERS=$(2) VIEW=$(3) $$(OPENROAD) -log $$(@D)/abstract_$(3)_$(2).log flow/abstract.tcl > /dev/null)
+	  $$(top_env) CORNERS=$(2) VIEW=$(3) $$(OPENROAD) -log $$(@D)/abstract_$(3)_$(2).log flow/abstract.tcl $$(stage_out))
 endef
 $(eval $(call top_abstract,.lef,ss,lef))
 $(foreach corner,$(BACKEND_CORNERS),$(eval $(call top_abstract,_$(corner).lib,$(corner),lib)))
@@ -24,7 +24,7 @@ flow-abstract-slc: $(TOP_BUILD)/slc.lef $(foreach corner,$(BACKEND_CORNERS),$(TO
 # Netlists, with and without supply pins, from the final database
 $(FLOW_BUILD)/%/final_netlist.v: $(FLOW_BUILD)/%/6_final.odb FORCE
 	$(call flow_stage,$< flow/netlist.tcl, \
-	  LEVEL=$* OUT_DIR=$(@D) $(OPENROAD) -log $(@D)/final_netlist.log flow/netlist.tcl > /dev/null)
+	  LEVEL=$* OUT_DIR=$(@D) $(OPENROAD) -log $(@D)/final_netlist.log flow/netlist.tcl $(stage_out))
 $(FLOW_BUILD)/%/final_netlist_power.v: $(FLOW_BUILD)/%/final_netlist.v ;
 
 # Parasitics, extracted by the final stage with the kit's one rule set for every corner

@@ -13,8 +13,10 @@ top_common = flow/load.tcl $(TOP_SETTINGS) $(TOP_VIEWS)
 define top_stage
 	@mkdir -p $(@D)
 	@$(FLOW_PYTHON) flow/stamp.py check $@ $(1) || { \
-	  echo "flow: slc $(notdir $@)"; \
-	  $(2) && $(FLOW_PYTHON) flow/stamp.py write $@ $(1); }
+	  echo "flow: slc $(notdir $@)"; rm -f $(stage_file); \
+	  { $(2) && $(FLOW_PYTHON) flow/stamp.py write $@ $(1); } || { status=$$?; \
+	    echo "flow: slc $(notdir $@) failed (exit $$status); the end of $(stage_file):"; \
+	    tail -n 15 $(stage_file) 2>/dev/null; exit $$status; }; }
 endef
 
 # Interim partition views from the placed partitions, one corner per session
@@ -33,11 +35,11 @@ $(TOP_BUILD)/views/%_ss.lib: $(TOP_BUILD)/views/%.lef ;
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) FORCE
 	$(call top_stage,$< $(top_common) flow/floorplan_top.tcl flow/links_top.tcl constraints/slc_func.sdc, \
-	  $(top_env) $(OPENROAD) -log $(@D)/2_floorplan.log flow/floorplan_top.tcl > /dev/null)
+	  $(top_env) $(OPENROAD) -log $(@D)/2_floorplan.log flow/floorplan_top.tcl $(stage_out))
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb FORCE
 	$(call top_stage,$< $(top_common) flow/pdn_top.tcl flow/macro_vias.tcl, \
-	  $(top_env) $(OPENROAD) -log $(@D)/3_pdn.log flow/pdn_top.tcl > /dev/null)
+	  $(top_env) $(OPENROAD) -log $(@D)/3_pdn.log flow/pdn_top.tcl $(stage_out))
 
 $(TOP_BUILD)/4_1_scan.odb: $(TOP_BUILD)/3_pdn.odb FORCE
 	$(call top_stage,$< $(TOP_SETTINGS) flow/scan.py, \
@@ -45,7 +47,7 @@ $(TOP_BUILD)/4_1_scan.odb: $(TOP_BUILD)/3_pdn.odb FORCE
 
 $(TOP_BUILD)/4_2_global.odb: $(TOP_BUILD)/4_1_scan.odb FORCE
 	$(call top_stage,$< $(top_common) flow/global_place_top.tcl flow/links_top.tcl flow/ports_top.tcl flow/rc.tcl constraints/slc_func.sdc, \
-	  $(top_env) $(OPENROAD) -log $(@D)/4_2_global.log flow/global_place_top.tcl > /dev/null)
+	  $(top_env) $(OPENROAD) -log $(@D)/4_2_global.log flow/global_place_top.tcl $(stage_out))
 
 $(TOP_BUILD)/4_3_chains.odb: $(TOP_BUILD)/4_2_global.odb FORCE
 	$(call top_stage,$< $(TOP_SETTINGS) flow/scan.py, \
@@ -53,12 +55,12 @@ $(TOP_BUILD)/4_3_chains.odb: $(TOP_BUILD)/4_2_global.odb FORCE
 
 $(TOP_BUILD)/4_5_place.odb: $(TOP_BUILD)/4_3_chains.odb FORCE
 	$(call top_stage,$< $(top_common) flow/place_top.tcl flow/links_top.tcl flow/ports_top.tcl flow/rc.tcl constraints/slc_func.sdc, \
-	  $(top_env) $(OPENROAD) -log $(@D)/4_5_place.log flow/place_top.tcl > /dev/null)
+	  $(top_env) $(OPENROAD) -log $(@D)/4_5_place.log flow/place_top.tcl $(stage_out))
 
 $(TOP_BUILD)/boundary_place.rpt: $(TOP_BUILD)/4_5_place.odb FORCE
 	$(call top_stage,$< $(top_common) flow/boundary_top.tcl flow/rc.tcl constraints/slc_func.sdc \
 	    signoff/slc_bank.toml signoff/slc_tag.toml, \
-	  $(top_env) $(OPENROAD) -log $(@D)/boundary_place.log flow/boundary_top.tcl > /dev/null)
+	  $(top_env) $(OPENROAD) -log $(@D)/boundary_place.log flow/boundary_top.tcl $(stage_out))
 
 # Back-end stages, with each partition's view of every corner that exists
 TOP_CORNER_VIEWS := $(wildcard $(foreach corner,ff tt,$(subst _ss.lib,_$(corner).lib,$(filter %_ss.lib,$(TOP_VIEWS)))))
@@ -67,31 +69,31 @@ top_backend = flow/load_corners.tcl $(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_CORNER_VI
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_5_place.odb FORCE
 	$(call top_stage,$< $(top_backend) flow/cts_top.tcl flow/balance.tcl flow/clock_report.tcl flow/links_top.tcl flow/fence_top.tcl, \
-	  $(top_env) $(OPENROAD) -log $(@D)/5_cts.log flow/cts_top.tcl > /dev/null)
+	  $(top_env) $(OPENROAD) -log $(@D)/5_cts.log flow/cts_top.tcl $(stage_out))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_cts.odb FORCE
 	$(call top_stage,$< $(top_backend) flow/groute_top.tcl flow/corridor_top.tcl flow/balance.tcl flow/boundary_top.tcl flow/clock_report.tcl \
 	    flow/links_top.tcl flow/fence_top.tcl signoff/slc_bank.toml signoff/slc_tag.toml, \
-	  $(top_env) $(OPENROAD) -log $(@D)/5_1_grt.log flow/groute_top.tcl > /dev/null)
+	  $(top_env) $(OPENROAD) -log $(@D)/5_1_grt.log flow/groute_top.tcl $(stage_out))
 
 $(TOP_BUILD)/5_1_hold.odb: $(TOP_BUILD)/5_1_grt.odb FORCE
 	$(call top_stage,$(@D)/5_1_grt_repaired.odb $(top_backend) flow/hold_top.tcl flow/corridor_top.tcl flow/clock_report.tcl flow/links_top.tcl flow/fence_top.tcl, \
-	  $(top_env) $(OPENROAD) -log $(@D)/5_1_hold.log flow/hold_top.tcl > /dev/null)
+	  $(top_env) $(OPENROAD) -log $(@D)/5_1_hold.log flow/hold_top.tcl $(stage_out))
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_hold.odb FORCE
 	$(call top_stage,$< $(top_backend) flow/route_top.tcl, \
-	  $(top_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route_top.tcl > /dev/null)
+	  $(top_env) $(OPENROAD) -log $(@D)/5_2_route.log flow/route_top.tcl $(stage_out))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb FORCE
 	$(call top_stage,$< $(top_backend) flow/extract.tcl flow/eco_top.tcl flow/eco_swap.py, \
-	  $(top_env) $(eco_3) $(OPENROAD) -log $(@D)/5_3_extract.log flow/extract.tcl > /dev/null && \
-	  $(top_env) $(eco_3) CORNERS="ss ff" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco_top.tcl > /dev/null && \
+	  $(top_env) $(eco_3) $(OPENROAD) -log $(@D)/5_3_extract.log flow/extract.tcl $(stage_out) && \
+	  $(top_env) $(eco_3) CORNERS="ss ff" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco_top.tcl $(stage_out) && \
 	  openroad -python -exit flow/eco_swap.py $< $(@D)/5_3_eco_swaps.txt $@ > $(@D)/5_3_swap.log 2>&1)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb FORCE
 	$(call top_stage,$< $(top_backend) flow/finish_top.tcl flow/finish.tcl flow/clock_report.tcl \
 	    flow/boundary_top.tcl signoff/slc_bank.toml signoff/slc_tag.toml, \
-	  $(top_env) CORNERS="ss ff" $(OPENROAD) -log $(@D)/6_final.log flow/finish_top.tcl > /dev/null)
+	  $(top_env) CORNERS="ss ff" $(OPENROAD) -log $(@D)/6_final.log flow/finish_top.tcl $(stage_out))
 
 # The partitions' layouts are merged in by cell name, so each is a stamp input when it exists
 TOP_PARTITION_GDS := $(wildcard $(foreach partition,slc_bank slc_tag,$(FLOW_BUILD)/$(partition)/6_final.gds))

@@ -67,10 +67,22 @@ same timing report, and the same DEF and route guides (written from each databas
 differ in 184 bytes of the database's internal tables), -6.3 ps after repair. The stage took 48
 minutes on one thread against 16 on seven.
 
+grt-tag-s1c ran the stage of commit 6ae5833, which set one thread at its start but after
+flow/load_corners.tcl had set THREADS (7): it parted from grt-tag-s1a at the slow-load buffering
+after the first repair (one net over 280 ps against none, as on seven threads) and read -21.9 ps
+after the route afresh against -18.1 ps; it was stopped there. The stage is now run with THREADS=1
+from its start (mk/backend.mk), as grt-tag-s1a and grt-tag-s1b were, and stops when THREADS is
+anything else (seen failing with THREADS=7).
+
 What the flow does now
 ----------------------
 
-- flow/global_route.tcl runs on one thread (`set_thread_count 1`), whatever THREADS is.
+- flow/global_route.tcl runs on one thread from its start: mk/backend.mk sets THREADS=1 for it, and
+  it stops on any other count.
+- A flow stage that fails prints the end of its console output (build/LEVEL/STAGE.out), where
+  OpenROAD writes a Tcl error that its log does not hold. Before, that output went to /dev/null, so
+  route-14's hold stage stopped with only make's "Error 1", its reason ("detailed routing left 39
+  violations") written nowhere.
 - The hold stage routes again after DRT-1231 with only the named pins' nets removed, for at most four
   rounds, and stops with the pins' names when they remain; it no longer removes every signal wire.
   It still stops on any violation that the router leaves.
@@ -78,5 +90,11 @@ What the flow does now
   of the recorded layouts; it signs off each level whose flow ends, reports each level whose flow
   fails, runs the own checks, and fails at the end if anything failed.
 
-The partitions' layouts of this flow (route-15) were not finished when this record was written; their
-figures, and whether they pass sign-off, are not known from it.
+route-15: the partitions on this flow
+-------------------------------------
+
+slc_tag's global route is grt-tag-s1a's database: the committed stage with THREADS=1 is the same
+computation, so its output was copied into build/ and stamped for the committed inputs rather than
+run a third time. The stages after it, and slc_bank's from its global route, run under
+`make flow-final-LEVEL flow-abstract-LEVEL FLOW_THREADS=7`. They were not finished when this record
+was written; their figures, and whether they pass sign-off, are not known from it.

@@ -1919,3 +1919,15 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - partition_rebuild14.rst
+   * - grt-tag-s1c
+     - 6ae5833
+     - slc_tag
+     - global route stage with one thread set after the libraries were read on seven: parted from grt-tag-s1a at the slow-load buffering; stopped after the route afresh
+     - -21.9 (afresh)
+     - -490
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst

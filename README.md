@@ -36,8 +36,9 @@ sign-off run (runs/partition_rebuild14.rst). The global route stage gave a diffe
 each run with several threads, so a partition's layout, and whether its later stages pass, depended
 on the run: the same flow rebuilt slc_bank on 7 threads and slc_tag on 4 to route-13's figures
 (signoff-bank-15 and signoff-tag-15, SIGNOFF PASS), while slc_tag on 7 threads stopped in its hold
-stage with 39 router violations (route-14). The global route stage now runs on one thread and
-repeats (grt-tag-s1a and grt-tag-s1b). The partitions' layouts of the committed flow (route-15) had
+stage with 39 router violations (route-14), and its reason went to /dev/null. The global route
+stage now runs on one thread from its start and repeats (grt-tag-s1a and grt-tag-s1b), and a failing
+stage prints the end of its console output. The partitions' layouts of the committed flow (route-15) had
 not finished at this commit: the signed-off partition layouts are route-13's, made by the flow
 before that change, and the committed flow's have no sign-off run yet.
 
@@ -198,8 +199,8 @@ share; placement of every level; the RTL freeze (commit 6c32b07, above).
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- The partitions on the committed flow: since the global route stage runs on one thread (commit of
-  runs/partition_rebuild14.rst), the flow makes new partition layouts (route-15), which had not
+- The partitions on the committed flow: since the global route stage runs on one thread
+  (runs/partition_rebuild14.rst), the flow makes new partition layouts (route-15), which had not
   finished at this commit and have had no sign-off run. The top's global route stage still runs on
   TOP_THREADS; whether it repeats has not been tested. (No pending row: no sign-off run of these
   layouts has failed; none has run.)
@@ -329,7 +330,10 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`,
 | `make check-scan-slc_bank`, `check-reset`, `check-slvt` | The project's own checks; `flat-timing`, `boundary-skew`, `bus-plan` and `ir-top` (the top's share of the static drop; `ir-top-bad` runs it on a bad grid) wait for a sign-off run of the routed top |
 | `make signoff` | Every level from RTL to GDS, then the sign-off command and the own checks (hours, outside CI). The partitions are built on 7 threads and the top on 8 (SIGNOFF_FLOW_THREADS, SIGNOFF_TOP_THREADS), the counts of the recorded layouts; each level whose flow ends gets its sign-off run, each level whose flow fails is named and gets none, and the target fails at the end if anything failed |
 
-Every stage keeps its database in build/ and reruns when the content of its inputs changes.
+Every stage keeps its database in build/ and reruns when the content of its inputs changes. A stage
+that fails prints the end of its console output (build/LEVEL/STAGE.out), where OpenROAD writes the
+Tcl error that its log does not hold. The partitions' global route stage runs on one thread whatever
+FLOW_THREADS is, since it does not repeat on several.
 
 ## Documents
 
