@@ -96,5 +96,15 @@ route-15: the partitions on this flow
 slc_tag's global route is grt-tag-s1a's database: the committed stage with THREADS=1 is the same
 computation, so its output was copied into build/ and stamped for the committed inputs rather than
 run a third time. The stages after it, and slc_bank's from its global route, run under
-`make flow-final-LEVEL flow-abstract-LEVEL FLOW_THREADS=7`. They were not finished when this record
-was written; their figures, and whether they pass sign-off, are not known from it.
+`make flow-final-LEVEL flow-abstract-LEVEL FLOW_THREADS=7` (commit 0f96917), from 04:52.
+
+- slc_tag routed clean by 05:22 (-5.3 ps before the threshold ECO, which swapped 25 cells to SLVT).
+  Its hold stage (+9.3 ps of setup and +4.1 ps of hold at FF before it) inserted four delay cells;
+  its detailed route stopped on DRT-1231 at two tracker pins again, one of them the same as in
+  route-14 (u_tracker.g_entry[4].entry_id[4] and g_entry[11].entry_snooped, pin D), and round 2, on
+  their nets without wires, was still routing at 05:47, with 25 violations after 30% of its first
+  pass. The router's second pass over a routed slc_tag stops on these tracker pins in every run
+  so far, whatever the global route gave; why their access points go missing has not been read.
+- slc_bank finished its global route (one thread) at 05:38 and was in its detailed route.
+
+Neither had a sign-off run when this record was written.

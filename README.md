@@ -38,9 +38,11 @@ on the run: the same flow rebuilt slc_bank on 7 threads and slc_tag on 4 to rout
 (signoff-bank-15 and signoff-tag-15, SIGNOFF PASS), while slc_tag on 7 threads stopped in its hold
 stage with 39 router violations (route-14), and its reason went to /dev/null. The global route
 stage now runs on one thread from its start and repeats (grt-tag-s1a and grt-tag-s1b), and a failing
-stage prints the end of its console output. The partitions' layouts of the committed flow (route-15) had
-not finished at this commit: the signed-off partition layouts are route-13's, made by the flow
-before that change, and the committed flow's have no sign-off run yet.
+stage prints the end of its console output. The partitions' layouts of the committed flow (route-15)
+had not finished at this commit, and slc_tag's hold stage had again stopped on DRT-1231 at two of
+the tracker's registers, one the same as in route-14, and was routing its retry: the signed-off
+partition layouts are route-13's, made by the flow before that change, and the committed flow's
+have no sign-off run yet.
 
 The top's RTL changed after the freeze (RTL freeze, below), so the top was laid out again on the
 current RTL (commit 8a40363). The layout of the committed flow (commit 724c30b: placement density
@@ -201,7 +203,11 @@ Open, each listed in signoff/pending with its figure or reason:
 
 - The partitions on the committed flow: since the global route stage runs on one thread
   (runs/partition_rebuild14.rst), the flow makes new partition layouts (route-15), which had not
-  finished at this commit and have had no sign-off run. The top's global route stage still runs on
+  finished at this commit and have had no sign-off run. The detailed router's second pass over a
+  routed slc_tag (its hold stage) stopped on a pin without an access point (DRT-1231) at the
+  tracker's registers in route-14 and again in route-15, with u_tracker.g_entry[4].entry_id[4] in
+  both; in route-14 the retry on those pins' nets still left 39 violations. Why the access points
+  go missing has not been read. The top's global route stage still runs on
   TOP_THREADS; whether it repeats has not been tested. (No pending row: no sign-off run of these
   layouts has failed; none has run.)
 
