@@ -102,9 +102,10 @@ run a third time. The stages after it, and slc_bank's from its global route, run
   Its hold stage (+9.3 ps of setup and +4.1 ps of hold at FF before it) inserted four delay cells;
   its detailed route stopped on DRT-1231 at two tracker pins again, one of them the same as in
   route-14 (u_tracker.g_entry[4].entry_id[4] and g_entry[11].entry_snooped, pin D), and round 2, on
-  their nets without wires, was still routing at 05:47, with 25 violations after 30% of its first
-  pass. The router's second pass over a routed slc_tag stops on these tracker pins in every run
+  their nets without wires, ended with 17 violations (13 Metal Spacing, 4 Short), so the stage
+  stopped at 05:58, as route-14's did. The router's second pass over a routed slc_tag stops on these tracker pins in every run
   so far, whatever the global route gave; why their access points go missing has not been read.
 - slc_bank finished its global route (one thread) at 05:38 and was in its detailed route.
 
-Neither had a sign-off run when this record was written.
+Neither had a sign-off run when this record was written: slc_tag's flow stops in its hold stage,
+and slc_bank's had not finished.

@@ -39,8 +39,9 @@ on the run: the same flow rebuilt slc_bank on 7 threads and slc_tag on 4 to rout
 stage with 39 router violations (route-14), and its reason went to /dev/null. The global route
 stage now runs on one thread from its start and repeats (grt-tag-s1a and grt-tag-s1b), and a failing
 stage prints the end of its console output. The partitions' layouts of the committed flow (route-15)
-had not finished at this commit, and slc_tag's hold stage had again stopped on DRT-1231 at two of
-the tracker's registers, one the same as in route-14, and was routing its retry: the signed-off
+had not finished at this commit: slc_tag's hold stage stopped on DRT-1231 at two of the tracker's
+registers again, one the same as in route-14, and its retry left 17 router violations, so the
+committed flow stops there for slc_tag; slc_bank's was still routing. The signed-off
 partition layouts are route-13's, made by the flow before that change, and the committed flow's
 have no sign-off run yet.
 
@@ -206,7 +207,8 @@ Open, each listed in signoff/pending with its figure or reason:
   finished at this commit and have had no sign-off run. The detailed router's second pass over a
   routed slc_tag (its hold stage) stopped on a pin without an access point (DRT-1231) at the
   tracker's registers in route-14 and again in route-15, with u_tracker.g_entry[4].entry_id[4] in
-  both; in route-14 the retry on those pins' nets still left 39 violations. Why the access points
+  both; the retry on those pins' nets still left 39 violations in route-14 and 17 in route-15, so
+  `make signoff` stops in slc_tag's hold stage. Why the access points
   go missing has not been read. The top's global route stage still runs on
   TOP_THREADS; whether it repeats has not been tested. (No pending row: no sign-off run of these
   layouts has failed; none has run.)
