@@ -2,12 +2,8 @@
 
 source flow/load_corners.tcl
 
-# Run the stage on one thread from its start, so that it repeats exactly (mk/backend.mk sets THREADS)
-# With several threads, two runs of slc_tag from one clock-tree database (7 threads each) parted
-# before the first setup repair (-209.917 against -209.918 ps) and ended on different databases
-# (-21.2 and -22.9 ps after repair). Two runs on one thread gave the same database. Setting one
-# thread after flow/load_corners.tcl had set seven was not enough: that run parted from the
-# one-thread runs at the slow-load buffering.
+# Stop unless the stage runs on one thread from its start, since on several its repairs differ from
+# run to run (mk/backend.mk sets THREADS)
 if {$::env(THREADS) != 1} {
   error "global route: THREADS is $::env(THREADS); the stage runs on one thread, since it does not repeat on several"
 }

@@ -365,96 +365,37 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
-# Route the changes
-# The router can stop on a pin without an access point (DRT-1231), far from any change. Its log
-# names each such pin: the wires of their nets are removed and the router runs again, so that it
-# connects those pins afresh, for at most four rounds.
-set drc_report $out_dir/5_4_hold_drc.rpt
+# Route the changes, each round in a session of its own
+# The router can stop on a pin without an access point (DRT-1231), far from any change. A round
+# that follows in the same session starts from the router's unfinished state and can leave
+# violations, so each round reads the unrouted database afresh: flow/hold_route.tcl removes the
+# wires of the nets whose pins had no access in earlier rounds, routes, and finishes the stage.
+write_db $out_dir/5_4_hold_eco.odb
+set clear_file $out_dir/5_4_hold_clear.txt
+file delete -force $clear_file
+set max_rounds 4
+proc listed_nets {clear_file} {
+  if {![file exists $clear_file]} {
+    return 0
+  }
+  set handle [open $clear_file]
+  set count [llength [split [string trim [read $handle]] "\n"]]
+  close $handle
+  return $count
+}
 for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
+  set listed [listed_nets $clear_file]
+  set ::env(HOLD_ROUND) $round
+  set failed [catch {exec [info nameofexecutable] -no_splash -exit -log $out_dir/5_4_hold_route$round.log \
+    flow/hold_route.tcl >@ stdout 2>@ stderr} message]
   if {!$failed} {
     break
   }
-  if {![string match *DRT-1231* $message]} {
-    error $message
+  if {[listed_nets $clear_file] == $listed} {
+    error "hold: routing round $round failed ($out_dir/5_4_hold_route$round.log): $message"
   }
-  set pins {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-    lappend pins $pin
+  if {$round == $max_rounds} {
+    error "hold: the router still stopped on pins without access after $round rounds ($clear_file)"
   }
-  set pins [lsort -unique $pins]
-  if {$pins eq {}} {
-    error "hold: router stopped with DRT-1231 and its log names no pin"
-  }
-  if {$round == 4} {
-    error "hold: router still stopped on pins without access after $round rounds: [join $pins {, }]"
-  }
-  set nets {}
-  foreach pin $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "hold: no instance for pin $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "hold: no net on pin $pin"
-    }
-    set net [$iterm getNet]
-    if {[set wire [$net getWire]] ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend nets [$net getName]
-  }
-  puts "hold: router stopped in round $round on [llength $pins] pins without access\
-    ([join $pins {, }]); the wires of nets [join [lsort -unique $nets] {, }] removed"
 }
-
-# Stop when the router leaves violations, so that no later stage builds on them
-set handle [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-if {$violations > 0} {
-  error "hold: detailed routing left $violations violations ($drc_report)"
-}
-
-# Check antennas by the technology's rules
-check_antennas -report_file $out_dir/5_4_hold_antenna.rpt
-
-# Fill the rows again
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-report_design_area
-
-write_db $out_dir/5_4_hold.odb
-
-# Extract the new routing and stop on any pin over the slew limit or any setup miss at ss
-# Extraction drops the router's patches from the database, so it runs after write_db.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/5_4_hold.spef
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/5_4_hold.spef
-}
-report_corners "hold: routed"
-set slew_report $out_dir/5_4_hold_slew_routed.rpt
-report_check_types -max_slew -violators > $slew_report
-set handle [open $slew_report]
-set slow_pins [regexp -all -line {\(VIOLATED\)$} [read $handle]]
-close $handle
-set setup_slow [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-puts [format "hold: %d pins over the slew limit after routing, setup slack %.1f ps at ss" $slow_pins $setup_slow]
-set failures {}
-if {$slow_pins > 0} {
-  lappend failures "$slow_pins pins over the slew limit ($slew_report)"
-}
-if {$setup_slow < 0} {
-  lappend failures [format "setup slack %.1f ps at ss" $setup_slow]
-}
-if {$failures ne {}} {
-  error "hold: [join $failures {, }] after routing"
-}
+puts "hold: routed in round $round"
