@@ -366,10 +366,11 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 # Route the changes, each round in a session of its own
-# The router can stop on a pin without an access point (DRT-1231), far from any change. A round
-# that follows in the same session starts from the router's unfinished state and can leave
-# violations, so each round reads the unrouted database afresh: flow/hold_route.tcl removes the
-# wires of the nets whose pins had no access in earlier rounds, routes, and finishes the stage.
+# The router can stop on a pin without an access point (DRT-1231), far from any change, or end with
+# violations that its own iterations do not clear. A round that follows in the same session starts
+# from the router's unfinished state, so each round reads the unrouted database afresh:
+# flow/hold_route.tcl removes the wires of the nets that earlier rounds listed, routes, and finishes
+# the stage. A round that fails without listing a new net stops the stage.
 write_db $out_dir/5_4_hold_eco.odb
 set clear_file $out_dir/5_4_hold_clear.txt
 file delete -force $clear_file
@@ -395,7 +396,7 @@ for {set round 1} {1} {incr round} {
     error "hold: routing round $round failed ($out_dir/5_4_hold_route$round.log): $message"
   }
   if {$round == $max_rounds} {
-    error "hold: the router still stopped on pins without access after $round rounds ($clear_file)"
+    error "hold: the router still failed after $round rounds ($clear_file)"
   }
 }
 puts "hold: routed in round $round"

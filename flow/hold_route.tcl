@@ -1,8 +1,9 @@
 # One routing round of the hold stage, in a session of its own (flow/hold_eco.tcl runs the rounds)
 # The round reads the hold stage's unrouted database and removes the wires of the nets listed in
-# build/LEVEL/5_4_hold_clear.txt, whose pins had no access point in an earlier round. When the
-# router stops on such a pin (DRT-1231), the round adds the pins' nets to that list and fails; the
-# next round then connects them afresh.
+# build/LEVEL/5_4_hold_clear.txt by earlier rounds. When the router stops on a pin without an access
+# point (DRT-1231), the round adds the pins' nets to that list and fails; when it ends with
+# violations, the round adds the signal nets around them and fails. The next round then routes
+# those nets afresh.
 
 source flow/load_corners.tcl
 read_db $out_dir/5_4_hold_eco.odb
@@ -77,12 +78,16 @@ if {$failed} {
     nets for the next round: [join $nets {, }]"
 }
 
-# Stop when the router leaves violations, so that no later stage builds on them
+# Stop when the router leaves violations, so that no later stage builds on them, and list for the
+# next round the signal nets that they name and those with a wire within 1.5 um of them in the
+# unrouted database, so that the router lays that neighbourhood out afresh
 set handle [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 if {$violations > 0} {
-  error "hold: detailed routing left $violations violations ($drc_report)"
+  exec openroad -python -exit flow/hold_neighbours.py $out_dir/5_4_hold_eco.odb $drc_report 1.5 \
+    $clear_file >@ stdout 2>@ stderr
+  error "hold: round $round: detailed routing left $violations violations ($drc_report)"
 }
 
 # Check antennas by the technology's rules

@@ -31,7 +31,7 @@ $(call backend_targets,5_3_eco.odb): $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/
 	  $(flow_env) $(eco_3) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_3_eco.log flow/eco.tcl $(stage_out))
 
 $(call backend_targets,5_4_hold.odb): $(FLOW_BUILD)/%/5_4_hold.odb: $(FLOW_BUILD)/%/5_3_eco.odb FORCE
-	$(call flow_stage,$< $(backend_common) flow/hold_eco.tcl flow/hold_route.tcl, \
+	$(call flow_stage,$< $(backend_common) flow/hold_eco.tcl flow/hold_route.tcl flow/hold_neighbours.py, \
 	  $(flow_env) CORNERS="$(BACKEND_CORNERS)" $(OPENROAD) -log $(@D)/5_4_hold.log flow/hold_eco.tcl $(stage_out))
 
 # Swap thresholds again on the hold stage's routing, whose new wires can cost a few ps of setup
