@@ -1931,3 +1931,171 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - partition_rebuild14.rst
+   * - route-15
+     - 0f96917
+     - slc_tag
+     - hold stage: stopped, DRT-1231 at two tracker pins, 17 router violations after the second round in the same session (7 threads)
+     - +9.3 (before the stage)
+     - 0
+     - +4.1 (FF, before the stage)
+     - ``-``
+     - 17
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst
+   * - route-15
+     - 0f96917
+     - slc_bank
+     - stopped by hand in its detailed route
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_rebuild14.rst
+   * - hold-tag-16a
+     - 27bcb5b
+     - slc_tag
+     - probe: route-15's hold edits written out, routed in a new session with the two named nets' wires removed: clean (6 threads)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst
+   * - hold-tag-16b
+     - 27bcb5b
+     - slc_tag
+     - probe: the same with every wire removed: stopped after the second pass at 1,945 violations
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,945
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst
+   * - hold-tag-16c
+     - aea8a68
+     - slc_tag
+     - hold stage with a session for each routing round, on route-15's database: round 2 clean (7 threads)
+     - +8.1
+     - 0
+     - +7.9 (FF)
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst
+   * - grt-tag-16a
+     - aea8a68
+     - slc_tag
+     - global route stage on one thread with address-space randomization off
+     - -0.8
+     - -0.8
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst
+   * - grt-tag-16b
+     - aea8a68
+     - slc_tag
+     - the same again: the same log as grt-tag-16a; both part from route-16 at the first repair iteration
+     - -0.8
+     - -0.8
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst
+   * - route-16
+     - aea8a68
+     - slc_tag
+     - GDS and abstracts: global route on one thread (-1.2 ps, parted from route-15's), hold stage routed in round 2 after DRT-1231 (7 threads)
+     - +8.0
+     - 0
+     - +9.1 (FF)
+     - ``-``
+     - 0
+     - ``-``
+     - 4,873.1
+     - partition_rebuild16.rst
+   * - signoff-tag-16
+     - aea8a68
+     - slc_tag
+     - whole sign-off run of route-16: SIGNOFF PASS (6 threads)
+     - +8.0
+     - ``-``
+     - +9.1
+     - ``-``
+     - 0
+     - ``-``
+     - 4,873.1
+     - partition_rebuild16.rst
+   * - route-16b
+     - 36ea7d3
+     - slc_tag
+     - hold stage and after again on the committed hold stage: the same rounds and figures as route-16
+     - +8.0
+     - 0
+     - +9.1 (FF)
+     - ``-``
+     - 0
+     - ``-``
+     - 4,873.1
+     - partition_rebuild16.rst
+   * - signoff-tag-16b
+     - 36ea7d3
+     - slc_tag
+     - whole sign-off run of route-16b: SIGNOFF PASS, route-16's figures (6 threads)
+     - +8.0
+     - ``-``
+     - +9.1
+     - ``-``
+     - 0
+     - ``-``
+     - 4,873.1
+     - partition_rebuild16.rst
+   * - route-16
+     - aea8a68
+     - slc_bank
+     - global route on one thread with one gcell over capacity (-123.2 ps); routed clean; threshold ECO to +1.8 ps; hold stage round 1: 5 violations at u_sram_g0_k2 and u_sram_g1_k0, stopped by hand
+     - +1.8 (before the stage)
+     - 0
+     - -1.0 (FF, before the stage)
+     - 1 gcell
+     - 5
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst
+   * - hold-bank-16a
+     - aea8a68
+     - slc_bank
+     - probe: round 1 again in a new session with the three named nets' wires removed: the same 5, stopped in the sixteenth pass
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 5
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst
+   * - hold-bank-16b
+     - aea8a68
+     - slc_bank
+     - probe: the same with the wires of 180 nets within 1.5 um removed: 5 from the eighth pass, 1 in the fifteenth, when it was stopped
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst

@@ -21,7 +21,8 @@ runs/slc_tag_route.png (route-12) and runs/slc_bank_route.png (route-13), drawn 
 
 ## Targets
 
-The design is **not signed off** as a whole: both partitions are, the top is not. Figures name
+The design is **not signed off** as a whole: both partitions' route-13 layouts are, the committed
+flow's own layout of slc_tag is (route-16) and of slc_bank is not yet, and the top is not. Figures name
 their runs, and runs/runs.rst gives each run's commit.
 
 slc_bank and slc_tag have SIGNOFF PASS on their whole runs route-13d (commit 125c2ea, rebuilt from
@@ -31,19 +32,8 @@ runs/signoff.csv), and again on the same layouts at commit bfc114b, after the to
 slc_bank setup +14.8 ps and hold +8.8 ps, slc_tag setup +11.1 ps and hold +8.2 ps. Their RTL is the
 frozen RTL.
 
-On a new machine, `make signoff` at commit af3eb57 stopped in slc_tag's hold stage, before any
-sign-off run (runs/partition_rebuild14.rst). The global route stage gave a different database on
-each run with several threads, so a partition's layout, and whether its later stages pass, depended
-on the run: the same flow rebuilt slc_bank on 7 threads and slc_tag on 4 to route-13's figures
-(signoff-bank-15 and signoff-tag-15, SIGNOFF PASS), while slc_tag on 7 threads stopped in its hold
-stage with 39 router violations (route-14), and its reason went to /dev/null. The global route
-stage now runs on one thread from its start and repeats (grt-tag-s1a and grt-tag-s1b), and a failing
-stage prints the end of its console output. The partitions' layouts of the committed flow (route-15)
-had not finished at this commit: slc_tag's hold stage stopped on DRT-1231 at two of the tracker's
-registers again, one the same as in route-14, and its retry left 17 router violations, so the
-committed flow stops there for slc_tag; slc_bank's was still routing. The signed-off
-partition layouts are route-13's, made by the flow before that change, and the committed flow's
-have no sign-off run yet.
+slc_bank's layout of the committed flow is not signed off yet (What is closed and what is open,
+"The partitions on the committed flow").
 
 The top's RTL changed after the freeze (RTL freeze, below), so the top was laid out again on the
 current RTL (commit 8a40363). The layout of the committed flow (commit 724c30b: placement density
@@ -193,7 +183,8 @@ fails on the specification's bounds and not only prints them, and the reference 
 Murphi models (`make model`); the write-interval, latency and pass-through targets; the mutant checks
 (at the top on the RTL of commit 8a40363: 30 of 30 overall and 18 of 20 in control logic, within
 their bars) and
-coverage; the four-state reset check; both partitions signed off (SIGNOFF PASS, route-13 and route-13d), with
+coverage; the four-state reset check; both partitions signed off (SIGNOFF PASS, route-13 and route-13d,
+and slc_tag's layout of the committed flow, route-16), with
 setup, hold and slew met at every corner and DRC, LVS, routing, the power grid, IR drop,
 equivalence, gate-level simulation, crossings, clocks, mutants, coverage and the constraint checks
 passing; the scan shift through every chain of both partitions (route-13 netlists); abstracts of
@@ -202,16 +193,26 @@ share; placement of every level; the RTL freeze (commit 6c32b07, above).
 
 Open, each listed in signoff/pending with its figure or reason:
 
-- The partitions on the committed flow: since the global route stage runs on one thread
-  (runs/partition_rebuild14.rst), the flow makes new partition layouts (route-15), which had not
-  finished at this commit and have had no sign-off run. The detailed router's second pass over a
-  routed slc_tag (its hold stage) stopped on a pin without an access point (DRT-1231) at the
-  tracker's registers in route-14 and again in route-15, with u_tracker.g_entry[4].entry_id[4] in
-  both; the retry on those pins' nets still left 39 violations in route-14 and 17 in route-15, so
-  `make signoff` stops in slc_tag's hold stage. Why the access points
-  go missing has not been read. The top's global route stage still runs on
-  TOP_THREADS; whether it repeats has not been tested. (No pending row: no sign-off run of these
-  layouts has failed; none has run.)
+- The partitions on the committed flow. The signed-off partition layouts are route-13's, which the
+  committed flow, whose global route stage runs on one thread, no longer builds. Its own slc_tag
+  layout (route-16) is signed off (signoff-tag-16b, SIGNOFF PASS: setup +8.0 ps, hold +9.1 ps at
+  FF, 4,873.1 um2, 27.629 mW). Its slc_bank layout (route-16) is not: its global
+  route left one gcell over capacity beside the bottom right-hand corner of u_sram_g0_k2, where the
+  macro's pins face the channel, and the hold stage's first routing round ended with 5 violations
+  there that the router's own passes did not clear. The hold stage then routes the violations'
+  neighbourhood afresh (a probe of that fell to 1 violation before it was stopped); its run on
+  route-16's slc_bank had not ended at this commit, so `make signoff` may still stop in slc_bank's
+  hold stage. A global route without overflow at that corner is the cure to look for.
+  (runs/partition_rebuild16.rst)
+  The global route stage does not always repeat on one thread either: slc_tag's route-16 parted
+  from route-15's at its first setup repair (1,264 violating endpoints against 1,262); two runs with
+  address-space randomization off agreed with each other (grt-tag-16a and grt-tag-16b), and why runs
+  part has not been found. The detailed router stops on a pin without an access point (DRT-1231) at
+  slc_tag's u_tracker.g_entry[4].entry_id[4] whenever it routes a routed slc_tag again (route-14,
+  route-15, route-16), which the hold stage's next round mends; why the access point goes missing
+  has not been read. The top's global route stage still runs on TOP_THREADS; whether it repeats
+  has not been tested, and the top has not been laid out on the committed partition flow. (No
+  pending row: no sign-off run of these layouts has failed.)
 
 - The top: signoff-top-3 (the layout of commit 724c30b, whole run) fails on size, routing, ir, drc,
   lvs, slack, clocks, electrical and constrained, each in signoff/pending (runs/top_signoff3.rst).
@@ -270,7 +271,7 @@ Open, each listed in signoff/pending with its figure or reason:
 - Flat timing, boundary skew and the bus plan ran on signoff-top-3's output and fail (Targets
   table); the top's scan shift passes on the same database (32 chains).
 - The top's own logic is 16.4% over its 42,000 bound (48,881 cells in synthesis at 8a40363).
-- Scan chains of 964 flops in slc_tag and about 1,360 at the top, against the plan's "about 800":
+- Scan chains of 964 flops in slc_tag and 1,483 or 1,484 at the top, against the plan's "about 800":
   about 32,700 scan flops cannot share 32 chains that way.
 - Partition utilization below the specification's starting point, as explained above.
 - Surviving mutants at 6c32b07: four in the top's draw, within its bars. For each, the bench has no
@@ -341,7 +342,11 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`,
 Every stage keeps its database in build/ and reruns when the content of its inputs changes. A stage
 that fails prints the end of its console output (build/LEVEL/STAGE.out), where OpenROAD writes the
 Tcl error that its log does not hold. The partitions' global route stage runs on one thread whatever
-FLOW_THREADS is, since it does not repeat on several.
+FLOW_THREADS is, since it does not repeat on several (nor always on one, as the open list says).
+The partitions' hold stage routes each round in an OpenROAD session of its own
+(build/LEVEL/5_4_hold_routeN.log): where the router stopped on a pin without an access point, the
+next round routes that pin's net afresh, and where it ended with violations, the signal nets within
+1.5 um of them, for at most four rounds.
 
 ## Documents
 
