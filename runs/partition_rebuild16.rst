@@ -75,10 +75,10 @@ slc_bank
 - The detailed route left no violation; the threshold ECO (87 cells to SLVT) took setup from
   -56.3 ps to +1.8 ps.
 - Hold stage: 23 nets over 290 ps (14 buffers, 21 drivers sized up) and six delay cells; its
-  incremental global route again finished with congestion. Round 1 ended with 5 violations that the
-  router's later iterations did not clear: M4 spacing and end-of-line markers at the pin edge of
+  incremental global route again finished with congestion. Round 1 held 5 violations from its tenth
+  pass until it was stopped after its thirtieth: M4 spacing and end-of-line markers at the pin edge of
   u_sram_g0_k2 within 2.4 um of that corner (nets net1793, the input of a resized buffer, and
-  _10469_) and one at u_sram_g1_k0 (net2051, a slew-repair net). It was stopped at iteration 30.
+  _10469_) and one at u_sram_g1_k0 (net2051, a slew-repair net).
 - hold-bank-16a: round 1's database routed again in a new session with the three named nets' wires
   removed: the same 5 violations from the tenth pass on (stopped in the sixteenth).
 - hold-bank-16b: the same with the wires of the 180 signal nets named by the markers or within
@@ -88,5 +88,16 @@ slc_bank
   this the hold stage's next round after a round that leaves violations
   (flow/hold_neighbours.py).
 
+- The hold stage of commit 36ea7d3 (route-16's slc_bank, 7 threads): the same edits, and a round 1
+  that repeated the earlier one pass for pass (1,848, 389, 345 and 37 violations after the first
+  four) and held 5 or 6 from its tenth pass on. Its later passes slowed: the 53rd alone ran 14
+  minutes.
+  It was stopped there, 90 minutes into the round, so the neighbourhood round never ran in the
+  stage.
+
 The markers sit where the global route already overflowed before the detailed route; the first
 detailed route cleared them, and a hold stage that reroutes nets through that corner does not.
+`make signoff` therefore stops in slc_bank's hold stage on route-16's layout. The next steps are a
+global route without overflow at that corner, which the stage's own report shows before any
+detailed route, and a bound on a hold round's passes, so that a round that stalls hands over to the
+next one instead of running its 64 passes.

@@ -2099,3 +2099,15 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - partition_rebuild16.rst
+   * - route-16b
+     - 36ea7d3
+     - slc_bank
+     - hold stage on the committed hold stage: round 1 repeated route-16's and held 5 violations to its 53rd pass (90 minutes); stopped by hand
+     - +1.8 (before the stage)
+     - 0
+     - -1.0 (FF, before the stage)
+     - 1 gcell
+     - 5
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst

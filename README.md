@@ -198,12 +198,13 @@ Open, each listed in signoff/pending with its figure or reason:
   layout (route-16) is signed off (signoff-tag-16b, SIGNOFF PASS: setup +8.0 ps, hold +9.1 ps at
   FF, 4,873.1 um2, 27.629 mW). Its slc_bank layout (route-16) is not: its global
   route left one gcell over capacity beside the bottom right-hand corner of u_sram_g0_k2, where the
-  macro's pins face the channel, and the hold stage's first routing round ended with 5 violations
-  there that the router's own passes did not clear. The hold stage then routes the violations'
-  neighbourhood afresh (a probe of that fell to 1 violation before it was stopped); its run on
-  route-16's slc_bank had not ended at this commit, so `make signoff` may still stop in slc_bank's
-  hold stage. A global route without overflow at that corner is the cure to look for.
-  (runs/partition_rebuild16.rst)
+  macro's pins face the channel, and the hold stage's first routing round kept 5 violations
+  there through the router's passes: on the committed hold stage it reached its 53rd pass after
+  90 minutes, still with 5, and was stopped, so `make signoff` does not yet get through slc_bank's
+  hold stage and signs off no slc_bank layout. The stage's next round would route the violations'
+  neighbourhood afresh (a probe of that fell to 1 violation before it was stopped). A global route
+  without overflow at that corner, and a bound on a round's passes, are the next steps
+  (runs/partition_rebuild16.rst).
   The global route stage does not always repeat on one thread either: slc_tag's route-16 parted
   from route-15's at its first setup repair (1,264 violating endpoints against 1,262); two runs with
   address-space randomization off agreed with each other (grt-tag-16a and grt-tag-16b), and why runs
