@@ -87,6 +87,10 @@ slc_bank
   from the eighth pass, falling to 1 in the fifteenth, when it was stopped. Commit 36ea7d3 makes
   this the hold stage's next round after a round that leaves violations
   (flow/hold_neighbours.py).
+- hold-bank-16c: hold-bank-16b again, ended after 30 passes (`-droute_end_iter 30`): the same
+  passes, 1 violation from the fourteenth pass to the end, M4 spacing between net1845 and
+  u_sram_g0_k2 at (66.036, 20.832) um, in the same corner. The neighbourhood round cut the markers
+  from 5 to 1 but did not clear them; whether a third round would has not been run.
 
 - The hold stage of commit 36ea7d3 (route-16's slc_bank, 7 threads): the same edits, and a round 1
   that repeated the earlier one pass for pass (1,848, 389, 345 and 37 violations after the first
@@ -97,7 +101,15 @@ slc_bank
 
 The markers sit where the global route already overflowed before the detailed route; the first
 detailed route cleared them, and a hold stage that reroutes nets through that corner does not.
-`make signoff` therefore stops in slc_bank's hold stage on route-16's layout. The next steps are a
-global route without overflow at that corner, which the stage's own report shows before any
-detailed route, and a bound on a hold round's passes, so that a round that stalls hands over to the
-next one instead of running its 64 passes.
+`make signoff` therefore stops in slc_bank's hold stage on route-16's layout.
+
+grt-bank-16a ran slc_bank's global route stage on one thread from route-16's clock-tree database
+with the layer adjustment that the router's warning suggested, 18% on M2 to M5 in place of 25% (a
+copy of the stage outside the repository). It ended without congestion (no GRT-0115 warning, no
+dropped non-default rule), and its repair read -7.4 ps at SS and +7.6 ps of hold at FF, against
+-123.2 ps and -15.6 ps in route-16 at 25%. It was not taken further.
+
+The next steps are a global route without overflow at that corner, which grt-bank-16a points to,
+and a bound on a hold round's passes, so that a round that stalls hands over to the next one
+instead of running its 64 passes. A change to the global route stage rebuilds both partitions from
+their global route.

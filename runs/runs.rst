@@ -2111,3 +2111,27 @@ the stage. A dash marks a figure that the stage does not produce.
      - ``-``
      - ``-``
      - partition_rebuild16.rst
+   * - grt-bank-16a
+     - 36ea7d3
+     - slc_bank
+     - probe: global route stage on one thread with an 18% layer adjustment in place of 25%: no congestion
+     - -7.4
+     - -7.4
+     - +7.6 (FF)
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst
+   * - hold-bank-16c
+     - 36ea7d3
+     - slc_bank
+     - probe: hold-bank-16b ended after 30 passes: 1 violation at the same corner
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1
+     - ``-``
+     - ``-``
+     - partition_rebuild16.rst

@@ -202,9 +202,11 @@ Open, each listed in signoff/pending with its figure or reason:
   there through the router's passes: on the committed hold stage it reached its 53rd pass after
   90 minutes, still with 5, and was stopped, so `make signoff` does not yet get through slc_bank's
   hold stage and signs off no slc_bank layout. The stage's next round would route the violations'
-  neighbourhood afresh (a probe of that fell to 1 violation before it was stopped). A global route
-  without overflow at that corner, and a bound on a round's passes, are the next steps
-  (runs/partition_rebuild16.rst).
+  neighbourhood afresh (a probe of that ended its 30 passes with 1 violation, in the same corner). A global route
+  without overflow at that corner, and a bound on a round's passes, are the next steps: slc_bank's
+  global route stage with the 18% layer adjustment that the router suggested, in place of 25%, ended
+  without congestion at -7.4 ps after repair, against -123.2 ps (grt-bank-16a, a probe outside the
+  flow; runs/partition_rebuild16.rst).
   The global route stage does not always repeat on one thread either: slc_tag's route-16 parted
   from route-15's at its first setup repair (1,264 violating endpoints against 1,262); two runs with
   address-space randomization off agreed with each other (grt-tag-16a and grt-tag-16b), and why runs
