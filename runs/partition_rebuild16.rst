@@ -84,8 +84,8 @@ slc_bank
 - hold-bank-16b: the same with the wires of the 180 signal nets named by the markers or within
   1.5 um of them removed (clock nets kept): u_sram_g1_k0's marker went, and 5 violations stood at
   the same corner of u_sram_g0_k2 on other nets (_06780_, net1845, _10465_, and against VDD and VSS)
-  from the eighth pass, falling to 1 in the fifteenth, when it was stopped. Commit 36ea7d3 makes
-  this the hold stage's next round after a round that leaves violations
+  from the eighth pass, falling to 1 in the fourteenth; it was stopped in the sixteenth. Commit
+  36ea7d3 makes this the hold stage's next round after a round that leaves violations
   (flow/hold_neighbours.py).
 - hold-bank-16c: hold-bank-16b again, ended after 30 passes (`-droute_end_iter 30`): the same
   passes, 1 violation from the fourteenth pass to the end, M4 spacing between net1845 and

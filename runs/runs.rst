@@ -2090,7 +2090,7 @@ the stage. A dash marks a figure that the stage does not produce.
    * - hold-bank-16b
      - aea8a68
      - slc_bank
-     - probe: the same with the wires of 180 nets within 1.5 um removed: 5 from the eighth pass, 1 in the fifteenth, when it was stopped
+     - probe: the same with the wires of 180 nets within 1.5 um removed: 5 from the eighth pass, 1 from the fourteenth; stopped in the sixteenth
      - ``-``
      - ``-``
      - ``-``
